@@ -1,0 +1,1 @@
+"""Reference model of the AIS burst detector data path."""

@@ -1,0 +1,497 @@
+#!/usr/bin/env python3
+"""Write the bench's test cases (tests/cases/) from the reference model.
+
+Run from the repository root: python3 scripts/gen_cases.py [--no-check] [CASE ...]
+"""
+import os
+
+for variable in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
+    os.environ.setdefault(variable, "1")
+
+import argparse
+import json
+import sys
+import time
+
+import numpy as np
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, ROOT)
+
+from model.burst import Burst, beats_of, build_stream, NOISE_SIGMA  # noqa: E402
+from model.descriptor import Descriptor  # noqa: E402
+from model.detector import Config, Detector, Timing  # noqa: E402
+
+CASE_DIR = os.path.join(ROOT, "tests", "cases")
+THRESHOLD_TOTAL = 263
+THRESHOLD_FLAG = 56
+COUNT_TOLERANCE = 2
+PAIR_BOUND = 819
+DEFAULT_CONFIG = Config(THRESHOLD_TOTAL, THRESHOLD_FLAG, PAIR_BOUND)
+
+TIMING_VARIANTS = [
+    Timing(),
+    Timing(coarse_cycles_per_beat=12),
+    Timing(coarse_cycles_per_beat=24, coarse_latency=30),
+    Timing(array_cycles=520, array_last_read=500),
+    Timing(flag_read_cycles=40, joint_cycles=60),
+    Timing(coarse_cycles_per_beat=16, array_cycles=540, array_last_read=530, flag_read_cycles=30),
+]
+
+
+# STREAMS AND BEATS
+def stream_beats(bursts, samples, seed, noise=NOISE_SIGMA, tail=None):
+    i, q = build_stream(bursts, samples, noise_sigma=noise, seed=seed)
+    words = beats_of(i, q)
+    if tail is not None:
+        words = np.concatenate((words, tail))
+    return words
+
+
+def interleave(streams, gap=0):
+    """Round-robin over the streams in order, skipping a stream once its beats run out."""
+    beats = []
+    length = max(len(words) for words in streams.values())
+    for b in range(length):
+        for stream in sorted(streams):
+            words = streams[stream]
+            if b < len(words):
+                beats.append((gap, stream, int(words[b])))
+    return beats
+
+
+def beat_of_sample(beats, stream, sample):
+    """Global index of the beat that holds a stream's sample."""
+    wanted = sample >> 1
+    seen = 0
+    for index, (_, s, _) in enumerate(beats):
+        if s == stream:
+            if seen == wanted:
+                return index
+            seen += 1
+    return None
+
+
+# CASE FILES
+def write_case(name, beats, report, config, first_flag_beat, summary):
+    os.makedirs(CASE_DIR, exist_ok=True)
+    if any(not 0 <= gap <= 255 for gap, _, _ in beats):
+        raise ValueError(f"{name}: an idle gap does not fit in 8 bits")
+    with open(os.path.join(CASE_DIR, f"{name}.beats.hex"), "w") as handle:
+        for gap, stream, word in beats:
+            handle.write(f"{(gap << 40) | (stream << 32) | (word & 0xFFFFFFFF):012x}\n")
+    with open(os.path.join(CASE_DIR, f"{name}.desc.hex"), "w") as handle:
+        for word in report.words:
+            handle.write(f"{word:016x}\n")
+    bursts = sum(1 for item in report.descriptors if item.descriptor.kind == 0)
+    updates = len(report.descriptors) - bursts
+    meta = [len(beats), len(report.descriptors), bursts, updates,
+            first_flag_beat if first_flag_beat is not None else 0, 0, config.threshold_word, config.pair_bound]
+    with open(os.path.join(CASE_DIR, f"{name}.meta.hex"), "w") as handle:
+        for word in meta:
+            handle.write(f"{word:08x}\n")
+    with open(os.path.join(CASE_DIR, f"{name}.summary.json"), "w") as handle:
+        json.dump(summary, handle, indent=1, default=int)
+        handle.write("\n")
+
+
+def outcome(report):
+    return sorted(report.words), report.counts.as_dict()
+
+
+def check_timing(name, beats, config, stalls_for=None):
+    """Run the case under every timing variant; return the variants whose outcome differs from the first."""
+    reference = None
+    differing = []
+    for index, timing in enumerate(TIMING_VARIANTS):
+        detector = Detector(config, timing)
+        stalls = stalls_for(detector, beats) if stalls_for else ()
+        result = outcome(detector.run(beats, stalls))
+        if reference is None:
+            reference = result
+        elif result != reference:
+            differing.append((index, result[1]))
+    return differing
+
+
+def describe(report, bursts, beats):
+    """Burst table of a case and what the model sent for each burst."""
+    rows = []
+    by_key = {}
+    for item in report.descriptors:
+        d = item.descriptor
+        by_key.setdefault(d.stream, []).append(d)
+    for burst in bursts:
+        sent = [d for d in by_key.get(burst.stream, []) if d.kind == 0 and abs(d.sample_count - burst.flag_end) <= 8]
+        updates = [d for d in by_key.get(burst.stream, []) if d.kind == 1 and abs(d.sample_count - burst.flag_end) <= 8]
+        row = dict(stream=burst.stream, flag_end=burst.flag_end, doppler_hz=round(burst.doppler_hz),
+                   truth_f=round(burst.doppler_hz / 25.0, 1), polarity=burst.polarity,
+                   esn0_db=round(20 * np.log10(burst.amplitude / np.sqrt(2 * NOISE_SIGMA ** 2 / 4)), 1),
+                   flag_bits="".join(str(b) for b in burst.flag_bits), label=burst.label,
+                   flag_beat=beat_of_sample(beats, burst.stream, burst.flag_end))
+        if sent:
+            d = sent[0]
+            row.update(detected=True, sample_count=d.sample_count, count_error=d.sample_count - burst.flag_end,
+                       frequency=d.frequency, frequency_error=round(d.frequency - burst.doppler_hz / 25.0, 1),
+                       desc_polarity=d.polarity, pair=d.pair, amplitude=d.amplitude, offset=d.offset)
+        else:
+            row.update(detected=False)
+        if updates:
+            row.update(update_amplitude=updates[0].amplitude)
+        rows.append(row)
+    return rows
+
+
+def candidate_list(report):
+    return [dict(stream=c.stream, n0=c.n0, h_idx=c.h_idx, polarity=c.polarity, metric=c.metric,
+                 push_time=c.push_time) for c in report.candidates]
+
+
+def stray_candidates(report, bursts):
+    """Candidates with no burst of their stream within 40 samples: noise triggers."""
+    ends = {}
+    for burst in bursts:
+        ends.setdefault(burst.stream, []).append(burst.flag_end)
+    return [c for c in report.candidates if not any(abs(c.n0 - end) <= 40 for end in ends.get(c.stream, []))]
+
+
+def latencies(report, beats_transfer):
+    out = []
+    for item in report.descriptors:
+        if item.descriptor.kind == 0 and item.flag_beat is not None and item.valid_time is not None:
+            out.append(int(item.valid_time - beats_transfer[item.flag_beat]))
+    return out
+
+
+def finish(name, beats, bursts, config, notes, stalls_for=None, first_flag_beat=None, check=True):
+    started = time.time()
+    detector = Detector(config)
+    stalls = stalls_for(detector, beats) if stalls_for else ()
+    report = detector.run(beats, stalls)
+    elapsed = time.time() - started
+    rows = describe(report, bursts, beats)
+    if first_flag_beat is None:
+        flagged = [row["flag_beat"] for row in rows if row.get("detected")]
+        first_flag_beat = min(flagged) if flagged else 0
+    differing = check_timing(name, beats, config, stalls_for) if check else None
+    stray = len(stray_candidates(report, bursts))
+    summary = dict(name=name, beats=len(beats), end_cycle=int(report.end_time),
+                   last_transfer=int(report.beat_transfer[-1]), counts=report.counts.as_dict(),
+                   descriptors=len(report.descriptors), stuck=len(report.stuck), stalls=[list(s) for s in stalls],
+                   latency=latencies(report, report.beat_transfer), model_seconds=round(elapsed, 2),
+                   candidates_away_from_bursts=stray,
+                   timing_variants_differing=differing, notes=notes, bursts=rows,
+                   candidates=candidate_list(report),
+                   descriptor_fields=[dict(Descriptor.unpack(w).__dict__) for w in report.words])
+    write_case(name, beats, report, config, first_flag_beat, summary)
+    detected = sum(1 for row in rows if row.get("detected"))
+    print(f"{name}: {len(beats)} beats, {len(report.descriptors)} descriptors, counts {report.counts.as_dict()}, "
+          f"bursts detected {detected}/{len(rows)}, candidates away from bursts {stray}, end cycle {report.end_time}, "
+          f"model {elapsed:.2f} s, "
+          f"timing variants differing: {differing}")
+    return report, summary
+
+
+# CASES
+def case_workload(check):
+    rng = np.random.default_rng(101)
+    samples = 416
+    streams = {}
+    bursts = []
+    for s in range(32):
+        mine = []
+        if s < 28:
+            first = 152 + 4 * s
+            ends = [first] + ([first + 176] if s < 16 else [])
+            for k, end in enumerate(ends):
+                mine.append(Burst(s, flag_end=end, doppler_hz=float(rng.uniform(-4000, 4000)),
+                                  esn0_db=float(rng.uniform(10, 24)), polarity=int(rng.integers(0, 2)),
+                                  carrier_phase=float(rng.uniform(0, 6.283)), seed=1000 + 2 * s + k,
+                                  label="workload"))
+        streams[s] = stream_beats(mine, samples, seed=2000 + s)
+        bursts += mine
+    beats = interleave(streams, gap=0)
+    notes = "All 32 streams back to back, bursts on streams 0..27 (two on 0..15), streams 28..31 noise only."
+    return finish("workload", beats, bursts, DEFAULT_CONFIG, notes, check=check)
+
+
+def pair_bursts(stream, first_end, spacing, seed, esn0=(20.0, 20.0), doppler=(0.0, 0.0), polarity=(0, 0)):
+    first = Burst(stream, flag_end=first_end, esn0_db=esn0[0], doppler_hz=doppler[0], polarity=polarity[0],
+                  seed=seed, carrier_phase=0.37 * seed, ramp_symbols=2, data_symbols=2, label="pair first")
+    second = Burst(stream, flag_end=first_end + 4 * spacing, esn0_db=esn0[1], doppler_hz=doppler[1],
+                   polarity=polarity[1], seed=seed + 1, carrier_phase=0.91 * seed, ramp_symbols=2, data_symbols=6,
+                   label="pair second")
+    return first, second
+
+
+def single_stream_outcome(bursts, samples, noise_seed, config=DEFAULT_CONFIG, gap=40):
+    words = stream_beats(bursts, samples, seed=noise_seed)
+    stream = bursts[0].stream
+    report = Detector(config).run([(gap, stream, int(w)) for w in words])
+    return report
+
+
+def resolved(report, first, second):
+    """The pair gives the first descriptor, the second with the pair flag, then the update, at the right counts."""
+    sent = [item.descriptor for item in report.descriptors]
+    return (len(sent) == 3
+            and (sent[0].kind, sent[0].pair) == (0, 0) and abs(sent[0].sample_count - first.flag_end) <= COUNT_TOLERANCE
+            and (sent[1].kind, sent[1].pair) == (0, 1) and abs(sent[1].sample_count - second.flag_end) <= COUNT_TOLERANCE
+            and sent[2].kind == 1 and sent[2].sample_count == sent[0].sample_count)
+
+
+def find_pair(stream, first_end, spacing, start_seed, tries=800, rng_seed=0, esn0=(20.0, 20.0), one_candidate=True):
+    """First seed whose pair the model resolves (see resolved), with one candidate a burst if asked."""
+    rng = np.random.default_rng(rng_seed)
+    for attempt in range(tries):
+        seed = start_seed + 2 * attempt
+        doppler = (float(rng.uniform(-3500, 3500)), float(rng.uniform(-3500, 3500)))
+        polarity = (int(rng.integers(0, 2)), int(rng.integers(0, 2)))
+        first, second = pair_bursts(stream, first_end, spacing, seed, esn0, doppler, polarity)
+        report = single_stream_outcome([first, second], second.flag_end + 32, noise_seed=seed + 7)
+        if resolved(report, first, second) and (len(report.candidates) == 2 or not one_candidate):
+            return (first, second), (second.flag_end + 32, seed + 7)
+    raise RuntimeError(f"no pair found for spacing {spacing}")
+
+
+def find_single(stream, flag_end, start_seed, esn0, doppler, polarity, tries=100, one_candidate=True):
+    """First seed whose burst gives one descriptor at the right count (offset 0), one candidate if asked."""
+    for attempt in range(tries):
+        seed = start_seed + attempt
+        burst = Burst(stream, flag_end=flag_end, esn0_db=esn0, doppler_hz=doppler, polarity=polarity, seed=seed,
+                      carrier_phase=0.53 * seed, label="single")
+        report = single_stream_outcome([burst], flag_end + 32, noise_seed=seed + 11)
+        words = [item.descriptor for item in report.descriptors]
+        if (len(words) == 1 and words[0].sample_count == flag_end and words[0].offset == 0
+                and (len(report.candidates) == 1 or not one_candidate)):
+            return (burst,), (flag_end + 32, seed + 11)
+    raise RuntimeError("no single burst found")
+
+
+def case_latency(check):
+    gap = 160
+    found = {
+        0: find_single(0, 160, 300, 20.0, 1200.0, 0),
+        1: find_pair(1, 170, 10, 400, rng_seed=3),
+        2: find_single(2, 184, 500, 20.0, -2300.0, 1),
+        3: ((), (232, 3003)),
+    }
+    streams = {s: stream_beats(list(mine), length, seed=seed) for s, (mine, (length, seed)) in found.items()}
+    beats = interleave(streams, gap=gap)
+    every = [b for s in sorted(found) for b in found[s][0]]
+    pushes = sorted(c.push_time for c in Detector(DEFAULT_CONFIG).run(beats).candidates)
+    timing = Timing()
+    if any(later - earlier < timing.queue_latency + timing.array_cycles for earlier, later in zip(pushes, pushes[1:])):
+        raise RuntimeError("latency: a candidate is pushed while the array is busy")
+    notes = (f"Streams 0..3 round robin with {gap} idle cycles before every beat. Stream 1 holds a pair 10 symbols "
+             "apart; stream 3 is noise only.")
+    return finish("latency", beats, every, DEFAULT_CONFIG, notes, check=check)
+
+
+def case_doppler(check):
+    dopplers = [-4000.0, -3000.0, -2000.0, -1000.0, 0.0, 1000.0, 1400.0, 2000.0, 2600.0, 3000.0, 4000.0]
+    streams = {}
+    bursts = []
+    index = 0
+    for polarity in (0, 1):
+        for k, doppler in enumerate(dopplers):
+            s = polarity * len(dopplers) + k
+            first = 160 + 4 * s
+            mine = [Burst(s, flag_end=first, doppler_hz=doppler, esn0_db=10.0, polarity=polarity,
+                          carrier_phase=0.7 * s, seed=4000 + s, label="10 dB"),
+                    Burst(s, flag_end=first + 180, doppler_hz=doppler, esn0_db=16.0, polarity=polarity,
+                          carrier_phase=1.3 * s, seed=4100 + s, label="16 dB")]
+            streams[s] = stream_beats(mine, first + 180 + 32, seed=4200 + s)
+            bursts += mine
+            index += 1
+    beats = interleave(streams, gap=0)
+    notes = "Streams 0..10 normal polarity, 11..21 inverted, Doppler -4..+4 kHz, each at 10 dB then 16 dB."
+    return finish("doppler", beats, bursts, DEFAULT_CONFIG, notes, check=check)
+
+
+STRONG_GAP = 40
+
+
+def one_descriptor_each(report, bursts):
+    """Every burst gives exactly one burst descriptor, within COUNT_TOLERANCE of its flag end, and nothing else."""
+    sent = [item.descriptor for item in report.descriptors]
+    if len(sent) != len(bursts) or any(d.kind for d in sent):
+        return False
+    return all(sum(1 for d in sent if d.stream == b.stream and abs(d.sample_count - b.flag_end) <= COUNT_TOLERANCE) == 1
+               for b in bursts)
+
+
+def stall_pattern(seed, longest, until):
+    """desc_ready low for random spans of 1..longest cycles, high for 1..2000 cycles between them."""
+    rng = np.random.default_rng(seed)
+    stalls = []
+    time_now = int(rng.integers(0, 2000))
+    while time_now < until:
+        length = int(rng.integers(1, longest + 1))
+        stalls.append((time_now, time_now + length))
+        time_now += length + int(rng.integers(1, 2001))
+    return stalls
+
+
+def stall_margin(beats, config, longest_values=(2000, 5000, 10000, 15000, 20000, 40000), patterns=8):
+    """Longest random stall (of those tried) that leaves descriptors and counts of a case unchanged."""
+    reference = outcome(Detector(config).run(beats))
+    until = int(Detector(config)._intake(beats)[0][-1]) + 20000
+    margin = 0
+    for longest in longest_values:
+        if any(outcome(Detector(config).run(beats, stall_pattern(seed, longest, until))) != reference
+               for seed in range(patterns)):
+            return margin, longest
+        margin = longest
+    return margin, None
+
+
+STRONG_RATIOS = [2, 3, 4, 5, 6, 7, 8, 9, 10, 2, 6, 10]
+
+
+def case_strong(check):
+    rng = np.random.default_rng(505)
+    streams = {}
+    bursts = []
+    rejected = {}
+    for s, ratio in enumerate(STRONG_RATIOS):
+        esn0 = 10.0 + 20.0 * np.log10(ratio)
+        rejected[s] = []
+        while True:
+            doppler = float(rng.uniform(-4000, 4000))
+            seed = 5000 + 50 * s + len(rejected[s])
+            burst = Burst(s, flag_end=148 + 6 * s, doppler_hz=doppler, esn0_db=float(esn0), polarity=s % 2,
+                          carrier_phase=float(rng.uniform(0, 6.283)), seed=seed, label=f"{ratio}x")
+            words = stream_beats([burst], burst.flag_end + 72, seed=seed + 100)
+            report = Detector(DEFAULT_CONFIG).run([(STRONG_GAP, s, int(w)) for w in words])
+            if one_descriptor_each(report, [burst]):
+                break
+            rejected[s].append(round(doppler))
+        streams[s] = words
+        bursts.append(burst)
+    beats = interleave(streams, gap=STRONG_GAP)
+    report = Detector(DEFAULT_CONFIG).run(beats)
+    if not one_descriptor_each(report, bursts):
+        raise RuntimeError("strong: a burst does not give exactly one descriptor in the full case")
+    margin, failing = stall_margin(beats, DEFAULT_CONFIG)
+    notes = ("Single bursts on streams 0..11 with amplitudes 2 to 10 times the 10 dB amplitude (Es/N0 16 to 30 dB); "
+             f"the 9x and 10x bursts saturate the 8-bit samples. {STRONG_GAP} idle cycles before every beat. "
+             "Each burst was drawn until it gave exactly one descriptor within two samples of its flag end; "
+             f"Doppler values (Hz) rejected per stream: {rejected}. Random desc_ready stalls of up to {margin} cycles "
+             f"leave the outcome unchanged in the model" + (f"; stalls of up to {failing} cycles change it." if failing
+                                                              else "."))
+    return finish("strong", beats, bursts, DEFAULT_CONFIG, notes, check=check)
+
+
+def case_pairs(check):
+    specs = [(0, 160, 10, 6000), (1, 168, 10, 6400), (2, 176, 12, 6800), (3, 184, 16, 7200), (4, 192, 20, 7600),
+             (5, 200, 28, 8000)]
+    streams = {}
+    bursts = []
+    for stream, end, spacing, seed in specs:
+        try:
+            (first, second), (length, noise_seed) = find_pair(stream, end, spacing, seed, rng_seed=seed)
+        except RuntimeError:
+            first, second = pair_bursts(stream, end, spacing, seed)
+            first.label += " (the model finds no pair here)"
+            length, noise_seed = second.flag_end + 32, seed + 7
+        streams[stream] = stream_beats([first, second], length, seed=noise_seed)
+        bursts += [first, second]
+    beats = interleave(streams, gap=100)
+    notes = "Beats with 100 idle cycles before each. Pairs on streams 0..5 with 10, 10, 12, 16, 20 and 28 symbols between the flags."
+    return finish("pairs", beats, bursts, DEFAULT_CONFIG, notes, check=check)
+
+
+WRONG_FLAGS = [
+    (0, 1, 1, 1, 1, 1, 0, 0),
+    (0, 1, 1, 1, 1, 1, 1, 1),
+    (0, 1, 1, 1, 0, 1, 1, 0),
+    (0, 1, 1, 0, 1, 1, 1, 0),
+    (1, 1, 1, 1, 1, 1, 1, 0),
+    (0, 1, 1, 1, 1, 1, 0, 1),
+]
+
+
+def case_wrong_flag(check):
+    rng = np.random.default_rng(707)
+    streams = {}
+    bursts = []
+    for s in range(12):
+        flag_bits = WRONG_FLAGS[s % len(WRONG_FLAGS)]
+        burst = Burst(s, flag_end=160 + 6 * s, doppler_hz=float(rng.uniform(-4000, 4000)), esn0_db=20.0,
+                      polarity=s % 2, carrier_phase=float(rng.uniform(0, 6.283)), seed=7000 + s,
+                      flag_bits=flag_bits, label="wrong flag")
+        streams[s] = stream_beats([burst], burst.flag_end + 72, seed=7100 + s)
+        bursts.append(burst)
+    for s in range(12, 20):
+        streams[s] = stream_beats([], 300, seed=7100 + s)
+    beats = interleave(streams, gap=0)
+    notes = "Wrong flags on streams 0..11 at 20 dB, streams 12..19 noise only."
+    return finish("wrong_flag", beats, bursts, DEFAULT_CONFIG, notes, check=check)
+
+
+OVERFLOW_CONFIG = Config(96, 64, PAIR_BOUND)
+OVERFLOW_RELEASE = 2000
+BLOCK_BURSTS = [(-1000.0, 0), (2000.0, 0), (3000.0, 0), (-3000.0, 1), (1000.0, 1), (2000.0, 1)]
+
+
+def overflow_stalls(detector, beats):
+    """desc_ready low from the start until OVERFLOW_RELEASE cycles after the last beat's transfer."""
+    transfer, _, _, _ = detector._intake(beats)
+    return [(0, int(transfer[-1]) + OVERFLOW_RELEASE)]
+
+
+def case_overflow(check):
+    beats = []
+
+    # Block: six clean bursts, one stream after the other, fill the descriptor FIFO and hold the flag search
+    block = []
+    for s, (doppler, polarity) in enumerate(BLOCK_BURSTS):
+        burst = Burst(s, flag_end=120 + 8 * s, doppler_hz=doppler, esn0_db=26.0, polarity=polarity,
+                      carrier_phase=0.9 * s, seed=9000 + s, ramp_symbols=0, label="block")
+        block.append(burst)
+        words = stream_beats([burst], burst.flag_end + 24, seed=9100 + s, noise=0.0)
+        beats += [(100, s, int(word)) for word in words]
+
+    # Fill: a constant sample on streams 6..31 pushes candidates into the blocked queue
+    fill = {}
+    for s in range(6, 32):
+        word = ((40 + s) & 0xFF) | ((-(20 + s)) & 0xFF) << 8
+        word |= word << 16
+        fill[s] = np.full(80, word, dtype=np.int64)
+    fill_beats = interleave(fill, gap=0)
+    fill_beats[0] = (255, fill_beats[0][1], fill_beats[0][2])
+    beats += fill_beats
+
+    # Age: zero samples on every stream until each queued candidate is far out of the ring
+    age = {s: np.zeros(60, dtype=np.int64) for s in range(32)}
+    beats += interleave(age, gap=0)
+    notes = ("No noise. Thresholds 96/64: a constant sample scores |M| = s*F = 102 at its peak and pushes, zero "
+             "samples score 42 and do not. "
+             f"desc_ready is held low from the start until {OVERFLOW_RELEASE} cycles after the last beat's transfer.")
+    return finish("overflow", beats, block, OVERFLOW_CONFIG, notes, stalls_for=overflow_stalls, check=check)
+
+
+CASES = {
+    "workload": case_workload,
+    "latency": case_latency,
+    "doppler": case_doppler,
+    "strong": case_strong,
+    "pairs": case_pairs,
+    "wrong_flag": case_wrong_flag,
+    "overflow": case_overflow,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("cases", nargs="*", default=list(CASES))
+    parser.add_argument("--no-check", action="store_true", help="skip the timing-variant runs")
+    args = parser.parse_args()
+    for name in args.cases:
+        CASES[name](not args.no_check)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
