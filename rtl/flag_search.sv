@@ -1,0 +1,488 @@
+// Flag confirmation at five symbol offsets, duplicate removal and descriptor emission.
+module flag_search (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_enable,
+  input  logic        result_accept,
+  output logic        result_ready,
+  input  logic [4:0]  result_stream,
+  input  logic [23:0] result_end,
+  input  logic [8:0]  result_frequency,
+  input  logic        result_polarity,
+  input  logic [1:0]  result_timing_phase,
+  input  logic [23:0] result_c_re,
+  input  logic [23:0] result_c_im,
+  input  logic [5:0]  result_quality,
+  input  logic        joint_valid,
+  input  logic        joint_pair,
+  input  logic        joint_duplicate,
+  input  logic [11:0] joint_amp,
+  input  logic [11:0] joint_amp_first,
+  input  logic [4:0]  table_stream,
+  output logic        table_valid,
+  output logic [23:0] table_end,
+  output logic [8:0]  table_frequency,
+  output logic        table_polarity,
+  output logic [23:0] table_c_re,
+  output logic [23:0] table_c_im,
+  output logic [4:0]  count_stream,
+  input  logic [23:0] count_value,
+  output logic        read_request,
+  output logic [4:0]  read_stream,
+  output logic [22:0] read_beat,
+  input  logic        read_grant,
+  input  logic        read_valid,
+  input  logic [31:0] read_data,
+  output logic        desc_push_valid,
+  input  logic        desc_push_ready,
+  output logic [63:0] desc_push_data,
+  output logic        stale_event,
+  output logic        flag_drop_event,
+  output logic        duplicate_event,
+  output logic        descriptor_event
+);
+
+  localparam int ENTRIES = 4;
+  localparam int STREAMS = 32;
+  localparam int SAMPLES = 14;  // x[e - 44 + 4j], j = 0..13
+
+  typedef enum logic [3:0] {
+    IDLE,
+    LOOKUP,
+    EVALUATE,
+    READ,
+    RECHECK,
+    DECIDE,
+    MATCH,
+    DUPLICATE,
+    PUSH_BURST,
+    PUSH_UPDATE,
+    FINISH,
+    DROP_STALE,
+    DROP_FLAG,
+    DROP_DUPLICATE
+  } state_t;
+
+  state_t state;
+
+  // NCO step floor((128*f + 1) / 3) = 128*floor(f/3) + {0, 43, 85}[f mod 3].
+  // f = 16h + l = 15h + (h + l), so floor(f/3) = 5h + floor((h + l)/3) with a short final division.
+  function automatic logic [15:0] nco_step(input logic [8:0] frequency);
+    logic signed [7:0] high;
+    logic signed [7:0] folded;
+    logic [5:0]        biased;
+    logic [4:0]        quotient;
+    logic [1:0]        remainder;
+    logic signed [7:0] third;
+    logic [6:0]        fraction;
+    high = 8'($signed(frequency[8:4]));
+    folded = high + 8'(frequency[3:0]);
+    biased = 6'(folded + 8'sd18);  // 2..48
+    quotient = 5'(biased / 6'd3);
+    remainder = 2'(biased - 6'(quotient * 2'd3));
+    third = high * 8'sd5 + 8'(quotient) - 8'sd6;
+    case (remainder)
+      2'd1:    fraction = 7'd43;
+      2'd2:    fraction = 7'd85;
+      default: fraction = 7'd0;
+    endcase
+    return {9'(third), fraction};
+  endfunction
+
+  // offsets in search order 0, -1, +1, -2, +2
+  function automatic logic [2:0] offset_of(input logic [2:0] order);
+    case (order)
+      3'd1:    return 3'b111;
+      3'd2:    return 3'b001;
+      3'd3:    return 3'b110;
+      3'd4:    return 3'b010;
+      default: return 3'b000;
+    endcase
+  endfunction
+
+  // CLOCK GATE
+  logic gated_clk;
+  logic gate_enable;
+  logic [ENTRIES-1:0] entry_valid;
+
+  assign gate_enable = result_accept | joint_valid | (|entry_valid) | (state != IDLE)
+                       | stale_event | flag_drop_event | duplicate_event | descriptor_event;
+
+  clock_gate unit_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
+
+  // CANDIDATE ENTRIES
+  logic [4:0]  entry_stream    [ENTRIES];
+  logic [23:0] entry_end       [ENTRIES];
+  logic [8:0]  entry_frequency [ENTRIES];
+  logic        entry_polarity  [ENTRIES];
+  logic [1:0]  entry_timing    [ENTRIES];
+  logic [23:0] entry_c_re      [ENTRIES];
+  logic [23:0] entry_c_im      [ENTRIES];
+  logic [5:0]  entry_quality   [ENTRIES];
+  logic [2:0]  entry_order     [ENTRIES];  // next offset to try, index into the search order
+  logic [ENTRIES-1:0] entry_joint_done;
+  logic [ENTRIES-1:0] entry_pair;
+  logic [ENTRIES-1:0] entry_duplicate;
+  logic [11:0] entry_amp       [ENTRIES];
+  logic [11:0] entry_amp_first [ENTRIES];
+
+  logic [1:0]  free_index;
+  logic        free_found;
+  logic        stream_busy;
+  logic [1:0]  joint_index;
+  logic [1:0]  current;
+  logic [1:0]  last_served;
+
+  always_comb begin
+    free_found = 1'b0;
+    free_index = '0;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (!entry_valid[i]) begin
+        free_found = 1'b1;
+        free_index = 2'(i);
+      end
+    end
+    stream_busy = 1'b0;
+    for (int i = 0; i < ENTRIES; i++)
+      if (entry_valid[i] && (entry_stream[i] == result_stream))
+        stream_busy = 1'b1;
+  end
+
+  // One result a stream at a time, so the joint estimator always reads the table after the previous burst of its
+  // stream has been settled.
+  assign result_ready = free_found && !stream_busy;
+
+  // LAST-BURST TABLE
+  logic [STREAMS-1:0] last_valid;
+  logic [23:0] last_end       [STREAMS];
+  logic [2:0]  last_offset    [STREAMS];
+  logic [8:0]  last_frequency [STREAMS];
+  logic        last_polarity  [STREAMS];
+  logic [1:0]  last_timing    [STREAMS];
+  logic [23:0] last_c_re      [STREAMS];
+  logic [23:0] last_c_im      [STREAMS];
+  logic [5:0]  last_quality   [STREAMS];
+
+  assign table_valid = last_valid[table_stream];
+  assign table_end = last_end[table_stream];
+  assign table_frequency = last_frequency[table_stream];
+  assign table_polarity = last_polarity[table_stream];
+  assign table_c_re = last_c_re[table_stream];
+  assign table_c_im = last_c_im[table_stream];
+
+  // current candidate and its stream's last burst
+  logic [4:0]  stream;
+  logic [23:0] window_end;
+  logic [2:0]  order;
+  logic        previous_valid;
+  logic [23:0] previous_end;
+  logic [2:0]  previous_offset;
+
+  assign stream = entry_stream[current];
+  assign window_end = entry_end[current];
+  assign order = entry_order[current];
+  assign previous_valid = last_valid[stream];
+  assign previous_end = last_end[stream];
+  assign previous_offset = last_offset[stream];
+
+  // ROUND-ROBIN PICK
+  logic [1:0] pick;
+  logic       pick_found;
+
+  always_comb begin
+    pick_found = 1'b0;
+    pick = '0;
+    for (int step = ENTRIES; step >= 1; step--) begin
+      if (entry_valid[2'(last_served + 2'(step))]) begin
+        pick_found = 1'b1;
+        pick = 2'(last_served + 2'(step));
+      end
+    end
+  end
+
+  // SAMPLE TESTS
+  logic [23:0] count_margin;  // count - 1 - e
+  logic [23:0] stale_distance;
+  logic        stale;
+  logic [4:0]  arrived;
+  logic [4:0]  arrived_q;
+
+  assign stale_distance = count_margin + 24'd45;  // count - (e - 44)
+  assign stale = stale_distance > 24'd192;
+
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      logic [23:0] margin;
+      margin = count_margin - 24'($signed({offset_of(3'(i)), 2'b0}));
+      arrived[i] = !margin[23];
+    end
+  end
+
+  // SAMPLE READS AND LEVELS
+  logic [3:0]         issued;
+  logic [3:0]         received;
+  logic signed [7:0]  sample_i;
+  logic signed [7:0]  sample_q;
+  logic signed [7:0]  previous_i;
+  logic signed [7:0]  previous_q;
+  logic signed [16:0] product_re;
+  logic signed [16:0] product_im;
+  logic               product_valid;
+  logic signed [6:0]  rotate_cos;
+  logic signed [6:0]  rotate_sin;
+  logic signed [6:0]  rom_cos;
+  logic signed [6:0]  rom_sin;
+  logic signed [24:0] discriminant;
+  logic [12:0]        levels;  // levels[13 - j] is the level at x[e - 44 + 4j]
+  logic [15:0]        step_value;
+
+  logic signed [15:0] wide_i;
+  logic signed [15:0] wide_q;
+  logic signed [15:0] wide_previous_i;
+  logic signed [15:0] wide_previous_q;
+
+  assign {sample_q, sample_i} = window_end[0] ? read_data[31:16] : read_data[15:0];
+  assign wide_i = 16'(sample_i);
+  assign wide_q = 16'(sample_q);
+  assign wide_previous_i = 16'(previous_i);
+  assign wide_previous_q = 16'(previous_q);
+  assign step_value = nco_step(entry_frequency[current]);
+  assign discriminant = product_im * rotate_cos - product_re * rotate_sin;
+
+  sincos_rom rotation (
+    .angle     (step_value[13:6]),
+    .cos_value (rom_cos),
+    .sin_value (rom_sin)
+  );
+
+  // FLAG MATCH
+  logic [13:1] level_at;
+  logic [13:2] change;
+  logic [4:0]  matched;
+  logic [4:0]  candidates;
+  logic [2:0]  chosen;
+  logic        chosen_found;
+
+  // flag bits 0,1,1,1,1,1,1,0: a level change, six symbols without one, then a change
+  function automatic logic flag_at(input logic [13:2] levels_changed, input int first);
+    return levels_changed[first + 1] && !(|levels_changed[first + 2 +: 6]) && levels_changed[first + 8];
+  endfunction
+
+  always_comb begin
+    for (int j = 1; j <= 13; j++)
+      level_at[j] = levels[13 - j];
+    for (int j = 2; j <= 13; j++)
+      change[j] = level_at[j] ^ level_at[j - 1];
+  end
+
+  assign matched[0] = flag_at(change, 3);
+  assign matched[1] = flag_at(change, 2);
+  assign matched[2] = flag_at(change, 4);
+  assign matched[3] = flag_at(change, 1);
+  assign matched[4] = flag_at(change, 5);
+
+  always_comb begin
+    for (int i = 0; i < 5; i++)
+      candidates[i] = (3'(i) >= order) && (!arrived_q[i] || matched[i]);
+    chosen_found = 1'b0;
+    chosen = '0;
+    for (int i = 4; i >= 0; i--) begin
+      if (candidates[i]) begin
+        chosen_found = 1'b1;
+        chosen = 3'(i);
+      end
+    end
+  end
+
+  // DESCRIPTOR FIELDS
+  logic [2:0]  offset_found;
+  logic [23:0] flag_end;
+  logic [23:0] previous_flag_end;
+  logic [23:0] distance;
+  logic        near_previous;
+
+  assign distance = flag_end - previous_flag_end + 24'd8;
+  assign near_previous = previous_valid && (distance <= 24'd16);
+
+  always_comb begin
+    if (state == PUSH_UPDATE)
+      desc_push_data = {1'b1, stream, previous_flag_end, last_frequency[stream], last_timing[stream],
+                        entry_amp_first[current], previous_offset, 1'b1, last_polarity[stream], last_quality[stream]};
+    else
+      desc_push_data = {1'b0, stream, flag_end, entry_frequency[current], entry_timing[current],
+                        entry_amp[current], offset_found, entry_pair[current], entry_polarity[current],
+                        entry_quality[current]};
+  end
+
+  assign desc_push_valid = (state == PUSH_BURST) || (state == PUSH_UPDATE);
+
+  // STATE
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE:
+          if (pick_found)
+            state <= LOOKUP;
+        LOOKUP:
+          state <= EVALUATE;
+        EVALUATE:
+          if (stale)
+            state <= DROP_STALE;
+          else if (arrived[order])
+            state <= READ;
+          else
+            state <= IDLE;
+        READ:
+          if ((received == 4'(SAMPLES)) && !product_valid)
+            state <= RECHECK;
+        RECHECK:
+          state <= DECIDE;
+        DECIDE:
+          if (stale)
+            state <= DROP_STALE;
+          else if (!chosen_found)
+            state <= DROP_FLAG;
+          else if (matched[chosen])
+            state <= MATCH;
+          else
+            state <= IDLE;
+        MATCH:
+          if (entry_joint_done[current])
+            state <= DUPLICATE;
+        DUPLICATE:
+          if (near_previous || entry_duplicate[current])
+            state <= DROP_DUPLICATE;
+          else
+            state <= PUSH_BURST;
+        PUSH_BURST:
+          if (desc_push_ready)
+            state <= entry_pair[current] ? PUSH_UPDATE : FINISH;
+        PUSH_UPDATE:
+          if (desc_push_ready)
+            state <= FINISH;
+        default:
+          state <= IDLE;
+      endcase
+    end
+  end
+
+  // ENTRY VALID AND TABLE VALID
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      last_valid <= '0;
+      read_request <= 1'b0;
+      stale_event <= 1'b0;
+      flag_drop_event <= 1'b0;
+      duplicate_event <= 1'b0;
+      descriptor_event <= 1'b0;
+    end else begin
+      if (result_accept)
+        entry_valid[free_index] <= 1'b1;
+      if ((state == FINISH) || (state == DROP_STALE) || (state == DROP_FLAG) || (state == DROP_DUPLICATE))
+        entry_valid[current] <= 1'b0;
+      if (state == FINISH)
+        last_valid[stream] <= 1'b1;
+      if (state == EVALUATE)
+        read_request <= !stale && arrived[order];
+      else if (read_request && read_grant && (issued == 4'(SAMPLES - 1)))
+        read_request <= 1'b0;
+      stale_event <= (state == DROP_STALE);
+      flag_drop_event <= (state == DROP_FLAG);
+      duplicate_event <= (state == DROP_DUPLICATE);
+      descriptor_event <= (state == PUSH_BURST) && desc_push_ready;
+    end
+  end
+
+  // DATAPATH
+  always_ff @(posedge gated_clk) begin
+    if (result_accept) begin
+      entry_stream[free_index] <= result_stream;
+      entry_end[free_index] <= result_end;
+      entry_frequency[free_index] <= result_frequency;
+      entry_polarity[free_index] <= result_polarity;
+      entry_timing[free_index] <= result_timing_phase;
+      entry_c_re[free_index] <= result_c_re;
+      entry_c_im[free_index] <= result_c_im;
+      entry_quality[free_index] <= result_quality;
+      entry_order[free_index] <= '0;
+      entry_joint_done[free_index] <= 1'b0;
+      joint_index <= free_index;
+    end
+
+    if (joint_valid) begin
+      entry_joint_done[joint_index] <= 1'b1;
+      entry_pair[joint_index] <= joint_pair && !joint_duplicate;
+      entry_duplicate[joint_index] <= joint_duplicate;
+      entry_amp[joint_index] <= joint_amp;
+      entry_amp_first[joint_index] <= joint_amp_first;
+    end
+
+    case (state)
+      IDLE:
+        if (pick_found) begin
+          current <= pick;
+          count_stream <= entry_stream[pick];
+        end
+      LOOKUP: begin
+        count_margin <= count_value - 24'd1 - window_end;
+        rotate_cos <= rom_cos;
+        rotate_sin <= rom_sin;
+      end
+      EVALUATE: begin
+        arrived_q <= arrived;
+        last_served <= current;
+        read_stream <= stream;
+        read_beat <= 23'((window_end - 24'd44) >> 1);
+        issued <= '0;
+        received <= '0;
+        product_valid <= 1'b0;
+      end
+      READ: begin
+        if (read_request && read_grant) begin
+          read_beat <= read_beat + 23'd2;
+          issued <= issued + 4'd1;
+        end
+        if (read_valid) begin
+          received <= received + 4'd1;
+          previous_i <= sample_i;
+          previous_q <= sample_q;
+          product_re <= 17'(wide_i * wide_previous_i) + 17'(wide_q * wide_previous_q);
+          product_im <= 17'(wide_q * wide_previous_i) - 17'(wide_i * wide_previous_q);
+        end
+        product_valid <= read_valid && (received != '0);
+        if (product_valid)
+          levels <= {levels[11:0], !discriminant[24]};
+      end
+      RECHECK:
+        count_margin <= count_value - 24'd1 - window_end;
+      DECIDE:
+        if (!stale && chosen_found)
+          entry_order[current] <= chosen;
+      MATCH: begin
+        offset_found <= offset_of(order);
+        flag_end <= window_end + 24'($signed({offset_of(order), 2'b0}));
+        previous_flag_end <= previous_end + 24'($signed({previous_offset, 2'b0}));
+      end
+      FINISH: begin
+        last_end[stream] <= window_end;
+        last_offset[stream] <= offset_found;
+        last_frequency[stream] <= entry_frequency[current];
+        last_polarity[stream] <= entry_polarity[current];
+        last_timing[stream] <= entry_timing[current];
+        last_c_re[stream] <= entry_c_re[current];
+        last_c_im[stream] <= entry_c_im[current];
+        last_quality[stream] <= entry_quality[current];
+      end
+      default: ;
+    endcase
+  end
+
+endmodule
