@@ -1,0 +1,149 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and saw only the statement of
+work and the plan. They worked concrete cases through it and recomputed its budgets, and reported only faults
+they could show with a failing case. The plan was then fixed, and the specification carries the fixes. A
+second reading of the fixed plan found four more cases (R1 to R4), which are fixed the same way.
+
+Each row names the run that covers the case. Bench runs are the ``+test=`` runs of the testbench, and flow runs
+are named by their stage. A run that has not yet been made on the design is marked planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 30 16 12
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - DR1
+     - The training repeats every four symbols after NRZI, so four symbols before the flag ends the correlation
+       is already 0.73 of its peak. A burst 1.37 times over the threshold pushed a candidate outside the reach of
+       the fine grid and the flag search.
+     - high
+     - The flag part (last 8 symbols) must pass its own threshold as well.
+     - ``test=strong``
+     - planned
+   * - DR2
+     - Inverted NRZI levels negate every differential product. An inverted burst at +1 kHz was detected at
+       -4 kHz and reported 4.9 kHz off with a wrong amplitude.
+     - high
+     - The coarse metric keeps its sign as polarity, and the fine grid holds both readings (points 4.8 kHz
+       apart, polarity inverted).
+     - ``test=doppler``
+     - planned
+   * - DR3
+     - One state word per stream and hypothesis cannot hold a soft 32-symbol correlation (18,432 words needed
+       against 1,024). Hard decisions tied between neighbouring hypotheses at +2.6 kHz and missed the fine grid.
+     - high
+     - Four 8-bit running sums per stream, hypothesis and phase, one per symbol index mod 4, and a 2-bit history
+       of 32 symbols per stream and phase: 896 words.
+     - ``test=doppler`` (+1.4 and +2.6 kHz at Es/N0 10 dB)
+     - planned
+   * - DR4
+     - With rows as timing offsets, 6, 10 and 12 cells take 772, 518 and 519 cycles against 768, 461 and 384.
+     - medium
+     - ``ARRAY_ROWS`` may change only with a mapping that spreads the 4,096 MACs evenly, written into the
+       specification first. The limits hold cycles x cells.
+     - ``test=workload`` and ``test=latency`` against ``array_work_cycles`` and ``latency_work_cycles``
+     - planned
+   * - DR5
+     - rho depends on the second candidate's fine point. One MAC and the divider took about 88 cycles, 756 in
+       all against 700.
+     - medium
+     - A four-lane MAC after the array (at most 32 cycles) and a 16-cycle divider, with the flag search beside
+       them: 668 cycles.
+     - ``test=latency``, second burst of an overlapping pair
+     - planned
+   * - DR6
+     - With toggles, a core reset just after the bridge flips its request clears the core's acknowledge toggle,
+       which the bridge takes as the acknowledge. The write is acknowledged and never done.
+     - high
+     - Four-phase levels both ways with the core acknowledge reset low, so the request survives the reset and is
+       served after the sweep.
+     - ``test=registers`` (core reset one cycle after a write reaches the core), ``test=core_reset``
+     - planned
+   * - DR7
+     - With a registered ``desc_ready``, the transfer at edge t is followed by a second load at t+1 while the
+       copy is still 0, so one descriptor leaves twice.
+     - high
+     - ``desc_ready`` drives the output register's load enable directly.
+     - ``test=stalls``
+     - planned
+   * - DR8
+     - A stale check on the 7-bit ring slot aliases. After a 450,000-cycle stall a stream moves 108 beats and a
+       stale candidate passes as fresh.
+     - medium
+     - Two-word candidate records with the 24-bit sample count, checked before and after the ring reads. The
+       queue holds 128 records.
+     - ``test=drops``
+     - planned
+   * - DR9
+     - A candidate pushed before the peak and a stronger one at the peak were paired. Identical references gave
+       a divide by zero and two descriptors.
+     - medium
+     - The flag threshold of DR1, re-push only when stronger, duplicate removal in the flag search, and pairs
+       with ``|rho|^2`` above the bound taken as one burst without a division.
+     - ``test=strong``, ``test=pairs``, assertion ``divisor_nonzero`` in the joint estimator
+     - planned
+   * - DR10
+     - The second candidate of a pair exists at least one symbol (8,333 cycles) after the first flag, against
+       700, so the first burst cannot wait for the joint solve.
+     - high
+     - The first burst leaves with its single estimate. The second carries the pair flag and is followed by an
+       update descriptor with the first burst's joint amplitude.
+     - ``test=pairs``, ``test=latency``
+     - planned
+   * - DR11
+     - Channel A at 60% held only 12,080 array cells, leaving the east column at about 71%. The pocket east of
+       the queue had no use, and rows plus channels came to 1,434.5 um against 1,430.
+     - medium
+     - Joint estimator and flag search in the pocket. Channels of 108 and 76 um on a 1,434 um core.
+     - placement run, density by region
+     - planned
+   * - DR12
+     - ``in_ready`` and the clock insertion delay from a corner pin. Not a fault, because the port budgets count
+       from the mean clock arrival and only port-register skew binds.
+     - none
+     - The clock pin still moved to the middle of the south edge to shorten the trunks.
+     - sign-off run, port-register skew
+     - planned
+   * - R1
+     - A cfg reset clears the bridge while a write request is inside the core's synchronizer, so the core writes
+       cleared or mixed data to an address the host never named. A core reset likewise clears read data that is
+       already on its way back with a valid acknowledge.
+     - high
+     - Address, write flag, write data and read data sit in hold registers without reset on their source side,
+       loaded only for a new request or by a read.
+     - ``test=registers``
+     - planned
+   * - R2
+     - An early candidate that the flag search rejects blocks a stronger later one for the same burst as a
+       duplicate, so the burst is lost. With mere overlap, the rejected candidate also causes an update
+       descriptor for a burst the demodulator never received.
+     - high
+     - The per-stream table that pairing and duplicate removal use holds only bursts whose descriptor has been
+       sent.
+     - ``test=strong``, ``test=pairs``
+     - planned
+   * - R3
+     - A candidate that passed the array's stale check waits in front of the flag search during a long
+       descriptor stall while the ring is overwritten. The flag search then reads samples 48 symbols newer and
+       can send a false descriptor.
+     - high
+     - The flag search checks the stream's 24-bit count against its window before and after its ring reads and
+       drops the candidate as stale.
+     - ``test=drops``
+     - planned
+   * - R4
+     - A chip met5 grid with the stated 100 um pitch can leave the 76 um channel B without a crossing (pairs at
+       y = 930 and 1,030 um). The IR result signed off with a crossing at y = 980 um then does not cover the chip.
+     - medium
+     - Absolute met5 positions relative to the block origin, at least one VDD and one VSS strap over each
+       channel, stated in the integration notes and used as the sign-off feed points.
+     - sign-off run, static IR drop
+     - planned

@@ -1,0 +1,371 @@
+=======================================
+AIS burst detector: ports and registers
+=======================================
+
+The block has three functional ports. Samples come in on the west edge through a valid/ready port on
+``clk_core``, descriptors leave on the east edge through a second valid/ready port on ``clk_core``, and the
+registers are reached from the south edge through a four-phase request/acknowledge port on ``clk_cfg``. This
+document gives everything that can be seen at those ports, fully enough to verify the block from them. The
+contents of the descriptor and the arithmetic behind it are in ``doc/specification.rst``.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 7 7 10 62
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 80 MHz
+   * - ``clk_cfg``
+     - in
+     - 1
+     -
+     - register port clock, 25 MHz, asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - in
+     - 1
+     -
+     - core reset, active low, asserted asynchronously
+   * - ``rst_cfg_n``
+     - in
+     - 1
+     -
+     - register port reset, active low, asserted asynchronously
+   * - ``in_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - a beat is offered
+   * - ``in_ready``
+     - out
+     - 1
+     - ``clk_core``
+     - the block takes a beat (straight from a register)
+   * - ``in_data``
+     - in
+     - 32
+     - ``clk_core``
+     - [7:0] I and [15:8] Q of the first sample, [23:16] I and [31:24] Q of the second, two's complement
+   * - ``in_tag``
+     - in
+     - 5
+     - ``clk_core``
+     - stream, beam * 4 + channel
+   * - ``desc_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - a descriptor is offered (register)
+   * - ``desc_ready``
+     - in
+     - 1
+     - ``clk_core``
+     - the demodulator takes a descriptor
+   * - ``desc_data``
+     - out
+     - 64
+     - ``clk_core``
+     - descriptor (register)
+   * - ``cfg_req``
+     - in
+     - 1
+     - ``clk_cfg``
+     - request level
+   * - ``cfg_we``
+     - in
+     - 1
+     - ``clk_cfg``
+     - 1 write, 0 read
+   * - ``cfg_addr``
+     - in
+     - 8
+     - ``clk_cfg``
+     - word address
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - ``clk_cfg``
+     - write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - ``clk_cfg``
+     - acknowledge level (register)
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - ``clk_cfg``
+     - read data (register)
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, also the test enable of every clock gate
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - 1 bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 9
+     -
+     - scan chain inputs, eight on ``clk_core`` and one on ``clk_cfg``
+   * - ``scan_out``
+     - out
+     - 9
+     -
+     - scan chain outputs
+
+The top has one parameter, ``ARRAY_ROWS`` (default 4). The array has two columns and ``2*ARRAY_ROWS`` cells,
+and the ``ID`` register reports the cell count. In the functional mode ``scan_en`` and ``test_mode`` are held
+low. The block treats all 32 streams alike, so the channel order within a beam is the channelizer's choice.
+
+Intake handshake
+================
+
+A beat transfers on a rising edge of ``clk_core`` at which ``in_valid`` and ``in_ready`` are both high. The
+channelizer must not wait for ``in_ready`` before raising ``in_valid``, and it holds ``in_data`` and ``in_tag``
+while ``in_valid`` waits. Beat ``b`` of a stream carries that stream's samples ``2b`` (low half) and ``2b+1``.
+
+``in_ready`` comes from a register and reflects a two-entry skid buffer, so two beats can be taken on
+consecutive edges. It then stays low until the coarse lane takes a beat from the buffer, which it does at least
+once every 20 cycles. The channelizer brings one beat per 130.2 cycles on average, so the port keeps up with it
+with a wide margin. A stalled descriptor port never lowers ``in_ready``.
+
+``in_ready`` is low while ``rst_core_n`` is asserted and until the coarse sweep after it has ended, about 515
+cycles after the release.
+
+Descriptor handshake
+====================
+
+A descriptor transfers on a rising edge of ``clk_core`` at which ``desc_valid`` and ``desc_ready`` are both high.
+``desc_valid`` and ``desc_data`` come from registers. ``desc_valid`` never waits for ``desc_ready``, and
+``desc_data`` is stable while ``desc_valid`` waits. The demodulator may raise or lower ``desc_ready`` at any time,
+also depending on ``desc_valid``.
+
+``desc_ready`` drives the load enable of the output register directly. The register loads the next descriptor
+from the four-entry FIFO on an edge at which ``desc_valid`` is low or ``desc_ready`` is high, so descriptors can
+leave on consecutive edges, and each leaves exactly once however ``desc_ready`` toggles. After a transfer that
+empties the FIFO, ``desc_valid`` drops.
+
+A burst descriptor for the second burst of an overlapping pair is followed by an update descriptor (kind 1) for
+the first burst. While ``desc_ready`` is low the block backs up internally and drops candidates rather than
+samples, and the counters record the drops.
+
+``desc_valid`` is low while ``rst_core_n`` is asserted and until the sweep after it has ended. A descriptor that
+is waiting in the output register when the core reset is asserted is lost.
+
+Register handshake
+==================
+
+The register port is a four-phase handshake on levels, sampled on ``clk_cfg``:
+
+#. With ``cfg_ack`` low, the host drives ``cfg_we``, ``cfg_addr`` and, for a write, ``cfg_wdata``, and raises
+   ``cfg_req``. It holds all of them until it sees ``cfg_ack`` high.
+#. The block performs the access in the core and raises ``cfg_ack``. For a read, ``cfg_rdata`` holds the read
+   word from the edge that raises ``cfg_ack``.
+#. The host drops ``cfg_req``.
+#. The block drops ``cfg_ack``, and the host may then start the next access.
+
+The bridge takes the request on the first ``clk_cfg`` edge at which ``cfg_req`` is high and both ``cfg_ack`` and
+the synchronized core acknowledge are low. The request then crosses to ``clk_core`` through two flops, the core
+performs the access, and the acknowledge crosses back through two flops. ``cfg_ack`` therefore rises three or four
+``clk_cfg`` edges after the one that takes the request, and the release takes about as long again. The host must
+wait for the levels and not count cycles. ``cfg_rdata`` has a meaning only for a read while ``cfg_ack`` is high,
+and the host must ignore it at other times.
+
+While the core is in reset or sweeping its coarse state, the core performs no access, so ``cfg_ack`` stays low
+and the request waits.
+
+Registers
+=========
+
+Addresses are word addresses and every register is 32 bits wide. Bits outside the listed fields read 0 and
+ignore writes. Reads of unmapped addresses return 0, and writes to read-only or unmapped addresses are ignored.
+No read has a side effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 16 14 44
+
+   * - addr
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - ``0x41495308``
+     - [31:8] ``0x414953``, [7:0] cells (``2*ARRAY_ROWS``, 8 at the default)
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - ``0x00000001``
+     - [0] ``detect_enable``
+   * - 0x02
+     - ``THRESHOLD``
+     - RW
+     - ``0x00380107``
+     - [9:0] ``threshold_total`` (263), [25:16] ``threshold_flag`` (56)
+   * - 0x03
+     - ``PAIR_BOUND``
+     - RW
+     - ``0x00000333``
+     - [9:0] pair bound, Q10 (819, about 0.8)
+   * - 0x04
+     - ``STATUS``
+     - RO
+     -
+     - [0] sweep done, [1] candidate queue empty, [2] descriptor output empty
+   * - 0x05
+     - ``ARRAY_CYCLES``
+     - RO, a write clears the maximum
+     - 0
+     - [9:0] cycles of the last candidate in the array, [25:16] maximum since reset or clear
+   * - 0x08
+     - ``CANDIDATES``
+     - counter
+     - 0
+     - candidates pushed by the coarse lane, including those the full queue drops
+   * - 0x09
+     - ``QUEUE_DROPS``
+     - counter
+     - 0
+     - candidates dropped because the queue was full
+   * - 0x0A
+     - ``STALE_DROPS``
+     - counter
+     - 0
+     - stale candidates dropped by the array and by the flag search
+   * - 0x0B
+     - ``FLAG_DROPS``
+     - counter
+     - 0
+     - candidates with no flag at any offset
+   * - 0x0C
+     - ``DUPLICATE_DROPS``
+     - counter
+     - 0
+     - candidates dropped as duplicates of a sent burst
+   * - 0x0D
+     - ``DESCRIPTORS``
+     - counter
+     - 0
+     - burst descriptors sent (update descriptors are not counted)
+   * - 0x10
+     - ``SCRATCH``
+     - RW
+     - 0
+     - [31:0] free for the host
+
+The ``THRESHOLD`` reset value is the setting tuned with the reference model, in which it pushes fewer than one
+candidate in 10^5 beats of noise.
+
+A counter holds 16 bits in [15:0] and saturates at ``0xFFFF``. A write of any value clears it. ``STALE_DROPS``
+counts both of its sources, so a stale drop in the array and one in the flag search on the same cycle add two.
+``ARRAY_CYCLES`` [9:0] counts from the array's acceptance of a candidate to its result or stale drop, saturating
+at 1,023, and it is updated for every candidate.
+
+``STATUS`` [0] always reads 1, because no access is served before the sweep ends. ``STATUS`` [1] is 1 when no
+record is held in the queue or in the register that offers the head record to the array. ``STATUS`` [2] is 1 when
+the descriptor FIFO is empty and ``desc_valid`` is low.
+
+Requests that meet
+==================
+
+These are the places where two requests can meet on one address or resource, with the outcome in each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests
+     - outcome
+   * - ring write and a ring read in the same macro and cycle
+     - The write goes first and the reader waits one cycle with its request held. The reader's result does not
+       change, only its timing.
+   * - the fine correlator's and the flag search's reads in the same macro and cycle
+     - The fine correlator goes first and the flag search waits.
+   * - a ring write and a later read of the same beat
+     - A read granted in the cycle after the write or later returns the new beat. A read of a beat that is no
+       longer held returns zero, and the 24-bit stale checks drop the candidate.
+   * - register write and a counter event on the same cycle
+     - The write wins and the counter reads 0 afterwards. The event is not counted.
+   * - write to ``ARRAY_CYCLES`` and a new array count on the same cycle
+     - The write wins and the maximum reads 0. The last-candidate field takes the new count.
+   * - register access while ``rst_core_n`` is asserted or the sweep runs
+     - The request is held (``cfg_ack`` stays low) and served once the sweep has ended.
+   * - register access while ``rst_cfg_n`` is asserted
+     - The bridge ignores the request. If the host still holds ``cfg_req`` high after the release, the bridge takes
+       it as a new request as soon as the synchronized acknowledge is low, and serves it once.
+   * - cfg reset while a request is crossing to the core
+     - The address, write flag and write data sit in hold registers without reset, which keep their values. The
+       core either performs the access with its own address and data or does not perform it at all. It never
+       writes cleared data or another address. ``cfg_ack`` for that request is lost, and a host that holds
+       ``cfg_req`` high gets the access again after the release. A repeated write stores the same value and a
+       repeated read has no side effect. A repeated counter clear also clears the events counted in between.
+   * - core reset while a request is crossing, or after the core acknowledged it
+     - ``ack_level`` drops. If the bridge has not yet caught the acknowledge, the request, still high, is served
+       again after the sweep with the data in the bridge's hold registers, so a write lands after the reset and
+       reads back. If the acknowledge was already in the ``clk_cfg`` synchronizer, ``cfg_ack`` still rises and the
+       access counts as done before the reset, so a written register then holds its reset value. The core's
+       read data sits in a hold register without reset, so the bridge never takes cleared read data with a
+       valid ``cfg_ack``. Registers have no read side effects, so a repeated access is harmless.
+   * - a beat offered during a core reset or the sweep
+     - Not taken, since ``in_ready`` is low.
+   * - a descriptor waiting in the output register at a core reset
+     - Lost. ``desc_valid`` drops with the reset.
+   * - a candidate pushed while the queue is full
+     - The new candidate is dropped and counted in ``QUEUE_DROPS``. The records already in the queue are kept in
+       FIFO order.
+
+Port timing budgets
+===================
+
+The port budgets are external delays on the port's own clock, counted from the mean clock arrival at the
+block's port registers. The figure left inside the block is for the slow corner, before the 5% derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 12 12 12 14
+
+   * - port
+     - signals
+     - clock
+     - input delay
+     - output delay
+     - left inside
+   * - intake
+     - ``in_valid``, ``in_data``, ``in_tag``, ``in_ready``
+     - ``clk_core``
+     - 8.1 ns
+     - 8.1 ns
+     - about 4.0 ns
+   * - descriptor
+     - ``desc_valid``, ``desc_ready``, ``desc_data``
+     - ``clk_core``
+     - 5.0 ns
+     - 5.0 ns
+     - about 7.1 ns
+   * - register
+     - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``, ``cfg_rdata``
+     - ``clk_cfg``
+     - 18 ns
+     - 18 ns
+     - about 21.6 ns
+
+The figure left inside is the period less the external delay and the 0.375 ns setup uncertainty. Every intake
+input goes straight into a register at the west edge and ``in_ready`` leaves straight from one, because 4 ns is
+little more than a wire across the channel mouth and a flop setup. The resets are asynchronous and the scan ports
+are timed only in shift mode, with both clocks at 20 MHz.

@@ -1,0 +1,983 @@
+==============================
+AIS burst detector: the design
+==============================
+
+The AIS burst detector sits between the channelizer and the demodulator of the VDES receiver. It takes 32
+sample streams (eight beams by four GMSK channels) and sends one 64-bit descriptor for every AIS burst whose
+training sequence and start flag it confirms. It is one flat block in sky130hd with nine SRAM macros and about
+38,000 standard cells, clocked at 80 MHz (``clk_core``) with a 25 MHz register port (``clk_cfg``).
+
+This document is the specification of the block. The ports, their handshakes and the register map are
+specified in ``doc/interface.rst``, and the chip-level view is in ``doc/integration.rst``. All arithmetic here is
+exact integer arithmetic, and the reference model (``model/``) and the RTL must give bit-identical descriptors
+for the same input beats. The order of descriptors across streams may differ.
+
+Notation
+========
+
+We use these conventions throughout:
+
+* ``>>`` on a signed value is an arithmetic shift, so it rounds towards minus infinity.
+* ``a mod 2^k`` is always in ``0 .. 2^k - 1``, also for a negative ``a``.
+* ``mag(re, im) = max(|re|, |im|) + (min(|re|, |im|) >> 1)``.
+* ``sign(v)`` is +1 for a positive and -1 for a negative value.
+* ``conj`` is the complex conjugate, and a complex value is written as a pair (re, im).
+* A "beat" is one intake transfer, two consecutive complex samples of one stream.
+
+Data flow
+=========
+
+Every stream delivers 38,400 complex 8-bit samples a second, four per 9,600-baud symbol. All 32 streams
+together bring 614,400 beats a second, one beat per 130.2 ``clk_core`` cycles on average.
+
+A beat passes through the block as follows:
+
+#. The intake takes the beat through a two-entry skid buffer.
+#. In the same cycle that the coarse lane accepts it, the beat is written to the sample ring, which holds the
+   last 96 beats (48 symbols) of every stream.
+#. The coarse lane correlates the stream's one-symbol differential products against the AIS training sequence
+   and start flag under nine Doppler hypotheses. When both the whole-pattern metric and its flag part pass their
+   thresholds, it pushes a two-word candidate record into the candidate queue.
+#. The fine correlator takes one candidate at a time, reads its 128-sample window from the ring and correlates
+   it against 32 frequency-rotated references on a grid of timing, frequency and polarity.
+#. The best grid point goes to the joint estimator and the flag search side by side. The joint estimator works
+   out the amplitude, jointly with the stream's last sent burst when the two overlap. The flag search reads the
+   samples around the predicted flag again, demodulates them differentially and looks for the HDLC flag.
+#. A confirmed burst leaves as a descriptor through a four-entry FIFO on the east port.
+
+A stalled descriptor port backs up the flag search, the array and the candidate queue. It never backs up the
+intake, because the channelizer's samples cannot wait. A long stall therefore ends in queue overflow and stale
+drops, which are counted.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 36 14 10
+
+   * - unit
+     - modules
+     - function
+     - macros
+     - cells (plan)
+   * - intake and sample ring
+     - ``intake``, ``sample_ring``
+     - skid buffer, per-stream counts, ring writes, read arbitration
+     - ``ring0`` .. ``ring5`` (512x32)
+     - 2,500
+   * - coarse detector
+     - ``coarse_detector``
+     - differential products, nine hypotheses, running sums, thresholds
+     - ``coarse0``, ``coarse1`` (512x32)
+     - 6,000
+   * - candidate queue
+     - ``candidate_queue``
+     - FIFO of 128 candidate records
+     - ``queue`` (256x32)
+     - 600
+   * - fine correlator
+     - ``fine_correlator``, ``mac_cell``
+     - 2 x ``ARRAY_ROWS`` complex MAC array, reference generator, peak search
+     - none
+     - 19,000
+   * - joint estimator
+     - ``joint_estimator``
+     - single and joint amplitudes
+     - none
+     - 4,500
+   * - flag search
+     - ``flag_search``
+     - differential demodulation, NRZI decoding, flag match, last-burst table
+     - none
+     - 2,500
+   * - descriptor output
+     - ``descriptor_out``
+     - four-entry FIFO and the east port register
+     - none
+     - 600
+   * - registers
+     - ``register_file``, ``cfg_bridge``
+     - register file on ``clk_core``, four-phase bridge on ``clk_cfg``
+     - none
+     - 2,300
+
+The cell figures are the plan's estimates at 8 array cells, 38,000 in all. Only the wrappers ``sram_512x32``,
+``sram_256x32``, ``clock_gate``, ``sync_2ff`` and ``reset_sync`` instantiate kit cells or macros. Inside each SRAM
+wrapper the macro instance is named ``macro``.
+
+The SRAM wrappers
+-----------------
+
+Each wrapper registers enable, write enable, address and write data (without reset) and drives port 0 of the
+macro from those registers. Port 1 is tied off. An output register captures the macro's data on the edge after
+a read and holds it until the next read. A read presented in cycle c gives ``read_data`` in cycle c+3. A write
+presented in cycle c lands at the end of cycle c+1, and a read presented in cycle c+1 or later returns the new
+word. The contents are unknown at power-up, and no macro is cleared by reset except the two coarse macros,
+which the coarse lane sweeps.
+
+Clocks and resets
+=================
+
+``clk_core`` (80 MHz, 12.5 ns) clocks everything except the bridge half of the register port, which runs on
+``clk_cfg`` (25 MHz, 40 ns). The two clocks are asynchronous. In scan shift mode both run at 20 MHz and are
+timed apart.
+
+Each domain has its own active-low reset, asserted asynchronously and released through ``reset_sync`` (two
+flops cleared by the raw reset, D tied high). With ``test_mode`` high the raw reset goes straight through, so
+scan controls the resets from the pins.
+
+The register request crosses from ``clk_cfg`` to ``clk_core`` as a level (``req_level``) through ``sync_2ff``, and
+the acknowledge comes back the same way (``ack_level``). Address, write flag and write data sit in hold registers
+in the bridge, and the read data sits in a hold register in the register file. None of the hold registers has a
+reset. Each is loaded only for a new request (bridge) or by a read (register file), so it is stable whenever
+the level that qualifies it is in flight.
+
+A core reset alone (``rst_core_n``) does the following:
+
+* Every core register returns to its reset value. Stream counts and ring fills go to zero, so the ring reads
+  as empty although its macros are not cleared. The queue, the array, the joint estimator, the flag search's
+  four-entry table and last-burst table, and the descriptor FIFO are emptied. A descriptor that was offered and
+  not taken is lost.
+* The register file returns to the reset values of the register map, counters included.
+* After release the coarse lane sweeps both coarse macros (1,024 words, written in parallel in 512 cycles).
+  ``in_ready``, ``desc_valid`` and ``cfg_ack`` stay low until the sweep ends, so no port accepts a transfer
+  while the logic behind it is in reset.
+* Sample indices restart at zero for every stream.
+* ``ack_level`` drops. A register request whose level is still high is served after the sweep with the data in
+  the bridge's hold registers. The bridge itself is not disturbed.
+
+A cfg reset alone (``rst_cfg_n``) drops ``req_level`` and ``cfg_ack`` and returns the bridge to idle. The hold
+registers keep their values. The data path, the register contents and the descriptors are not affected. A
+request that the core had already seen is completed in the core with its own data, and a request that it had
+not yet seen is never performed. The bridge takes no new request until the synchronized acknowledge is low.
+The exact outcomes at the register port are listed in ``doc/interface.rst``.
+
+Samples and the sample ring
+===========================
+
+Every stream counts its samples from zero after a core reset, modulo 2^24. Beat ``b`` of a stream holds samples
+``2b`` (low half of ``in_data``) and ``2b+1``. A stream's ``count`` is the number of samples received (twice the
+number of beats), 24 bits wide, and beat indices are 23 bits wide.
+
+The ring keeps, per stream, the number of beats received (23 bits) and a fill count (valid beats, saturating at
+96). Both are cleared by a core reset. Beat ``b`` of stream ``s`` is stored in slot ``k = b mod 96``, in macro
+``ring[k mod 6]`` at address ``s*16 + k/6`` (integer division). Because 96 is 3 x 32, the slot can be formed as
+``k = 32*((b >> 5) mod 3) + (b mod 32)``. One ring word is one beat, exactly as it arrived on ``in_data``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - field
+   * - [7:0]
+     - I of sample ``2b``, two's complement
+   * - [15:8]
+     - Q of sample ``2b``
+   * - [23:16]
+     - I of sample ``2b+1``
+   * - [31:24]
+     - Q of sample ``2b+1``
+
+A reader that walks one stream's window touches each macro once every six beats, so a write can collide with
+at most one reader access. A read of beat ``b`` returns zero data unless the beat is held, that is unless
+``(beats - 1 - b) mod 2^23 < fill`` at the grant. Samples outside the ring therefore read as zero everywhere.
+
+Only port 0 of each macro is used. In any cycle the ring write has priority over both readers, and read port 0
+(fine correlator) has priority over read port 1 (flag search). A losing reader keeps its request and waits. A
+write goes to its macro one cycle after the intake handshake. A granted read returns its data exactly
+``RD_LATENCY = 4`` cycles after the grant, in grant order. The count seen by the three lookups changes in the
+cycle after the write, and a read of the new beat granted from that cycle on returns the new word.
+
+Coarse detector
+===============
+
+The coarse lane handles one beat at a time and takes at most 20 cycles a beat, against 130.2 available. It
+evaluates two sample phases per symbol (the first sample of each beat) and leaves the full timing resolution to
+the fine correlator. The nine hypotheses ``h_idx = 0 .. 8`` stand for a Doppler shift of ``(h_idx - 4)`` kHz.
+Derotating by ``h`` kHz and then forming the one-symbol differential product equals forming the plain product and
+rotating it by a constant of 37.5 degrees per kHz, so the lane forms the product once and rotates it nine times.
+
+Arithmetic
+----------
+
+For a beat of stream ``s`` with beat index ``b`` we define the phase ``p = b mod 2`` and the symbol index
+``t = b >> 1``. The evaluated sample ``x`` is the first sample of the beat (bits [15:0]), and ``y`` is the first
+sample of beat ``b-2`` of the same stream, taken from the beat history. The lane then does the following, in
+order:
+
+#. Differential product ``d = x * conj(y)``::
+
+      d_re = xi*yi + xq*yq
+      d_im = xq*yi - xi*yq
+
+#. Quantization of ``d`` to ``q = (qi, qq)`` with each component in {-3, -1, +1, +3}. The magnitudes are (3, 1)
+   if ``8*|d_im| < 5*|d_re|``, else (1, 3) if ``5*|d_im| > 8*|d_re|``, else (1, 1). A component is negative when
+   the corresponding component of ``d`` is below zero, and zero counts as positive. A component is coded in
+   two bits ``{sign, big}`` (sign 1 for negative, big 1 for magnitude 3), and a history entry is the four bits
+   ``{qi code, qq code}``.
+
+#. Rotation. With the tables::
+
+      C = [-4, -2,  1,  4,  5,  4,  1, -2, -4]
+      S = [-3, -5, -5, -3,  0,  3,  5,  5,  3]
+
+   indexed by ``h_idx``, the rotated value is ``v_h(q) = qq*C[h] - qi*S[h]``. ``(C, S)`` is about 5 times the
+   cosine and sine of the phase that ``h`` kHz adds over one symbol, so ``v_h`` is the imaginary part of ``q``
+   derotated by it. Because a quantized product never has both magnitudes 3, ``|v_h| <= 17``. The scale of 5
+   separates 0 Hz from +/-1 kHz, which a scale of 3 cannot do because it gives ``C = 3`` for all three.
+
+#. History. Each (stream, phase) keeps the last 32 quantized products. Entry 0 is the newest (symbol ``t-1``)
+   and entry 31 the oldest (symbol ``t-32``), as they stand before this beat's update.
+
+#. Running sums. Each (stream, hypothesis, phase) keeps four 8-bit signed sums ``R_0 .. R_3``. The beat updates
+   one of them::
+
+      R_(t mod 4) += v_h(entry 7) - v_h(entry 31)
+
+   Entry 7 is symbol ``t-8`` and entry 31 is symbol ``t-32``. After the update each ``R_m`` is the sum of
+   ``v_h`` over the six symbols ``u`` with ``u mod 4 = m`` in ``t-31 .. t-8``, the training part of the pattern.
+   It therefore stays within -102 .. 102 and never wraps, and ``|M|`` below stays within 544.
+
+#. Pattern metric. The training levels are ``P = [-1, -1, +1, +1]`` by pattern symbol ``k mod 4`` (``k = 0 .. 23``)
+   and the flag levels are ``b_24 .. b_31 = [-1, -1, -1, -1, -1, -1, -1, +1]``. Pattern symbol ``k`` is stream
+   symbol ``t - 31 + k``, so with the sums after the update::
+
+      T(h) = sum over m = 0..3 of  P[(m - t + 31) mod 4] * R_m(h)
+      F(h) = sum over i = 0..7 of  b_(24+i) * v_h(symbol t-7+i)
+      M(h) = T(h) + F(h)
+
+   Symbol ``t`` is the current ``q`` and symbols ``t-7 .. t-1`` are history entries 6 .. 0.
+
+#. Best hypothesis. We take the ``h_idx`` with the largest ``|M|``, and on a tie the lowest ``h_idx``. With
+   ``sgn = +1`` if ``M >= 0`` and -1 otherwise, the polarity is ``pol = (M < 0)``.
+
+   Note that ``C`` and ``S`` at ``h_idx + 5`` are the negatives of those at ``h_idx`` for ``h_idx = 0 .. 3``
+   (the two rotations are 187.5 degrees apart), so ``|M|`` always ties between them and the lane picks
+   ``h_idx = 0 .. 3`` with the opposite polarity. The inverted reading of the fine grid for ``h_idx`` covers the
+   frequency of ``h_idx + 5``, so no burst is lost by this.
+
+#. Push. A candidate is pushed when ``detect_enable`` is set, ``|M| >= threshold_total``,
+   ``sgn*F >= threshold_flag`` and the candidate is not suppressed. The stream's last-push word suppresses it
+   when that word is valid, ``(b - b_last) mod 2^21 <= 8`` and ``|M| <= |M_last|``. A stronger candidate within
+   the 8 beats is pushed. Every push rewrites the last-push word with ``b mod 2^21`` and ``|M|``, also when the
+   queue then drops the record.
+
+#. Write-back. The history shifts by one (the new entry 0 is ``q``), and the sums, history and beat history are
+   written back.
+
+The state is updated on every beat, whether or not ``detect_enable`` is set, so detection starts without a
+warm-up when it is enabled. The suppression window is compared modulo 2^21 beats, so a candidate that comes 2^21
+to 2^21 + 8 beats (about 109 s) after the stream's last push, with no push in between, is also suppressed unless
+it is stronger. We accept this.
+
+The flag threshold is what keeps a burst from triggering early. The training repeats every four symbols after
+NRZI, so four symbols before the flag ends the whole-pattern correlation already reaches 0.73 of its peak,
+while the flag part agrees in only 2 of its 8 symbols there. The sign of ``M`` carries the NRZI start level,
+because inverted levels negate every differential product and would otherwise look like a 4.8 kHz shift.
+
+Coarse state
+------------
+
+The state takes 896 words, plus 32 last-push words, in the 1,024 words of ``coarse0`` and ``coarse1``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - state
+     - words
+     - layout
+   * - running sums, per stream, hypothesis and phase
+     - 576
+     - byte ``m`` (bits [8m+7:8m]) is ``R_m``, signed
+   * - history, per stream and phase, 32 entries of 4 bits
+     - 256
+     - history word ``w`` holds entries ``8w .. 8w+7``, entry ``8w+j`` in bits [4j+3:4j] with the ``qi`` code in
+       its high two bits
+   * - beat history, per stream and phase
+     - 64
+     - the first sample of the last beat of phase ``p`` in bits [15:0] (I in [7:0]), zero in [31:16]
+   * - last push, per stream
+     - 32
+     - bit 31 valid, [30:21] ``|M_last|``, [20:0] ``b_last`` (beat index mod 2^21)
+
+The address is ``a = s*16 + p*8 + i``. The hypotheses alternate between the macros, so that a read and the
+write-back of an earlier hypothesis go to different macros:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - ``i``
+     - ``coarse0``
+     - ``coarse1``
+   * - 0
+     - sums, ``h_idx`` 0
+     - sums, ``h_idx`` 1
+   * - 1
+     - sums, ``h_idx`` 2
+     - sums, ``h_idx`` 3
+   * - 2
+     - sums, ``h_idx`` 4
+     - sums, ``h_idx`` 5
+   * - 3
+     - sums, ``h_idx`` 6
+     - sums, ``h_idx`` 7
+   * - 4
+     - sums, ``h_idx`` 8
+     - history word 2
+   * - 5
+     - history word 0
+     - history word 3
+   * - 6
+     - history word 1
+     - last push (``p = 0`` slot only, unused for ``p = 1``)
+   * - 7
+     - beat history
+     - unused
+
+After a core reset the sweep writes all 1,024 words. History, beat history and last-push words become zero
+(code 0 is the quantized value (+1, +1), and a zero last-push word is invalid). Each running-sum byte becomes
+``6*v_h(code 0) = 6*(C[h] - S[h])``, the value of six reset history entries, so the sums agree with the history
+from the first beat. Every byte of a sum word is the same:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30
+
+   * - ``h_idx``
+     - byte
+     - word
+   * - 0
+     - -6
+     - ``0xFAFAFAFA``
+   * - 1
+     - 18
+     - ``0x12121212``
+   * - 2
+     - 36
+     - ``0x24242424``
+   * - 3
+     - 42
+     - ``0x2A2A2A2A``
+   * - 4
+     - 30
+     - ``0x1E1E1E1E``
+   * - 5
+     - 6
+     - ``0x06060606``
+   * - 6
+     - -24
+     - ``0xE8E8E8E8``
+   * - 7
+     - -42
+     - ``0xD6D6D6D6``
+   * - 8
+     - -42
+     - ``0xD6D6D6D6``
+
+The unused words are written with zero as well. ``sweep_done`` rises when the sweep ends and stays high until
+the next core reset.
+
+Candidate record
+----------------
+
+A candidate is two 32-bit words. Entry ``e`` of the queue occupies addresses ``2e`` and ``2e+1`` of the 256x32
+macro, so the macro holds 128 records. The queue's output register, which offers the head record to the array,
+holds one more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - word
+     - bits
+     - field
+   * - 0
+     - [31:27]
+     - stream
+   * - 0
+     - [26:23]
+     - ``h_idx``
+   * - 0
+     - [22]
+     - phase ``p``
+   * - 0
+     - [21]
+     - ``pol``
+   * - 0
+     - [20:11]
+     - ``|M|``
+   * - 0
+     - [10:0]
+     - zero
+   * - 1
+     - [31:24]
+     - zero
+   * - 1
+     - [23:0]
+     - ``n0 = 2b mod 2^24``, the index of the evaluated sample
+
+The queue is a FIFO. A push into a full queue drops the new record and pulses ``queue_drop_event``.
+
+Reference tables
+================
+
+``scripts/gen_tables.py`` generates ``rtl/pattern_rom.sv``, ``rtl/sincos_rom.sv`` and ``model/tables.py`` from
+the same definitions, so the model and the RTL use identical tables.
+
+``pattern_rom`` maps the sample index ``n = 0 .. 127`` to ``phi[n]``, the phase of the 32-symbol pattern (24
+training and 8 flag symbols, levels as for the coarse lane). The modulation is GMSK with BT 0.4 and modulation
+index 0.5, so a level of +1 advances the phase by pi/2 per symbol. Sample ``n`` lies at ``(n+1)*T/4`` from the
+pattern start. The symbols before the pattern are taken at level +1 and those after it at level 0 (the data that
+follows the flag is unknown, so its mean is used). The phase is relative to the pattern start, in units of
+2*pi/1024, rounded half away from zero and then taken modulo 1024.
+
+``sincos_rom`` maps an angle ``a = 0 .. 255`` (units of 2*pi/256) to ``round(63*cos(2*pi*a/256))`` and
+``round(63*sin(2*pi*a/256))``, rounded half away from zero, as 7-bit signed values.
+
+The NCO step for a frequency ``f`` in units of 25 Hz is a 16-bit phase increment per sample::
+
+   step(f) = floor((f*128 + 1) / 3)
+
+This is ``f*65536/1536`` rounded to the nearest integer, since one unit at 38,400 samples a second is 1/1536 of a
+cycle per sample.
+
+The reference for a frequency ``f`` and polarity ``pol`` is::
+
+   phase_n = ((pol ? -phi[n] : phi[n]) * 64 + n*step(f)) mod 2^16
+   angle_n = phase_n >> 8
+   ref[n]  = (cos_value, sin_value) of sincos_rom(angle_n),  n = 0 .. 127
+
+Fine correlator
+===============
+
+Frequencies in the fine correlator are in units of 25 Hz. A candidate brings ``(h_idx, pol_c, n0)`` and is
+evaluated on a grid of 32 points ``q = 0 .. 31``, eight frequencies by four timings. The frequency point is
+``fp = q >> 2`` and the timing index ``ti = q & 3``. The window of point ``q`` ends at sample
+``e = n0 - 2 + ti``, so the grid covers window ends ``n0 - 2 .. n0 + 1``.
+
+Fine grid
+---------
+
+With ``fh = 40*(h_idx - 4)`` (the coarse hypothesis in 25 Hz units) the eight frequency points are:
+
+* for ``h_idx = 4``, ``f = -21, -15, -9, -3, 3, 9, 15, 21`` for ``fp = 0 .. 7``, all with ``pol = pol_c``.
+* for any other ``h_idx``, with ``fa = fh - 192*sign(fh)`` (the frequency at which the inverted reading puts
+  the burst), ``f = fh - 15, fh - 5, fh + 5, fh + 15`` with ``pol_c`` for ``fp = 0 .. 3`` and
+  ``f = fa - 15, fa - 5, fa + 5, fa + 15`` with the inverted polarity for ``fp = 4 .. 7``.
+
+The points 192 units apart are the two NRZI polarity readings. Inverted levels negate every differential
+product, which the coarse lane cannot tell from a shift of 4.8 kHz. For ``h_idx = 4`` the other reading would
+lie at +/-4.8 kHz, outside the +/-4 kHz range, so that hypothesis spends all eight points on frequency. The
+points of one reading are 10 units (250 Hz) apart, because a coherent sum over 128 samples (3.33 ms) has its
+first null at 300 Hz. The full grid, in 25 Hz units:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 38 38
+
+   * - ``h_idx``
+     - ``fh``
+     - ``fp`` 0 .. 3, ``pol_c``
+     - ``fp`` 4 .. 7, inverted
+   * - 0
+     - -160
+     - -175, -165, -155, -145
+     - 17, 27, 37, 47
+   * - 1
+     - -120
+     - -135, -125, -115, -105
+     - 57, 67, 77, 87
+   * - 2
+     - -80
+     - -95, -85, -75, -65
+     - 97, 107, 117, 127
+   * - 3
+     - -40
+     - -55, -45, -35, -25
+     - 137, 147, 157, 167
+   * - 4
+     - 0
+     - -21, -15, -9, -3
+     - 3, 9, 15, 21 (``pol_c``)
+   * - 5
+     - 40
+     - 25, 35, 45, 55
+     - -167, -157, -147, -137
+   * - 6
+     - 80
+     - 65, 75, 85, 95
+     - -127, -117, -107, -97
+   * - 7
+     - 120
+     - 105, 115, 125, 135
+     - -87, -77, -67, -57
+   * - 8
+     - 160
+     - 145, 155, 165, 175
+     - -47, -37, -27, -17
+
+Correlation and peak
+--------------------
+
+For every point, with ``x`` the 8-bit samples of the stream and ``ref`` the reference of the point's ``(f, pol)``::
+
+   C(q) = sum over n = 0..127 of  x[e - 127 + n] * conj(ref[n])
+   re += xi*ref_re + xq*ref_im
+   im += xq*ref_re - xi*ref_im
+
+The accumulators are 24 bits wide and cannot overflow (at most 128 x 2 x 128 x 63 in magnitude). Samples that
+the ring does not hold read as zero.
+
+The best point is the one with the largest ``mag(C(q))``, and on a tie the lowest ``q``, whatever order the
+passes run in. Its neighbours are ``m_prev`` and ``m_next``, the magnitudes at ``ti - 1`` and ``ti + 1`` of the same
+frequency point, taken as zero outside ``0 .. 3``. The timing phase is ``2'b01`` if
+``m_next - m_prev > (mag >> 2)``, ``2'b11`` if ``m_prev - m_next > (mag >> 2)``, and ``2'b00`` otherwise, where
+``mag`` is the best point's magnitude.
+
+Stale check
+-----------
+
+The earliest sample of the grid is ``n0 - 129``, and the ring holds the last 192 samples of a stream. The array
+therefore calls a candidate stale when ``(count - n0) mod 2^24 > 63``, using the stream's count. It checks before
+the first ring read and again after the last. A stale candidate is dropped with ``stale_event`` and gives no
+result. The check uses the full 24-bit sample count, so it cannot alias after a long stall.
+
+Result
+------
+
+The array passes on: stream, ``e`` and ``(f, pol)`` of the best point (``f`` 9-bit signed), the timing phase,
+``c_re`` and ``c_im`` (24-bit signed), the magnitude (25 bits) and ``quality = min(63, |M| >> 3)`` from the
+candidate record. For the ``ARRAY_CYCLES`` register it reports the cycles each candidate spent in the array, from
+acceptance to result or drop, saturating at 1,023.
+
+Array mapping
+-------------
+
+The array has two columns and ``ARRAY_ROWS`` rows. Each ``mac_cell`` does a pipelined complex multiply and closes
+its 24-bit complex accumulate in one cycle. References flow down the columns and move one row a cycle, so a
+column is a frequency point. Samples flow across the rows, reaching both columns of a row, and move one row every
+two cycles. Each row therefore sees the samples one position later relative to the reference than the row
+above, so a row is a timing offset. This is the systolic arrangement of "Scalable Effort Hardware Design:
+Exploiting Algorithmic Resilience for Energy Efficiency", Section 5.1.
+
+A candidate is 32 points of 128 complex MACs, 4,096 MACs in all. At ``ARRAY_ROWS = 4`` (8 cells) the four rows
+are the four timings and the two columns two frequency points, so one pass covers eight points and four passes
+cover the grid. Pass ``k`` (0 .. 3) covers ``fp = 2k`` and ``2k + 1``, and row ``r`` computes timing index
+``ti = 3 - r``, because the lower rows see the samples later. Every pass streams the same 131 samples (128 plus
+three rows of offset) and needs a fill of ``ARRAY_ROWS + 1`` cycles. With the fill of each pass overlapped with
+the end of the one before, a candidate takes about 520 cycles. The limit is 576 cycles from leaving the queue to
+the result, uncontended.
+
+Another ``ARRAY_ROWS`` changes the time a candidate may take to ``4,608 / cells`` cycles (the limits hold
+``cycles x cells <= 4,608``). The plain row mapping cannot meet that, because the rows are exactly the four
+timings and the 32 points do not divide into whole passes at other sizes. A change of ``ARRAY_ROWS`` is therefore
+allowed only with a mapping that spreads the 4,096 MACs evenly over the cells, for example by splitting a point's
+window across two cells and adding their partial sums, and that mapping must be written into this section before
+the parameter changes. The RTL supports only ``ARRAY_ROWS = 4`` and stops elaboration on any other value.
+
+Clock gating
+------------
+
+Each array row has its own clock gate, enabled while the row holds work, and the array control has one more.
+An enable must be exact. When it is low, no register behind the gate may need to change.
+
+Joint estimator
+===============
+
+The flag search owns a per-stream table of the last sent burst descriptor, and the joint estimator reads it.
+An entry holds ``valid``, ``e1``, ``o1`` (the flag offset), ``f1``, ``pol1``, ``tp1``, ``c1`` and ``quality1``, and
+only a burst whose descriptor has been sent ever enters it. A candidate that the flag search rejects never becomes
+the first burst of a pair and never makes a later candidate a duplicate.
+
+For a new result (stream ``s``, ``e2``, ``f2``, ``pol2``, ``c2``) the estimator decides:
+
+* Pair, if the entry is valid and ``0 < (e2 - e1) mod 2^24 < 128``, so that the two patterns overlap.
+* Single otherwise, with ``amp = min(4095, mag(c2) >> 9)``.
+
+For a pair, with ``D = (e2 - e1) mod 2^24`` and the references ``ref1`` of ``(f1, pol1)`` and ``ref2`` of
+``(f2, pol2)`` as in the reference tables::
+
+   R_re = sum over n = D..127 of  r1re[n]*r2re[n-D] + r1im[n]*r2im[n-D]
+   R_im = sum over n = D..127 of  r1im[n]*r2re[n-D] - r1re[n]*r2im[n-D]
+   rho_re = (R_re * 2114) >> 20          Q10
+   rho_im = (R_im * 2114) >> 20
+   rr     = rho_re^2 + rho_im^2          Q20
+
+The factor 2114/2^20 is the reciprocal of the reference energy (128 x 63^2), so identical references give
+``rho`` of about 1.0. The pair is a duplicate if ``rr > (pair_bound << 10)`` or ``rr >= 2^20``, and then no
+division takes place. Otherwise, with ``den = 2^20 - rr``::
+
+   num2_re = c2re*1024 - (rho_re*c1re - rho_im*c1im)
+   num2_im = c2im*1024 - (rho_re*c1im + rho_im*c1re)
+   num1_re = c1re*1024 - (rho_re*c2re + rho_im*c2im)
+   num1_im = c1im*1024 - (rho_re*c2im - rho_im*c2re)
+   amp2 = min(4095, floor(mag(num2)*1024 / den) >> 9)      the new burst
+   amp1 = min(4095, floor(mag(num1)*1024 / den) >> 9)      the first burst
+
+Both quotients are of non-negative values, and ``den`` is at least 1 whenever a division takes place. The
+cross-correlation uses a four-lane complex MAC (at most 32 cycles for a 128-sample overlap), and two radix-4
+dividers run side by side. The estimator gives its answer within 48 cycles of the result: single, pair or
+duplicate, the amplitude of the new burst, the joint amplitude of the first burst for a pair, and the table
+fields it used.
+
+Flag search
+===========
+
+The flag search runs beside the joint estimator on every array result and reads the ring through read port 1.
+It tries the flag offsets ``o`` in symbols in the order 0, -1, +1, -2, +2, and the first match wins.
+
+For offset ``o`` the flag ends at sample ``a7 = e + 4*o``, and the symbol ends are ``a_i = a7 - 4*(7 - i)`` for
+``i = -1 .. 7``. For every ``a_i``::
+
+   z     = x[a] * conj(x[a - 4])
+   theta = ((4*step(f)) mod 2^16) >> 8
+   w     = z_im*cos_value(theta) - z_re*sin_value(theta)
+   level = (w >= 0)
+
+``bit_i = (level_i == level_(i-1))`` for ``i = 0 .. 7``, which is the NRZI decoding, and the offset matches when
+``bit_0 .. bit_7`` is 0, 1, 1, 1, 1, 1, 1, 0. The decoding compares levels only, so the search does not depend on
+the polarity.
+
+Offset ``o`` needs samples up to ``a7``. It is evaluated once ``(count - 1 - a7) mod 2^24 < 2^23``. The search
+serves a four-entry table of candidates in arrival order. The oldest candidate waits at the first offset, in the
+order above, whose samples have not yet arrived, and the others wait behind it. A matched candidate holds the
+search until its descriptors have entered the descriptor FIFO, so a stalled port stops the search with the
+entries behind it unevaluated. A full table holds off the array. A new result is accepted only while no earlier
+result of the same stream is in the table, so the candidates of one stream are decided in order and every
+decision sees all descriptors sent before it.
+
+The samples of all offsets lie in ``e - 44 .. e + 8``. The search calls a candidate stale when
+``(count - (e - 44)) mod 2^24 > 192``, and checks this before and after its ring reads. A descriptor stall can
+hold a candidate in front of the flag search long after it left the array, so the array's own check does not
+cover these reads.
+
+Each candidate that reaches the flag search ends in exactly one of these outcomes, in this order of precedence:
+
+#. Stale: drop with ``stale_event``.
+#. No match at any offset: drop with ``flag_drop_event``.
+#. Match, and the joint result is duplicate: drop with ``duplicate_event``.
+#. Match, and the stream's table entry is valid with ``|a7 - (e1 + 4*o1)| <= 8``, the difference taken modulo
+   2^24 as a 24-bit signed value: drop with ``duplicate_event``.
+#. Otherwise a burst descriptor is sent with sample count ``a7`` and ``descriptor_event``. For a pair the pair
+   flag is set and the amplitude is the joint ``amp2``, and an update descriptor for the first burst follows it.
+   The stream's table entry is then replaced with this burst (``e``, ``o``, ``f``, ``pol``, ``tp``, ``c``,
+   ``quality``) and marked valid.
+
+A core reset clears the table.
+
+Descriptor
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bits
+     - field
+   * - 63
+     - kind (0 burst, 1 pair update)
+   * - 62:58
+     - stream
+   * - 57:34
+     - sample count of the flag's last sample, ``a7`` (for an update the first burst's ``e1 + 4*o1``)
+   * - 33:25
+     - fine frequency, signed, 25 Hz units
+   * - 24:23
+     - timing phase
+   * - 22:11
+     - amplitude (single, or joint for a pair)
+   * - 10:8
+     - flag offset ``o``, signed
+   * - 7
+     - pair flag
+   * - 6
+     - polarity (1 = inverted levels)
+   * - 5:0
+     - quality
+
+The sample count is specified to lie within two samples of the flag's last sample. The RTL must equal the
+model bit for bit, and the test cases hold the model's counts to that tolerance against the true flag ends.
+
+An update descriptor repeats the stored fields of the first burst as the joint estimator read them, with
+``amp1`` as amplitude and the pair flag set. The first burst of a pair has always left earlier with its single
+estimate, because the second candidate of a pair can only exist at least a symbol (8,333 cycles) after it.
+
+``descriptor_out`` is a four-entry FIFO in front of the output register. The register is loaded when
+``(!desc_valid | desc_ready)`` and the FIFO is not empty, and ``desc_valid`` drops after a transfer that leaves the
+FIFO empty. ``desc_ready`` drives that load enable directly, because a registered copy would send a descriptor
+twice after a stall.
+
+Registers
+=========
+
+The register file runs on ``clk_core`` behind the ``clk_cfg`` bridge. The register map, the field reset values and
+the counter rules are given in ``doc/interface.rst``. The units take ``detect_enable``, ``threshold_total`` and
+``threshold_flag`` (coarse lane) and ``pair_bound`` (joint estimator) straight from the register outputs.
+
+When the block is idle and no counter has saturated or been cleared since the core reset, the counters obey
+one identity that a test can check::
+
+   CANDIDATES - QUEUE_DROPS = STALE_DROPS + FLAG_DROPS + DUPLICATE_DROPS + DESCRIPTORS
+
+Latency budget
+==============
+
+A burst's descriptor must leave at most 700 cycles after the intake beat that holds the flag's last sample,
+uncontended, at 8 cells (``5,600 / cells`` at other sizes). The budget at 8 cells is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - stage
+     - cycles
+   * - intake and coarse lane
+     - 32
+   * - candidate queue
+     - 4
+   * - array (about 520 used)
+     - 576
+   * - joint estimator, beside the flag search (48)
+     - 48
+   * - descriptor output
+     - 8
+   * - total
+     - 668
+
+The testbench measures the total (``FIGURE desc_latency``) in the uncontended run, including the second burst of
+an overlapping pair. At 12 cells the total would have to fall to 467 and the array to 384.
+
+Timing budget
+=============
+
+At the slow corner (ss, 1.60 V, 100 C) a ``clk_core`` cycle of 12.5 ns, less 0.375 ns of setup uncertainty and
+5% derate, leaves about 11.5 ns for a register-to-register path. A full adder or a mux4 costs about 1.2 ns there,
+so the array multipliers, the coarse lane's rotation and the joint estimator's products are pipelined to about
+8 ns of logic a stage, which leaves room for clock skew and wiring in the crowded channels.
+
+The 24-bit accumulate in each cell is the one loop that must close in a cycle. A ripple-carry adder would take
+about 29 ns at 1.2 ns a bit, so synthesis must build a faster adder there, and the loop holds only that adder and
+its register, with the product registered before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - path
+     - derivation
+     - left inside the block
+   * - register to register
+     - (12.5 - 0.375) / 1.05
+     - about 11.5 ns
+   * - intake pin to first flop
+     - 12.5 - 8.1 - 0.375
+     - about 4.0 ns
+   * - ``desc_ready`` to output register load
+     - 12.5 - 5.0 - 0.375
+     - about 7.1 ns
+   * - register port pin to flop
+     - 40 - 18 - 0.375
+     - about 21.6 ns
+   * - SRAM read data to capture flop
+     - 12.5 - (6.25 + 0.55) - 0.375
+     - about 5.3 ns
+
+The 4 ns at the intake is why every intake input goes straight into a register at the west edge and
+``in_ready`` comes straight from a register. The SRAMs give read data after the falling edge, about 0.5 ns after
+it, taken as 0.55 ns with the 10% derate of sign-off. Every SRAM output therefore goes straight into a flop next to
+its pins, and every SRAM input comes from a flop in the same channel. The register bridge is slow but crosses
+clocks, so each crossing has a bounded ``set_max_delay`` with a written reason in the constraints.
+
+The SRAMs have typical Liberty only, so every figure on a path through a macro is an estimate.
+
+Floorplan and clocking
+======================
+
+The outline is a rectangle of aspect 1.6:1 at a starting utilization of 44%. Its size follows from the trial
+synthesis. The free core area (core minus macro footprints) is the synthesized cell area divided by 0.44, and
+the macros add 2.467 mm2::
+
+   core area = cell area / 0.44 + 2.467 mm2
+   width     = sqrt(1.6 * core area)
+   height    = width / 1.6
+
+The plan's estimate of 38,000 cells at 9.5 um2 gives a core of about 2,294 x 1,434 um with the macros filling 75%
+of it. The figure taken from the trial synthesis is fixed as the goal on ``die_area_um2`` at RTL freeze.
+
+A 512x32 macro is 683.1 x 416.5 um and the 256x32 macro is 479.8 x 397.5 um. Port 0 of each has its pins on
+the bottom edge and the lower part of the left edge, and port 1 (tied off) on the top and right edges. The
+macros form a 3 x 3 grid, unrotated, with the port-0 edges facing the channels that use them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 35 15 15
+
+   * - row
+     - macros, west to east
+     - orientation
+     - port 0 faces
+   * - north, flush with the north edge
+     - ``coarse0``, ``coarse1``, ``queue``
+     - R0
+     - channel B
+   * - middle
+     - ``ring3``, ``ring4``, ``ring5``
+     - R0
+     - channel A
+   * - south, flush with the south edge
+     - ``ring0``, ``ring1``, ``ring2``
+     - MX
+     - channel A
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - region
+     - size (plan)
+     - contents
+   * - channel A, between the south and middle rows
+     - 108 um tall, full width
+     - ring write and read logic, ring read bus, first array rows
+   * - channel B, between the middle and north rows
+     - 76 um tall, full width
+     - coarse lane, queue write side
+   * - east column, east of the grid
+     - about 190 um wide, full height
+     - rest of the array, peak search, descriptor output, register file at its south end
+   * - pocket east of ``queue``
+     - about 203 x 416 um, joined to the east column
+     - joint estimator, flag search
+   * - gaps between macro columns
+     - about 25 um
+     - routing and power only
+
+The sizes are the plan's for the estimated core. Three macro rows of 416.5 um and the two channels make
+1,433.5 um, within the 1,434 um core, and channel A then spans y = 416.5 to 524.5 um and channel B y = 941 to
+1,017 um from the core's south edge. The channels lose a quarter of their met4 to the reserved tracks and carry
+padding, so the floorplan script sizes each region from the synthesized area of the units it holds, for a local
+density near 60%, and splits the height left by the macro rows between the two channels in that proportion. No
+row next to a macro is shorter than 14 um, because taps need that. The macros of the west column sit flush with
+the west core edge, so the intake pins land at the mouths of channels A and B, where the intake flops sit.
+
+``clk_core`` enters in the middle of the south edge, in the gap between ``ring1`` and ``ring2``, so that its trunks
+up the gap and along channels A and B are short. The register port, resets and test pins sit on the south edge
+under the east column. Clock wiring above the leaf nets runs on met3 and met4. The port budgets count from the
+mean clock arrival at the port registers, so insertion delay cancels and what binds is the skew among port
+registers, which sign-off checks.
+
+Clock gates sit at unit level on units that are often idle: the coarse lane, each array row and the array
+control, the joint estimator, the flag search and the register file. Their test enable is ``scan_en``.
+
+Layers, power and the yield rules
+=================================
+
+Signals and the block's own supply use met1 to met4, and met5 belongs to the chip grid. The block grid is met1
+follow-pin rails and met4 straps, and the met4 straps are also the block's power pins. The chip's met5 straps
+cross above and drop vias onto them. Each SRAM's power ring is joined by met4 straps that reach over its port-0
+edge onto the ring's met3 segments, between the signal pins.
+
+The plan assumed a chip met5 pair every 100 um without fixing a position. Channel B is only 76 um tall and the
+macros interrupt its met4 straps above and below, so a chip grid that meets the pitch can still miss it. We
+therefore state absolute met5 positions relative to the block origin, with at least one VDD and one VSS strap
+crossing each channel, and give exactly those crossings to sign-off as feed points. The integration notes
+state them.
+
+Static IR drop must stay within 3% on each rail, with every SRAM taken at 5 mW. The block is one flat level,
+so the 3% is not split further inside it.
+
+The product's three yield rules are added by script to a run-time copy of the platform and only tighten it,
+so the kit's DRC and LVS decks stand:
+
+* Reserved tracks. Every fourth met4 track outside the macro footprints is blocked by a routing obstruction and
+  kept clear of signal, clock and power metal. The chip's sample buses cross the block there.
+* Clock trunks. Clock nets that drive only clock buffers, inverters or gates are trunks and are routed on met3
+  and met4, apart from the via stacks at their pins. Leaf nets (those reaching a register or SRAM clock pin) may
+  use any signal layer.
+* Cell padding. Every scan flop, every clock gate and every cell with five or more signal pins gets one site of
+  placement padding on each side, in every placement and legalization step, ECOs included. A padded site may
+  hold fill, decap or a tap, never a cell with signal pins.
+
+A project script reads the routed database and reports the violation count of each rule, which must be zero,
+and the occupancy of the reserved met4 tracks.
+
+Scan and test
+=============
+
+The block has full scan with clock gating. All flops except the first stages of the synchronizers (``meta_q`` in
+``sync_2ff`` and ``reset_sync``) are scanned, including the SRAM wrappers' input and output registers. The flow
+stitches nine chains, eight on ``clk_core`` and one on ``clk_cfg``, so no chain changes clock. ``scan_in`` is
+unread and ``scan_out`` tied low in the RTL.
+
+In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 20 MHz. ``scan_en`` opens every clock
+gate through its test enable, and ``test_mode`` hands the raw resets to the flops.
+
+Verification
+============
+
+The reference model of the whole data path comes before the RTL. ``scripts/gen_cases.py`` writes the test cases
+into ``tests/cases/`` from it. For a case ``NAME``:
+
+* ``NAME.beats.hex`` has one beat a line, 12 hex digits: [47:40] idle cycles before the beat is offered
+  (0 .. 255), [39:37] zero, [36:32] stream, [31:0] ``in_data``.
+* ``NAME.desc.hex`` has the expected descriptors, 16 hex digits a line, in the model's order.
+* ``NAME.meta.hex`` has 8-digit words: the number of beats, of expected descriptors, of burst descriptors and of
+  pair updates, the index of the beat that holds the flag's last sample of the first burst, a reserved zero, and
+  the ``THRESHOLD`` and ``PAIR_BOUND`` values used.
+
+The testbench is written from this specification and ``doc/interface.rst``. It matches descriptors without regard
+to order (key: kind, stream and sample count), and every field must be equal. Its runs, each ending in
+``BENCH PASS`` or a failure, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - run
+     - case
+     - what it checks
+   * - ``test=workload``
+     - workload
+     - all 32 streams, beats offered back to back, every expected descriptor, ``FIGURE beat_cycles``,
+       ``FIGURE array_cycles``, ``FIGURE array_cells``
+   * - ``test=latency``
+     - latency
+     - paced beats with the array idle at each push, ``FIGURE desc_latency`` (the worst, including the second
+       burst of an overlapping pair)
+   * - ``test=doppler``
+     - doppler
+     - both polarities across +/-4 kHz, including +1.4 and +2.6 kHz at Es/N0 10 dB
+   * - ``test=strong``
+     - strong
+     - single bursts 2 to 10 times the threshold, exactly one descriptor each at the right sample count
+   * - ``test=pairs``
+     - pairs
+     - overlapping pairs about 10 symbols apart and their update descriptors
+   * - ``test=wrong_flag``
+     - wrong_flag
+     - bursts with a wrong flag and noise-only streams give no descriptor
+   * - ``test=stalls``
+     - strong
+     - random and long ``desc_ready`` stalls, every descriptor exactly once and stable while valid waits
+   * - ``test=core_reset``
+     - workload, then strong
+     - core reset alone in mid-traffic with a register access in the first cycle after it, then exactly the
+       strong case's descriptors
+   * - ``test=cfg_reset``
+     - doppler
+     - cfg reset alone in mid-traffic with an access in the first cycle after it, descriptors unaffected
+   * - ``test=drops``
+     - overflow
+     - ``desc_ready`` low for long, queue overflow and stale drops counted as predicted, no descriptor from
+       overwritten samples
+   * - ``test=registers``
+     - none
+     - register map, reset values, counters, a write against a counter update, accesses against both resets
+
+The sign-off goals take the bench figures: ``array_work_cycles`` (worst array cycles x cells) at most 4,608,
+``latency_work_cycles`` (worst descriptor latency x cells) at most 5,600, and ``bench_max_beat_cycles`` at most
+130.
