@@ -111,8 +111,8 @@ module register_file #(
   always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       detect_enable <= 1'b1;
-      threshold_total <= 10'd192;
-      threshold_flag <= 10'd48;
+      threshold_total <= 10'd263;
+      threshold_flag <= 10'd56;
       pair_bound <= 10'h333;
       scratch <= '0;
     end else if (write_access) begin
