@@ -52,7 +52,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/ais_model.py",
+  "model": "model/detector.py",
   "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
   "platform": "sky130hd",
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/ais_detector.sdc"]},
