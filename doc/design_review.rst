@@ -5,7 +5,9 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in it and saw only the statement of
 work and the plan. They worked concrete cases through it and recomputed its budgets, and reported only faults
 they could show with a failing case. The plan was then fixed, and the specification carries the fixes. A
-second reading of the fixed plan found four more cases (R1 to R4), which are fixed the same way.
+second reading of the fixed plan found four more cases (R1 to R4), which are fixed the same way. The
+reference model then found four more in the first arithmetic of the specification (R5 to R8), by Monte Carlo
+runs of single bursts over the Doppler range; the specification was revised before the RTL was completed.
 
 Each row names the run that covers the case. Bench runs are the ``+test=`` runs of the testbench, and flow runs
 are named by their stage. A run that has not yet been made on the design is marked planned.
@@ -147,3 +149,35 @@ are named by their stage. A run that has not yet been made on the design is mark
        channel, stated in the integration notes and used as the sign-off feed points.
      - sign-off run, static IR drop
      - planned
+   * - R5
+     - The first fine grid put two frequency points 500 Hz apart for each polarity reading, but a coherent
+       128-sample correlation nulls at 300 Hz. A clean burst at -4 kHz kept a fifth of its peak, its timing peak
+       moved and the flag search failed at every offset.
+     - high
+     - A grid of 8 frequencies by 4 timings: 250 Hz steps for each reading (150 Hz at 0 kHz) and window ends
+       n0-2 to n0+1.
+     - ``test=doppler``, model Monte Carlo (frequency within 10 units: 0.52 at 10 dB, 0.96 at 20 dB)
+     - done in the model, planned on the RTL
+   * - R6
+     - The first rotation table (scale 3) gave the same cosine to the hypotheses at -1, 0 and +1 kHz, so the
+       metric was flat over 2 kHz and a 0 Hz burst was reported 550 Hz off or lost.
+     - high
+     - Rotation coefficients at scale 5. The running sums still fit 8 bits (six values of at most 17).
+     - ``test=doppler``
+     - done in the model, planned on the RTL
+   * - R7
+     - A burst whose flag ends on an even sample often passes both thresholds one beat early, when the window
+       cannot reach the true end, so the count came out one sample off for 11 of 12 strong bursts.
+     - medium
+     - The specification states the count to within two samples of the flag's last sample. Reaching the exact
+       sample would need the stream's next beat and break the 700-cycle latency.
+     - ``test=strong`` (model and truth within two samples)
+     - accepted limit
+   * - R8
+     - The scale-5 table makes the hypotheses at -2, +1, +2 and +4 kHz unreachable as the best, because each
+       lies on the hull edge of its neighbours and of the other polarity reading of another hypothesis.
+     - low
+     - None in the coarse lane. Their bursts are found through the other polarity reading, whose fine points
+       cover them (the model's Monte Carlo includes them).
+     - ``test=doppler``
+     - accepted limit

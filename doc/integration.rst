@@ -4,7 +4,7 @@ Integration notes
 
 The AIS burst detector is hardened as one flat block in sky130hd. It sits between the channelizer, whose beam
 mux is across the die, and the demodulator, which is adjacent. The outline is a 1.6:1 rectangle whose size
-follows from the trial synthesis (the derivation is in ``doc/specification.rst``, Floorplan and clocking). These
+follows from the trial synthesis (the derivation is in the specification, Floorplan and clocking). These
 notes give what the chip needs to place, power, route around and time the block.
 
 Pins and sides
@@ -80,7 +80,7 @@ clock arrival at the block's port registers:
      - 18 ns
      - ``cfg_ack`` and ``cfg_rdata`` come from flops
 
-The handshakes and the register map are in ``doc/interface.rst``.
+The handshakes and the register map are in the interface specification.
 
 Clocks and resets
 =================

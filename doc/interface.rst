@@ -6,7 +6,7 @@ The block has three functional ports. Samples come in on the west edge through a
 ``clk_core``, descriptors leave on the east edge through a second valid/ready port on ``clk_core``, and the
 registers are reached from the south edge through a four-phase request/acknowledge port on ``clk_cfg``. This
 document gives everything that can be seen at those ports, fully enough to verify the block from them. The
-contents of the descriptor and the arithmetic behind it are in ``doc/specification.rst``.
+contents of the descriptor and the arithmetic behind it are in the specification.
 
 Ports
 =====

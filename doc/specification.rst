@@ -8,7 +8,7 @@ training sequence and start flag it confirms. It is one flat block in sky130hd w
 38,000 standard cells, clocked at 80 MHz (``clk_core``) with a 25 MHz register port (``clk_cfg``).
 
 This document is the specification of the block. The ports, their handshakes and the register map are
-specified in ``doc/interface.rst``, and the chip-level view is in ``doc/integration.rst``. All arithmetic here is
+specified in the interface specification, and the chip-level view is in the integration notes. All arithmetic here is
 exact integer arithmetic, and the reference model (``model/``) and the RTL must give bit-identical descriptors
 for the same input beats. The order of descriptors across streams may differ.
 
@@ -151,7 +151,7 @@ A cfg reset alone (``rst_cfg_n``) drops ``req_level`` and ``cfg_ack`` and return
 registers keep their values. The data path, the register contents and the descriptors are not affected. A
 request that the core had already seen is completed in the core with its own data, and a request that it had
 not yet seen is never performed. The bridge takes no new request until the synchronized acknowledge is low.
-The exact outcomes at the register port are listed in ``doc/interface.rst``.
+The exact outcomes at the register port are listed in the interface specification.
 
 Samples and the sample ring
 ===========================
@@ -715,7 +715,7 @@ Registers
 =========
 
 The register file runs on ``clk_core`` behind the ``clk_cfg`` bridge. The register map, the field reset values and
-the counter rules are given in ``doc/interface.rst``. The units take ``detect_enable``, ``threshold_total`` and
+the counter rules are given in the interface specification. The units take ``detect_enable``, ``threshold_total`` and
 ``threshold_flag`` (coarse lane) and ``pair_bound`` (joint estimator) straight from the register outputs.
 
 When the block is idle and no counter has saturated or been cleared since the core reset, the counters obey
@@ -929,7 +929,7 @@ into ``tests/cases/`` from it. For a case ``NAME``:
   pair updates, the index of the beat that holds the flag's last sample of the first burst, a reserved zero, and
   the ``THRESHOLD`` and ``PAIR_BOUND`` values used.
 
-The testbench is written from this specification and ``doc/interface.rst``. It matches descriptors without regard
+The testbench is written from this specification and the interface specification. It matches descriptors without regard
 to order (key: kind, stream and sample count), and every field must be equal. Its runs, each ending in
 ``BENCH PASS`` or a failure, are:
 

@@ -154,26 +154,40 @@ module flag_search (
   end
 
   // One result a stream at a time, so the joint estimator always reads the table after the previous burst of its
-  // stream has been settled.
-  assign result_ready = free_found && !stream_busy;
+  // stream has been settled. The table read port is lent to the engine in LOOKUP, so no result is taken then.
+  assign result_ready = free_found && !stream_busy && (state != LOOKUP);
 
   // LAST-BURST TABLE
-  logic [STREAMS-1:0] last_valid;
-  logic [23:0] last_end       [STREAMS];
-  logic [2:0]  last_offset    [STREAMS];
-  logic [8:0]  last_frequency [STREAMS];
-  logic        last_polarity  [STREAMS];
-  logic [1:0]  last_timing    [STREAMS];
-  logic [23:0] last_c_re      [STREAMS];
-  logic [23:0] last_c_im      [STREAMS];
-  logic [5:0]  last_quality   [STREAMS];
+  localparam int TABLE_WIDTH = 93;  // e, o, f, pol, tp, c_re, c_im, quality
 
-  assign table_valid = last_valid[table_stream];
-  assign table_end = last_end[table_stream];
-  assign table_frequency = last_frequency[table_stream];
-  assign table_polarity = last_polarity[table_stream];
-  assign table_c_re = last_c_re[table_stream];
-  assign table_c_im = last_c_im[table_stream];
+  logic [STREAMS-1:0]     last_valid;
+  logic [TABLE_WIDTH-1:0] last_burst [STREAMS];
+  logic [TABLE_WIDTH-1:0] table_word;
+  logic [TABLE_WIDTH-1:0] finished_word;
+  logic [STREAMS-1:0]     stream_select;  // one-hot of the current candidate's stream, for the table write
+  logic [4:0]             table_index;
+  logic [2:0]             table_offset;
+  logic [1:0]             table_timing;
+  logic [5:0]             table_quality;
+
+  // one read port for the joint estimator and the engine, as a plain multiplexer tree
+  assign table_index = (state == LOOKUP) ? count_stream : table_stream;
+
+  always_comb begin
+    logic [TABLE_WIDTH-1:0] node [2*STREAMS-1];
+    for (int s = 0; s < STREAMS; s++)
+      node[STREAMS - 1 + s] = last_burst[s];
+    for (int n = STREAMS - 2; n >= 0; n--) begin
+      int depth;
+      depth = (n >= 15) ? 0 : (n >= 7) ? 1 : (n >= 3) ? 2 : (n >= 1) ? 3 : 4;
+      node[n] = table_index[depth] ? node[2*n + 2] : node[2*n + 1];
+    end
+    table_word = node[0];
+  end
+
+  assign table_valid = last_valid[table_index];
+  assign {table_end, table_offset, table_frequency, table_polarity, table_timing, table_c_re, table_c_im,
+          table_quality} = table_word;
 
   // current candidate and its stream's last burst
   logic [4:0]  stream;
@@ -182,13 +196,15 @@ module flag_search (
   logic        previous_valid;
   logic [23:0] previous_end;
   logic [2:0]  previous_offset;
+  logic [8:0]  previous_frequency;
+  logic        previous_polarity;
+  logic [1:0]  previous_timing;
+  logic [5:0]  previous_quality;
 
-  assign stream = entry_stream[current];
+  assign stream = count_stream;
+  assign read_stream = count_stream;
   assign window_end = entry_end[current];
   assign order = entry_order[current];
-  assign previous_valid = last_valid[stream];
-  assign previous_end = last_end[stream];
-  assign previous_offset = last_offset[stream];
 
   // ROUND-ROBIN PICK
   logic [1:0] pick;
@@ -206,7 +222,7 @@ module flag_search (
   end
 
   // SAMPLE TESTS
-  logic [23:0] count_margin;  // count - 1 - e
+  logic [23:0] count_margin;  // count - 1 - e = count + ~e
   logic [23:0] stale_distance;
   logic        stale;
   logic [4:0]  arrived;
@@ -224,41 +240,73 @@ module flag_search (
   end
 
   // SAMPLE READS AND LEVELS
+  // Reads are spaced at least two cycles apart, so each sample spends two cycles in every unit: z = x * conj(y)
+  // as two dot products with y split into nibbles, then w = z_im*cos - z_re*sin with z split at bit 9.
+  // -x_i is formed as ~x_i + 1, the extra y_q being added with the imaginary dot product.
   logic [3:0]         issued;
   logic [3:0]         received;
   logic signed [7:0]  sample_i;
   logic signed [7:0]  sample_q;
+  logic signed [7:0]  current_i;
+  logic signed [7:0]  current_q;
   logic signed [7:0]  previous_i;
   logic signed [7:0]  previous_q;
-  logic signed [16:0] product_re;
-  logic signed [16:0] product_im;
-  logic               product_valid;
+  logic signed [7:0]  dot_first;   // x_i, then x_q
+  logic signed [7:0]  dot_second;  // x_q, then ~x_i
+  logic signed [12:0] dot_low;
+  logic signed [12:0] dot_high;
+  logic signed [7:0]  dot_extra;
+  logic signed [16:0] z_value;
   logic signed [6:0]  rotate_cos;
   logic signed [6:0]  rotate_sin;
   logic signed [6:0]  rom_cos;
   logic signed [6:0]  rom_sin;
+  logic signed [6:0]  rotate_factor;
+  logic signed [14:0] weighted_high;
+  logic signed [16:0] weighted_low;
+  logic signed [23:0] weighted_sin;
   logic signed [24:0] discriminant;
+  logic [4:0]         level_stage;
   logic [12:0]        levels;  // levels[13 - j] is the level at x[e - 44 + 4j]
-  logic [15:0]        step_value;
-
-  logic signed [15:0] wide_i;
-  logic signed [15:0] wide_q;
-  logic signed [15:0] wide_previous_i;
-  logic signed [15:0] wide_previous_q;
+  logic [7:0]         rotate_angle;
 
   assign {sample_q, sample_i} = window_end[0] ? read_data[31:16] : read_data[15:0];
-  assign wide_i = 16'(sample_i);
-  assign wide_q = 16'(sample_q);
-  assign wide_previous_i = 16'(previous_i);
-  assign wide_previous_q = 16'(previous_q);
-  assign step_value = nco_step(entry_frequency[current]);
-  assign discriminant = product_im * rotate_cos - product_re * rotate_sin;
+  assign discriminant = 25'($signed({weighted_high, 9'b0})) + 25'(weighted_low) - 25'(weighted_sin);
 
   sincos_rom rotation (
-    .angle     (step_value[13:6]),
+    .angle     (rotate_angle),
     .cos_value (rom_cos),
     .sin_value (rom_sin)
   );
+
+  always_ff @(posedge gated_clk) begin
+    if (read_valid) begin
+      current_i <= sample_i;
+      current_q <= sample_q;
+      previous_i <= current_i;
+      previous_q <= current_q;
+      dot_first <= sample_i;
+      dot_second <= sample_q;
+    end else if (level_stage[0]) begin
+      dot_first <= current_q;
+      dot_second <= ~current_i;
+    end
+
+    // Each unit result is read in the next cycle only, so these registers load every cycle.
+    // dot products by nibbles of y
+    dot_low <= dot_first * $signed({1'b0, previous_i[3:0]}) + dot_second * $signed({1'b0, previous_q[3:0]});
+    dot_high <= dot_first * $signed(previous_i[7:4]) + dot_second * $signed(previous_q[7:4]);
+    dot_extra <= level_stage[1] ? previous_q : '0;
+    z_value <= 17'($signed({dot_high, 4'b0})) + 17'(dot_low) + 17'(dot_extra);
+
+    // z_re * sin, then z_im * cos
+    rotate_factor <= level_stage[1] ? rotate_sin : rotate_cos;
+    weighted_high <= $signed(z_value[16:9]) * rotate_factor;
+    weighted_low <= $signed({1'b0, z_value[8:0]}) * rotate_factor;
+    weighted_sin <= 24'($signed({weighted_high, 9'b0})) + 24'(weighted_low);
+    if (level_stage[4])
+      levels <= {levels[11:0], !discriminant[24]};
+  end
 
   // FLAG MATCH
   logic [13:1] level_at;
@@ -300,19 +348,24 @@ module flag_search (
   end
 
   // DESCRIPTOR FIELDS
+  // |a7 - a7_previous| <= 8 is tested as (e - e1 - 4*o1 + 8) + 4*o <= 16 (unsigned), the first part formed early.
   logic [2:0]  offset_found;
   logic [23:0] flag_end;
   logic [23:0] previous_flag_end;
+  logic [23:0] distance_base;  // e - e1 - 4*o1 + 8
   logic [23:0] distance;
   logic        near_previous;
+  logic        joint_here;
+  logic        duplicate_result;
 
-  assign distance = flag_end - previous_flag_end + 24'd8;
-  assign near_previous = previous_valid && (distance <= 24'd16);
+  assign distance = distance_base + 24'($signed({offset_of(order), 2'b0}));
+  assign joint_here = joint_valid && (joint_index == current);
+  assign duplicate_result = entry_joint_done[current] ? entry_duplicate[current] : joint_duplicate;
 
   always_comb begin
     if (state == PUSH_UPDATE)
-      desc_push_data = {1'b1, stream, previous_flag_end, last_frequency[stream], last_timing[stream],
-                        entry_amp_first[current], previous_offset, 1'b1, last_polarity[stream], last_quality[stream]};
+      desc_push_data = {1'b1, stream, previous_flag_end, previous_frequency, previous_timing,
+                        entry_amp_first[current], previous_offset, 1'b1, previous_polarity, previous_quality};
     else
       desc_push_data = {1'b0, stream, flag_end, entry_frequency[current], entry_timing[current],
                         entry_amp[current], offset_found, entry_pair[current], entry_polarity[current],
@@ -320,6 +373,8 @@ module flag_search (
   end
 
   assign desc_push_valid = (state == PUSH_BURST) || (state == PUSH_UPDATE);
+  assign finished_word = {window_end, offset_found, entry_frequency[current], entry_polarity[current],
+                          entry_timing[current], entry_c_re[current], entry_c_im[current], entry_quality[current]};
 
   // STATE
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -340,7 +395,7 @@ module flag_search (
           else
             state <= IDLE;
         READ:
-          if ((received == 4'(SAMPLES)) && !product_valid)
+          if ((received == 4'(SAMPLES)) && (level_stage == '0))
             state <= RECHECK;
         RECHECK:
           state <= DECIDE;
@@ -354,13 +409,12 @@ module flag_search (
           else
             state <= IDLE;
         MATCH:
-          if (entry_joint_done[current])
-            state <= DUPLICATE;
+          state <= DUPLICATE;
         DUPLICATE:
-          if (near_previous || entry_duplicate[current])
+          if (near_previous)
             state <= DROP_DUPLICATE;
-          else
-            state <= PUSH_BURST;
+          else if (entry_joint_done[current] || joint_here)
+            state <= duplicate_result ? DROP_DUPLICATE : PUSH_BURST;
         PUSH_BURST:
           if (desc_push_ready)
             state <= entry_pair[current] ? PUSH_UPDATE : FINISH;
@@ -379,6 +433,7 @@ module flag_search (
       entry_valid <= '0;
       last_valid <= '0;
       read_request <= 1'b0;
+      level_stage <= '0;
       stale_event <= 1'b0;
       flag_drop_event <= 1'b0;
       duplicate_event <= 1'b0;
@@ -389,11 +444,18 @@ module flag_search (
       if ((state == FINISH) || (state == DROP_STALE) || (state == DROP_FLAG) || (state == DROP_DUPLICATE))
         entry_valid[current] <= 1'b0;
       if (state == FINISH)
-        last_valid[stream] <= 1'b1;
+        last_valid <= last_valid | stream_select;
+
+      // every grant drops the request for a cycle
       if (state == EVALUATE)
         read_request <= !stale && arrived[order];
-      else if (read_request && read_grant && (issued == 4'(SAMPLES - 1)))
+      else if (read_request && read_grant)
         read_request <= 1'b0;
+      else if ((state == READ) && (issued != 4'(SAMPLES)))
+        read_request <= 1'b1;
+
+      level_stage <= {level_stage[3:0], read_valid && (received != '0)};
+
       stale_event <= (state == DROP_STALE);
       flag_drop_event <= (state == DROP_FLAG);
       duplicate_event <= (state == DROP_DUPLICATE);
@@ -430,39 +492,39 @@ module flag_search (
         if (pick_found) begin
           current <= pick;
           count_stream <= entry_stream[pick];
+          stream_select <= STREAMS'(1) << entry_stream[pick];
         end
       LOOKUP: begin
-        count_margin <= count_value - 24'd1 - window_end;
-        rotate_cos <= rom_cos;
-        rotate_sin <= rom_sin;
+        count_margin <= count_value + ~window_end;
+        rotate_angle <= 8'(nco_step(entry_frequency[current]) >> 6);
+        previous_valid <= table_valid;
+        previous_end <= table_end;
+        previous_offset <= table_offset;
+        previous_frequency <= table_frequency;
+        previous_polarity <= table_polarity;
+        previous_timing <= table_timing;
+        previous_quality <= table_quality;
       end
       EVALUATE: begin
         arrived_q <= arrived;
+        rotate_cos <= rom_cos;
+        rotate_sin <= rom_sin;
+        distance_base <= window_end - previous_end - 24'($signed({previous_offset, 2'b0})) + 24'd8;
         last_served <= current;
-        read_stream <= stream;
         read_beat <= 23'((window_end - 24'd44) >> 1);
         issued <= '0;
         received <= '0;
-        product_valid <= 1'b0;
       end
       READ: begin
         if (read_request && read_grant) begin
           read_beat <= read_beat + 23'd2;
           issued <= issued + 4'd1;
         end
-        if (read_valid) begin
+        if (read_valid)
           received <= received + 4'd1;
-          previous_i <= sample_i;
-          previous_q <= sample_q;
-          product_re <= 17'(wide_i * wide_previous_i) + 17'(wide_q * wide_previous_q);
-          product_im <= 17'(wide_q * wide_previous_i) - 17'(wide_i * wide_previous_q);
-        end
-        product_valid <= read_valid && (received != '0);
-        if (product_valid)
-          levels <= {levels[11:0], !discriminant[24]};
       end
       RECHECK:
-        count_margin <= count_value - 24'd1 - window_end;
+        count_margin <= count_value + ~window_end;
       DECIDE:
         if (!stale && chosen_found)
           entry_order[current] <= chosen;
@@ -470,17 +532,12 @@ module flag_search (
         offset_found <= offset_of(order);
         flag_end <= window_end + 24'($signed({offset_of(order), 2'b0}));
         previous_flag_end <= previous_end + 24'($signed({previous_offset, 2'b0}));
+        near_previous <= previous_valid && (distance <= 24'd16);
       end
-      FINISH: begin
-        last_end[stream] <= window_end;
-        last_offset[stream] <= offset_found;
-        last_frequency[stream] <= entry_frequency[current];
-        last_polarity[stream] <= entry_polarity[current];
-        last_timing[stream] <= entry_timing[current];
-        last_c_re[stream] <= entry_c_re[current];
-        last_c_im[stream] <= entry_c_im[current];
-        last_quality[stream] <= entry_quality[current];
-      end
+      FINISH:
+        for (int s = 0; s < STREAMS; s++)
+          if (stream_select[s])
+            last_burst[s] <= finished_word;
       default: ;
     endcase
   end

@@ -26,16 +26,12 @@ module joint_estimator (
   output logic [11:0] joint_amp_first
 );
 
-  typedef enum logic [3:0] {
+  localparam int LANES = 4;
+  localparam int WIDTH = 38;  // products and numerators
+
+  typedef enum logic [1:0] {
     IDLE,
-    SINGLE_ABS,
-    SINGLE_MAG,
-    SETUP,
-    MAC,
-    PRODUCT_FIRST,
-    PRODUCT_SECOND,
-    MAG_SECOND,
-    DIVIDE,
+    RUN,
     DONE
   } state_t;
 
@@ -69,8 +65,31 @@ module joint_estimator (
     return value[23] ? 24'(~value + 24'd1) : value;
   endfunction
 
-  function automatic logic [35:0] magnitude(input logic [35:0] a, input logic [35:0] b);
-    return (a >= b) ? a + (b >> 1) : b + (a >> 1);
+  // Baugh-Wooley row i of a 7 x 7 signed product
+  function automatic logic [14:0] product_row(input logic [6:0] multiplicand, input logic [6:0] multiplier,
+                                              input int i);
+    logic [14:0] row;
+    row = '0;
+    for (int j = 0; j < 7; j++)
+      row[i + j] = (multiplicand[j] & multiplier[i]) ^ ((i == 6) != (j == 6));
+    return row;
+  endfunction
+
+  // a*b + c*d + extra, all rows summed in one tree
+  function automatic logic [14:0] product_pair(input logic [6:0] a, input logic [6:0] b, input logic [6:0] c,
+                                               input logic [6:0] d, input logic [14:0] extra);
+    logic [14:0] total;
+    total = 15'h4100 + extra;
+    for (int i = 0; i < 7; i++)
+      total = total + product_row(a, b, i) + product_row(c, d, i);
+    return total;
+  endfunction
+
+  function automatic logic [2*WIDTH-1:0] compress(input logic [WIDTH-1:0] a, input logic [WIDTH-1:0] b,
+                                                  input logic [WIDTH-1:0] c);
+    logic [WIDTH-1:0] majority;
+    majority = (a & b) | (a & c) | (b & c);
+    return {a ^ b ^ c, majority[WIDTH-2:0], 1'b0};
   endfunction
 
   // CLOCK GATE
@@ -87,427 +106,506 @@ module joint_estimator (
   );
 
   // CAPTURE
-  logic signed [23:0] c2_re;
-  logic signed [23:0] c2_im;
+  logic [5:0]         tick;
+  logic [10:0]        schedule;  // schedule[i] in tick 37 + i
+  logic               table_hit;
+  logic [23:0]        end_second;
+  logic [23:0]        end_first;
+  logic [6:0]         separation;
+  logic [8:0]         frequency_first;
   logic               polarity_first;
   logic               polarity_second;
   logic [15:0]        step_first;
   logic [15:0]        step_second;
-  logic [7:0]         first_index;   // n = D + 4k
-  logic [6:0]         second_index;  // m = 4k
-  logic [6:0]         separation;    // D
+  logic [15:0]        triple_second;
+  logic [15:0]        offset_second;  // D * step_second
+  logic signed [23:0] c1_re;
+  logic signed [23:0] c1_im;
+  logic signed [23:0] c2_re;
+  logic signed [23:0] c2_im;
+  logic               pair;
   logic [23:0]        end_difference;
-  logic               pair_found;
 
-  assign end_difference = result_end - table_end;
-  assign pair_found = table_valid && (end_difference[23:7] == '0) && (end_difference[6:0] != '0);
   assign table_stream = result_stream;
+  assign end_difference = end_second - end_first;
+
+  always_ff @(posedge gated_clk) begin
+    if (state == IDLE) begin
+      end_second <= result_end;
+      end_first <= table_end;
+      separation <= result_end[6:0] - table_end[6:0];
+      table_hit <= table_valid;
+      frequency_first <= table_frequency;
+      polarity_first <= table_polarity;
+      polarity_second <= result_polarity;
+      step_second <= nco_step(result_frequency);
+      c1_re <= $signed(table_c_re);
+      c1_im <= $signed(table_c_im);
+      c2_re <= $signed(result_c_re);
+      c2_im <= $signed(result_c_im);
+    end
+
+    if (tick == 6'd1) begin
+      pair <= table_hit && (end_difference[23:7] == '0) && (separation != '0);
+      step_first <= nco_step(frequency_first);
+      triple_second <= step_second + {step_second[14:0], 1'b0};
+      offset_second <= 16'(separation * step_second);
+    end
+  end
 
   // REFERENCE LANES
-  localparam int LANES = 4;
-
+  // Lane l of issue k takes n = 4k + l for the first burst and m = n - D for the second, so only the second
+  // burst's NCO depends on D. Terms with n < D are zeroed.
   logic       issue;
-  logic       fetch_valid;
+  logic [4:0] issue_count;
   logic       angle_valid;
   logic       product_valid;
-  logic [3:0] fetch_lanes;
-  logic [3:0] angle_lanes;
-  logic [15:0] base_first;
-  logic [15:0] base_second;
-  logic [15:0] triple_first;
-  logic [15:0] triple_second;
+  logic       sum_valid;
+  logic       accumulate_valid;
 
-  logic [9:0] phase_first  [LANES];
-  logic [9:0] phase_second [LANES];
-  logic [9:0] rom_first    [LANES];
-  logic [9:0] rom_second   [LANES];
+  logic [9:0]  phase_first  [LANES];
+  logic [9:0]  phase_second [LANES];
+  logic [9:0]  rom_first    [LANES];
+  logic [9:0]  rom_second   [LANES];
+  logic [LANES-1:0] lane_valid;
+  logic [15:0] run_first    [LANES];  // (4k + l) * step_first
+  logic [15:0] run_second   [LANES];  // (4k + l - D) * step_second
 
   logic signed [6:0] ref_first_re  [LANES];
   logic signed [6:0] ref_first_im  [LANES];
   logic signed [6:0] ref_second_re [LANES];
   logic signed [6:0] ref_second_im [LANES];
-  logic signed [6:0] rom_first_re  [LANES];
-  logic signed [6:0] rom_first_im  [LANES];
-  logic signed [6:0] rom_second_re [LANES];
-  logic signed [6:0] rom_second_im [LANES];
 
-  logic signed [13:0] term_re [LANES];
-  logic signed [13:0] term_im [LANES];
-
-  logic signed [21:0] cross_re;
-  logic signed [21:0] cross_im;
-
-  assign issue = ((state == SETUP) || (state == MAC)) && !first_index[7];
+  logic [14:0] term_re [LANES];
+  logic [14:0] term_im [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [6:0]  index_first;
+    logic [7:0]  index_second;
+    logic [9:0]  angle_first;
+    logic [9:0]  angle_second;
+    logic signed [6:0] rom_first_re;
+    logic signed [6:0] rom_first_im;
+    logic signed [6:0] rom_second_re;
+    logic signed [6:0] rom_second_im;
     logic [15:0] lane_first;
     logic [15:0] lane_second;
-    logic [15:0] angle_first;
-    logic [15:0] angle_second;
-    logic [7:0]  lane_index_first;
 
-    assign lane_index_first = first_index + 8'(lane);
+    assign index_first = {issue_count, 2'(lane)};
+    assign index_second = {1'b0, index_first} - {1'b0, separation};
 
     pattern_rom first_pattern (
-      .index (lane_index_first[6:0]),
+      .index (index_first),
       .phase (rom_first[lane])
     );
 
     pattern_rom second_pattern (
-      .index (second_index + 7'(lane)),
+      .index (index_second[6:0]),
       .phase (rom_second[lane])
     );
 
-    always_comb begin
-      case (lane)
-        0:       lane_first = '0;
-        1:       lane_first = step_first;
-        2:       lane_first = {step_first[14:0], 1'b0};
-        default: lane_first = triple_first;
-      endcase
-      case (lane)
-        0:       lane_second = '0;
-        1:       lane_second = step_second;
-        2:       lane_second = {step_second[14:0], 1'b0};
-        default: lane_second = triple_second;
-      endcase
-    end
-
-    // Negation is folded in as an inversion plus a carry of one.
-    assign angle_first = ({phase_first[lane], 6'b0} ^ {16{polarity_first}}) + 16'(polarity_first)
-                         + base_first + lane_first;
-    assign angle_second = ({phase_second[lane], 6'b0} ^ {16{polarity_second}}) + 16'(polarity_second)
-                          + base_second + lane_second;
+    // Only bits 15:6 of the angle are needed: the phase term has six zero low bits, so no carry comes from below.
+    // Negation of the phase is an inversion plus a carry of one.
+    assign angle_first = (phase_first[lane] ^ {10{polarity_first}}) + 10'(polarity_first) + run_first[lane][15:6];
+    assign angle_second = (phase_second[lane] ^ {10{polarity_second}}) + 10'(polarity_second)
+                          + run_second[lane][15:6];
 
     sincos_rom first_sincos (
-      .angle     (angle_first[15:8]),
-      .cos_value (rom_first_re[lane]),
-      .sin_value (rom_first_im[lane])
+      .angle     (angle_first[9:2]),
+      .cos_value (rom_first_re),
+      .sin_value (rom_first_im)
     );
 
     sincos_rom second_sincos (
-      .angle     (angle_second[15:8]),
-      .cos_value (rom_second_re[lane]),
-      .sin_value (rom_second_im[lane])
+      .angle     (angle_second[9:2]),
+      .cos_value (rom_second_re),
+      .sin_value (rom_second_im)
     );
 
+    case (lane)
+      0: begin : g_zero
+        assign lane_first = '0;
+        assign lane_second = '0;
+      end
+      1: begin : g_one
+        assign lane_first = step_first;
+        assign lane_second = step_second;
+      end
+      2: begin : g_two
+        assign lane_first = {step_first[14:0], 1'b0};
+        assign lane_second = {step_second[14:0], 1'b0};
+      end
+      default: begin : g_three
+        assign lane_first = step_first + {step_first[14:0], 1'b0};
+        assign lane_second = triple_second;
+      end
+    endcase
+
     always_ff @(posedge gated_clk) begin
-      if (issue) begin
-        phase_first[lane] <= rom_first[lane];
-        phase_second[lane] <= rom_second[lane];
-      end
-      if (fetch_valid) begin
-        ref_first_re[lane] <= rom_first_re[lane];
-        ref_first_im[lane] <= rom_first_im[lane];
-        ref_second_re[lane] <= rom_second_re[lane];
-        ref_second_im[lane] <= rom_second_im[lane];
-      end
-      if (angle_valid) begin
-        if (angle_lanes[lane]) begin
-          term_re[lane] <= ref_first_re[lane] * ref_second_re[lane] + ref_first_im[lane] * ref_second_im[lane];
-          term_im[lane] <= ref_first_im[lane] * ref_second_re[lane] - ref_first_re[lane] * ref_second_im[lane];
-        end else begin
-          term_re[lane] <= '0;
-          term_im[lane] <= '0;
-        end
+      phase_first[lane] <= rom_first[lane];
+      phase_second[lane] <= rom_second[lane];
+      lane_valid[lane] <= !index_second[7];
+
+      ref_first_re[lane] <= rom_first_re;
+      ref_first_im[lane] <= rom_first_im;
+      ref_second_re[lane] <= lane_valid[lane] ? rom_second_re : '0;
+      ref_second_im[lane] <= lane_valid[lane] ? rom_second_im : '0;
+
+      // r1 * conj(r2): re = r1re*r2re + r1im*r2im, im = r1im*r2re - r1re*r2im with -r1re = ~r1re + 1
+      term_re[lane] <= product_pair(ref_first_re[lane], ref_second_re[lane], ref_first_im[lane],
+                                    ref_second_im[lane], '0);
+      term_im[lane] <= product_pair(ref_first_im[lane], ref_second_re[lane], ~ref_first_re[lane],
+                                    ref_second_im[lane], 15'($signed(ref_second_im[lane])));
+
+      if (tick == 6'd2) begin
+        run_first[lane] <= lane_first;
+        run_second[lane] <= lane_second - offset_second;
+      end else if (angle_valid) begin
+        run_first[lane] <= run_first[lane] + {step_first[13:0], 2'b0};
+        run_second[lane] <= run_second[lane] + {step_second[13:0], 2'b0};
       end
     end
   end
 
-  // PIPELINE CONTROL
-  logic [8:0] lane_ends [LANES];
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++)
-      lane_ends[lane] = {1'b0, first_index} + 9'(lane);
-  end
-
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fetch_valid <= 1'b0;
-      angle_valid <= 1'b0;
-      product_valid <= 1'b0;
-    end else begin
-      fetch_valid <= issue;
-      angle_valid <= fetch_valid;
-      product_valid <= angle_valid;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (issue) begin
-      for (int lane = 0; lane < LANES; lane++)
-        fetch_lanes[lane] <= !lane_ends[lane][7];
-    end
-    if (fetch_valid)
-      angle_lanes <= fetch_lanes;
-  end
-
-  // RHO AND NUMERATORS
+  // LANE SUMS AND ACCUMULATION
+  // The accumulators hold R * 2114, so rho is a plain bit field of them.
+  logic signed [16:0] sum_re;
+  logic signed [16:0] sum_im;
   logic signed [33:0] scaled_re;
   logic signed [33:0] scaled_im;
   logic signed [11:0] rho_re;
   logic signed [11:0] rho_im;
-  logic [23:0]        rho_square;
-  logic [23:0]        square_second;
-  logic [20:0]        divisor;
-  logic [21:0]        divisor_triple;
-  logic [35:0]        abs_re;
-  logic [35:0]        abs_im;
-  logic [35:0]        level;
-  logic               pipeline_empty;
-  logic [2:0]         divide_count;
 
-  assign scaled_re = cross_re * 34'sd2114;
-  assign scaled_im = cross_im * 34'sd2114;
-  assign pipeline_empty = !issue && !fetch_valid && !angle_valid && !product_valid;
+  assign rho_re = scaled_re[31:20];
+  assign rho_im = scaled_im[31:20];
 
-  // Three-multiplier complex products, rho*c1 then conj(rho)*c2, from operand registers loaded a cycle ahead:
-  //   k1 = c_re*(rho_re +- rho_im), k2 = rho_re*(c_im - c_re), k3 = rho_im*(c_re + c_im)
-  //   rho*c1 = (k1 - k3) + j(k1 + k2), conj(rho)*c2 = (k1 + k3) + j(k1 + k2)
-  logic signed [23:0] c1_re;
-  logic signed [23:0] c1_im;
-  logic signed [24:0] operand_first;
-  logic signed [24:0] operand_second;
-  logic signed [24:0] operand_third;
-  logic signed [12:0] rho_mixed;
-  logic signed [36:0] gauss_first;
-  logic signed [36:0] gauss_second;
-  logic signed [36:0] gauss_third;
-  logic signed [37:0] scaled_c_re;
-  logic signed [37:0] scaled_c_im;
-  logic signed [37:0] numerator_re;
-  logic signed [37:0] numerator_im;
-  logic signed [37:0] negated_re;
-  logic signed [37:0] negated_im;
-  logic signed [37:0] cross_term;
-  logic signed [23:0] square_operand;
+  always_ff @(posedge gated_clk) begin
+    sum_re <= 17'($signed(term_re[0])) + 17'($signed(term_re[1])) + 17'($signed(term_re[2]))
+              + 17'($signed(term_re[3]));
+    sum_im <= 17'($signed(term_im[0])) + 17'($signed(term_im[1])) + 17'($signed(term_im[2]))
+              + 17'($signed(term_im[3]));
 
-  // second burst: c2*1024 - rho*c1, first burst: c1*1024 - conj(rho)*c2
-  assign scaled_c_re = (state == PRODUCT_SECOND) ? 38'($signed({c2_re, 10'b0})) : 38'($signed({c1_re, 10'b0}));
-  assign scaled_c_im = (state == PRODUCT_SECOND) ? 38'($signed({c2_im, 10'b0})) : 38'($signed({c1_im, 10'b0}));
-  assign cross_term = (state == PRODUCT_SECOND) ? 38'(gauss_third) : -38'(gauss_third);
+    if (state == IDLE) begin
+      scaled_re <= '0;
+      scaled_im <= '0;
+    end else if (accumulate_valid) begin
+      scaled_re <= scaled_re + (34'(sum_re) <<< 11) + (34'(sum_re) <<< 6) + (34'(sum_re) <<< 1);
+      scaled_im <= scaled_im + (34'(sum_im) <<< 11) + (34'(sum_im) <<< 6) + (34'(sum_im) <<< 1);
+    end
+  end
 
-  // Both signs are formed in parallel so that the magnitude needs no negation after the sum.
-  assign numerator_re = scaled_c_re - 38'(gauss_first) + cross_term;
-  assign numerator_im = scaled_c_im - 38'(gauss_first) - 38'(gauss_second);
-  assign negated_re = 38'(gauss_first) - cross_term - scaled_c_re;
-  assign negated_im = 38'(gauss_first) + 38'(gauss_second) - scaled_c_im;
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue <= 1'b0;
+      issue_count <= '0;
+      angle_valid <= 1'b0;
+      product_valid <= 1'b0;
+      sum_valid <= 1'b0;
+      accumulate_valid <= 1'b0;
+    end else begin
+      if (state != RUN) begin
+        issue <= 1'b0;
+        issue_count <= '0;
+      end else if (tick == 6'd1) begin
+        issue <= 1'b1;
+      end else if (issue) begin
+        issue_count <= issue_count + 5'd1;
+        if (issue_count == 5'd31)
+          issue <= 1'b0;
+      end
+      angle_valid <= issue && (state == RUN);
+      product_valid <= angle_valid && (state == RUN);
+      sum_valid <= product_valid && (state == RUN);
+      accumulate_valid <= sum_valid && (state == RUN);
+    end
+  end
 
-  // one squarer from a register loaded with rho_re, then rho_im
-  logic [23:0] rho_power_sum;
+  // PRODUCTS
+  // Two 12 x 25 multipliers, rho_re * operand_a and rho_im * operand_b, one numerator component a cycle:
+  // radix-4 Booth rows reduced to carry-save form, then the carry-propagate add, the addend and the absolute value.
+  logic signed [24:0]  operand_a;
+  logic signed [24:0]  operand_b;
+  logic                negate_a;
+  logic                negate_b;
+  logic                denominator_cycle;
+  logic signed [33:0]  addend;
+  logic [WIDTH-1:0]    partial_sum;
+  logic [WIDTH-1:0]    partial_carry;
+  logic [WIDTH-1:0]    rows [13];
+  logic [WIDTH-1:0]    level1 [9];
+  logic [WIDTH-1:0]    level2 [6];
+  logic [WIDTH-1:0]    level3 [4];
+  logic [WIDTH-1:0]    level4 [3];
+  logic [2*WIDTH-1:0]  level5;
+  logic [5:0]          sign_a;
+  logic [5:0]          sign_b;
 
-  assign rho_power_sum = rho_square + square_second;
+  // one radix-4 Booth row: {sign, row}, the row's sign extension replaced by an inverted top bit
+  function automatic logic [26:0] booth_row(input logic [11:0] multiplier, input logic [24:0] multiplicand,
+                                            input logic negate, input int j);
+    logic high;
+    logic middle;
+    logic low;
+    logic one;
+    logic two;
+    logic sign;
+    logic [25:0] value;
+    high = multiplier[2*j+1];
+    middle = multiplier[2*j];
+    low = (j == 0) ? 1'b0 : multiplier[2*j-1];
+    one = middle ^ low;
+    two = (high & !middle & !low) | (!high & middle & low);
+    sign = high ^ negate;
+    value = one ? {multiplicand[24], multiplicand} : two ? {multiplicand, 1'b0} : '0;
+    value = sign ? ~value : value;
+    return {sign, ~value[25], value[24:0]};
+  endfunction
 
-  assign level = magnitude(abs_re, abs_im);
+  always_comb begin
+    logic [26:0] row_a;
+    logic [26:0] row_b;
+    for (int j = 0; j < 6; j++) begin
+      row_a = booth_row(rho_re, operand_a, negate_a, j);
+      row_b = booth_row(rho_im, operand_b, negate_b, j);
+      sign_a[j] = row_a[26];
+      sign_b[j] = row_b[26];
+      rows[j] = WIDTH'(row_a[25:0]) << (2 * j);
+      rows[6 + j] = WIDTH'(row_b[25:0]) << (2 * j);
+    end
+    // each sign correction goes into a free low bit of the other multiplier's next row
+    for (int j = 1; j < 6; j++) begin
+      rows[j][2*j-2] = sign_b[j-1];
+      rows[6 + j][2*j-2] = sign_a[j-1];
+    end
+    // -sum of 2^(26 + 2j), the two top sign corrections and 2^20 for the denominator
+    rows[12] = {12'haab, 26'b0};
+    rows[12][10] = sign_a[5] ^ sign_b[5];
+    rows[12][11] = sign_a[5] & sign_b[5];
+    rows[12][20] = denominator_cycle;
+  end
 
-  // |rho|^2 >= 2^20 always exceeds the bound, whose largest value is 1023 << 10.
-  logic duplicate;
-  assign duplicate = rho_power_sum > {4'b0, pair_bound, 10'b0};
+  always_comb begin
+    for (int i = 0; i < 4; i++)
+      {level1[2*i], level1[2*i+1]} = compress(rows[3*i], rows[3*i+1], rows[3*i+2]);
+    level1[8] = rows[12];
+    for (int i = 0; i < 3; i++)
+      {level2[2*i], level2[2*i+1]} = compress(level1[3*i], level1[3*i+1], level1[3*i+2]);
+    for (int i = 0; i < 2; i++)
+      {level3[2*i], level3[2*i+1]} = compress(level2[3*i], level2[3*i+1], level2[3*i+2]);
+    {level4[0], level4[1]} = compress(level3[0], level3[1], level3[2]);
+    level4[2] = level3[3];
+    level5 = compress(level4[0], level4[1], level4[2]);
+  end
+
+  // ABSOLUTE VALUE
+  // Both signs are formed in parallel so that no negation follows the sum.
+  logic [WIDTH-1:0] addend_wide;
+  logic [WIDTH-1:0] numerator;
+  logic [WIDTH-1:0] negated;
+  logic [36:0]      numerator_abs;
+
+  assign addend_wide = WIDTH'(addend);
+  assign numerator = partial_sum + partial_carry + addend_wide;
+  assign negated = ~partial_sum + ~partial_carry + ~addend_wide + WIDTH'(3);
+  assign numerator_abs = numerator[WIDTH-1] ? negated[36:0] : numerator[36:0];
+
+  // DENOMINATOR
+  // den = 2^20 - rr arrives in carry-save form; its odd multiples for the radix-8 dividers are formed from it.
+  // rr > pair_bound << 10 is den + (pair_bound << 10) - 2^20 < 0 (this also covers rr >= 2^20).
+  logic [22:0] den_sum;
+  logic [22:0] den_carry;
+  logic [25:0] bound_test;
+  logic [20:0] divisor;
+  logic [22:0] divisor_3;
+  logic [22:0] divisor_5;
+  logic [22:0] divisor_7;
+  logic        duplicate;
+
+  assign den_sum = partial_sum[22:0];
+  assign den_carry = partial_carry[22:0];
+  assign bound_test = partial_sum[25:0] + partial_carry[25:0] + {6'h3f, pair_bound, 10'b0};
+
+  always_ff @(posedge gated_clk) begin
+    {partial_sum, partial_carry} <= level5;
+
+    if (schedule[6]) begin
+      divisor <= 21'(den_sum + den_carry);
+      divisor_3 <= den_sum + den_carry + {den_sum[21:0], 1'b0} + {den_carry[21:0], 1'b0};
+      divisor_5 <= den_sum + den_carry + {den_sum[20:0], 2'b0} + {den_carry[20:0], 2'b0};
+      divisor_7 <= {den_sum[19:0], 3'b0} + {den_carry[19:0], 3'b0} + ~den_sum + ~den_carry + 23'd2;
+    end
+
+    // operands for the next cycle's component
+    negate_a <= 1'b1;
+    negate_b <= 1'b1;
+    denominator_cycle <= schedule[4];
+    case (1'b1)
+      schedule[0]: begin
+        operand_a <= 25'(c1_re);
+        operand_b <= 25'(c1_im);
+        negate_b <= 1'b0;
+      end
+      schedule[1]: begin
+        operand_a <= 25'(c1_im);
+        operand_b <= 25'(c1_re);
+      end
+      schedule[2]: begin
+        operand_a <= 25'(c2_re);
+        operand_b <= 25'(c2_im);
+      end
+      schedule[3]: begin
+        operand_a <= 25'(c2_im);
+        operand_b <= 25'(c2_re);
+        negate_b <= 1'b0;
+      end
+      default: begin
+        operand_a <= 25'(rho_re);
+        operand_b <= 25'(rho_im);
+      end
+    endcase
+
+    case (1'b1)
+      schedule[1]: addend <= {c2_re, 10'b0};
+      schedule[2]: addend <= {c2_im, 10'b0};
+      schedule[3]: addend <= {c1_re, 10'b0};
+      schedule[4]: addend <= {c1_im, 10'b0};
+      default:     addend <= '0;
+    endcase
+  end
+
+  // MAGNITUDE
+  logic [36:0] abs_re;
+  logic [36:0] abs_im;
+  logic [37:0] level;
+  logic [37:0] level_re_major;
+  logic [37:0] level_im_major;
+
+  assign level_re_major = {1'b0, abs_re} + {2'b0, abs_im[36:1]};
+  assign level_im_major = {1'b0, abs_im} + {2'b0, abs_re[36:1]};
+  assign level = (abs_re >= abs_im) ? level_re_major : level_im_major;
+
+  always_ff @(posedge gated_clk) begin
+    if (tick == 6'd1) begin
+      abs_re <= 37'(absolute(c2_re));
+      abs_im <= 37'(absolute(c2_im));
+    end else if (schedule[2] || schedule[4]) begin
+      abs_re <= numerator_abs;
+    end else if (schedule[3] || schedule[5]) begin
+      abs_im <= numerator_abs;
+    end
+  end
 
   // DIVIDERS
-  logic [24:0] remainder_second;
-  logic [24:0] remainder_first;
+  // amp = min(4095, floor(2 * mag / den)): four radix-8 steps from remainder mag >> 11 with the low bits of 2 * mag
+  // shifted in. A remainder not below den at the start means the quotient saturates.
+  logic [26:0] remainder_second;
+  logic [26:0] remainder_first;
   logic [11:0] quotient_second;
   logic [11:0] quotient_first;
   logic        saturated_second;
   logic        saturated_first;
-  logic [24:0] next_remainder_second;
-  logic [24:0] next_remainder_first;
-  logic [11:0] next_quotient_second;
-  logic [11:0] next_quotient_first;
-  logic        saturate_second;
-  logic        saturate_first;
+  logic [20:0] next_remainder_second;
+  logic [20:0] next_remainder_first;
+  logic [2:0]  digit_second;
+  logic [2:0]  digit_first;
 
-  function automatic logic [36:0] radix4_step(input logic [24:0] remainder, input logic [11:0] quotient,
-                                              input logic saturated, input logic [20:0] divisor_one,
-                                              input logic [21:0] divisor_three);
-    logic [22:0] shifted;
-    logic [23:0] less_one;
-    logic [23:0] less_two;
-    logic [23:0] less_three;
-    logic [1:0]  digit;
-    logic [22:0] kept;
-    shifted = {remainder[20:0], quotient[11:10]};
-    less_one = {1'b0, shifted} - {3'b0, divisor_one};
-    less_two = {1'b0, shifted} - {2'b0, divisor_one, 1'b0};
-    less_three = {1'b0, shifted} - {2'b0, divisor_three};
-    if (saturated || !less_three[23]) begin
-      digit = 2'd3;
-      kept = less_three[22:0];
-    end else if (!less_two[23]) begin
-      digit = 2'd2;
-      kept = less_two[22:0];
-    end else if (!less_one[23]) begin
-      digit = 2'd1;
-      kept = less_one[22:0];
-    end else begin
-      digit = 2'd0;
-      kept = shifted;
+  function automatic logic [23:0] radix8_step(input logic [20:0] remainder, input logic [2:0] dividend_bits,
+                                              input logic [20:0] divisor_one, input logic [22:0] divisor_three,
+                                              input logic [22:0] divisor_five, input logic [22:0] divisor_seven);
+    logic [23:0] shifted;
+    logic [23:0] multiple [8];
+    logic [24:0] difference [8];
+    logic [2:0]  digit;
+    logic [20:0] kept;
+    shifted = {remainder, dividend_bits};
+    multiple[0] = '0;
+    multiple[1] = 24'(divisor_one);
+    multiple[2] = 24'({divisor_one, 1'b0});
+    multiple[3] = 24'(divisor_three);
+    multiple[4] = 24'({divisor_one, 2'b0});
+    multiple[5] = 24'(divisor_five);
+    multiple[6] = {divisor_three, 1'b0};
+    multiple[7] = 24'(divisor_seven);
+    digit = '0;
+    kept = shifted[20:0];
+    for (int d = 0; d < 8; d++) begin
+      difference[d] = {1'b0, shifted} - {1'b0, multiple[d]};
+      if (!difference[d][24]) begin
+        digit = 3'(d);
+        kept = difference[d][20:0];
+      end
     end
-    return {2'b0, kept, quotient[9:0], digit};
+    return {kept, digit};
   endfunction
 
-  // A quotient of 4096 or more is detected on the first step and forces every digit to 3.
-  assign saturate_second = (divide_count == 3'd0) ? (remainder_second >= {4'b0, divisor}) : saturated_second;
-  assign saturate_first = (divide_count == 3'd1) ? (remainder_first >= {4'b0, divisor}) : saturated_first;
-  assign {next_remainder_second, next_quotient_second} =
-    radix4_step(remainder_second, quotient_second, saturate_second, divisor, divisor_triple);
-  assign {next_remainder_first, next_quotient_first} =
-    radix4_step(remainder_first, quotient_first, saturate_first, divisor, divisor_triple);
+  assign {next_remainder_second, digit_second} = radix8_step(remainder_second[20:0], quotient_second[11:9],
+                                                             divisor, divisor_3, divisor_5, divisor_7);
+  assign {next_remainder_first, digit_first} = radix8_step(remainder_first[20:0], quotient_first[11:9],
+                                                           divisor, divisor_3, divisor_5, divisor_7);
+
+  always_ff @(posedge gated_clk) begin
+    if (tick == 6'd2)
+      quotient_second <= (level[37:21] != '0) ? 12'hfff : level[20:9];
+    else if (schedule[4])
+      {remainder_second, quotient_second} <= {level, 1'b0};
+    else if (schedule[7] || schedule[8] || schedule[9]) begin
+      remainder_second <= 27'(next_remainder_second);
+      quotient_second <= {quotient_second[8:0], digit_second};
+    end else if (schedule[10]) begin
+      quotient_second <= saturated_second ? 12'hfff : {quotient_second[8:0], digit_second};
+    end
+
+    if (schedule[6])
+      {remainder_first, quotient_first} <= {level, 1'b0};
+    else if (schedule[7] || schedule[8] || schedule[9]) begin
+      remainder_first <= 27'(next_remainder_first);
+      quotient_first <= {quotient_first[8:0], digit_first};
+    end else if (schedule[10]) begin
+      quotient_first <= saturated_first ? 12'hfff : {quotient_first[8:0], digit_first};
+    end
+
+    if (schedule[7]) begin
+      saturated_second <= remainder_second >= 27'(divisor);
+      saturated_first <= remainder_first >= 27'(divisor);
+    end
+  end
 
   // STATE
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
+      tick <= '0;
+      schedule <= '0;
+      joint_duplicate <= 1'b0;
     end else begin
       case (state)
         IDLE:
-          if (result_accept)
-            state <= pair_found ? SETUP : SINGLE_ABS;
-        SINGLE_ABS:
-          state <= SINGLE_MAG;
-        SINGLE_MAG:
-          state <= DONE;
-        SETUP:
-          state <= MAC;
-        MAC:
-          if (pipeline_empty)
-            state <= PRODUCT_FIRST;
-        PRODUCT_FIRST:
-          state <= PRODUCT_SECOND;
-        PRODUCT_SECOND:
-          state <= MAG_SECOND;
-        MAG_SECOND:
-          state <= duplicate ? DONE : DIVIDE;
-        DIVIDE:
-          if (divide_count == 3'd6)
+          if (result_accept) begin
+            state <= RUN;
+            tick <= 6'd1;
+            joint_duplicate <= 1'b0;
+          end
+        RUN: begin
+          tick <= tick + 6'd1;
+          if (((tick == 6'd2) && !pair) || (schedule[7] && joint_duplicate) || schedule[10])
             state <= DONE;
+          if (schedule[6])
+            joint_duplicate <= bound_test[25];
+        end
         default:
           state <= IDLE;
       endcase
+      schedule <= (state == RUN) ? {schedule[9:0], tick == 6'd36} : '0;
     end
-  end
-
-  // DATAPATH
-  always_ff @(posedge gated_clk) begin
-    case (state)
-      IDLE:
-        if (result_accept) begin
-          c2_re <= $signed(result_c_re);
-          c2_im <= $signed(result_c_im);
-          polarity_second <= result_polarity;
-          step_second <= nco_step(result_frequency);
-          polarity_first <= table_polarity;
-          c1_re <= $signed(table_c_re);
-          c1_im <= $signed(table_c_im);
-          step_first <= nco_step(table_frequency);
-          separation <= end_difference[6:0];
-          first_index <= {1'b0, end_difference[6:0]};
-          second_index <= '0;
-          joint_pair <= pair_found;
-          joint_duplicate <= 1'b0;
-        end
-      SINGLE_ABS: begin
-        abs_re <= {12'b0, absolute(c2_re)};
-        abs_im <= {12'b0, absolute(c2_im)};
-      end
-      SINGLE_MAG:
-        quotient_second <= (level[35:21] != '0) ? 12'hfff : level[20:9];
-      SETUP: begin
-        base_first <= 16'(separation * step_first);
-        base_second <= '0;
-        triple_first <= step_first + {step_first[14:0], 1'b0};
-        triple_second <= step_second + {step_second[14:0], 1'b0};
-        cross_re <= '0;
-        cross_im <= '0;
-      end
-      MAC:
-        if (pipeline_empty) begin
-          rho_re <= scaled_re[31:20];
-          rho_im <= scaled_im[31:20];
-          rho_mixed <= 13'($signed(scaled_re[31:20])) + 13'($signed(scaled_im[31:20]));
-          square_operand <= 24'($signed(scaled_re[31:20]));
-          operand_first <= 25'(c1_re);
-          operand_second <= 25'(c1_im) - 25'(c1_re);
-          operand_third <= 25'(c1_re) + 25'(c1_im);
-        end
-      PRODUCT_FIRST: begin
-        rho_square <= 24'(square_operand * square_operand);
-        square_operand <= 24'(rho_im);
-        rho_mixed <= 13'(rho_re) - 13'(rho_im);
-        operand_first <= 25'(c2_re);
-        operand_second <= 25'(c2_im) - 25'(c2_re);
-        operand_third <= 25'(c2_re) + 25'(c2_im);
-      end
-      PRODUCT_SECOND:
-        square_second <= 24'(square_operand * square_operand);
-      MAG_SECOND: begin
-        joint_duplicate <= duplicate;
-        divisor <= 21'h100000 - 21'(rho_power_sum);
-        divisor_triple <= 22'h300000 - 22'(rho_power_sum) - {21'(rho_power_sum), 1'b0};
-      end
-      default: ;
-    endcase
-
-    if (issue) begin
-      first_index <= first_index + 8'd4;
-      second_index <= second_index + 7'd4;
-    end
-
-    if (fetch_valid) begin
-      base_first <= base_first + {step_first[13:0], 2'b0};
-      base_second <= base_second + {step_second[13:0], 2'b0};
-    end
-
-    if (product_valid) begin
-      cross_re <= cross_re + 22'(term_re[0]) + 22'(term_re[1]) + 22'(term_re[2]) + 22'(term_re[3]);
-      cross_im <= cross_im + 22'(term_im[0]) + 22'(term_im[1]) + 22'(term_im[2]) + 22'(term_im[3]);
-    end
-
-    if ((state == PRODUCT_FIRST) || (state == PRODUCT_SECOND)) begin
-      gauss_first <= operand_first * rho_mixed;
-      gauss_second <= operand_second * rho_re;
-      gauss_third <= operand_third * rho_im;
-    end
-
-    if ((state == PRODUCT_SECOND) || (state == MAG_SECOND)) begin
-      abs_re <= 36'(numerator_re[37] ? negated_re : numerator_re);
-      abs_im <= 36'(numerator_im[37] ? negated_im : numerator_im);
-    end
-
-    if (state == MAG_SECOND)
-      {remainder_second, quotient_second} <= {level, 1'b0};
-    else if ((state == DIVIDE) && (divide_count <= 3'd5)) begin
-      remainder_second <= next_remainder_second;
-      quotient_second <= next_quotient_second;
-      saturated_second <= saturate_second;
-    end
-
-    if ((state == DIVIDE) && (divide_count == 3'd0))
-      {remainder_first, quotient_first} <= {level, 1'b0};
-    else if ((state == DIVIDE) && (divide_count != 3'd0)) begin
-      remainder_first <= next_remainder_first;
-      quotient_first <= next_quotient_first;
-      saturated_first <= saturate_first;
-    end
-  end
-
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n)
-      divide_count <= '0;
-    else if (state == DIVIDE)
-      divide_count <= divide_count + 3'd1;
-    else
-      divide_count <= '0;
   end
 
   assign result_ready = (state == IDLE);
   assign joint_valid = (state == DONE);
+  assign joint_pair = pair;
   assign joint_amp = quotient_second;
   assign joint_amp_first = quotient_first;
 
-  // The pair bound keeps |rho|^2 below 2^20, so the divisor is never zero.
-  divisor_nonzero: assert property (@(posedge clk) disable iff (!rst_n) (state != DIVIDE) || (divisor != '0));
+  // The pair bound keeps |rho|^2 below 2^20, so a divider never starts with a zero divisor.
+  divisor_nonzero: assert property (@(posedge clk) disable iff (!rst_n) !schedule[7] || joint_duplicate || (divisor != '0));
 
 endmodule
