@@ -370,8 +370,8 @@ module coarse_detector (
   end
 
   // LANE
-  // Stage 0 takes running-sum word h from its macro at step 6+h, stage 1 writes the update back at step 8+h,
-  // stage 4 folds hypothesis h into the best one at step 10+h.
+  // Hypothesis h enters stage 0 at step 6+h, its updated word is written back at step 8+h, and stage 4 folds it
+  // into the best one at step 10+h.
   logic               lane_valid;
   logic [3:0]         lane_h;
   logic [3:0]         lane_valid_q;
