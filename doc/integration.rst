@@ -118,6 +118,21 @@ B each. The crossings of those straps with the block's met4 straps of the same n
 given to the block's IR-drop sign-off, so the signed-off result holds for the chip only if the chip's met5 lies
 at those positions.
 
+.. list-table:: Chip met5 straps assumed over the block (y from the lower-left die corner)
+   :header-rows: 1
+
+   * - net
+     - positions
+   * - VDD
+     - y = 50 + 100*k um, k = 0, 1, 2, ...
+   * - VSS
+     - y = 100 + 100*k um, k = 0, 1, 2, ...
+
+With the first floorplan (channel A from y = 424.70 to 696.70 um, channel B from y = 1113.24 to 1215.46 um)
+channel A is crossed by VDD at 450, 550 and 650 um and by VSS at 500 and 600 um, and channel B by VDD at 1150 um
+and VSS at 1200 um. The feed points are written from the floorplan database by ``scripts/power_sources.py``, so
+they follow the floorplan when it moves, and a new floorplan must be checked again for a crossing of each channel.
+
 Static IR drop in the block must stay within 3% on each rail, with every SRAM taken at 5 mW. That limit covers the
 block from the feed points down. The chip's own drop to the feed points adds to it and must come out of the chip's
 share of its supply budget.

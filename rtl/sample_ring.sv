@@ -33,60 +33,68 @@ module sample_ring (
   localparam int RING_BEATS = 96;
   localparam int MACROS = 6;
 
-  // Slot of a beat within its stream's ring. The 18-bit quotient is reduced modulo 3 digit by digit
-  // (4 = 1 mod 3) because a generic modulo would synthesize to a divider.
-  function automatic logic [1:0] mod3_add(input logic [1:0] a, input logic [1:0] b);
-    logic [2:0] sum;
-    sum = {1'b0, a} + {1'b0, b};
-    if (sum >= 3'd3) begin
-      sum = sum - 3'd3;
+  // SLOT TABLES
+  // Residues and slot placement come from constant tables, because a generic % or / would
+  // synthesize to adder chains.
+  function automatic logic [31:0] mod3_sum_entries();
+    logic [31:0] entries;
+    for (int i = 0; i < 16; i++) begin
+      entries[2*i +: 2] = 2'(((i >> 2) + (i & 3)) % 3);
     end
-    return sum[1:0];
+    return entries;
   endfunction
 
-  function automatic logic [1:0] mod3_digit(input logic [1:0] d);
-    return (d == 2'd3) ? 2'd0 : d;
+  localparam logic [31:0] MOD3_SUM = mod3_sum_entries();
+
+  // (a + b) mod 3 for digits 0..3
+  function automatic logic [1:0] mod3_sum(input logic [1:0] a, input logic [1:0] b);
+    return MOD3_SUM[{a, b, 1'b0} +: 2];
   endfunction
 
   function automatic logic [1:0] mod3_of_18(input logic [17:0] value);
-    logic [1:0] level0 [9];
-    logic [1:0] level1 [5];
-    logic [1:0] level2 [3];
-    for (int i = 0; i < 9; i++) begin
-      level0[i] = mod3_digit(value[2*i +: 2]);
-    end
+    logic [1:0] pair [4];
+    logic [1:0] quad [2];
     for (int i = 0; i < 4; i++) begin
-      level1[i] = mod3_add(level0[2*i], level0[2*i+1]);
+      pair[i] = mod3_sum(value[4*i +: 2], value[4*i+2 +: 2]);
     end
-    level1[4] = level0[8];
-    level2[0] = mod3_add(level1[0], level1[1]);
-    level2[1] = mod3_add(level1[2], level1[3]);
-    level2[2] = level1[4];
-    return mod3_add(mod3_add(level2[0], level2[1]), level2[2]);
+    quad[0] = mod3_sum(pair[0], pair[1]);
+    quad[1] = mod3_sum(pair[2], pair[3]);
+    return mod3_sum(mod3_sum(quad[0], quad[1]), value[17:16]);
   endfunction
 
-  // macro = slot mod 6 (one-hot), row = slot / 6
-  function automatic logic [MACROS-1:0] slot_macro(input logic [22:0] beat);
-    logic [6:0] slot;
-    logic [2:0] remainder;
-    slot = {mod3_of_18(beat[22:5]), beat[4:0]};
-    remainder = 3'(slot % 7'd6);
-    return MACROS'(1) << remainder;
+  // {row, macro one-hot} of slot 32*lap + low
+  typedef logic [9:0] place_entries_t [32];
+
+  function automatic place_entries_t place_entries(input int lap);
+    place_entries_t entries;
+    for (int low = 0; low < 32; low++) begin
+      entries[low] = {4'((32 * lap + low) / MACROS), 6'(1 << ((32 * lap + low) % MACROS))};
+    end
+    return entries;
   endfunction
 
-  function automatic logic [3:0] slot_row(input logic [22:0] beat);
-    logic [6:0] slot;
-    slot = {mod3_of_18(beat[22:5]), beat[4:0]};
-    return 4'(slot / 7'd6);
+  localparam place_entries_t PLACE_LAP0 = place_entries(0);
+  localparam place_entries_t PLACE_LAP1 = place_entries(1);
+  localparam place_entries_t PLACE_LAP2 = place_entries(2);
+
+  // Slot b mod 96 = 32 * ((b >> 5) mod 3) + (b mod 32); the late lap selects among three table reads.
+  function automatic logic [9:0] beat_place(input logic [22:0] beat);
+    logic [1:0] lap;
+    lap = mod3_of_18(beat[22:5]);
+    case (lap)
+      2'd0:    return PLACE_LAP0[beat[4:0]];
+      2'd1:    return PLACE_LAP1[beat[4:0]];
+      default: return PLACE_LAP2[beat[4:0]];
+    endcase
   endfunction
 
-  // Beat b is held when (beats - 1 - b) mod 2^23 is below the fill.
-  function automatic logic beat_held(input logic [22:0] beats, input logic full, input logic [22:0] beat);
-    logic [22:0] age;
-    logic [6:0]  fill;
-    age = beats - 23'd1 - beat;
-    fill = full ? 7'(RING_BEATS) : beats[6:0];
-    return (age[22:7] == '0) && (age[6:0] < fill);
+  // Every carry is an AND of the lower bits, so the count update stays a few gates deep.
+  function automatic logic [22:0] increment(input logic [22:0] value);
+    logic [22:0] carry;
+    for (int i = 0; i < 23; i++) begin
+      carry[i] = &(value | ~23'((1 << i) - 1));
+    end
+    return value ^ carry;
   endfunction
 
   // STREAM STATE
@@ -101,7 +109,7 @@ module sample_ring (
 
   assign write_beats = beats[write_stream];
   assign write_full = full[write_stream];
-  assign next_beats = write_beats + 23'd1;
+  assign next_beats = increment(write_beats);
   assign next_full = write_full | (write_beats == 23'(RING_BEATS - 1));
 
   for (genvar s = 0; s < 32; s++) begin : g_stream
@@ -139,177 +147,196 @@ module sample_ring (
   assign lookup1_count = {beats[lookup1_stream], 1'b0};
   assign lookup2_count = {beats[lookup2_stream], 1'b0};
 
-  // WRITE STAGE
-  logic              write_pending_q;
-  logic [MACROS-1:0] write_macro_q;
-  logic [8:0]        write_address_q;
-  logic [31:0]       write_data_q;
+  // GRANTS
+  // One access a cycle enters the access stage: the write, else port 0, else port 1. A read is
+  // refused in any write cycle, so it never meets a write in a macro and its latency is fixed.
+  logic [4:0]  read_stream;
+  logic [22:0] read_beat;
+
+  assign read0_grant = read0_request & ~write_valid;
+  assign read1_grant = read1_request & ~write_valid & ~read0_request;
+  assign read_stream = read0_request ? read0_stream : read1_stream;
+  assign read_beat = read0_request ? read0_beat : read1_beat;
+
+  // ACCESS STAGE
+  // A read keeps the count and fill of its stream as seen in the grant cycle. With no write in
+  // that cycle, the macros hold exactly the beats that this count describes when the read reaches them.
+  logic        access_valid_q;
+  logic        access_write_q;
+  logic        access_port_q;     // 1 for read port 1
+  logic [4:0]  access_stream_q;
+  logic [22:0] access_beat_q;
+  logic [31:0] access_data_q;
+  logic [22:0] access_count_q;
+  logic        access_full_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pending_q <= 1'b0;
+      access_valid_q <= 1'b0;
     end else begin
-      write_pending_q <= write_valid;
+      access_valid_q <= write_valid | read0_grant | read1_grant;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_valid) begin
-      write_macro_q <= slot_macro(write_beats);
-      write_address_q <= {write_stream, slot_row(write_beats)};
-      write_data_q <= write_data;
-    end
+    access_write_q <= write_valid;
+    access_port_q <= ~read0_request;
+    access_stream_q <= write_valid ? write_stream : read_stream;
+    access_beat_q <= write_valid ? write_beats : read_beat;
+    access_data_q <= write_data;
+    access_count_q <= beats[read_stream];
+    access_full_q <= full[read_stream];
   end
-
-  // READ ARBITRATION
-  logic [MACROS-1:0] write_hit;
-  logic [MACROS-1:0] read0_macro;
-  logic [MACROS-1:0] read1_macro;
-  logic [8:0]        read0_address;
-  logic [8:0]        read1_address;
-  logic [MACROS-1:0] read0_hit;
-  logic [MACROS-1:0] read1_hit;
-
-  assign write_hit = write_pending_q ? write_macro_q : '0;
-  assign read0_macro = slot_macro(read0_beat);
-  assign read1_macro = slot_macro(read1_beat);
-  assign read0_address = {read0_stream, slot_row(read0_beat)};
-  assign read1_address = {read1_stream, slot_row(read1_beat)};
-
-  // The write wins its macro, then port 0, then port 1.
-  assign read0_grant = read0_request & ~|(read0_macro & write_hit);
-  assign read1_grant = read1_request & ~|(read1_macro & (write_hit | (read0_request ? read0_macro : '0)));
-  assign read0_hit = read0_grant ? read0_macro : '0;
-  assign read1_hit = read1_grant ? read1_macro : '0;
 
   // MACROS
+  logic [9:0]        access_place;
+  logic [MACROS-1:0] access_macro;
+  logic [8:0]        access_address;
   logic [MACROS-1:0] ram_enable;
-  logic [8:0]        ram_address [MACROS];
+  logic [MACROS-1:0] ram_write_enable;
   logic [31:0]       ram_read_data [MACROS];
 
-  always_comb begin
-    for (int m = 0; m < MACROS; m++) begin
-      ram_enable[m] = write_hit[m] | read0_hit[m] | read1_hit[m];
-      if (write_hit[m]) begin
-        ram_address[m] = write_address_q;
-      end else if (read0_hit[m]) begin
-        ram_address[m] = read0_address;
-      end else begin
-        ram_address[m] = read1_address;
-      end
-    end
-  end
+  assign access_place = beat_place(access_beat_q);
+  assign access_macro = access_place[5:0];
+  assign access_address = {access_stream_q, access_place[9:6]};
+  assign ram_enable = access_valid_q ? access_macro : '0;
+  assign ram_write_enable = access_write_q ? ram_enable : '0;
 
   sram_512x32 ring0 (
     .clk          (clk),
     .enable       (ram_enable[0]),
-    .write_enable (write_hit[0]),
-    .address      (ram_address[0]),
-    .write_data   (write_data_q),
+    .write_enable (ram_write_enable[0]),
+    .address      (access_address),
+    .write_data   (access_data_q),
     .read_data    (ram_read_data[0])
   );
 
   sram_512x32 ring1 (
     .clk          (clk),
     .enable       (ram_enable[1]),
-    .write_enable (write_hit[1]),
-    .address      (ram_address[1]),
-    .write_data   (write_data_q),
+    .write_enable (ram_write_enable[1]),
+    .address      (access_address),
+    .write_data   (access_data_q),
     .read_data    (ram_read_data[1])
   );
 
   sram_512x32 ring2 (
     .clk          (clk),
     .enable       (ram_enable[2]),
-    .write_enable (write_hit[2]),
-    .address      (ram_address[2]),
-    .write_data   (write_data_q),
+    .write_enable (ram_write_enable[2]),
+    .address      (access_address),
+    .write_data   (access_data_q),
     .read_data    (ram_read_data[2])
   );
 
   sram_512x32 ring3 (
     .clk          (clk),
     .enable       (ram_enable[3]),
-    .write_enable (write_hit[3]),
-    .address      (ram_address[3]),
-    .write_data   (write_data_q),
+    .write_enable (ram_write_enable[3]),
+    .address      (access_address),
+    .write_data   (access_data_q),
     .read_data    (ram_read_data[3])
   );
 
   sram_512x32 ring4 (
     .clk          (clk),
     .enable       (ram_enable[4]),
-    .write_enable (write_hit[4]),
-    .address      (ram_address[4]),
-    .write_data   (write_data_q),
+    .write_enable (ram_write_enable[4]),
+    .address      (access_address),
+    .write_data   (access_data_q),
     .read_data    (ram_read_data[4])
   );
 
   sram_512x32 ring5 (
     .clk          (clk),
     .enable       (ram_enable[5]),
-    .write_enable (write_hit[5]),
-    .address      (ram_address[5]),
-    .write_data   (write_data_q),
+    .write_enable (ram_write_enable[5]),
+    .address      (access_address),
+    .write_data   (access_data_q),
     .read_data    (ram_read_data[5])
   );
 
-  // READ PIPELINES
-  // Each stage carries the valid bit and the macro select, already cleared for a beat that is not held.
-  localparam int SRAM_LATENCY = 3;
+  // HELD TEST
+  // Beat b is held when 1 <= (count - b) mod 2^23 <= fill. Only differences below 128 matter, so
+  // the low 7 bits are subtracted here and the upper 16 bits are only compared: they must be equal
+  // without a borrow from the low part and differ by exactly one with it.
+  logic [7:0]  low_difference;
+  logic [15:0] upper_count;
+  logic [15:0] upper_beat;
+  logic        upper_equal;
+  logic        upper_next;
 
-  logic [SRAM_LATENCY-1:0] read0_pending_q;
-  logic [SRAM_LATENCY-1:0] read1_pending_q;
-  logic [MACROS-1:0]       read0_select_q [SRAM_LATENCY];
-  logic [MACROS-1:0]       read1_select_q [SRAM_LATENCY];
-  logic                    read0_held;
-  logic                    read1_held;
+  assign low_difference = {1'b0, access_count_q[6:0]} - {1'b0, access_beat_q[6:0]};
+  assign upper_count = access_count_q[22:7];
+  assign upper_beat = access_beat_q[22:7];
+  assign upper_equal = (upper_count == upper_beat);
 
-  assign read0_held = beat_held(beats[read0_stream], full[read0_stream], read0_beat);
-  assign read1_held = beat_held(beats[read1_stream], full[read1_stream], read1_beat);
+  // count + ~beat wraps to zero when count = beat + 1: each sum bit must cancel the carry that the
+  // bit below sends up, which needs no carry chain.
+  always_comb begin
+    upper_next = ~(upper_count[0] ^ ~upper_beat[0]);
+    for (int i = 1; i < 16; i++) begin
+      upper_next &= (upper_count[i] ^ ~upper_beat[i]) == (upper_count[i-1] | ~upper_beat[i-1]);
+    end
+  end
+
+  // READ PIPELINE
+  // Shared by both ports in grant order, the port bit steering each result to its own valid.
+  logic [1:0]        pipe_valid_q;
+  logic [1:0]        pipe_port_q;
+  logic [MACROS-1:0] pipe_macro_q;
+  logic [MACROS-1:0] pipe_select_q [2];   // macro, cleared for a beat that is not held
+  logic [6:0]        pipe_difference_q;
+  logic              pipe_borrow_q;
+  logic              pipe_upper_equal_q;
+  logic              pipe_upper_next_q;
+  logic              pipe_full_q;
+  logic              held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read0_pending_q <= '0;
-      read1_pending_q <= '0;
+      pipe_valid_q <= '0;
       read0_valid <= 1'b0;
       read1_valid <= 1'b0;
     end else begin
-      read0_pending_q <= {read0_pending_q[SRAM_LATENCY-2:0], read0_grant};
-      read1_pending_q <= {read1_pending_q[SRAM_LATENCY-2:0], read1_grant};
-      read0_valid <= read0_pending_q[SRAM_LATENCY-1];
-      read1_valid <= read1_pending_q[SRAM_LATENCY-1];
+      pipe_valid_q <= {pipe_valid_q[0], access_valid_q & ~access_write_q};
+      read0_valid <= pipe_valid_q[1] & ~pipe_port_q[1];
+      read1_valid <= pipe_valid_q[1] & pipe_port_q[1];
     end
   end
 
   always_ff @(posedge clk) begin
-    read0_select_q[0] <= read0_held ? read0_hit : '0;
-    read1_select_q[0] <= read1_held ? read1_hit : '0;
-    for (int i = 1; i < SRAM_LATENCY; i++) begin
-      read0_select_q[i] <= read0_select_q[i-1];
-      read1_select_q[i] <= read1_select_q[i-1];
-    end
+    pipe_port_q <= {pipe_port_q[0], access_port_q};
+    pipe_macro_q <= access_macro;
+    pipe_difference_q <= low_difference[6:0];
+    pipe_borrow_q <= low_difference[7];
+    pipe_upper_equal_q <= upper_equal;
+    pipe_upper_next_q <= upper_next;
+    pipe_full_q <= access_full_q;
+    pipe_select_q[0] <= held ? pipe_macro_q : '0;
+    pipe_select_q[1] <= pipe_select_q[0];
   end
 
-  logic [31:0] read0_word;
-  logic [31:0] read1_word;
+  // Below 96 beats since reset the held beats are 0 .. count-1, so a borrow means b >= count.
+  logic difference_in_range;
+
+  assign difference_in_range = pipe_full_q ? (~(pipe_difference_q[6] & pipe_difference_q[5]) | (pipe_difference_q == 7'(RING_BEATS)))
+                                           : ~pipe_borrow_q;
+  assign held = (pipe_borrow_q ? pipe_upper_next_q : pipe_upper_equal_q) & (pipe_difference_q != '0) & difference_in_range;
+
+  // READ DATA
+  // The words come straight from the macro wrappers' output registers through the registered
+  // select, so they are valid only in the cycle of read0_valid or read1_valid.
+  logic [31:0] read_word;
 
   always_comb begin
-    read0_word = '0;
-    read1_word = '0;
+    read_word = '0;
     for (int m = 0; m < MACROS; m++) begin
-      read0_word = read0_word | (read0_select_q[SRAM_LATENCY-1][m] ? ram_read_data[m] : '0);
-      read1_word = read1_word | (read1_select_q[SRAM_LATENCY-1][m] ? ram_read_data[m] : '0);
+      read_word = read_word | (pipe_select_q[1][m] ? ram_read_data[m] : '0);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read0_pending_q[SRAM_LATENCY-1]) begin
-      read0_data <= read0_word;
-    end
-    if (read1_pending_q[SRAM_LATENCY-1]) begin
-      read1_data <= read1_word;
-    end
-  end
+  assign read0_data = read_word;
+  assign read1_data = read_word;
 
 endmodule
