@@ -171,6 +171,7 @@ module coarse_detector (
   logic [4:0]  tail_stream_q;
   logic [22:0] tail_index_q;
   logic [9:0]  best_magnitude_q;
+  logic [9:0]  last_magnitude_q;   // |M_last| of the beat's stream, from step 16
 
   // Schedule of coarse0 (BH beat history, Hn history word n, Rh running sums of hypothesis h):
   // 1 read BH, 2 read H0, 3 read R0, 4 read H1, 5 read R2, 6 write BH, 7 read R4, 8 write R0,
@@ -315,57 +316,72 @@ module coarse_detector (
   end
 
   // QUANTIZER
-  // d = x * conj(y), y from the beat history
+  // d = x * conj(y), y from the beat history. y is taken into a register of its own at step 4, so that the
+  // multipliers work from local operands.
   logic signed [7:0]  x_re;
   logic signed [7:0]  x_im;
-  logic signed [7:0]  y_re;
-  logic signed [7:0]  y_im;
+  logic signed [7:0]  y_re_q;
+  logic signed [7:0]  y_im_q;
   logic signed [15:0] re_re_q;
   logic signed [15:0] im_im_q;
   logic signed [15:0] im_re_q;
   logic signed [15:0] re_im_q;
   logic signed [16:0] product_re_q;
   logic signed [16:0] product_im_q;
-  logic [15:0]        magnitude_re_q;
-  logic [15:0]        magnitude_im_q;
-  logic               negative_re_q;
-  logic               negative_im_q;
-  logic signed [19:0] re_over_im;    // 5|re| - 8|im|
-  logic signed [19:0] im_over_re;    // 5|im| - 8|re|
+  logic               negative_re;
+  logic               negative_im;
+  logic [15:0]        ones_re;        // |d_re| - negative_re
+  logic [15:0]        ones_im;
+  logic signed [19:0] re_over_im;     // 5|re| - 8|im|
+  logic signed [19:0] im_over_re;     // 5|im| - 8|re|
   logic               big_re;
   logic               big_im;
 
   assign x_re = sample_q[7:0];
   assign x_im = sample_q[15:8];
-  assign y_re = c0_read_data[7:0];
-  assign y_im = c0_read_data[15:8];
+
+  // Sum of two products from a low byte and the upper nine bits added for both carries
+  function automatic logic [16:0] add_products(input logic [16:0] a, input logic [16:0] b, input logic carry);
+    logic [8:0] low;
+    logic [8:0] high [2];
+    low = 9'(a[7:0]) + 9'(b[7:0]) + 9'(carry);
+    high[0] = a[16:8] + b[16:8];
+    high[1] = a[16:8] + b[16:8] + 9'd1;
+    return {high[low[8]], low[7:0]};
+  endfunction
 
   always_ff @(posedge lane_clk) begin
-    re_re_q <= x_re * y_re;
-    im_im_q <= x_im * y_im;
-    im_re_q <= x_im * y_re;
-    re_im_q <= x_re * y_im;
+    y_re_q <= c0_read_data[7:0];
+    y_im_q <= c0_read_data[15:8];
 
-    product_re_q <= 17'(re_re_q) + 17'(im_im_q);
-    product_im_q <= 17'(im_re_q) - 17'(re_im_q);
+    re_re_q <= x_re * y_re_q;
+    im_im_q <= x_im * y_im_q;
+    im_re_q <= x_im * y_re_q;
+    re_im_q <= x_re * y_im_q;
 
-    negative_re_q <= product_re_q[16];
-    negative_im_q <= product_im_q[16];
-    magnitude_re_q <= product_re_q[16] ? 16'(-product_re_q) : product_re_q[15:0];
-    magnitude_im_q <= product_im_q[16] ? 16'(-product_im_q) : product_im_q[15:0];
+    product_re_q <= add_products(17'(re_re_q), 17'(im_im_q), 1'b0);
+    product_im_q <= add_products(17'(im_re_q), ~17'(re_im_q), 1'b1);
   end
 
-  assign re_over_im = $signed({2'b00, magnitude_re_q, 2'b00}) + $signed({4'b0000, magnitude_re_q})
-                    - $signed({1'b0, magnitude_im_q, 3'b000});
-  assign im_over_re = $signed({2'b00, magnitude_im_q, 2'b00}) + $signed({4'b0000, magnitude_im_q})
-                    - $signed({1'b0, magnitude_re_q, 3'b000});
+  // The absolute values are taken as ones' complements, and the missing 1 of a negative component enters
+  // the ratio tests as a constant, so that no negation adder precedes them.
+  assign negative_re = product_re_q[16];
+  assign negative_im = product_im_q[16];
+  assign ones_re = product_re_q[15:0] ^ {16{negative_re}};
+  assign ones_im = product_im_q[15:0] ^ {16{negative_im}};
+  assign re_over_im = $signed({2'b00, ones_re, 2'b00}) + $signed({4'b0000, ones_re})
+                    - $signed({1'b0, ones_im, 3'b000})
+                    + (negative_re ? 20'sd5 : 20'sd0) - (negative_im ? 20'sd8 : 20'sd0);
+  assign im_over_re = $signed({2'b00, ones_im, 2'b00}) + $signed({4'b0000, ones_im})
+                    - $signed({1'b0, ones_re, 3'b000})
+                    + (negative_im ? 20'sd5 : 20'sd0) - (negative_re ? 20'sd8 : 20'sd0);
   assign big_re = (re_over_im > 20'sd0);
   assign big_im = ~big_re & (im_over_re > 20'sd0);
 
   // BH is read at step 1 and reaches the quantizer input at step 4, so q is final at the end of step 7.
   always_ff @(posedge lane_clk) begin
     if (step == 5'd7) begin
-      symbol_q <= {negative_re_q, big_re, negative_im_q, big_im};
+      symbol_q <= {negative_re, big_re, negative_im, big_im};
     end
   end
 
@@ -394,6 +410,7 @@ module coarse_detector (
   logic [3:0]         best_h_q;
   logic               best_polarity_q;
   logic               best_pass_q;
+  logic               best_beats_last_q;  // |M| of the best > |M_last|, final with the last hypothesis
 
   assign lane_valid = (step >= 5'd6) && (step <= 5'd14);
   assign lane_h = 4'(step - 5'd6);
@@ -456,31 +473,46 @@ module coarse_detector (
   end
 
   // Stage 4: hypotheses arrive in ascending order, so a strictly larger |M| is needed to replace the best.
+  // Whether the best beats the last push is kept beside it, so that the decision needs no compare.
   assign pass = (magnitude_q >= threshold_total) && (11'(signed_flag_q) >= $signed({1'b0, threshold_flag}));
   assign better = (lane_h_q[3] == 4'd0) || (magnitude_q > best_magnitude_q);
 
   always_ff @(posedge lane_clk) begin
-    if (lane_valid_q[3] && better) begin
-      best_h_q <= lane_h_q[3];
-      best_magnitude_q <= magnitude_q;
-      best_polarity_q <= polarity_q;
-      best_pass_q <= pass;
+    if (lane_valid_q[3]) begin
+      if (better) begin
+        best_h_q <= lane_h_q[3];
+        best_magnitude_q <= magnitude_q;
+        best_polarity_q <= polarity_q;
+        best_pass_q <= pass;
+        best_beats_last_q <= magnitude_q > last_magnitude_q;
+      end else begin
+        best_beats_last_q <= best_magnitude_q > last_magnitude_q;
+      end
     end
   end
 
   // SUPPRESSION
   logic        last_valid_q;
-  logic [9:0]  last_magnitude_q;
   logic        last_near_q;       // (b - b_last) mod 2^21 <= 8
-  logic [20:0] beat_distance;
+  logic [16:0] index_before_q;    // b[20:4] - 1
+  logic [4:0]  low_distance;      // b[3:0] - b_last[3:0], borrow in bit 4
+  logic        upper_match;
 
-  assign beat_distance = index_q[20:0] - c1_read_data[20:0];
+  // The distance is tested without a 21-bit subtraction: the upper bits of b_last must equal those of b,
+  // or those of b minus one when the low four bits borrow.
+  assign low_distance = {1'b0, index_q[3:0]} - {1'b0, c1_read_data[3:0]};
+  assign upper_match = low_distance[4] ? (c1_read_data[20:4] == index_before_q)
+                                       : (c1_read_data[20:4] == index_q[20:4]);
+
+  always_ff @(posedge lane_clk) begin
+    index_before_q <= index_q[20:4] - 17'd1;
+  end
 
   always_ff @(posedge lane_clk) begin
     if (step == 5'd15) begin
       last_valid_q <= c1_read_data[31];
       last_magnitude_q <= c1_read_data[30:21];
-      last_near_q <= (beat_distance <= 21'd8);
+      last_near_q <= upper_match & (low_distance[3:0] <= 4'd8);
       tail_stream_q <= stream_q;
       tail_index_q <= index_q;
     end
@@ -489,7 +521,7 @@ module coarse_detector (
   // DECISION AND CANDIDATE RECORD
   // The decision falls at step 19, which is step 3 of a frame taken at step 16.
   assign push_now = decide_q && detect_enable && best_pass_q
-                  && !(last_valid_q && last_near_q && !(best_magnitude_q > last_magnitude_q));
+                  && !(last_valid_q && last_near_q && !best_beats_last_q);
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
