@@ -49,9 +49,11 @@ module flag_search (
   typedef enum logic [3:0] {
     IDLE,
     LOOKUP,
+    MARGIN,
     EVALUATE,
     READ,
     RECHECK,
+    RECHECK_MARGIN,
     DECIDE,
     MATCH,
     DUPLICATE,
@@ -98,6 +100,22 @@ module flag_search (
       3'd4:    return 3'b010;
       default: return 3'b000;
     endcase
+  endfunction
+
+  // Carry-select adder in 4-bit blocks, so that no carry ripples through more than a block before a select
+  function automatic logic [23:0] add(input logic [23:0] a, input logic [23:0] b, input logic carry_in);
+    logic [23:0] sum;
+    logic        carry;
+    carry = carry_in;
+    for (int k = 0; k < 6; k++) begin
+      logic [4:0] plain;
+      logic [5:0] raised;
+      plain = {1'b0, a[4*k +: 4]} + {1'b0, b[4*k +: 4]};
+      raised = {1'b0, a[4*k +: 4], 1'b1} + {1'b0, b[4*k +: 4], 1'b1};
+      sum[4*k +: 4] = carry ? raised[4:1] : plain[3:0];
+      carry = plain[4] | (carry & raised[5]);
+    end
+    return sum;
   endfunction
 
   // CLOCK GATE
@@ -153,9 +171,13 @@ module flag_search (
         stream_busy = 1'b1;
   end
 
+  logic [1:0] pick;
+  logic       pick_found;
+
   // One result a stream at a time, so the joint estimator always reads the table after the previous burst of its
-  // stream has been settled. The table read port is lent to the engine in LOOKUP, so no result is taken then.
-  assign result_ready = free_found && !stream_busy && (state != LOOKUP);
+  // stream has been settled. The table index register is loaded for the engine when it picks an entry, so no
+  // result is taken in that cycle.
+  assign result_ready = free_found && !stream_busy && !((state == IDLE) && pick_found);
 
   // LAST-BURST TABLE
   localparam int TABLE_WIDTH = 93;  // e, o, f, pol, tp, c_re, c_im, quality
@@ -165,13 +187,19 @@ module flag_search (
   logic [TABLE_WIDTH-1:0] table_word;
   logic [TABLE_WIDTH-1:0] finished_word;
   logic [STREAMS-1:0]     stream_select;  // one-hot of the current candidate's stream, for the table write
-  logic [4:0]             table_index;
+  logic [4:0]             table_index;  // register: the accepted result's stream, or the engine's
   logic [2:0]             table_offset;
   logic [1:0]             table_timing;
   logic [5:0]             table_quality;
 
-  // one read port for the joint estimator and the engine, as a plain multiplexer tree
-  assign table_index = (state == LOOKUP) ? count_stream : table_stream;
+  // One read port for the joint estimator and the engine, as a plain multiplexer tree from a register. The joint
+  // estimator takes its fields in the cycle after the accept.
+  always_ff @(posedge gated_clk) begin
+    if (result_accept)
+      table_index <= table_stream;
+    else if ((state == IDLE) && pick_found)
+      table_index <= entry_stream[pick];
+  end
 
   always_comb begin
     logic [TABLE_WIDTH-1:0] node [2*STREAMS-1];
@@ -201,14 +229,13 @@ module flag_search (
   logic [1:0]  previous_timing;
   logic [5:0]  previous_quality;
 
+  logic [8:0]  frequency;
+
   assign stream = count_stream;
   assign read_stream = count_stream;
-  assign window_end = entry_end[current];
   assign order = entry_order[current];
 
   // ROUND-ROBIN PICK
-  logic [1:0] pick;
-  logic       pick_found;
 
   always_comb begin
     pick_found = 1'b0;
@@ -222,14 +249,16 @@ module flag_search (
   end
 
   // SAMPLE TESTS
+  // The ring's count lookup is registered before the subtraction. Fresh: count - (e - 44) <= 192, that is
+  // count_margin in -45 .. 147.
+  logic [23:0] count_sampled;
   logic [23:0] count_margin;  // count - 1 - e = count + ~e
-  logic [23:0] stale_distance;
   logic        stale;
   logic [4:0]  arrived;
   logic [4:0]  arrived_q;
 
-  assign stale_distance = count_margin + 24'd45;  // count - (e - 44)
-  assign stale = stale_distance > 24'd192;
+  assign stale = !(((count_margin[23:8] == '0) && (count_margin[7:0] <= 8'd147))
+                   || ((&count_margin[23:6]) && (count_margin[5:0] >= 6'd19)));
 
   always_comb begin
     for (int i = 0; i < 5; i++) begin
@@ -348,17 +377,22 @@ module flag_search (
   end
 
   // DESCRIPTOR FIELDS
-  // |a7 - a7_previous| <= 8 is tested as (e - e1 - 4*o1 + 8) + 4*o <= 16 (unsigned), the first part formed early.
+  // |a7 - a7_previous| <= 8 is (e - e1 + t) mod 2^24 <= 16 with t = 4*o - 4*o1 + 8 in -8 .. 24. That needs e - e1
+  // within -24 .. 40, so only its low seven bits take part in an addition: the high part is tested for 0 or -1
+  // by comparing e[23:7] with e1[23:7] and with each of them plus one.
   logic [2:0]  offset_found;
   logic [23:0] flag_end;
   logic [23:0] previous_flag_end;
-  logic [23:0] distance_base;  // e - e1 - 4*o1 + 8
-  logic [23:0] distance;
+  logic [6:0]  low_difference;  // (e - e1) mod 128
+  logic        high_zero;       // (e - e1) >> 7 is 0
+  logic        high_ones;       // (e - e1) >> 7 is -1
+  logic [8:0]  distance;        // low_difference + t
   logic        near_previous;
   logic        joint_here;
   logic        duplicate_result;
 
-  assign distance = distance_base + 24'($signed({offset_of(order), 2'b0}));
+  assign distance = 9'(low_difference) + 9'($signed({offset_of(order), 2'b0})) - 9'($signed({previous_offset, 2'b0}))
+                    + 9'd8;
   assign joint_here = joint_valid && (joint_index == current);
   assign duplicate_result = entry_joint_done[current] ? entry_duplicate[current] : joint_duplicate;
 
@@ -386,6 +420,8 @@ module flag_search (
           if (pick_found)
             state <= LOOKUP;
         LOOKUP:
+          state <= MARGIN;
+        MARGIN:
           state <= EVALUATE;
         EVALUATE:
           if (stale)
@@ -398,6 +434,8 @@ module flag_search (
           if ((received == 4'(SAMPLES)) && (level_stage == '0))
             state <= RECHECK;
         RECHECK:
+          state <= RECHECK_MARGIN;
+        RECHECK_MARGIN:
           state <= DECIDE;
         DECIDE:
           if (stale)
@@ -465,6 +503,9 @@ module flag_search (
 
   // DATAPATH
   always_ff @(posedge gated_clk) begin
+    // Loaded in every cycle and read only in the cycle after MARGIN and RECHECK_MARGIN, so no enable is needed.
+    count_margin <= add(count_sampled, ~window_end, 1'b0);
+
     if (result_accept) begin
       entry_stream[free_index] <= result_stream;
       entry_end[free_index] <= result_end;
@@ -493,10 +534,12 @@ module flag_search (
           current <= pick;
           count_stream <= entry_stream[pick];
           stream_select <= STREAMS'(1) << entry_stream[pick];
+          window_end <= entry_end[pick];
+          frequency <= entry_frequency[pick];
         end
       LOOKUP: begin
-        count_margin <= count_value + ~window_end;
-        rotate_angle <= 8'(nco_step(entry_frequency[current]) >> 6);
+        count_sampled <= count_value;
+        rotate_angle <= 8'(nco_step(frequency) >> 6);
         previous_valid <= table_valid;
         previous_end <= table_end;
         previous_offset <= table_offset;
@@ -509,9 +552,21 @@ module flag_search (
         arrived_q <= arrived;
         rotate_cos <= rom_cos;
         rotate_sin <= rom_sin;
-        distance_base <= window_end - previous_end - 24'($signed({previous_offset, 2'b0})) + 24'd8;
+        begin
+          logic borrow;
+          logic equal;
+          logic previous_next;
+          logic current_next;
+          borrow = window_end[6:0] < previous_end[6:0];
+          equal = window_end[23:7] == previous_end[23:7];
+          previous_next = window_end[23:7] == 17'(previous_end[23:7] + 17'd1);
+          current_next = 17'(window_end[23:7] + 17'd1) == previous_end[23:7];
+          low_difference <= window_end[6:0] - previous_end[6:0];
+          high_zero <= borrow ? previous_next : equal;
+          high_ones <= borrow ? equal : current_next;
+        end
         last_served <= current;
-        read_beat <= 23'((window_end - 24'd44) >> 1);
+        read_beat <= 23'(add(window_end, 24'(-44), 1'b0) >> 1);
         issued <= '0;
         received <= '0;
       end
@@ -524,15 +579,16 @@ module flag_search (
           received <= received + 4'd1;
       end
       RECHECK:
-        count_margin <= count_value + ~window_end;
+        count_sampled <= count_value;
       DECIDE:
         if (!stale && chosen_found)
           entry_order[current] <= chosen;
       MATCH: begin
         offset_found <= offset_of(order);
-        flag_end <= window_end + 24'($signed({offset_of(order), 2'b0}));
-        previous_flag_end <= previous_end + 24'($signed({previous_offset, 2'b0}));
-        near_previous <= previous_valid && (distance <= 24'd16);
+        flag_end <= add(window_end, 24'($signed({offset_of(order), 2'b0})), 1'b0);
+        previous_flag_end <= add(previous_end, 24'($signed({previous_offset, 2'b0})), 1'b0);
+        near_previous <= previous_valid && ((high_zero && !distance[8] && (distance[7:0] <= 8'd16))
+                                            || (high_ones && (distance >= 9'd128) && (distance <= 9'd144)));
       end
       FINISH:
         for (int s = 0; s < STREAMS; s++)

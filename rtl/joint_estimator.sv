@@ -26,8 +26,22 @@ module joint_estimator (
   output logic [11:0] joint_amp_first
 );
 
-  localparam int LANES = 4;
-  localparam int WIDTH = 38;  // products and numerators
+  localparam int LANES = 8;
+  localparam int ISSUES = 128 / LANES;
+  localparam int WIDTH = 38;      // products and numerators
+  localparam int SUM_WIDTH = 22;  // R, exact modulo 2^22
+
+  // Tick of each step, counted from the accept (tick 1 is the cycle after it)
+  localparam int TICK_TABLE = 1;
+  localparam int TICK_PAIR = 2;
+  localparam int TICK_SINGLE = 3;
+  localparam int TICK_OFFSET = 4;
+  localparam int TICK_FIRST_ISSUE = 5;
+  localparam int TICK_LAST_ACCUMULATE = TICK_FIRST_ISSUE + ISSUES + 2;
+  localparam int TICK_RHO = TICK_LAST_ACCUMULATE + 3;
+  localparam int TICK_START_SECOND = TICK_RHO + 7;
+  localparam int TICK_START_FIRST = TICK_RHO + 9;
+  localparam int TICK_LAST = TICK_START_FIRST + 12;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -61,28 +75,44 @@ module joint_estimator (
     return {9'(third), fraction};
   endfunction
 
-  function automatic logic [23:0] absolute(input logic [23:0] value);
-    return value[23] ? 24'(~value + 24'd1) : value;
+  // {carry out, sum}
+  function automatic logic [40:0] add(input logic [39:0] a, input logic [39:0] b, input logic carry_in);
+    return {1'b0, a} + {1'b0, b} + 41'(carry_in);
   endfunction
 
-  // Baugh-Wooley row i of a 7 x 7 signed product
-  function automatic logic [14:0] product_row(input logic [6:0] multiplicand, input logic [6:0] multiplier,
+  // l * step for a lane, l = 0..7, from the registered odd multiples
+  function automatic logic [15:0] lane_multiple(input logic [15:0] step, input logic [47:0] odd, input int lane);
+    case (lane)
+      1:       return step;
+      2:       return {step[14:0], 1'b0};
+      3:       return odd[15:0];
+      4:       return {step[13:0], 2'b0};
+      5:       return odd[31:16];
+      6:       return {odd[14:0], 1'b0};
+      7:       return odd[47:32];
+      default: return '0;
+    endcase
+  endfunction
+
+  // {7, 5, 3} * step
+  function automatic logic [47:0] odd_multiples(input logic [15:0] step);
+    return {16'({step, 3'b0} - step), 16'(step + {step, 2'b0}), 16'(step + {step, 1'b0})};
+  endfunction
+
+  function automatic logic [23:0] absolute(input logic [23:0] value);
+    logic [40:0] negated;
+    negated = add(40'(~value), '0, 1'b1);
+    return value[23] ? negated[23:0] : value;
+  endfunction
+
+  // Baugh-Wooley rows of a 7 x 7 signed product with the sign bits inverted; the product is the row sum - 8064
+  function automatic logic [13:0] product_row(input logic [6:0] multiplicand, input logic [6:0] multiplier,
                                               input int i);
-    logic [14:0] row;
+    logic [13:0] row;
     row = '0;
     for (int j = 0; j < 7; j++)
       row[i + j] = (multiplicand[j] & multiplier[i]) ^ ((i == 6) != (j == 6));
     return row;
-  endfunction
-
-  // a*b + c*d + extra, all rows summed in one tree
-  function automatic logic [14:0] product_pair(input logic [6:0] a, input logic [6:0] b, input logic [6:0] c,
-                                               input logic [6:0] d, input logic [14:0] extra);
-    logic [14:0] total;
-    total = 15'h4100 + extra;
-    for (int i = 0; i < 7; i++)
-      total = total + product_row(a, b, i) + product_row(c, d, i);
-    return total;
   endfunction
 
   function automatic logic [2*WIDTH-1:0] compress(input logic [WIDTH-1:0] a, input logic [WIDTH-1:0] b,
@@ -90,6 +120,36 @@ module joint_estimator (
     logic [WIDTH-1:0] majority;
     majority = (a & b) | (a & c) | (b & c);
     return {a ^ b ^ c, majority[WIDTH-2:0], 1'b0};
+  endfunction
+
+  // a*b + c*d + extra + 16128 in carry-save form (all rows non-negative, sum below 2^15)
+  function automatic logic [2*WIDTH-1:0] product_pair(input logic [6:0] a, input logic [6:0] b, input logic [6:0] c,
+                                                      input logic [6:0] d, input logic [6:0] extra);
+    logic [WIDTH-1:0] rows [15];
+    logic [WIDTH-1:0] level1 [10];
+    logic [WIDTH-1:0] level2 [7];
+    logic [WIDTH-1:0] level3 [5];
+    logic [WIDTH-1:0] level4 [4];
+    logic [WIDTH-1:0] level5 [3];
+    for (int i = 0; i < 7; i++) begin
+      rows[i] = WIDTH'(product_row(a, b, i));
+      rows[7 + i] = WIDTH'(product_row(c, d, i));
+    end
+    rows[14] = WIDTH'(extra);
+    for (int i = 0; i < 5; i++)
+      {level1[2*i], level1[2*i+1]} = compress(rows[3*i], rows[3*i+1], rows[3*i+2]);
+    for (int i = 0; i < 3; i++)
+      {level2[2*i], level2[2*i+1]} = compress(level1[3*i], level1[3*i+1], level1[3*i+2]);
+    level2[6] = level1[9];
+    for (int i = 0; i < 2; i++)
+      {level3[2*i], level3[2*i+1]} = compress(level2[3*i], level2[3*i+1], level2[3*i+2]);
+    level3[4] = level2[6];
+    {level4[0], level4[1]} = compress(level3[0], level3[1], level3[2]);
+    level4[2] = level3[3];
+    level4[3] = level3[4];
+    {level5[0], level5[1]} = compress(level4[0], level4[1], level4[2]);
+    level5[2] = level4[3];
+    return compress(level5[0], level5[1], level5[2]);
   endfunction
 
   // CLOCK GATE
@@ -106,93 +166,150 @@ module joint_estimator (
   );
 
   // CAPTURE
+  // The table read port of flag_search registers the stream at the accept, so its fields arrive in tick 1.
   logic [5:0]         tick;
-  logic [10:0]        schedule;  // schedule[i] in tick 37 + i
   logic               table_hit;
   logic [23:0]        end_second;
   logic [23:0]        end_first;
-  logic [6:0]         separation;
+  logic [8:0]         frequency_second;
   logic [8:0]         frequency_first;
   logic               polarity_first;
   logic               polarity_second;
-  logic [15:0]        step_first;
-  logic [15:0]        step_second;
-  logic [15:0]        triple_second;
-  logic [15:0]        offset_second;  // D * step_second
   logic signed [23:0] c1_re;
   logic signed [23:0] c1_im;
   logic signed [23:0] c2_re;
   logic signed [23:0] c2_im;
+  logic [6:0]         separation;
   logic               pair;
-  logic [23:0]        end_difference;
+  logic [15:0]        step_first;
+  logic [15:0]        step_second;
+  logic [47:0]        odd_first;   // {7, 5, 3} * step_first
+  logic [47:0]        odd_second;  // {7, 5, 3} * step_second
 
   assign table_stream = result_stream;
-  assign end_difference = end_second - end_first;
 
   always_ff @(posedge gated_clk) begin
     if (state == IDLE) begin
       end_second <= result_end;
-      end_first <= table_end;
-      separation <= result_end[6:0] - table_end[6:0];
-      table_hit <= table_valid;
-      frequency_first <= table_frequency;
-      polarity_first <= table_polarity;
+      frequency_second <= result_frequency;
       polarity_second <= result_polarity;
-      step_second <= nco_step(result_frequency);
-      c1_re <= $signed(table_c_re);
-      c1_im <= $signed(table_c_im);
       c2_re <= $signed(result_c_re);
       c2_im <= $signed(result_c_im);
     end
 
-    if (tick == 6'd1) begin
-      pair <= table_hit && (end_difference[23:7] == '0) && (separation != '0);
+    if (tick == 6'(TICK_TABLE)) begin
+      table_hit <= table_valid;
+      end_first <= table_end;
+      frequency_first <= table_frequency;
+      polarity_first <= table_polarity;
+      c1_re <= $signed(table_c_re);
+      c1_im <= $signed(table_c_im);
+      step_second <= nco_step(frequency_second);
+    end
+
+    // pair: 0 < (e2 - e1) mod 2^24 < 128, the high part compared against e1 and e1 + 1 for the borrow
+    if (tick == 6'(TICK_PAIR)) begin
+      logic borrow;
+      logic [16:0] first_next;
+      borrow = end_second[6:0] < end_first[6:0];
+      first_next = end_first[23:7] + 17'd1;
+      separation <= end_second[6:0] - end_first[6:0];
+      pair <= table_hit && (end_second[6:0] != end_first[6:0])
+              && (borrow ? (end_second[23:7] == first_next) : (end_second[23:7] == end_first[23:7]));
       step_first <= nco_step(frequency_first);
-      triple_second <= step_second + {step_second[14:0], 1'b0};
-      offset_second <= 16'(separation * step_second);
+      odd_second <= odd_multiples(step_second);
     end
   end
 
   // REFERENCE LANES
-  // Lane l of issue k takes n = 4k + l for the first burst and m = n - D for the second, so only the second
-  // burst's NCO depends on D. Terms with n < D are zeroed.
-  logic       issue;
-  logic [4:0] issue_count;
-  logic       angle_valid;
-  logic       product_valid;
-  logic       sum_valid;
-  logic       accumulate_valid;
+  // Lane l of issue k takes n = LANES*k + l for the first burst and m = n - D for the second, so only the second
+  // burst's NCO and pattern index depend on D. Terms with n < D are zeroed.
+  logic [$clog2(ISSUES)-1:0] issue_count;
+  logic [15:0] offset_sum;    // D * step_second in carry-save form
+  logic [15:0] offset_carry;
+  logic [15:0] offset;        // D * step_second
 
   logic [9:0]  phase_first  [LANES];
   logic [9:0]  phase_second [LANES];
   logic [9:0]  rom_first    [LANES];
   logic [9:0]  rom_second   [LANES];
   logic [LANES-1:0] lane_valid;
-  logic [15:0] run_first    [LANES];  // (4k + l) * step_first
-  logic [15:0] run_second   [LANES];  // (4k + l - D) * step_second
+  logic [7:0]  index_second [LANES];  // n - D for this lane's next issue, negative while n < D
+  logic [15:0] run_first    [LANES];  // n * step_first
+  logic [15:0] run_second   [LANES];  // (n - D) * step_second
 
   logic signed [6:0] ref_first_re  [LANES];
   logic signed [6:0] ref_first_im  [LANES];
   logic signed [6:0] ref_second_re [LANES];
   logic signed [6:0] ref_second_im [LANES];
 
-  logic [14:0] term_re [LANES];
-  logic [14:0] term_im [LANES];
+  logic [14:0] term_re_sum   [LANES];
+  logic [14:0] term_re_carry [LANES];
+  logic [14:0] term_im_sum   [LANES];
+  logic [14:0] term_im_carry [LANES];
+
+  logic issue_active;
+  logic advance;
+
+  assign issue_active = (state == RUN) && (tick >= 6'(TICK_FIRST_ISSUE)) && (tick < 6'(TICK_FIRST_ISSUE + ISSUES));
+  assign advance = (state == RUN) && (tick > 6'(TICK_FIRST_ISSUE)) && (tick <= 6'(TICK_FIRST_ISSUE + ISSUES));
+
+  always_ff @(posedge gated_clk) begin
+    if (tick == 6'(TICK_SINGLE)) begin
+      logic [WIDTH-1:0] rows [7];
+      logic [WIDTH-1:0] level1 [5];
+      logic [WIDTH-1:0] level2 [4];
+      logic [WIDTH-1:0] level3 [3];
+      logic [WIDTH-1:0] level4_sum;
+      logic [WIDTH-1:0] level4_carry;
+      for (int i = 0; i < 7; i++)
+        rows[i] = separation[i] ? WIDTH'({step_second, 16'b0} >> (16 - i)) : '0;
+      {level1[0], level1[1]} = compress(rows[0], rows[1], rows[2]);
+      {level1[2], level1[3]} = compress(rows[3], rows[4], rows[5]);
+      level1[4] = rows[6];
+      {level2[0], level2[1]} = compress(level1[0], level1[1], level1[2]);
+      level2[2] = level1[3];
+      level2[3] = level1[4];
+      {level3[0], level3[1]} = compress(level2[0], level2[1], level2[2]);
+      level3[2] = level2[3];
+      {level4_sum, level4_carry} = compress(level3[0], level3[1], level3[2]);
+      offset_sum <= level4_sum[15:0];
+      offset_carry <= level4_carry[15:0];
+      odd_first <= odd_multiples(step_first);
+    end
+    if (tick == 6'(TICK_OFFSET))
+      offset <= offset_sum + offset_carry;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (state != RUN)
+      issue_count <= '0;
+    else if (issue_active)
+      issue_count <= issue_count + 1'b1;
+  end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [6:0]  index_first;
-    logic [7:0]  index_second;
-    logic [9:0]  angle_first;
-    logic [9:0]  angle_second;
+    logic [40:0] angle_first;
+    logic [40:0] angle_second;
     logic signed [6:0] rom_first_re;
     logic signed [6:0] rom_first_im;
     logic signed [6:0] rom_second_re;
     logic signed [6:0] rom_second_im;
-    logic [15:0] lane_first;
-    logic [15:0] lane_second;
+    logic [15:0] start_second;
+    logic [40:0] next_first;
+    logic [40:0] next_second;
+    logic [2*WIDTH-1:0] product_re;
+    logic [2*WIDTH-1:0] product_im;
 
-    assign index_first = {issue_count, 2'(lane)};
-    assign index_second = {1'b0, index_first} - {1'b0, separation};
+    // r1 * conj(r2): re = r1re*r2re + r1im*r2im, im = r1im*r2re - r1re*r2im with -r1re = ~r1re + 1;
+    // the extra r2im goes in with its sign bit inverted (+64), taken out with the row constants
+    assign product_re = product_pair(ref_first_re[lane], ref_second_re[lane], ref_first_im[lane],
+                                     ref_second_im[lane], '0);
+    assign product_im = product_pair(ref_first_im[lane], ref_second_re[lane], ~ref_first_re[lane],
+                                     ref_second_im[lane], {~ref_second_im[lane][6], ref_second_im[lane][5:0]});
+
+    assign index_first = 7'({issue_count, 3'(lane)});
 
     pattern_rom first_pattern (
       .index (index_first),
@@ -200,15 +317,16 @@ module joint_estimator (
     );
 
     pattern_rom second_pattern (
-      .index (index_second[6:0]),
+      .index (index_second[lane][6:0]),
       .phase (rom_second[lane])
     );
 
     // Only bits 15:6 of the angle are needed: the phase term has six zero low bits, so no carry comes from below.
     // Negation of the phase is an inversion plus a carry of one.
-    assign angle_first = (phase_first[lane] ^ {10{polarity_first}}) + 10'(polarity_first) + run_first[lane][15:6];
-    assign angle_second = (phase_second[lane] ^ {10{polarity_second}}) + 10'(polarity_second)
-                          + run_second[lane][15:6];
+    assign angle_first = add(40'(phase_first[lane] ^ {10{polarity_first}}), 40'(run_first[lane][15:6]),
+                             polarity_first);
+    assign angle_second = add(40'(phase_second[lane] ^ {10{polarity_second}}), 40'(run_second[lane][15:6]),
+                              polarity_second);
 
     sincos_rom first_sincos (
       .angle     (angle_first[9:2]),
@@ -222,121 +340,177 @@ module joint_estimator (
       .sin_value (rom_second_im)
     );
 
-    case (lane)
-      0: begin : g_zero
-        assign lane_first = '0;
-        assign lane_second = '0;
-      end
-      1: begin : g_one
-        assign lane_first = step_first;
-        assign lane_second = step_second;
-      end
-      2: begin : g_two
-        assign lane_first = {step_first[14:0], 1'b0};
-        assign lane_second = {step_second[14:0], 1'b0};
-      end
-      default: begin : g_three
-        assign lane_first = step_first + {step_first[14:0], 1'b0};
-        assign lane_second = triple_second;
-      end
-    endcase
+    // (l - D) * step_second
+    assign start_second = lane_multiple(step_second, odd_second, lane) - offset;
+    assign next_first = add(40'(run_first[lane]), 40'({step_first[12:0], 3'b0}), 1'b0);
+    assign next_second = add(40'(run_second[lane]), 40'({step_second[12:0], 3'b0}), 1'b0);
 
     always_ff @(posedge gated_clk) begin
       phase_first[lane] <= rom_first[lane];
       phase_second[lane] <= rom_second[lane];
-      lane_valid[lane] <= !index_second[7];
+      lane_valid[lane] <= !index_second[lane][7];
 
       ref_first_re[lane] <= rom_first_re;
       ref_first_im[lane] <= rom_first_im;
       ref_second_re[lane] <= lane_valid[lane] ? rom_second_re : '0;
       ref_second_im[lane] <= lane_valid[lane] ? rom_second_im : '0;
 
-      // r1 * conj(r2): re = r1re*r2re + r1im*r2im, im = r1im*r2re - r1re*r2im with -r1re = ~r1re + 1
-      term_re[lane] <= product_pair(ref_first_re[lane], ref_second_re[lane], ref_first_im[lane],
-                                    ref_second_im[lane], '0);
-      term_im[lane] <= product_pair(ref_first_im[lane], ref_second_re[lane], ~ref_first_re[lane],
-                                    ref_second_im[lane], 15'($signed(ref_second_im[lane])));
+      term_re_sum[lane] <= product_re[WIDTH +: 15];
+      term_re_carry[lane] <= product_re[0 +: 15];
+      term_im_sum[lane] <= product_im[WIDTH +: 15];
+      term_im_carry[lane] <= product_im[0 +: 15];
 
-      if (tick == 6'd2) begin
-        run_first[lane] <= lane_first;
-        run_second[lane] <= lane_second - offset_second;
-      end else if (angle_valid) begin
-        run_first[lane] <= run_first[lane] + {step_first[13:0], 2'b0};
-        run_second[lane] <= run_second[lane] + {step_second[13:0], 2'b0};
-      end
+      if (tick == 6'(TICK_SINGLE))
+        index_second[lane] <= 8'(lane) - {1'b0, separation};
+      else if (issue_active)
+        index_second[lane] <= index_second[lane] + 8'(LANES);
+
+      if (tick == 6'(TICK_FIRST_ISSUE))
+        run_second[lane] <= start_second;
+      else if (advance)
+        run_second[lane] <= next_second[15:0];
+
+      if (tick == 6'(TICK_OFFSET))
+        run_first[lane] <= lane_multiple(step_first, odd_first, lane);
+      else if (advance)
+        run_first[lane] <= next_first[15:0];
     end
   end
 
-  // LANE SUMS AND ACCUMULATION
-  // The accumulators hold R * 2114, so rho is a plain bit field of them.
-  logic signed [16:0] sum_re;
-  logic signed [16:0] sum_im;
-  logic signed [33:0] scaled_re;
-  logic signed [33:0] scaled_im;
-  logic signed [11:0] rho_re;
-  logic signed [11:0] rho_im;
+  // CONTROL DECODE
+  logic [9:0] schedule;  // schedule[i] in tick TICK_RHO + i
 
-  assign rho_re = scaled_re[31:20];
-  assign rho_im = scaled_im[31:20];
+  // ACCUMULATION
+  // R stays in carry-save form over the issues. Each issue adds 16128 + 64 (im) a lane through the row
+  // constants, which the starting value takes out.
+  localparam logic [SUM_WIDTH-1:0] START_RE = SUM_WIDTH'(-128 * 16128);
+  localparam logic [SUM_WIDTH-1:0] START_IM = SUM_WIDTH'(-128 * (16128 + 64));
+
+  logic                 accumulate;
+  logic [SUM_WIDTH-1:0] total_re_sum;
+  logic [SUM_WIDTH-1:0] total_re_carry;
+  logic [SUM_WIDTH-1:0] total_im_sum;
+  logic [SUM_WIDTH-1:0] total_im_carry;
+
+  assign accumulate = (state == RUN) && (tick > 6'(TICK_FIRST_ISSUE + 2))
+                      && (tick <= 6'(TICK_LAST_ACCUMULATE));
+
+  function automatic logic [2*SUM_WIDTH-1:0] accumulate_rows(input logic [SUM_WIDTH-1:0] sum,
+                                                             input logic [SUM_WIDTH-1:0] carry,
+                                                             input logic [14:0] lane_sum [LANES],
+                                                             input logic [14:0] lane_carry [LANES]);
+    logic [WIDTH-1:0] rows [2*LANES+2];
+    logic [WIDTH-1:0] level1 [12];
+    logic [WIDTH-1:0] level2 [8];
+    logic [WIDTH-1:0] level3 [6];
+    logic [WIDTH-1:0] level4 [4];
+    logic [WIDTH-1:0] level5 [3];
+    logic [2*WIDTH-1:0] result;
+    for (int l = 0; l < LANES; l++) begin
+      rows[2*l] = WIDTH'(lane_sum[l]);
+      rows[2*l+1] = WIDTH'(lane_carry[l]);
+    end
+    rows[2*LANES] = WIDTH'(sum);
+    rows[2*LANES+1] = WIDTH'(carry);
+    for (int i = 0; i < 6; i++)
+      {level1[2*i], level1[2*i+1]} = compress(rows[3*i], rows[3*i+1], rows[3*i+2]);
+    for (int i = 0; i < 4; i++)
+      {level2[2*i], level2[2*i+1]} = compress(level1[3*i], level1[3*i+1], level1[3*i+2]);
+    for (int i = 0; i < 2; i++)
+      {level3[2*i], level3[2*i+1]} = compress(level2[3*i], level2[3*i+1], level2[3*i+2]);
+    level3[4] = level2[6];
+    level3[5] = level2[7];
+    for (int i = 0; i < 2; i++)
+      {level4[2*i], level4[2*i+1]} = compress(level3[3*i], level3[3*i+1], level3[3*i+2]);
+    {level5[0], level5[1]} = compress(level4[0], level4[1], level4[2]);
+    level5[2] = level4[3];
+    result = compress(level5[0], level5[1], level5[2]);
+    return {result[WIDTH +: SUM_WIDTH], result[0 +: SUM_WIDTH]};
+  endfunction
 
   always_ff @(posedge gated_clk) begin
-    sum_re <= 17'($signed(term_re[0])) + 17'($signed(term_re[1])) + 17'($signed(term_re[2]))
-              + 17'($signed(term_re[3]));
-    sum_im <= 17'($signed(term_im[0])) + 17'($signed(term_im[1])) + 17'($signed(term_im[2]))
-              + 17'($signed(term_im[3]));
-
-    if (state == IDLE) begin
-      scaled_re <= '0;
-      scaled_im <= '0;
-    end else if (accumulate_valid) begin
-      scaled_re <= scaled_re + (34'(sum_re) <<< 11) + (34'(sum_re) <<< 6) + (34'(sum_re) <<< 1);
-      scaled_im <= scaled_im + (34'(sum_im) <<< 11) + (34'(sum_im) <<< 6) + (34'(sum_im) <<< 1);
+    if (state != RUN) begin
+      total_re_sum <= START_RE;
+      total_re_carry <= '0;
+      total_im_sum <= START_IM;
+      total_im_carry <= '0;
+    end else if (accumulate) begin
+      {total_re_sum, total_re_carry} <= accumulate_rows(total_re_sum, total_re_carry, term_re_sum, term_re_carry);
+      {total_im_sum, total_im_carry} <= accumulate_rows(total_im_sum, total_im_carry, term_im_sum, term_im_carry);
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      issue <= 1'b0;
-      issue_count <= '0;
-      angle_valid <= 1'b0;
-      product_valid <= 1'b0;
-      sum_valid <= 1'b0;
-      accumulate_valid <= 1'b0;
-    end else begin
-      if (state != RUN) begin
-        issue <= 1'b0;
-        issue_count <= '0;
-      end else if (tick == 6'd1) begin
-        issue <= 1'b1;
-      end else if (issue) begin
-        issue_count <= issue_count + 5'd1;
-        if (issue_count == 5'd31)
-          issue <= 1'b0;
-      end
-      angle_valid <= issue && (state == RUN);
-      product_valid <= angle_valid && (state == RUN);
-      sum_valid <= product_valid && (state == RUN);
-      accumulate_valid <= sum_valid && (state == RUN);
+  // RHO
+  // rho = (R * 2114) >> 20: R is resolved in two halves (the high half for both carries), its three shifted
+  // copies are reduced to two, and the last cycle adds them.
+  logic [WIDTH-1:0]  scaled_re_sum;
+  logic [WIDTH-1:0]  scaled_re_carry;
+  logic [WIDTH-1:0]  scaled_im_sum;
+  logic [WIDTH-1:0]  scaled_im_carry;
+
+  logic [11:0] low_re;   // low half of R with its carry
+  logic [11:0] low_im;
+  logic [10:0] high_re;  // high half of R without and with a carry in
+  logic [10:0] high_re_raised;
+  logic [10:0] high_im;
+  logic [10:0] high_im_raised;
+
+  function automatic logic [2*WIDTH-1:0] scale_rows(input logic [SUM_WIDTH-1:0] total);
+    logic [WIDTH-1:0] value;
+    value = WIDTH'($signed(total));
+    return compress(value << 11, value << 6, value << 1);
+  endfunction
+
+  // the rho adders, read by the multiplier registers in tick TICK_RHO
+  logic [11:0] rho_re;
+  logic [11:0] rho_im;
+
+  always_comb begin
+    logic [40:0] scaled_re;
+    logic [40:0] scaled_im;
+    scaled_re = add(40'(scaled_re_sum), 40'(scaled_re_carry), 1'b0);
+    scaled_im = add(40'(scaled_im_sum), 40'(scaled_im_carry), 1'b0);
+    rho_re = scaled_re[31:20];
+    rho_im = scaled_im[31:20];
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (tick == 6'(TICK_RHO - 2)) begin
+      low_re <= 12'(total_re_sum[10:0] + total_re_carry[10:0]);
+      low_im <= 12'(total_im_sum[10:0] + total_im_carry[10:0]);
+      high_re <= total_re_sum[21:11] + total_re_carry[21:11];
+      high_re_raised <= total_re_sum[21:11] + total_re_carry[21:11] + 11'd1;
+      high_im <= total_im_sum[21:11] + total_im_carry[21:11];
+      high_im_raised <= total_im_sum[21:11] + total_im_carry[21:11] + 11'd1;
+    end
+    if (tick == 6'(TICK_RHO - 1)) begin
+      {scaled_re_sum, scaled_re_carry} <= scale_rows({low_re[11] ? high_re_raised : high_re, low_re[10:0]});
+      {scaled_im_sum, scaled_im_carry} <= scale_rows({low_im[11] ? high_im_raised : high_im, low_im[10:0]});
     end
   end
 
   // PRODUCTS
   // Two 12 x 25 multipliers, rho_re * operand_a and rho_im * operand_b, one numerator component a cycle:
-  // radix-4 Booth rows reduced to carry-save form, then the carry-propagate add, the addend and the absolute value.
+  // radix-4 Booth rows and the addend reduced to carry-save form, then the carry-propagate add, then the absolute
+  // value.
+  // The multiplier registers take rho straight from its adder, so the denominator is formed in the next tick.
+  logic signed [11:0]  multiplier_a;
+  logic signed [11:0]  multiplier_b;
   logic signed [24:0]  operand_a;
   logic signed [24:0]  operand_b;
   logic                negate_a;
   logic                negate_b;
   logic                denominator_cycle;
-  logic signed [33:0]  addend;
+  logic [WIDTH-1:0]    addend;
   logic [WIDTH-1:0]    partial_sum;
   logic [WIDTH-1:0]    partial_carry;
-  logic [WIDTH-1:0]    rows [13];
-  logic [WIDTH-1:0]    level1 [9];
-  logic [WIDTH-1:0]    level2 [6];
-  logic [WIDTH-1:0]    level3 [4];
-  logic [WIDTH-1:0]    level4 [3];
-  logic [2*WIDTH-1:0]  level5;
+  logic [WIDTH-1:0]    rows [14];
+  logic [WIDTH-1:0]    level1 [10];
+  logic [WIDTH-1:0]    level2 [7];
+  logic [WIDTH-1:0]    level3 [5];
+  logic [WIDTH-1:0]    level4 [4];
+  logic [WIDTH-1:0]    level5 [3];
+  logic [2*WIDTH-1:0]  level6;
   logic [5:0]          sign_a;
   logic [5:0]          sign_b;
 
@@ -365,8 +539,8 @@ module joint_estimator (
     logic [26:0] row_a;
     logic [26:0] row_b;
     for (int j = 0; j < 6; j++) begin
-      row_a = booth_row(rho_re, operand_a, negate_a, j);
-      row_b = booth_row(rho_im, operand_b, negate_b, j);
+      row_a = booth_row(multiplier_a, operand_a, negate_a, j);
+      row_b = booth_row(multiplier_b, operand_b, negate_b, j);
       sign_a[j] = row_a[26];
       sign_b[j] = row_b[26];
       rows[j] = WIDTH'(row_a[25:0]) << (2 * j);
@@ -382,191 +556,228 @@ module joint_estimator (
     rows[12][10] = sign_a[5] ^ sign_b[5];
     rows[12][11] = sign_a[5] & sign_b[5];
     rows[12][20] = denominator_cycle;
+    rows[13] = addend;
   end
 
   always_comb begin
     for (int i = 0; i < 4; i++)
       {level1[2*i], level1[2*i+1]} = compress(rows[3*i], rows[3*i+1], rows[3*i+2]);
     level1[8] = rows[12];
+    level1[9] = rows[13];
     for (int i = 0; i < 3; i++)
       {level2[2*i], level2[2*i+1]} = compress(level1[3*i], level1[3*i+1], level1[3*i+2]);
+    level2[6] = level1[9];
     for (int i = 0; i < 2; i++)
       {level3[2*i], level3[2*i+1]} = compress(level2[3*i], level2[3*i+1], level2[3*i+2]);
+    level3[4] = level2[6];
     {level4[0], level4[1]} = compress(level3[0], level3[1], level3[2]);
     level4[2] = level3[3];
-    level5 = compress(level4[0], level4[1], level4[2]);
+    level4[3] = level3[4];
+    {level5[0], level5[1]} = compress(level4[0], level4[1], level4[2]);
+    level5[2] = level4[3];
+    level6 = compress(level5[0], level5[1], level5[2]);
   end
 
   // ABSOLUTE VALUE
-  // Both signs are formed in parallel so that no negation follows the sum.
-  logic [WIDTH-1:0] addend_wide;
   logic [WIDTH-1:0] numerator;
-  logic [WIDTH-1:0] negated;
-  logic [36:0]      numerator_abs;
+  logic [WIDTH-1:0] numerator_abs;
 
-  assign addend_wide = WIDTH'(addend);
-  assign numerator = partial_sum + partial_carry + addend_wide;
-  assign negated = ~partial_sum + ~partial_carry + ~addend_wide + WIDTH'(3);
-  assign numerator_abs = numerator[WIDTH-1] ? negated[36:0] : numerator[36:0];
+  assign numerator_abs = numerator[WIDTH-1] ? WIDTH'(-numerator) : numerator;
 
   // DENOMINATOR
-  // den = 2^20 - rr arrives in carry-save form; its odd multiples for the radix-8 dividers are formed from it.
+  // den = 2^20 - rr arrives in carry-save form.
   // rr > pair_bound << 10 is den + (pair_bound << 10) - 2^20 < 0 (this also covers rr >= 2^20).
-  logic [22:0] den_sum;
-  logic [22:0] den_carry;
-  logic [25:0] bound_test;
   logic [20:0] divisor;
-  logic [22:0] divisor_3;
-  logic [22:0] divisor_5;
-  logic [22:0] divisor_7;
+  logic [11:0] divisor_low;  // low half of den with its carry, a tick ahead of the high half
+  logic [9:0]  divisor_high_sum;
+  logic [9:0]  divisor_high_carry;
   logic        duplicate;
 
-  assign den_sum = partial_sum[22:0];
-  assign den_carry = partial_carry[22:0];
-  assign bound_test = partial_sum[25:0] + partial_carry[25:0] + {6'h3f, pair_bound, 10'b0};
+  always_comb begin
+    logic [WIDTH-1:0] sum;
+    logic [WIDTH-1:0] carry;
+    logic [40:0]      total;
+    {sum, carry} = compress(WIDTH'(partial_sum[25:0]), WIDTH'(partial_carry[25:0]),
+                            WIDTH'({6'h3f, pair_bound, 10'b0}));
+    total = add(40'(sum[25:0]), 40'(carry[25:0]), 1'b0);
+    duplicate = total[25];
+  end
 
   always_ff @(posedge gated_clk) begin
-    {partial_sum, partial_carry} <= level5;
+    logic [40:0] den_total;
+    {partial_sum, partial_carry} <= level6;
+    numerator <= partial_sum + partial_carry;
 
-    if (schedule[6]) begin
-      divisor <= 21'(den_sum + den_carry);
-      divisor_3 <= den_sum + den_carry + {den_sum[21:0], 1'b0} + {den_carry[21:0], 1'b0};
-      divisor_5 <= den_sum + den_carry + {den_sum[20:0], 2'b0} + {den_carry[20:0], 2'b0};
-      divisor_7 <= {den_sum[19:0], 3'b0} + {den_carry[19:0], 3'b0} + ~den_sum + ~den_carry + 23'd2;
+    den_total = add(40'(partial_sum[10:0]), 40'(partial_carry[10:0]), 1'b0);
+    if (schedule[2]) begin
+      divisor_low <= den_total[11:0];
+      divisor_high_sum <= partial_sum[20:11];
+      divisor_high_carry <= partial_carry[20:11];
     end
+    if (schedule[3])
+      divisor <= {10'(divisor_high_sum + divisor_high_carry + 10'(divisor_low[11])), divisor_low[10:0]};
 
-    // operands for the next cycle's component
+    // operands for the next cycle's component: den, then num2 re and im, then num1 re and im
     negate_a <= 1'b1;
     negate_b <= 1'b1;
-    denominator_cycle <= schedule[4];
+    denominator_cycle <= schedule[0];
+    if (schedule[0]) begin
+      multiplier_a <= rho_re;
+      multiplier_b <= rho_im;
+    end
     case (1'b1)
       schedule[0]: begin
+        operand_a <= 25'($signed(rho_re));
+        operand_b <= 25'($signed(rho_im));
+      end
+      schedule[1]: begin
         operand_a <= 25'(c1_re);
         operand_b <= 25'(c1_im);
         negate_b <= 1'b0;
       end
-      schedule[1]: begin
+      schedule[2]: begin
         operand_a <= 25'(c1_im);
         operand_b <= 25'(c1_re);
       end
-      schedule[2]: begin
+      schedule[3]: begin
         operand_a <= 25'(c2_re);
         operand_b <= 25'(c2_im);
       end
-      schedule[3]: begin
+      schedule[4]: begin
         operand_a <= 25'(c2_im);
         operand_b <= 25'(c2_re);
         negate_b <= 1'b0;
       end
       default: begin
-        operand_a <= 25'(rho_re);
-        operand_b <= 25'(rho_im);
+        operand_a <= 25'(c1_re);
+        operand_b <= 25'(c1_im);
       end
     endcase
 
     case (1'b1)
-      schedule[1]: addend <= {c2_re, 10'b0};
-      schedule[2]: addend <= {c2_im, 10'b0};
-      schedule[3]: addend <= {c1_re, 10'b0};
-      schedule[4]: addend <= {c1_im, 10'b0};
+      schedule[1]: addend <= WIDTH'($signed({c2_re, 10'b0}));
+      schedule[2]: addend <= WIDTH'($signed({c2_im, 10'b0}));
+      schedule[3]: addend <= WIDTH'($signed({c1_re, 10'b0}));
+      schedule[4]: addend <= WIDTH'($signed({c1_im, 10'b0}));
       default:     addend <= '0;
     endcase
   end
 
   // MAGNITUDE
+  // mag = max + (min >> 1): the comparison and both sums are formed side by side.
   logic [36:0] abs_re;
   logic [36:0] abs_im;
   logic [37:0] level;
-  logic [37:0] level_re_major;
-  logic [37:0] level_im_major;
+  logic [37:0] magnitude;
 
-  assign level_re_major = {1'b0, abs_re} + {2'b0, abs_im[36:1]};
-  assign level_im_major = {1'b0, abs_im} + {2'b0, abs_re[36:1]};
-  assign level = (abs_re >= abs_im) ? level_re_major : level_im_major;
+  always_comb begin
+    logic [40:0] re_major;
+    logic [40:0] im_major;
+    logic [40:0] difference;
+    re_major = add(40'(abs_re), 40'(abs_im[36:1]), 1'b0);
+    im_major = add(40'(abs_im), 40'(abs_re[36:1]), 1'b0);
+    difference = add(40'({1'b0, abs_re}), 40'({1'b1, ~abs_im}), 1'b1);
+    level = difference[37] ? im_major[37:0] : re_major[37:0];
+  end
 
   always_ff @(posedge gated_clk) begin
-    if (tick == 6'd1) begin
+    if (tick == 6'(TICK_TABLE)) begin
       abs_re <= 37'(absolute(c2_re));
       abs_im <= 37'(absolute(c2_im));
-    end else if (schedule[2] || schedule[4]) begin
-      abs_re <= numerator_abs;
-    end else if (schedule[3] || schedule[5]) begin
-      abs_im <= numerator_abs;
+    end else if (schedule[4] || schedule[6]) begin
+      abs_re <= numerator_abs[36:0];
+    end else if (schedule[5] || schedule[7]) begin
+      abs_im <= numerator_abs[36:0];
     end
+    magnitude <= level;
   end
 
   // DIVIDERS
-  // amp = min(4095, floor(2 * mag / den)): four radix-8 steps from remainder mag >> 11 with the low bits of 2 * mag
-  // shifted in. A remainder not below den at the start means the quotient saturates.
-  logic [26:0] remainder_second;
-  logic [26:0] remainder_first;
+  // amp = min(4095, floor(2 * mag / den)): twelve radix-2 steps from remainder mag >> 11 with the low bits of
+  // 2 * mag shifted in. A remainder not below den at the start means the quotient saturates.
+  logic [20:0] remainder_second;
+  logic [20:0] remainder_first;
+  logic [11:0] dividend_second;
+  logic [11:0] dividend_first;
   logic [11:0] quotient_second;
   logic [11:0] quotient_first;
   logic        saturated_second;
   logic        saturated_first;
-  logic [20:0] next_remainder_second;
-  logic [20:0] next_remainder_first;
-  logic [2:0]  digit_second;
-  logic [2:0]  digit_first;
+  logic        start_second;
+  logic        start_first;
+  logic        step_second_active;
+  logic        step_first_active;
+  logic        saturating;
 
-  function automatic logic [23:0] radix8_step(input logic [20:0] remainder, input logic [2:0] dividend_bits,
-                                              input logic [20:0] divisor_one, input logic [22:0] divisor_three,
-                                              input logic [22:0] divisor_five, input logic [22:0] divisor_seven);
-    logic [23:0] shifted;
-    logic [23:0] multiple [8];
-    logic [24:0] difference [8];
-    logic [2:0]  digit;
-    logic [20:0] kept;
-    shifted = {remainder, dividend_bits};
-    multiple[0] = '0;
-    multiple[1] = 24'(divisor_one);
-    multiple[2] = 24'({divisor_one, 1'b0});
-    multiple[3] = 24'(divisor_three);
-    multiple[4] = 24'({divisor_one, 2'b0});
-    multiple[5] = 24'(divisor_five);
-    multiple[6] = {divisor_three, 1'b0};
-    multiple[7] = 24'(divisor_seven);
-    digit = '0;
-    kept = shifted[20:0];
-    for (int d = 0; d < 8; d++) begin
-      difference[d] = {1'b0, shifted} - {1'b0, multiple[d]};
-      if (!difference[d][24]) begin
-        digit = 3'(d);
-        kept = difference[d][20:0];
-      end
-    end
-    return {kept, digit};
+  function automatic logic [21:0] radix2_step(input logic [20:0] remainder, input logic dividend_bit,
+                                              input logic [20:0] divisor_value);
+    logic [40:0] difference;
+    logic [21:0] shifted;
+    shifted = {remainder, dividend_bit};
+    difference = add(40'(shifted), 40'({1'b1, ~divisor_value}) | 40'hff_ffc0_0000, 1'b1);
+    // {digit, next remainder}
+    return difference[22] ? {1'b0, shifted[20:0]} : {1'b1, difference[20:0]};
   endfunction
 
-  assign {next_remainder_second, digit_second} = radix8_step(remainder_second[20:0], quotient_second[11:9],
-                                                             divisor, divisor_3, divisor_5, divisor_7);
-  assign {next_remainder_first, digit_first} = radix8_step(remainder_first[20:0], quotient_first[11:9],
-                                                           divisor, divisor_3, divisor_5, divisor_7);
+  // (mag >> 11) >= den in 7-bit pieces, {upper bits set, greater by piece, equal by piece}, combined a cycle later
+  function automatic logic [6:0] compare_pieces(input logic [37:0] value, input logic [20:0] divisor_value);
+    logic [2:0] greater;
+    logic [2:0] equal;
+    for (int k = 0; k < 3; k++) begin
+      greater[k] = value[11 + 7*k +: 7] > divisor_value[7*k +: 7];
+      equal[k] = value[11 + 7*k +: 7] == divisor_value[7*k +: 7];
+    end
+    return {value[37:32] != '0, greater, equal};
+  endfunction
+
+  function automatic logic saturates(input logic [6:0] pieces);
+    logic [2:0] greater;
+    logic [2:0] equal;
+    {greater, equal} = pieces[5:0];
+    return pieces[6] || greater[2] || (equal[2] && (greater[1] || (equal[1] && (greater[0] || equal[0]))));
+  endfunction
+
+  logic [6:0] pieces_second;
+  logic [6:0] pieces_first;
+
+  assign start_second = schedule[7];
+  assign start_first = schedule[9];
+  assign step_second_active = (state == RUN) && (tick > 6'(TICK_START_SECOND)) && (tick <= 6'(TICK_START_SECOND + 12));
+  assign step_first_active = (state == RUN) && (tick > 6'(TICK_START_FIRST)) && (tick <= 6'(TICK_START_FIRST + 12));
 
   always_ff @(posedge gated_clk) begin
-    if (tick == 6'd2)
-      quotient_second <= (level[37:21] != '0) ? 12'hfff : level[20:9];
-    else if (schedule[4])
-      {remainder_second, quotient_second} <= {level, 1'b0};
-    else if (schedule[7] || schedule[8] || schedule[9]) begin
-      remainder_second <= 27'(next_remainder_second);
-      quotient_second <= {quotient_second[8:0], digit_second};
-    end else if (schedule[10]) begin
-      quotient_second <= saturated_second ? 12'hfff : {quotient_second[8:0], digit_second};
+    logic [21:0] next_second;
+    logic [21:0] next_first;
+    next_second = radix2_step(remainder_second, dividend_second[11], divisor);
+    next_first = radix2_step(remainder_first, dividend_first[11], divisor);
+
+    if (tick == 6'(TICK_SINGLE))
+      quotient_second <= (magnitude[37:21] != '0) ? 12'hfff : magnitude[20:9];
+    else if (start_second) begin
+      remainder_second <= magnitude[31:11];
+      dividend_second <= {magnitude[10:0], 1'b0};
+      pieces_second <= compare_pieces(magnitude, divisor);
+    end else if (step_second_active) begin
+      remainder_second <= next_second[20:0];
+      dividend_second <= {dividend_second[10:0], 1'b0};
+      quotient_second <= {quotient_second[10:0], next_second[21]};
+      if (tick == 6'(TICK_START_SECOND + 12) && saturated_second)
+        quotient_second <= 12'hfff;
     end
 
-    if (schedule[6])
-      {remainder_first, quotient_first} <= {level, 1'b0};
-    else if (schedule[7] || schedule[8] || schedule[9]) begin
-      remainder_first <= 27'(next_remainder_first);
-      quotient_first <= {quotient_first[8:0], digit_first};
-    end else if (schedule[10]) begin
-      quotient_first <= saturated_first ? 12'hfff : {quotient_first[8:0], digit_first};
-    end
+    saturated_second <= saturates(pieces_second);
+    saturated_first <= saturates(pieces_first);
 
-    if (schedule[7]) begin
-      saturated_second <= remainder_second >= 27'(divisor);
-      saturated_first <= remainder_first >= 27'(divisor);
+    if (start_first) begin
+      remainder_first <= magnitude[31:11];
+      dividend_first <= {magnitude[10:0], 1'b0};
+      pieces_first <= compare_pieces(magnitude, divisor);
+    end else if (step_first_active) begin
+      remainder_first <= next_first[20:0];
+      dividend_first <= {dividend_first[10:0], 1'b0};
+      quotient_first <= {quotient_first[10:0], next_first[21]};
+      if (tick == 6'(TICK_LAST) && saturated_first)
+        quotient_first <= 12'hfff;
     end
   end
 
@@ -587,15 +798,15 @@ module joint_estimator (
           end
         RUN: begin
           tick <= tick + 6'd1;
-          if (((tick == 6'd2) && !pair) || (schedule[7] && joint_duplicate) || schedule[10])
+          if (((tick == 6'(TICK_SINGLE)) && !pair) || (schedule[3] && joint_duplicate) || (tick == 6'(TICK_LAST)))
             state <= DONE;
-          if (schedule[6])
-            joint_duplicate <= bound_test[25];
+          if (schedule[2])
+            joint_duplicate <= duplicate;
         end
         default:
           state <= IDLE;
       endcase
-      schedule <= (state == RUN) ? {schedule[9:0], tick == 6'd36} : '0;
+      schedule <= (state == RUN) ? {schedule[8:0], tick == 6'(TICK_RHO - 1)} : '0;
     end
   end
 
@@ -606,6 +817,6 @@ module joint_estimator (
   assign joint_amp_first = quotient_first;
 
   // The pair bound keeps |rho|^2 below 2^20, so a divider never starts with a zero divisor.
-  divisor_nonzero: assert property (@(posedge clk) disable iff (!rst_n) !schedule[7] || joint_duplicate || (divisor != '0));
+  divisor_nonzero: assert property (@(posedge clk) disable iff (!rst_n) !schedule[4] || joint_duplicate || (divisor != '0));
 
 endmodule
