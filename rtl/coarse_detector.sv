@@ -441,9 +441,12 @@ module coarse_detector (
   // Stage 1: R_{t mod 4} += delta, and the flag's history part
   assign updated_byte = lane_word_q[8*symbol_phase +: 8] + 8'(delta_q);
 
+  // Bytes are written through constant selects, because a variable part-select write becomes a shift by
+  // a negative amount in the Yosys netlist and Verilator simulates that shift wrongly.
   always_ff @(posedge lane_clk) begin
-    updated_word_q <= lane_word_q;
-    updated_word_q[8*symbol_phase +: 8] <= updated_byte;
+    for (int m = 0; m < 4; m++) begin
+      updated_word_q[8*m +: 8] <= (symbol_phase == 2'(m)) ? updated_byte : lane_word_q[8*m +: 8];
+    end
     flag_history_q <= 9'(sum_qq_q) * 9'(rotation_cos(lane_h_q[0])) - 9'(sum_qi_q) * 9'(rotation_sin(lane_h_q[0]));
   end
 
