@@ -1,0 +1,80 @@
+# DESIGN
+export DESIGN_NAME = ais_detector
+export DESIGN_NICKNAME = ais_detector
+export PLATFORM = sky130hd
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR = $(PROJECT_DIR)/flow
+export WORK_HOME ?= $(PROJECT_DIR)/build/flow
+
+# The platform is a run-time copy with the yield rules and the SRAM views (make platform).
+export PLATFORM_DIR = $(WORK_HOME)/platform/sky130hd
+
+# RTL in the order that design.json gives
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
+export SDC_FILE = $(PROJECT_DIR)/constraints/ais_detector.sdc
+export PROJECT_SDC = $(SDC_FILE)
+
+# MACROS
+export ADDITIONAL_LEFS = $(SRAM_LEFS)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export ADDITIONAL_GDS = $(SRAM_GDS)
+
+# CORNERS
+# The SRAMs have a typical view only, so it stands in both lists and carries its own derate in the SDC.
+SC_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+# ABC's speed script builds the adders itself. The platform's full-adder map gave ripple chains of
+# about 1 ns a bit, and -noabc with the area script 119,000 logic cells, over the size check's 114,000.
+export SYNTH_ARGS =
+export ABC_AREA = 0
+export ADDER_MAP_FILE :=
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/die_size.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
+export TARGET_UTILIZATION = 0.44
+export CORE_ASPECT = 1.6
+export CORE_EDGE_MARGIN = 5.52
+# Synthesis leaves the reset nets unbuffered, and sizing alone cannot repair them at the
+# floorplan. Buffers are removed there instead and rebuilt by repair_design after placement.
+export REMOVE_ABC_BUFFERS = 1
+export COLUMN_GAP = 25.3
+export SCAN_CHAINS_CORE = 8
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+# Timing-driven placement runs repair_design inside the placer, which spends an hour on the
+# 10,000-load scan enable and reset nets. Repair waits for the resize step instead.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_pre.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+# improve_placement ignores the per-master padding and left two flops against their neighbours
+export ENABLE_DPO = 0
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.05
+
+# ROUTING
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/padding.tcl
+export SKIP_REPORT_METRICS = 1

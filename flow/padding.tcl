@@ -1,0 +1,2 @@
+source $::env(YIELD_RULES_TCL)
+yield_padding
