@@ -8,9 +8,12 @@ they could show with a failing case. The plan was then fixed, and the specificat
 second reading of the fixed plan found four more cases (R1 to R4), which are fixed the same way. The
 reference model then found four more in the first arithmetic of the specification (R5 to R8), by Monte Carlo
 runs of single bursts over the Doppler range; the specification was revised before the RTL was completed.
+The mutation run found one more (R9) in the netlist it simulates, a tool fault rather than a fault of the design.
 
 Each row names the run that covers the case. Bench runs are the ``+test=`` runs of the testbench, and flow runs
-are named by their stage. A run that has not yet been made on the design is marked planned.
+are named by their stage. All eleven bench runs pass on the RTL (``signoff run --only bench``), and the coverage
+run passes. A row covered by bench runs is marked passed on RTL, because the gate-level simulation and the layout
+have not yet been run. A run that has not yet been made on the design is marked planned.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +32,7 @@ are named by their stage. A run that has not yet been made on the design is mark
      - high
      - The flag part (last 8 symbols) must pass its own threshold as well.
      - ``test=strong``
-     - planned
+     - passed on RTL
    * - DR2
      - Inverted NRZI levels negate every differential product. An inverted burst at +1 kHz was detected at
        -4 kHz and reported 4.9 kHz off with a wrong amplitude.
@@ -37,7 +40,7 @@ are named by their stage. A run that has not yet been made on the design is mark
      - The coarse metric keeps its sign as polarity, and the fine grid holds both readings (points 4.8 kHz
        apart, polarity inverted).
      - ``test=doppler``
-     - planned
+     - passed on RTL
    * - DR3
      - One state word per stream and hypothesis cannot hold a soft 32-symbol correlation (18,432 words needed
        against 1,024). Hard decisions tied between neighbouring hypotheses at +2.6 kHz and missed the fine grid.
@@ -45,22 +48,22 @@ are named by their stage. A run that has not yet been made on the design is mark
      - Four 8-bit running sums per stream, hypothesis and phase, one per symbol index mod 4, and a 2-bit history
        of 32 symbols per stream and phase: 896 words.
      - ``test=doppler`` (+1.4 and +2.6 kHz at Es/N0 10 dB)
-     - planned
+     - passed on RTL
    * - DR4
      - With rows as timing offsets, 6, 10 and 12 cells take 772, 518 and 519 cycles against 768, 461 and 384.
      - medium
      - ``ARRAY_ROWS`` may change only with a mapping that spreads the 4,096 MACs evenly, written into the
        specification first. The limits hold cycles x cells.
      - ``test=workload`` and ``test=latency`` against ``array_work_cycles`` and ``latency_work_cycles``
-     - planned
+     - passed on RTL
    * - DR5
      - rho depends on the second candidate's fine point. One MAC and the divider took about 88 cycles, 756 in
        all against 700.
      - medium
      - A four-lane MAC after the array (at most 32 cycles) and a 16-cycle divider, with the flag search beside
-       them: 668 cycles.
+       them: 668 cycles. The RTL uses eight lanes and two 12-step radix-2 dividers in the same 48 cycles.
      - ``test=latency``, second burst of an overlapping pair
-     - planned
+     - passed on RTL
    * - DR6
      - With toggles, a core reset just after the bridge flips its request clears the core's acknowledge toggle,
        which the bridge takes as the acknowledge. The write is acknowledged and never done.
@@ -68,14 +71,14 @@ are named by their stage. A run that has not yet been made on the design is mark
      - Four-phase levels both ways with the core acknowledge reset low, so the request survives the reset and is
        served after the sweep.
      - ``test=registers`` (core reset one cycle after a write reaches the core), ``test=core_reset``
-     - planned
+     - passed on RTL
    * - DR7
      - With a registered ``desc_ready``, the transfer at edge t is followed by a second load at t+1 while the
        copy is still 0, so one descriptor leaves twice.
      - high
      - ``desc_ready`` drives the output register's load enable directly.
      - ``test=stalls``
-     - planned
+     - passed on RTL
    * - DR8
      - A stale check on the 7-bit ring slot aliases. After a 450,000-cycle stall a stream moves 108 beats and a
        stale candidate passes as fresh.
@@ -83,7 +86,7 @@ are named by their stage. A run that has not yet been made on the design is mark
      - Two-word candidate records with the 24-bit sample count, checked before and after the ring reads. The
        queue holds 128 records.
      - ``test=drops``
-     - planned
+     - passed on RTL
    * - DR9
      - A candidate pushed before the peak and a stronger one at the peak were paired. Identical references gave
        a divide by zero and two descriptors.
@@ -91,7 +94,7 @@ are named by their stage. A run that has not yet been made on the design is mark
      - The flag threshold of DR1, re-push only when stronger, duplicate removal in the flag search, and pairs
        with ``|rho|^2`` above the bound taken as one burst without a division.
      - ``test=strong``, ``test=pairs``, assertion ``divisor_nonzero`` in the joint estimator
-     - planned
+     - passed on RTL
    * - DR10
      - The second candidate of a pair exists at least one symbol (8,333 cycles) after the first flag, against
        700, so the first burst cannot wait for the joint solve.
@@ -99,14 +102,15 @@ are named by their stage. A run that has not yet been made on the design is mark
      - The first burst leaves with its single estimate. The second carries the pair flag and is followed by an
        update descriptor with the first burst's joint amplitude.
      - ``test=pairs``, ``test=latency``
-     - planned
+     - passed on RTL
    * - DR11
      - Channel A at 60% held only 12,080 array cells, leaving the east column at about 71%. The pocket east of
        the queue had no use, and rows plus channels came to 1,434.5 um against 1,430.
      - medium
      - Joint estimator and flag search in the pocket. Channels of 108 and 76 um on a 1,434 um core.
      - placement run, density by region
-     - planned
+     - measured in run 03 (channel A 49.4%, channel B 49.0%, east column 60.9%, pocket 38.8%), final placement
+       planned
    * - DR12
      - ``in_ready`` and the clock insertion delay from a corner pin. Not a fault, because the port budgets count
        from the mean clock arrival and only port-register skew binds.
@@ -122,7 +126,7 @@ are named by their stage. A run that has not yet been made on the design is mark
      - Address, write flag, write data and read data sit in hold registers without reset on their source side,
        loaded only for a new request or by a read.
      - ``test=registers``
-     - planned
+     - passed on RTL
    * - R2
      - An early candidate that the flag search rejects blocks a stronger later one for the same burst as a
        duplicate, so the burst is lost. With mere overlap, the rejected candidate also causes an update
@@ -131,7 +135,7 @@ are named by their stage. A run that has not yet been made on the design is mark
      - The per-stream table that pairing and duplicate removal use holds only bursts whose descriptor has been
        sent.
      - ``test=strong``, ``test=pairs``
-     - planned
+     - passed on RTL
    * - R3
      - A candidate that passed the array's stale check waits in front of the flag search during a long
        descriptor stall while the ring is overwritten. The flag search then reads samples 48 symbols newer and
@@ -140,7 +144,7 @@ are named by their stage. A run that has not yet been made on the design is mark
      - The flag search checks the stream's 24-bit count against its window before and after its ring reads and
        drops the candidate as stale.
      - ``test=drops``
-     - planned
+     - passed on RTL
    * - R4
      - A chip met5 grid with the stated 100 um pitch can leave the 76 um channel B without a crossing (pairs at
        y = 930 and 1,030 um). The IR result signed off with a crossing at y = 980 um then does not cover the chip.
@@ -157,14 +161,14 @@ are named by their stage. A run that has not yet been made on the design is mark
      - A grid of 8 frequencies by 4 timings: 250 Hz steps for each reading (150 Hz at 0 kHz) and window ends
        n0-2 to n0+1.
      - ``test=doppler``, model Monte Carlo (frequency within 10 units: 0.52 at 10 dB, 0.96 at 20 dB)
-     - done in the model, planned on the RTL
+     - done in the model, passed on RTL
    * - R6
      - The first rotation table (scale 3) gave the same cosine to the hypotheses at -1, 0 and +1 kHz, so the
        metric was flat over 2 kHz and a 0 Hz burst was reported 550 Hz off or lost.
      - high
      - Rotation coefficients at scale 5. The running sums still fit 8 bits (six values of at most 17).
      - ``test=doppler``
-     - done in the model, planned on the RTL
+     - done in the model, passed on RTL
    * - R7
      - A burst whose flag ends on an even sample often passes both thresholds one beat early, when the window
        cannot reach the true end, so the count came out one sample off for 11 of 12 strong bursts.
@@ -172,7 +176,7 @@ are named by their stage. A run that has not yet been made on the design is mark
      - The specification states the count to within two samples of the flag's last sample. Reaching the exact
        sample would need the stream's next beat and break the 700-cycle latency.
      - ``test=strong`` (model and truth within two samples)
-     - accepted limit
+     - accepted limit, passed on RTL
    * - R8
      - The scale-5 table makes the hypotheses at -2, +1, +2 and +4 kHz unreachable as the best, because each
        lies on the hull edge of its neighbours and of the other polarity reading of another hypothesis.
@@ -180,4 +184,13 @@ are named by their stage. A run that has not yet been made on the design is mark
      - None in the coarse lane. Their bursts are found through the other polarity reading, whose fine points
        cover them (the model's Monte Carlo includes them).
      - ``test=doppler``
-     - accepted limit
+     - accepted limit, passed on RTL
+   * - R9
+     - The netlist that the mutation run simulates lost three of the four running sums of every word, so the
+       coarse lane pushed no candidate. Yosys wrote the lane's variable part-select write of one sum byte as a
+       shift with a negative index, which Verilator 5.046 simulates wrongly.
+     - low
+     - The lane writes the byte through constant selects, one for each byte position. This is the same logic,
+       and both tools read it alike.
+     - mutation run
+     - fixed in the RTL, mutation run planned

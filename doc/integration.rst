@@ -29,32 +29,36 @@ Pins and sides
    * - east
      - ``desc_valid``, ``desc_ready``, ``desc_data[63:0]``
      - 66
-     - along the east column, next to the descriptor output register
+     - centred on the full height of the east edge, beside the east column
    * - south
      - ``clk_core``
      - 1
-     - in the gap between ``ring1`` and ``ring2``, under the clock trunk
+     - alone, in the middle of the gap between ``ring1`` and ``ring2`` (x about 1409.7 um), under the clock
+       trunk
    * - south
      - ``rst_core_n``, ``rst_cfg_n``, ``clk_cfg``, the register port (``cfg_*``, 75 pins) and the test pins
        (``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``)
      - 98
      - under the east column, next to the register file
 
-The north edge carries no pins, because the north macro row is flush with it. The floorplan script places the
-pins by query within the span of the region that uses them, centred in it, four routing tracks apart. West and
-east pins are on met3 (2.72 um apart) and south pins on met2 (1.84 um apart).
+The north edge carries no pins, because the north macro row is flush with it. The floorplan script places each
+group of pins centred in its span, four routing tracks apart. West and east pins are on met3 (2.72 um apart) and
+south pins on met2 (1.84 um apart).
 
 The pin order is the floorplan script's, and the order it writes for all three edges is part of the hand-off.
 Along each span the pins follow the lists below, from south to north on the west and east edges and from west
 to east on the south edge. A bus runs from its highest bit to bit 0 in that direction, so bit 0 is its
 northernmost or easternmost pin.
 
-* West, channel A: ``in_data[31]`` .. ``in_data[16]``.
-* West, channel B: ``in_valid``, ``in_ready``, ``in_tag[4]`` .. ``in_tag[0]``, ``in_data[15]`` .. ``in_data[0]``.
+* West, channel B mouth: ``in_valid``, ``in_ready``, ``in_tag[4]`` .. ``in_tag[0]``, ``in_data[15]`` ..
+  ``in_data[0]``.
+* West, channel A mouth: ``in_data[31]`` .. ``in_data[16]``.
 * East: ``desc_valid``, ``desc_ready``, ``desc_data[63]`` .. ``desc_data[0]``.
-* South, east column: ``rst_core_n``, ``rst_cfg_n``, ``clk_cfg``, ``cfg_req``, ``cfg_we``, ``cfg_addr[7]`` ..
-  ``cfg_addr[0]``, ``cfg_wdata[31]`` .. ``cfg_wdata[0]``, ``cfg_ack``, ``cfg_rdata[31]`` .. ``cfg_rdata[0]``,
-  ``scan_en``, ``test_mode``, ``scan_in[8]`` .. ``scan_in[0]``, ``scan_out[8]`` .. ``scan_out[0]``.
+* South, gap between ``ring1`` and ``ring2``: ``clk_core``.
+* South, under the east column: ``rst_core_n``, ``rst_cfg_n``, ``clk_cfg``, ``cfg_req``, ``cfg_we``,
+  ``cfg_addr[7]`` .. ``cfg_addr[0]``, ``cfg_wdata[31]`` .. ``cfg_wdata[0]``, ``cfg_ack``, ``cfg_rdata[31]`` ..
+  ``cfg_rdata[0]``, ``scan_en``, ``test_mode``, ``scan_in[8]`` .. ``scan_in[0]``, ``scan_out[8]`` ..
+  ``scan_out[0]``.
 
 The functional ports are timed against these budgets, counted from the mean
 clock arrival at the block's port registers:
@@ -111,12 +115,12 @@ The block grid consists of met1 follow-pin rails and met4 straps, and the met4 s
 the met4 straps of their net. Every SRAM's power ring is joined to the grid by met4 straps that reach over its
 port-0 edge onto the ring's met3 segments.
 
-The plan assumed a chip met5 pair every 100 um. A pitch alone can leave channel B, which is 76 um tall and whose
-met4 straps are cut by the macros above and below, without any crossing. We therefore fix the met5 positions
-absolutely, relative to the block origin, with at least one VDD and one VSS strap crossing channel A and channel
-B each. The crossings of those straps with the block's met4 straps of the same net are exactly the feed points
-given to the block's IR-drop sign-off, so the signed-off result holds for the chip only if the chip's met5 lies
-at those positions.
+The plan assumed a chip met5 pair every 100 um. A pitch alone can leave channel B, which is less than 100 um tall
+(76 um in the plan) and whose met4 straps are cut by the macros above and below, without a crossing of each net. We
+therefore fix the met5 positions absolutely, relative to the block origin, with at least one VDD and one VSS strap
+crossing channel A and channel B each. The crossings of those straps with the block's met4 straps of the same net
+are exactly the feed points given to the block's IR-drop sign-off, so the signed-off result holds for the chip only
+if the chip's met5 lies at those positions.
 
 .. list-table:: Chip met5 straps assumed over the block (y from the lower-left die corner)
    :header-rows: 1
@@ -128,10 +132,11 @@ at those positions.
    * - VSS
      - y = 100 + 100*k um, k = 0, 1, 2, ...
 
-With the first floorplan (channel A from y = 424.70 to 696.70 um, channel B from y = 1113.24 to 1215.46 um)
-channel A is crossed by VDD at 450, 550 and 650 um and by VSS at 500 and 600 um, and channel B by VDD at 1150 um
-and VSS at 1200 um. The feed points are written from the floorplan database by ``scripts/power_sources.py``, so
-they follow the floorplan when it moves, and a new floorplan must be checked again for a crossing of each channel.
+With the floorplan of runs 02 and 03 (channel A from y = 424.70 to 693.98 um, channel B from y = 1110.52 to
+1210.02 um) channel A is crossed by VDD at 450, 550 and 650 um and by VSS at 500 and 600 um, and channel B by VDD
+at 1150 um and VSS at 1200 um. The feed points are written from the floorplan database by
+``scripts/power_sources.py``, so they follow the floorplan when it moves, and a new floorplan must be checked again
+for a crossing of each channel.
 
 Static IR drop in the block must stay within 3% on each rail, with every SRAM taken at 5 mW. That limit covers the
 block from the feed points down. The chip's own drop to the feed points adds to it and must come out of the chip's

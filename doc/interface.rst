@@ -179,10 +179,11 @@ The register port is a four-phase handshake on levels, sampled on ``clk_cfg``:
 
 The bridge takes the request on the first ``clk_cfg`` edge at which ``cfg_req`` is high and both ``cfg_ack`` and
 the synchronized core acknowledge are low. The request then crosses to ``clk_core`` through two flops, the core
-performs the access, and the acknowledge crosses back through two flops. ``cfg_ack`` therefore rises three or four
-``clk_cfg`` edges after the one that takes the request, and the release takes about as long again. The host must
-wait for the levels and not count cycles. ``cfg_rdata`` has a meaning only for a read while ``cfg_ack`` is high,
-and the host must ignore it at other times.
+performs the access and raises its acknowledge two cycles later, and the acknowledge crosses back through two
+flops. At the nominal clock rates ``cfg_ack`` therefore rises on the fourth ``clk_cfg`` edge after the one that
+takes the request, and the release takes three or four edges. The host must wait for the levels and not count
+cycles. ``cfg_rdata`` has a meaning only for a read while ``cfg_ack`` is high, and the host must ignore it at
+other times. A cfg reset clears it to 0, and it stays 0 until the next acknowledge.
 
 While the core is in reset or sweeping its coarse state, the core performs no access, so ``cfg_ack`` stays low
 and the request waits.
@@ -230,7 +231,7 @@ No read has a side effect.
      - [0] sweep done, [1] candidate queue empty, [2] descriptor output empty
    * - 0x05
      - ``ARRAY_CYCLES``
-     - RO, a write clears the maximum
+     - RO, a write clears [25:16]
      - 0
      - [9:0] cycles of the last candidate in the array, [25:16] maximum since reset or clear
    * - 0x08
@@ -274,12 +275,14 @@ candidate in 10^5 beats of noise.
 
 A counter holds 16 bits in [15:0] and saturates at ``0xFFFF``. A write of any value clears it. ``STALE_DROPS``
 counts both of its sources, so a stale drop in the array and one in the flag search on the same cycle add two.
+
 ``ARRAY_CYCLES`` [9:0] counts from the array's acceptance of a candidate to its result or stale drop, saturating
-at 1,023, and it is updated for every candidate.
+at 1,023, and it is updated for every candidate. A write of any value clears the maximum in [25:16] and leaves
+the last count in [9:0] as it is.
 
 ``STATUS`` [0] always reads 1, because no access is served before the sweep ends. ``STATUS`` [1] is 1 when no
 record is held in the queue or in the register that offers the head record to the array. ``STATUS`` [2] is 1 when
-the descriptor FIFO is empty and ``desc_valid`` is low.
+the descriptor FIFO is empty and ``desc_valid`` is low. An idle block therefore reads ``STATUS`` as ``0x7``.
 
 Requests that meet
 ==================
@@ -292,11 +295,12 @@ These are the places where two requests can meet on one address or resource, wit
 
    * - requests
      - outcome
-   * - ring write and a ring read in the same macro and cycle
-     - The write goes first and the reader waits one cycle with its request held. The reader's result does not
-       change, only its timing.
-   * - the fine correlator's and the flag search's reads in the same macro and cycle
-     - The fine correlator goes first and the flag search waits.
+   * - ring write and a ring read in the same cycle
+     - The write goes first, whatever macros the two address, and the reader waits one cycle with its request
+       held. The read is judged against the count and fill of the cycle in which it is granted.
+   * - the fine correlator's and the flag search's reads in the same cycle
+     - The fine correlator goes first, whatever macros the two address, and the flag search waits as long as the
+       fine correlator requests.
    * - a ring write and a later read of the same beat
      - A read granted in the cycle after the write or later returns the new beat. A read of a beat that is no
        longer held returns zero, and the 24-bit stale checks drop the candidate.
@@ -319,9 +323,10 @@ These are the places where two requests can meet on one address or resource, wit
      - ``ack_level`` drops. If the bridge has not yet caught the acknowledge, the request, still high, is served
        again after the sweep with the data in the bridge's hold registers, so a write lands after the reset and
        reads back. If the acknowledge was already in the ``clk_cfg`` synchronizer, ``cfg_ack`` still rises and the
-       access counts as done before the reset, so a written register then holds its reset value. The core's
-       read data sits in a hold register without reset, so the bridge never takes cleared read data with a
-       valid ``cfg_ack``. Registers have no read side effects, so a repeated access is harmless.
+       access counts as done before the reset. A write acknowledged in this way is undone by the reset. The
+       register reads its reset value afterwards, and the host cannot tell this from a write that was never
+       made. The core's read data sits in a hold register without reset, so the bridge never takes cleared read
+       data with a valid ``cfg_ack``. Registers have no read side effects, so a repeated access is harmless.
    * - a beat offered during a core reset or the sweep
      - Not taken, since ``in_ready`` is low.
    * - a descriptor waiting in the output register at a core reset

@@ -147,10 +147,10 @@ A core reset alone (``rst_core_n``) does the following:
 * ``ack_level`` drops. A register request whose level is still high is served after the sweep with the data in
   the bridge's hold registers. The bridge itself is not disturbed.
 
-A cfg reset alone (``rst_cfg_n``) drops ``req_level`` and ``cfg_ack`` and returns the bridge to idle. The hold
-registers keep their values. The data path, the register contents and the descriptors are not affected. A
-request that the core had already seen is completed in the core with its own data, and a request that it had
-not yet seen is never performed. The bridge takes no new request until the synchronized acknowledge is low.
+A cfg reset alone (``rst_cfg_n``) drops ``req_level`` and ``cfg_ack``, clears ``cfg_rdata`` and returns the bridge
+to idle. The hold registers keep their values. The data path, the register contents and the descriptors are not
+affected. A request that the core had already seen is completed in the core with its own data, and a request that
+it had not yet seen is never performed. The bridge takes no new request until the synchronized acknowledge is low.
 The exact outcomes at the register port are listed in the interface specification.
 
 Samples and the sample ring
@@ -180,15 +180,21 @@ The ring keeps, per stream, the number of beats received (23 bits) and a fill co
    * - [31:24]
      - Q of sample ``2b+1``
 
-A reader that walks one stream's window touches each macro once every six beats, so a write can collide with
-at most one reader access. A read of beat ``b`` returns zero data unless the beat is held, that is unless
-``(beats - 1 - b) mod 2^23 < fill`` at the grant. Samples outside the ring therefore read as zero everywhere.
+A read of beat ``b`` returns zero data unless the beat is held, that is unless ``(beats - 1 - b) mod 2^23 < fill``
+with the count and fill seen in the cycle of the grant. Samples outside the ring therefore read as zero
+everywhere.
 
-Only port 0 of each macro is used. In any cycle the ring write has priority over both readers, and read port 0
-(fine correlator) has priority over read port 1 (flag search). A losing reader keeps its request and waits. A
-write goes to its macro one cycle after the intake handshake. A granted read returns its data exactly
-``RD_LATENCY = 4`` cycles after the grant, in grant order. The count seen by the three lookups changes in the
-cycle after the write, and a read of the new beat granted from that cycle on returns the new word.
+Only port 0 of each macro is used. One access a cycle enters a registered access stage, which forms the slot, macro
+and address and drives the macros in the next cycle. The ring write goes first, then read port 0 (fine correlator),
+then read port 1 (flag search), whatever macros they address. A read is therefore refused in any cycle with a
+write, and read port 1 waits in every cycle in which port 0 requests. A refused reader keeps its request and waits.
+Ring writes are at least 16 cycles apart, because the coarse lane takes a new beat at most every 16 cycles, so a
+reader loses at most one cycle in 16 to them.
+
+A write goes to its macro one cycle after the intake handshake. A granted read returns its data exactly
+``RD_LATENCY = 4`` cycles after the grant, in grant order. The read data is valid only in the cycle in which
+``read_valid`` is high, so a reader must take it then. The count seen by the three lookups changes in the cycle
+after the write, and a read of the new beat granted from that cycle on returns the new word.
 
 Coarse detector
 ===============
@@ -546,6 +552,11 @@ therefore calls a candidate stale when ``(count - n0) mod 2^24 > 63``, using the
 the first ring read and again after the last. A stale candidate is dropped with ``stale_event`` and gives no
 result. The check uses the full 24-bit sample count, so it cannot alias after a long stall.
 
+The first check samples the count in the cycle after the acceptance and forms the age over the next two cycles,
+so a candidate that is stale there leaves the array 4 cycles after its acceptance (``ARRAY_CYCLES`` reads 4). The
+second check samples the count one cycle after the last ring read has returned, and a candidate found stale
+there is dropped at the end of its run instead of giving a result.
+
 Result
 ------
 
@@ -568,9 +579,12 @@ A candidate is 32 points of 128 complex MACs, 4,096 MACs in all. At ``ARRAY_ROWS
 are the four timings and the two columns two frequency points, so one pass covers eight points and four passes
 cover the grid. Pass ``k`` (0 .. 3) covers ``fp = 2k`` and ``2k + 1``, and row ``r`` computes timing index
 ``ti = 3 - r``, because the lower rows see the samples later. Every pass streams the same 131 samples (128 plus
-three rows of offset) and needs a fill of ``ARRAY_ROWS + 1`` cycles. With the fill of each pass overlapped with
-the end of the one before, a candidate takes about 520 cycles. The limit is 576 cycles from leaving the queue to
-the result, uncontended.
+three rows of offset) and needs a fill of ``ARRAY_ROWS + 1`` cycles. Each pass therefore reads again the 66 beats
+that hold samples ``n0 - 130 .. n0 + 1``, 264 ring reads a candidate, with at most eight of them requested and
+not yet fed. The fill of each pass is overlapped with the end of the one before.
+
+Uncontended, a candidate takes ``544 + RD_LATENCY`` cycles from its acceptance to the result, 548 with the
+ring's latency of 4. The limit is 576 cycles from leaving the queue to the result, uncontended.
 
 Another ``ARRAY_ROWS`` changes the time a candidate may take to ``4,608 / cells`` cycles (the limits hold
 ``cycles x cells <= 4,608``). The plain row mapping cannot meet that, because the rows are exactly the four
@@ -618,11 +632,28 @@ division takes place. Otherwise, with ``den = 2^20 - rr``::
    amp2 = min(4095, floor(mag(num2)*1024 / den) >> 9)      the new burst
    amp1 = min(4095, floor(mag(num1)*1024 / den) >> 9)      the first burst
 
-Both quotients are of non-negative values, and ``den`` is at least 1 whenever a division takes place. The
-cross-correlation uses a four-lane complex MAC (at most 32 cycles for a 128-sample overlap), and two radix-4
-dividers run side by side. The estimator gives its answer within 48 cycles of the result: single, pair or
-duplicate, the amplitude of the new burst, the joint amplitude of the first burst for a pair, and the table
-fields it used.
+Both quotients are of non-negative values, and ``den`` is at least 1 whenever a division takes place.
+
+The estimator captures the stream's table entry one cycle after it accepts the result, because the flag search
+reads the table from a registered index. The cross-correlation runs on eight complex lanes for sixteen cycles, all
+128 terms whatever ``D`` (a term with ``n < D`` is zeroed), and keeps ``R`` in carry-save form until the last of
+them. ``R`` and then ``den`` are each resolved in two halves over two cycles. Two radix-2 dividers of twelve steps
+run side by side, one for each quotient. The answer (single, pair or duplicate, the amplitude of the new burst, the
+joint amplitude of the first burst for a pair, and the table fields it used) comes a fixed number of cycles after
+the accept:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20
+
+   * - result
+     - cycles
+   * - single
+     - 4
+   * - duplicate
+     - 30
+   * - pair
+     - 48
 
 Flag search
 ===========
@@ -643,12 +674,20 @@ For offset ``o`` the flag ends at sample ``a7 = e + 4*o``, and the symbol ends a
 the polarity.
 
 Offset ``o`` needs samples up to ``a7``. It is evaluated once ``(count - 1 - a7) mod 2^24 < 2^23``. The search
-serves a four-entry table of candidates in arrival order. The oldest candidate waits at the first offset, in the
-order above, whose samples have not yet arrived, and the others wait behind it. A matched candidate holds the
-search until its descriptors have entered the descriptor FIFO, so a stalled port stops the search with the
-entries behind it unevaluated. A full table holds off the array. A new result is accepted only while no earlier
-result of the same stream is in the table, so the candidates of one stream are decided in order and every
-decision sees all descriptors sent before it.
+holds a four-entry table of candidates and takes the entries in turn. A candidate waits at the first offset, in
+the order above, whose samples have not yet arrived, and the search serves the other entries meanwhile. A
+matched candidate holds the search until its descriptors have entered the descriptor FIFO, so a stalled port
+stops the search with the other entries unevaluated. A full table holds off the array. A new result is accepted
+only while no earlier result of the same stream is in the table, so the candidates of one stream are decided in
+order and every decision sees all descriptors sent before it. No result is accepted in the cycle in which the
+search loads the table index for its own lookup either, because the joint estimator reads the table through
+the same index.
+
+For a candidate the search looks up the stream's count, registers it and then subtracts the window end, checks
+for staleness and arrival, and reads the 14 beats that hold ``x[e - 44 + 4j]`` (``j = 0 .. 13``), at least two
+cycles apart. It looks up the count again before it decides. Uncontended, with the samples already in the ring,
+the burst descriptor is pushed 47 cycles after the result was accepted, or in the cycle after the joint result
+if that comes later, which makes 49 cycles for a pair.
 
 The samples of all offsets lie in ``e - 44 .. e + 8``. The search calls a candidate stale when
 ``(count - (e - 44)) mod 2^24 > 192``, and checks this before and after its ring reads. A descriptor stall can
@@ -727,29 +766,51 @@ Latency budget
 ==============
 
 A burst's descriptor must leave at most 700 cycles after the intake beat that holds the flag's last sample,
-uncontended, at 8 cells (``5,600 / cells`` at other sizes). The budget at 8 cells is:
+uncontended, at 8 cells (``5,600 / cells`` at other sizes). The plan's budget at 8 cells and the figures the
+testbench measures on the RTL are:
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20
+   :widths: 40 12 28 20
 
    * - stage
-     - cycles
+     - budget
+     - measured
+     - run
    * - intake and coarse lane
      - 32
+     -
+     -
    * - candidate queue
      - 4
-   * - array (about 520 used)
+     -
+     -
+   * - array
      - 576
-   * - joint estimator, beside the flag search (48)
+     - 551, worst candidate
+     - ``test=workload``
+   * - joint estimator, beside the flag search
      - 48
+     -
+     -
    * - descriptor output
      - 8
+     -
+     -
    * - total
      - 668
+     - 623, worst descriptor
+     - ``test=latency``
 
 The testbench measures the total (``FIGURE desc_latency``) in the uncontended run, including the second burst of
-an overlapping pair. At 12 cells the total would have to fall to 467 and the array to 384.
+an overlapping pair, and the array's worst candidate (``FIGURE array_cycles``) in the workload run. At 12 cells
+the total would have to fall to 467 and the array to 384.
+
+The flag search pushes the second burst of a pair in the cycle after the joint result, one cycle over the stage
+budget of 48. The total still stays well within the 700 cycles.
+
+The intake has a budget as well. With beats offered back to back, the workload run takes a beat every 16 cycles
+on average (``FIGURE beat_cycles``), against the 130 cycles a beat at which the channelizer delivers them.
 
 Timing budget
 =============
@@ -881,11 +942,11 @@ follow-pin rails and met4 straps, and the met4 straps are also the block's power
 cross above and drop vias onto them. Each SRAM's power ring is joined by met4 straps that reach over its port-0
 edge onto the ring's met3 segments, between the signal pins.
 
-The plan assumed a chip met5 pair every 100 um without fixing a position. Channel B is only 76 um tall and the
-macros interrupt its met4 straps above and below, so a chip grid that meets the pitch can still miss it. We
-therefore state absolute met5 positions relative to the block origin, with at least one VDD and one VSS strap
-crossing each channel, and give exactly those crossings to sign-off as feed points. The integration notes
-state them.
+The plan assumed a chip met5 pair every 100 um without fixing a position. Channel B is less than 100 um tall (76 um
+in the plan) and the macros interrupt its met4 straps above and below, so a chip grid that meets the pitch can
+still miss it. We therefore state absolute met5 positions relative to the block origin, with at least one VDD and
+one VSS strap crossing each channel, and give exactly those crossings to sign-off as feed points. The integration
+notes state them.
 
 Static IR drop must stay within 3% on each rail, with every SRAM taken at 5 mW. The block is one flat level,
 so the 3% is not split further inside it.
