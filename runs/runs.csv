@@ -3,3 +3,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 02_placement,detailed placement,-7.10,-2517,0.29,,,761215
 03_prebuffer,detailed placement,-5.87,-2014,0.33,,,761215
 04_scan_ports,detailed placement,-5.87,-2015,0.46,,,761215
+05a_ripple_adders,detailed placement,-12.82,-4155,0.37,,,667529
+05c_abc_adders,detailed placement,-4.64,-596,0.37,,,697705
+06_retimed_rtl,detailed placement,-4.80,-111,0.37,,,797190
