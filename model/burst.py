@@ -37,6 +37,18 @@ def _step_on_grid(x):
     return np.where(x < -_GRID_REACH, 0.0, value)
 
 
+_step_exact = np.vectorize(_step_response, otypes=[np.float64])
+
+
+def _step_between(x):
+    """Phase step response at quarter-symbol positions x that need not be whole."""
+    x = np.asarray(x, dtype=np.float64)
+    clipped = np.clip(x, -_GRID_REACH, _GRID_REACH)
+    value = _step_exact(clipped / 4.0)
+    value = np.where(x > _GRID_REACH, 1.0, value)
+    return np.where(x < -_GRID_REACH, 0.0, value)
+
+
 def nrzi(bits, level):
     """NRZI levels: a 0 bit changes the level, a 1 bit keeps it."""
     levels = []
@@ -67,6 +79,7 @@ class Burst:
     seed: int = 0
     amplitude: float = None        # overrides esn0_db when given
     label: str = ""
+    delay: float = 0.0             # samples, 0 <= delay < 1: the symbol timing lags the sample grid
     levels: list = field(default=None, repr=False)
 
     def __post_init__(self):
@@ -106,7 +119,12 @@ class Burst:
         symbols = np.arange(-self.ramp_symbols - 4, len(self.levels) - self.ramp_symbols + 4)
         levels = np.array([self._level(k) for k in symbols], dtype=np.float64)
         offsets = quarter[:, None] - 4 * symbols[None, :] - 2
-        phase = 0.5 * math.pi * (levels[None, :] * (_step_on_grid(offsets) - _step_on_grid(-4 * symbols - 2)[None, :])).sum(axis=1)
+        if self.delay:
+            # sample the continuous phase later instead of on the quarter-symbol grid
+            step = _step_between(offsets - self.delay) - _step_between(-4 * symbols - 2 - self.delay)[None, :]
+        else:
+            step = _step_on_grid(offsets) - _step_on_grid(-4 * symbols - 2)[None, :]
+        phase = 0.5 * math.pi * (levels[None, :] * step).sum(axis=1)
         if self.ramp_symbols:
             envelope = np.clip((quarter + 4 * self.ramp_symbols) / (4.0 * self.ramp_symbols), 0.0, 1.0)
         else:

@@ -472,6 +472,118 @@ def case_overflow(check):
     return finish("overflow", beats, block, OVERFLOW_CONFIG, notes, stalls_for=overflow_stalls, check=check)
 
 
+# CORNERS
+CORNER_SAMPLES = 1240
+CORNER_SLOTS = (160, 460, 760)
+CORNER_DELAYS = (0.0, 0.25, 0.5, 0.75)
+
+
+def stream_outcome(bursts, stream, noise_seed, gap=500):
+    words = stream_beats(bursts, CORNER_SAMPLES, seed=noise_seed)
+    return Detector(DEFAULT_CONFIG).run([(gap, stream, int(w)) for w in words])
+
+
+def settled(report, bursts):
+    """Every burst gives its descriptors at the right counts and nothing else is sent."""
+    sent = [item.descriptor for item in report.descriptors]
+    expected = 0
+    for burst in bursts:
+        mine = [d for d in sent if d.kind == 0 and d.stream == burst.stream
+                and abs(d.sample_count - burst.flag_end) <= COUNT_TOLERANCE]
+        if len(mine) != 1 or (burst.label.startswith("pair second") and not mine[0].pair):
+            return False
+        expected += 2 if burst.label.startswith("pair second") else 1
+    return len(sent) == expected
+
+
+def settled_one(report, burst):
+    return sum(1 for item in report.descriptors if item.descriptor.kind == 0 and item.descriptor.stream == burst.stream
+               and abs(item.descriptor.sample_count - burst.flag_end) <= COUNT_TOLERANCE) == 1
+
+
+def corner_pair(rng, stream, first_end, seed):
+    spacing = int(rng.integers(8, 32))
+    doppler = (float(rng.uniform(-3500, 3500)), float(rng.uniform(-3500, 3500)))
+    polarity = (int(rng.integers(0, 2)), int(rng.integers(0, 2)))
+    esn0 = (float(rng.uniform(16, 26)), float(rng.uniform(16, 26)))
+    first, second = pair_bursts(stream, first_end + int(rng.integers(0, 2)), spacing, seed, esn0, doppler, polarity)
+    first.delay = second.delay = float(rng.choice(CORNER_DELAYS))
+    return [first, second]
+
+
+def corner_single(rng, stream, flag_end, seed):
+    burst = Burst(stream, flag_end=flag_end + int(rng.integers(0, 2)), doppler_hz=float(rng.uniform(-3500, 3500)),
+                  esn0_db=float(rng.uniform(18, 26)), polarity=int(rng.integers(0, 2)),
+                  carrier_phase=float(rng.uniform(0, 6.283)), seed=seed, delay=float(rng.choice(CORNER_DELAYS)),
+                  label="late timing")
+    return [burst]
+
+
+def search_slot(stream, end, placed, noise_seed, make, wanted, rng, seed, tries):
+    """Draw the next burst or pair of a stream until the stream's outcome settles and meets wanted."""
+    for attempt in range(tries):
+        new = make(rng, stream, end, seed + 2 * attempt)
+        every = placed + new
+        report = stream_outcome(every, stream, noise_seed)
+        if settled(report, every) and wanted(report, new):
+            return new, attempt
+    return None, tries
+
+
+def first_offset_moved(report, new):
+    """The first burst of the pair matched away from offset 0, so its update count takes the offset."""
+    first = [item.descriptor for item in report.descriptors
+             if item.descriptor.kind == 0 and abs(item.descriptor.sample_count - new[0].flag_end) <= COUNT_TOLERANCE]
+    return bool(first) and first[0].offset != 0
+
+
+def late_timing(report, new):
+    mine = [item.descriptor for item in report.descriptors
+            if item.descriptor.kind == 0 and abs(item.descriptor.sample_count - new[0].flag_end) <= COUNT_TOLERANCE]
+    return bool(mine) and mine[0].timing_phase == 1
+
+
+def case_corners(check):
+    rng = np.random.default_rng(1313)
+    streams = {}
+    bursts = []
+    draws = {}
+    for s in range(32):
+        noise_seed = 13000 + 40 * s
+        while stream_outcome([], s, noise_seed).candidates:
+            noise_seed += 1
+        placed = []
+        for slot, end in enumerate(CORNER_SLOTS):
+            end += 9 * s                                  # staggered, so the array never queues a whole slot
+            seed = 14000 + 1000 * s + 200 * slot
+            found = None
+            if slot == 0 and s < 12:
+                found, tries = search_slot(s, end, placed, noise_seed, corner_pair, first_offset_moved, rng, seed, 120)
+            elif slot == 2 and s >= 16:
+                found, tries = search_slot(s, end, placed, noise_seed, corner_single, late_timing, rng, seed, 120)
+            if found is None:
+                make = corner_pair if slot < 2 or s < 16 else corner_single
+                found, tries = search_slot(s, end, placed, noise_seed, make, lambda report, new: True, rng, seed + 100, 100)
+            if found is None:
+                raise RuntimeError(f"corners: nothing settles on stream {s} slot {slot}")
+            draws[(s, slot)] = tries
+            placed += found
+        streams[s] = stream_beats(placed, CORNER_SAMPLES, seed=noise_seed)
+        bursts += placed
+    beats = interleave(streams, gap=0)
+    report = Detector(DEFAULT_CONFIG).run(beats)
+    if not settled(report, bursts):
+        sent = sorted((item.descriptor.stream, item.descriptor.kind, item.descriptor.sample_count, item.descriptor.pair)
+                      for item in report.descriptors)
+        missing = [(b.stream, b.flag_end) for b in bursts if not settled_one(report, b)]
+        raise RuntimeError(f"corners: bursts without their descriptors in the full case: {missing}, counts {report.counts.as_dict()}")
+    notes = ("All 32 streams back to back. Each stream holds three slots 300 samples apart: pairs 8 to 31 symbols "
+             "apart at 16 to 26 dB, and on streams 16..31 a single burst in the last slot drawn until its timing "
+             "phase is 01. On streams 0..11 the first pair is drawn until its first burst matches away from offset 0. "
+             "Symbol timing lags the sample grid by 0, 1/4, 1/2 or 3/4 sample.")
+    return finish("corners", beats, bursts, DEFAULT_CONFIG, notes, check=check)
+
+
 CASES = {
     "workload": case_workload,
     "latency": case_latency,
@@ -480,6 +592,7 @@ CASES = {
     "pairs": case_pairs,
     "wrong_flag": case_wrong_flag,
     "overflow": case_overflow,
+    "corners": case_corners,
 }
 
 

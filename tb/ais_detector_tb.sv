@@ -1374,6 +1374,11 @@ module ais_detector_tb;
       end
       "pairs": run_case("pairs");
       "wrong_flag": run_case("wrong_flag");
+      "corners": begin
+        // Two candidates of one stream in flight hold a finished result in the array, so 576 does not apply.
+        array_uncontended = 1'b0;
+        run_case("corners");
+      end
       "stalls": run_stalls();
       "core_reset": run_core_reset();
       "cfg_reset": run_cfg_reset();
