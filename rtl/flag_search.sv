@@ -282,6 +282,11 @@ module flag_search (
   logic signed [7:0]  previous_q;
   logic signed [7:0]  dot_first;   // x_i, then x_q
   logic signed [7:0]  dot_second;  // x_q, then ~x_i
+  logic signed [12:0] product_low_first;
+  logic signed [12:0] product_low_second;
+  logic signed [11:0] product_high_first;
+  logic signed [11:0] product_high_second;
+  logic signed [7:0]  product_extra;
   logic signed [12:0] dot_low;
   logic signed [12:0] dot_high;
   logic signed [7:0]  dot_extra;
@@ -295,7 +300,7 @@ module flag_search (
   logic signed [16:0] weighted_low;
   logic signed [23:0] weighted_sin;
   logic signed [24:0] discriminant;
-  logic [4:0]         level_stage;
+  logic [5:0]         level_stage;
   logic [12:0]        levels;  // levels[13 - j] is the level at x[e - 44 + 4j]
   logic [7:0]         rotate_angle;
 
@@ -322,18 +327,26 @@ module flag_search (
     end
 
     // Each unit result is read in the next cycle only, so these registers load every cycle.
-    // dot products by nibbles of y
-    dot_low <= dot_first * $signed({1'b0, previous_i[3:0]}) + dot_second * $signed({1'b0, previous_q[3:0]});
-    dot_high <= dot_first * $signed(previous_i[7:4]) + dot_second * $signed(previous_q[7:4]);
-    dot_extra <= level_stage[1] ? previous_q : '0;
+    // products by nibbles of y
+    // The products are registered before the dot product add because the two do not fit one stage after placement.
+    product_low_first <= dot_first * $signed({1'b0, previous_i[3:0]});
+    product_low_second <= dot_second * $signed({1'b0, previous_q[3:0]});
+    product_high_first <= dot_first * $signed(previous_i[7:4]);
+    product_high_second <= dot_second * $signed(previous_q[7:4]);
+    product_extra <= level_stage[1] ? previous_q : '0;
+
+    // dot products
+    dot_low <= product_low_first + product_low_second;
+    dot_high <= 13'(product_high_first) + 13'(product_high_second);
+    dot_extra <= product_extra;
     z_value <= 17'($signed({dot_high, 4'b0})) + 17'(dot_low) + 17'(dot_extra);
 
     // z_re * sin, then z_im * cos
-    rotate_factor <= level_stage[1] ? rotate_sin : rotate_cos;
+    rotate_factor <= level_stage[2] ? rotate_sin : rotate_cos;
     weighted_high <= $signed(z_value[16:9]) * rotate_factor;
     weighted_low <= $signed({1'b0, z_value[8:0]}) * rotate_factor;
     weighted_sin <= 24'($signed({weighted_high, 9'b0})) + 24'(weighted_low);
-    if (level_stage[4])
+    if (level_stage[5])
       levels <= {levels[11:0], !discriminant[24]};
   end
 
@@ -492,7 +505,7 @@ module flag_search (
       else if ((state == READ) && (issued != 4'(SAMPLES)))
         read_request <= 1'b1;
 
-      level_stage <= {level_stage[3:0], read_valid && (received != '0)};
+      level_stage <= {level_stage[4:0], read_valid && (received != '0)};
 
       stale_event <= (state == DROP_STALE);
       flag_drop_event <= (state == DROP_FLAG);

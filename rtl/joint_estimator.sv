@@ -80,6 +80,12 @@ module joint_estimator (
     return {1'b0, a} + {1'b0, b} + 41'(carry_in);
   endfunction
 
+  // a + b + first + second, with a half-adder row in front; a and b must stay below 2^39
+  function automatic logic [40:0] add_bits(input logic [39:0] a, input logic [39:0] b, input logic first,
+                                           input logic second);
+    return add(a ^ b, {a[38:0] & b[38:0], first}, second);
+  endfunction
+
   // l * step for a lane, l = 0..7, from the registered odd multiples
   function automatic logic [15:0] lane_multiple(input logic [15:0] step, input logic [47:0] odd, input int lane);
     case (lane)
@@ -491,8 +497,8 @@ module joint_estimator (
 
   // PRODUCTS
   // Two 12 x 25 multipliers, rho_re * operand_a and rho_im * operand_b, one numerator component a cycle:
-  // radix-4 Booth rows and the addend reduced to carry-save form, then the carry-propagate add, then the absolute
-  // value.
+  // radix-4 Booth rows and the addend reduced to carry-save form, then the carry-propagate add, then the ones'
+  // complement of a negative value.
   // The multiplier registers take rho straight from its adder, so the denominator is formed in the next tick.
   logic signed [11:0]  multiplier_a;
   logic signed [11:0]  multiplier_b;
@@ -579,10 +585,12 @@ module joint_estimator (
   end
 
   // ABSOLUTE VALUE
+  // The stage keeps the ones' complement and the sign, and the magnitude adders add the sign back in, because
+  // the borrow chain of a full negate does not fit the stage after placement. |num| < 2^37, so nothing wraps.
   logic [WIDTH-1:0] numerator;
-  logic [WIDTH-1:0] numerator_abs;
+  logic [36:0]      numerator_ones;
 
-  assign numerator_abs = numerator[WIDTH-1] ? WIDTH'(-numerator) : numerator;
+  assign numerator_ones = numerator[36:0] ^ {37{numerator[WIDTH-1]}};
 
   // DENOMINATOR
   // den = 2^20 - rr arrives in carry-save form.
@@ -665,8 +673,10 @@ module joint_estimator (
 
   // MAGNITUDE
   // mag = max + (min >> 1): the comparison and both sums are formed side by side.
-  logic [36:0] abs_re;
+  logic [36:0] abs_re;    // ones' complement when re_increment is set
   logic [36:0] abs_im;
+  logic        re_increment;
+  logic        im_increment;
   logic [37:0] level;
   logic [37:0] magnitude;
 
@@ -674,9 +684,9 @@ module joint_estimator (
     logic [40:0] re_major;
     logic [40:0] im_major;
     logic [40:0] difference;
-    re_major = add(40'(abs_re), 40'(abs_im[36:1]), 1'b0);
-    im_major = add(40'(abs_im), 40'(abs_re[36:1]), 1'b0);
-    difference = add(40'({1'b0, abs_re}), 40'({1'b1, ~abs_im}), 1'b1);
+    re_major = add_bits(40'(abs_re), 40'(abs_im[36:1]), re_increment, abs_im[0] & im_increment);
+    im_major = add_bits(40'(abs_im), 40'(abs_re[36:1]), im_increment, abs_re[0] & re_increment);
+    difference = add_bits(40'({1'b0, abs_re}), 40'({1'b1, ~abs_im}), re_increment, !im_increment);
     level = difference[37] ? im_major[37:0] : re_major[37:0];
   end
 
@@ -684,10 +694,14 @@ module joint_estimator (
     if (tick == 6'(TICK_TABLE)) begin
       abs_re <= 37'(absolute(c2_re));
       abs_im <= 37'(absolute(c2_im));
+      re_increment <= 1'b0;
+      im_increment <= 1'b0;
     end else if (schedule[4] || schedule[6]) begin
-      abs_re <= numerator_abs[36:0];
+      abs_re <= numerator_ones;
+      re_increment <= numerator[WIDTH-1];
     end else if (schedule[5] || schedule[7]) begin
-      abs_im <= numerator_abs[36:0];
+      abs_im <= numerator_ones;
+      im_increment <= numerator[WIDTH-1];
     end
     magnitude <= level;
   end
