@@ -11,7 +11,7 @@ runs of single bursts over the Doppler range; the specification was revised befo
 The mutation run found one more (R9) in the netlist it simulates, a tool fault rather than a fault of the design.
 
 Each row names the run that covers the case. Bench runs are the ``+test=`` runs of the testbench, and flow runs
-are named by their stage. All eleven bench runs pass on the RTL (``signoff run --only bench``), and the coverage
+are named by their stage. All twelve bench runs pass on the RTL (``signoff run --only bench``), and the coverage
 run passes. A row covered by bench runs is marked passed on RTL, because the gate-level simulation and the layout
 have not yet been run. A run that has not yet been made on the design is marked planned.
 

@@ -686,7 +686,7 @@ the same index.
 For a candidate the search looks up the stream's count, registers it and then subtracts the window end, checks
 for staleness and arrival, and reads the 14 beats that hold ``x[e - 44 + 4j]`` (``j = 0 .. 13``), at least two
 cycles apart. It looks up the count again before it decides. Uncontended, with the samples already in the ring,
-the burst descriptor is pushed 47 cycles after the result was accepted, or in the cycle after the joint result
+the burst descriptor is pushed 48 cycles after the result was accepted, or in the cycle after the joint result
 if that comes later, which makes 49 cycles for a pair.
 
 The samples of all offsets lie in ``e - 44 .. e + 8``. The search calls a candidate stale when
@@ -1021,6 +1021,10 @@ to order (key: kind, stream and sample count), and every field must be equal. It
    * - ``test=wrong_flag``
      - wrong_flag
      - bursts with a wrong flag and noise-only streams give no descriptor
+   * - ``test=corners``
+     - corners
+     - 80 overlapping pairs 8 to 31 symbols apart on all streams, bursts with timing phase 01 on streams 16 to
+       31, and symbol timing that lags the sample grid by a quarter to three quarters of a sample
    * - ``test=stalls``
      - strong
      - random and long ``desc_ready`` stalls, every descriptor exactly once and stable while valid waits

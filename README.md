@@ -10,13 +10,14 @@ the candidate queue.
 ![placement](runs/placement.png)
 
 The design is **not signed off**: the flow stops at detailed placement and placed timing is still 4.8 ns short.
-The figures below come from commit `8f41bc0` (RTL, constraints and flow) and the runs named in the last
-column; the run records are in `runs/`.
+The layout figures below come from commit `8f41bc0` (RTL, constraints and flow) and the runs named in the
+last column; the function figures come from commit `75db7e7`, whose RTL also shortens the two path families
+that run 06 left (not yet placed). The run records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clk_core at ss 1.60 V 100 C, placed, 5% OCV, 375 ps uncertainty | slack at least 0 | WNS -4.80 ns, TNS -111 ns (two path families) | run 06 |
-| bench runs | 11 pass | 11 of 11 pass on RTL | `signoff --only bench` |
+| bench runs | all pass | 12 of 12 pass on RTL | `signoff --only bench`, commit 75db7e7 |
 | coverage (lines, branches) | 90% | passed | `signoff --only coverage` |
 | beats accepted, mean cycles | at most 130 | 16 | bench `test=workload` |
 | cycles per candidate x array cells | at most 4,608 | 551 x 8 = 4,408 | bench `test=workload` |
@@ -26,14 +27,14 @@ column; the run records are in `runs/`.
 | outline | 1.6:1 rectangle | core 2616.94 x 1637.44 um, die 2627.98 x 1648.48 um (4.33 mm2) | run 06 |
 | intake, descriptor, register pins | west, east, south | as planned (floorplan check passes) | run 06 |
 | macros | 3 x 3 grid, south row MX | as planned (floorplan check passes) | run 06 |
-| mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | 73% (22 of 30); control logic passes | `signoff --only mutants` |
+| mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | 80% (24 of 30); control logic passes | `signoff --only mutants`, commit 75db7e7 |
 | static IR drop per rail | 3% | not run (no routed database) | |
 | yield rules (reserved tracks, trunks, padding) | 0 violations | in force from the floorplan; no routed database to report on yet | |
 
 ## Status
 
 Closed: the specification, interface and integration documents, the design-review table, the bit-exact
-reference model and its cases, the full RTL, the self-checking testbench with all eleven runs passing on the
+reference model and its cases, the full RTL, the self-checking testbench with all twelve runs passing on the
 RTL, coverage, the control-logic part of the mutation check, the floorplan with the three yield rules in
 force, scan insertion of nine chains, and the early sign-off of the placed database.
 
@@ -41,7 +42,7 @@ Open, each listed in `signoff/pending` with its figure:
 
 - Placed timing: two path families in the joint estimator (a 37-bit negate) and the flag search (a
   product and add in one stage) miss by up to 4.8 ns (run 06).
-- Mutation check over all modules: 22 of 30 caught against 26 needed; the survivors sit in the joint
+- Mutation check over all modules: 24 of 30 caught against 26 needed; the survivors sit in the joint
   estimator's pair arithmetic, the timing phase, the flag search's duplicate distance and the ring's held test.
 - Everything after placement: clock tree, routing, GDS, and the sign-off checks that need them (gate-level
   simulation, equivalence, crossings, timing, IR drop, DRC, LVS), and the project's yield-rule report, scan
