@@ -35,6 +35,8 @@ if { $sdc_mode eq "func" } {
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_max_transition 1.0 [current_design]
+# Without a fanout limit, repair built the 12,900-load scan enable as a chain of 28 buffers
+set_max_fanout 32 [current_design]
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95
@@ -82,6 +84,11 @@ set_output_delay {*}$cfg_arrival -min 0.0 [get_ports {scan_out[8]}]
 if { $sdc_mode eq "flow" } {
   set_input_delay {*}$core_arrival -max [expr { $core_period / 2 }] [get_ports {scan_en test_mode}]
   set_input_delay {*}$core_arrival -min 0.0 [get_ports {scan_en test_mode}]
+  # The tester changes scan_en and test_mode only between shift and capture, on the 20 MHz
+  # shift clock, and sign-off holds them constant in each mode. The flow bounds their trees to
+  # half a shift period, so that repair neither chases them at the core period nor lets them grow.
+  set_max_delay 25.0 -from [get_ports {scan_en test_mode}]
+  set_false_path -hold -from [get_ports {scan_en test_mode}]
 }
 
 # RESETS

@@ -931,6 +931,11 @@ under the east column. Clock wiring above the leaf nets runs on met3 and met4. T
 mean clock arrival at the port registers, so insertion delay cancels and what binds is the skew among port
 registers, which sign-off checks.
 
+The SRAM clock pins are part of the register tree. The tree builder would give the macros a tree of their own
+and balance it only coarsely against the registers, so the flow takes the macro clock pins off the net while
+the tree is built and then joins each to the leaf net of its own wrapper's input registers. A macro and the
+registers that drive its address and data then see the same arrival.
+
 Clock gates sit at unit level on units that are often idle: the coarse lane, each array row and the array
 control, the joint estimator, the flag search and the register file. Their test enable is ``scan_en``.
 

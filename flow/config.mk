@@ -34,6 +34,11 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_ARGS =
 export ABC_AREA = 0
 export ADDER_MAP_FILE :=
+# ABC maps with the typical Liberty and reads no period from the project's SDC, so it had no delay
+# target and built 38-bit adds as ripple chains of maj3 (run 08, 1 ns a bit at the slow corner).
+# The target is the slow corner's 11.1 ns of logic a stage (12.5 ns less uncertainty, setup and
+# clock-to-output) over the slow-to-typical delay ratio of about 1.95, less a sixth for wires.
+export ABC_CLOCK_PERIOD_IN_PS = 4800
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/die_size.tcl
@@ -68,7 +73,10 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+# Gated branches are balanced by levels. The trunk gets no non-default rule, because repair
+# after the tree stopped on the rule's nets (ODB-0445) where it was applied.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -apply_ndr none
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.05
@@ -76,5 +84,12 @@ export SETUP_SLACK_MARGIN = 0.05
 # ROUTING
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/padding.tcl
 export SKIP_REPORT_METRICS = 1
+# The stock antenna repair is replaced by the one in the post-route hook, which keeps a margin.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+
+# FINISHING
+export USE_FILL = 1

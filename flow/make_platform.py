@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Build the run-time copy of the sky130hd platform with the yield rules and the SRAM views."""
 import argparse
+import json
 import os
 import re
 import shutil
@@ -120,6 +121,13 @@ def main():
         limits = write_lib(os.path.join(macros, "lib", name + "_TT_1p8V_25C.lib"),
                            os.path.join(target, "sram", name + "_TT_1p8V_25C.lib"))
         print("%s: %d band shapes, %d slew limits removed" % (name, band, limits))
+
+    # METAL FILL
+    # Fill stays off met4, whose reserved tracks belong to the chip, and off met5, the chip's layer.
+    fill_path = os.path.join(target, "fill.json")
+    fill = json.load(open(fill_path))
+    fill["layers"] = {name: rule for name, rule in fill["layers"].items() if name in ("met1", "met2", "met3")}
+    json.dump(fill, open(fill_path, "w"), indent=1)
 
     # YIELD RULES
     shutil.copy(os.path.join(here, "yield_rules.tcl"), os.path.join(target, "yield_rules.tcl"))
