@@ -1029,7 +1029,10 @@ to order (key: kind, stream and sample count), and every field must be equal. It
    * - ``test=corners``
      - corners
      - 80 overlapping pairs 8 to 31 symbols apart on all streams, bursts with timing phase 01 on streams 16 to
-       31, and symbol timing that lags the sample grid by a quarter to three quarters of a sample
+       31, and symbol timing that lags the sample grid by a quarter to three quarters of a sample; then pairs
+       whose joint estimate lies next to a rounding step, a pair matched at a negative flag offset beyond
+       sample 4,096, and two candidates of streams 20 and 21 waiting in the flag search while a third stream's
+       burst completes
    * - ``test=stalls``
      - strong
      - random and long ``desc_ready`` stalls, every descriptor exactly once and stable while valid waits
@@ -1039,7 +1042,8 @@ to order (key: kind, stream and sample count), and every field must be equal. It
        strong case's descriptors
    * - ``test=cfg_reset``
      - doppler
-     - cfg reset alone in mid-traffic with an access in the first cycle after it, descriptors unaffected
+     - cfg reset alone in mid-traffic with an access in the first cycle after it, descriptors unaffected, and
+       that access not acknowledged within seven ``clk_cfg`` cycles of the release
    * - ``test=drops``
      - overflow
      - ``desc_ready`` low for long, queue overflow and stale drops counted as predicted, no descriptor from

@@ -88,6 +88,8 @@ class Emitted:
     fifo_time: int
     valid_time: int = None
     flag_beat: int = None      # global index of the beat that holds the descriptor's sample count
+    result: object = None      # fine result and joint estimate of the candidate that sent it
+    estimate: object = None
 
 
 @dataclass
@@ -95,7 +97,8 @@ class Report:
     descriptors: list
     counts: Counts
     candidates: list
-    events: list = field(default_factory=list)   # (time, candidate, what)
+    events: list = field(default_factory=list)   # (time, candidate, what): drops, "descriptor", "array_done",
+                                                 # "accepted" by the flag search, "waiting" for later samples
     stuck: list = field(default_factory=list)    # candidates still waiting at the end
     beat_transfer: np.ndarray = None
     beat_take: np.ndarray = None
@@ -247,6 +250,7 @@ class Detector:
             return (None in slots) and not any(entry["result"].stream == result.stream for entry in occupied())
 
         def hand_over(result, time):
+            events.append((time, result.candidate, "accepted"))
             entry = {"result": result, "offset": 0, "state": "search", "ready": time,
                      "joint": joint.estimate(result, table[result.stream], config.pair_bound),
                      "joint_done": time + timing.joint_cycles, "sends": None}
@@ -287,6 +291,7 @@ class Detector:
                         release(entry)
                         engine = None
                     elif not flag.arrived(count, a7):
+                        events.append((time, result.candidate, "waiting"))
                         arrival = ring.arrival_of_count_above(a7)
                         entry["ready"] = arrival if arrival is not None else NEVER
                         engine = None
@@ -350,7 +355,8 @@ class Detector:
                         descriptor = entry["sends"].pop(0)
                         word = descriptor.pack()
                         beat = beat_lookup.get((descriptor.stream, descriptor.sample_count >> 1))
-                        fifo.append(Emitted(descriptor, word, time, flag_beat=beat))
+                        fifo.append(Emitted(descriptor, word, time, flag_beat=beat, result=result,
+                                            estimate=entry["joint"]))
                         emitted.append(fifo[-1])
                         if descriptor.kind == 0:
                             counts.descriptors += 1
@@ -377,6 +383,7 @@ class Detector:
                         events.append((time, candidate, "stale_array"))
                     else:
                         array_result = result
+                        events.append((time, candidate, "array_done"))
                     array_job = None
             if array_result is not None and accepts(array_result):
                 hand_over(array_result, time)

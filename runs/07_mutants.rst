@@ -40,3 +40,40 @@ Still open, with the reason each is hard to reach:
 * 13 releases the clk_cfg reset one cycle early, which nothing at the ports can see.
 
 Not run: gate-level simulation of the mutants' netlist outside the sign-off tool.
+
+Second round
+------------
+
+The corners case now ends with a tail of its own draws, and the cfg reset run checks one more rule from the
+interface specification. Each part aims at one survivor:
+
+* pairs whose joint estimate sits next to a rounding step of rho or of the frequency step (3 and 28); the
+  generator recomputes the condition from the model's results and refuses a case that loses it,
+* a pair on stream 1 beyond sample 4,096 whose first burst matches at flag offset -1 (4),
+* two wrong-flag candidates of streams 20 and 21 waiting in the flag search while stream 4's burst completes
+  (25),
+* the first access after a cfg reset must not be acknowledged within seven ``clk_cfg`` cycles of the
+  release, since the synchronizer holds the bridge in reset for two edges (13).
+
+::
+
+   pass all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+   pass control: 80 % (at least 70), 16 of 20 caught (2 others proved equivalent)
+   13,all,caught,test=cfg_reset,rtl/reset_sync.sv:12: u_cfg_reset.meta_q stuck at 1
+   25,all,caught,test=corners,"rtl/flag_search.sv:170: bit 4 of 'entry_stream[i]' stuck at 0, ..."
+
+==========================  ==============  ==============
+figure                      75db7e7         this round
+==========================  ==============  ==============
+caught, all modules         24 of 30        29 of 30
+caught, control logic       passes          16 of 20
+bench CPU time              about 19 s      21.9 s
+line coverage               not recorded    99.69%
+branch coverage             not recorded    98.99%
+==========================  ==============  ==============
+
+Survivor 5 remains: it changes the ring's held test only at a beat index whose bits 20 to 7 are all ones,
+about 2^21 beats of one stream, far beyond any bench run. Weaknesses of the new tests: the stream-busy test
+relies on the flag search filling its lowest free table entry first, the rounding-step pairs are chosen by a
+model-level proxy, and the seven-cycle check would fail an RTL that dropped the register file's documented
+two-cycle acknowledge delay.

@@ -7,3 +7,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 05c_abc_adders,detailed placement,-4.64,-596,0.37,,,697705
 06_retimed_rtl,detailed placement,-4.80,-111,0.37,,,797190
 08_ring_fence,detailed placement,-5.04,-365,0.37,,,796717
+07b_mutants,bench,,,,,,

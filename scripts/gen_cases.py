@@ -9,6 +9,7 @@ for variable in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
     os.environ.setdefault(variable, "1")
 
 import argparse
+import dataclasses
 import json
 import sys
 import time
@@ -18,7 +19,9 @@ import numpy as np
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
-from model.burst import Burst, beats_of, build_stream, NOISE_SIGMA  # noqa: E402
+from model import joint  # noqa: E402
+from model.arith import COS, COUNT_MASK, PATTERN_PHASE, PATTERN_SAMPLES, PHASE_MASK, SIN, step  # noqa: E402
+from model.burst import Burst, FLAG_BITS, beats_of, build_stream, NOISE_SIGMA  # noqa: E402
 from model.descriptor import Descriptor  # noqa: E402
 from model.detector import Config, Detector, Timing  # noqa: E402
 
@@ -488,6 +491,8 @@ def settled(report, bursts):
     sent = [item.descriptor for item in report.descriptors]
     expected = 0
     for burst in bursts:
+        if burst.flag_bits != FLAG_BITS:
+            continue
         mine = [d for d in sent if d.kind == 0 and d.stream == burst.stream
                 and abs(d.sample_count - burst.flag_end) <= COUNT_TOLERANCE]
         if len(mine) != 1 or (burst.label.startswith("pair second") and not mine[0].pair):
@@ -543,6 +548,250 @@ def late_timing(report, new):
     return bool(mine) and mine[0].timing_phase == 1
 
 
+# CORNERS TAIL
+# After the three slots every stream is quiet, and the tail plays three episodes one after the other, each on
+# segments appended to its streams. A segment has its own noise and holds its bursts at TAIL_LEAD samples or later.
+TAIL_LEAD = 200
+TAIL_SAMPLES = 420
+EDGE_STREAMS = (24, 25, 26, 27, 28, 29, 30, 31)
+EDGE_STAGGER = 48                                     # samples between the pairs of consecutive edge streams
+EDGE_SAMPLES = TAIL_SAMPLES + EDGE_STAGGER * len(EDGE_STREAMS)
+EDGE_SEEDS = (600309, 703019, 800194, 902892, 1000433, 1100213, 1200033, 1313002)   # where the searches start
+WAITING_STREAMS = (21, 20)                            # 21 first, so that 20's candidate is not in the first entry
+SENDING_STREAM = 4                                    # its result comes while they wait
+SENDING_SAMPLES = TAIL_LEAD + 232                     # the stream runs 116 beats past its flag
+LONG_STREAM = 1
+LONG_FIRST_END = 4096                                 # the first burst's window end lies just above a multiple of 4096
+LONG_SEED = 405443
+
+
+def segment_words(bursts, samples, seed):
+    i, q = build_stream(bursts, samples, seed=seed)
+    return beats_of(i, q)
+
+
+def segment_outcome(bursts, stream, seed, samples=TAIL_SAMPLES, gap=100):
+    words = segment_words(bursts, samples, seed)
+    return Detector(DEFAULT_CONFIG).run([(gap, stream, int(w)) for w in words])
+
+
+def moved(bursts, start):
+    """Segment bursts placed in their stream, starting at sample start."""
+    return [dataclasses.replace(b, flag_end=b.flag_end + start) for b in bursts]
+
+
+def reference_shifted(frequency, polarity, extra):
+    """Reference of section 9 with the NCO phase of every sample raised by extra (of 2^16)."""
+    phase = -PATTERN_PHASE if polarity else PATTERN_PHASE
+    n = np.arange(PATTERN_SAMPLES, dtype=np.int64)
+    angle = ((phase * 64 + n * step(frequency) + extra) & PHASE_MASK) >> 8
+    return COS[angle], SIN[angle]
+
+
+def pair_correlation(first, second, distance, extra=0):
+    r1re, r1im = reference_shifted(first.frequency, first.polarity, 0)
+    r2re, r2im = reference_shifted(second.frequency, second.polarity, extra)
+    a_re, a_im = r1re[distance:], r1im[distance:]
+    b_re, b_im = r2re[:PATTERN_SAMPLES - distance], r2im[:PATTERN_SAMPLES - distance]
+    return int(np.dot(a_re, b_re) + np.dot(a_im, b_im)), int(np.dot(a_im, b_re) - np.dot(a_re, b_im))
+
+
+def pair_solution(r_re, r_im, first, second):
+    """Joint estimate of section 10 from a given R: (kind, amp, amp_first)."""
+    rho_re = (r_re * joint.RHO_SCALE) >> 20
+    rho_im = (r_im * joint.RHO_SCALE) >> 20
+    rr = rho_re * rho_re + rho_im * rho_im
+    if rr > (PAIR_BOUND << 10) or rr >= joint.ONE_Q20:
+        return ("duplicate", 0, 0)
+    denominator = joint.ONE_Q20 - rr
+    c1re, c1im, c2re, c2im = first.c_re, first.c_im, second.c_re, second.c_im
+    amp = joint.divide_amplitude(c2re * 1024 - (rho_re * c1re - rho_im * c1im),
+                                 c2im * 1024 - (rho_re * c1im + rho_im * c1re), denominator)
+    amp_first = joint.divide_amplitude(c1re * 1024 - (rho_re * c2re + rho_im * c2im),
+                                       c1im * 1024 - (rho_re * c2im - rho_im * c2re), denominator)
+    return ("pair", amp, amp_first)
+
+
+def pair_edges(item):
+    """Which small errors in R would change a sent pair's estimate.
+
+    rounding: R_re lies less than 8 above a step of (R_re * 2114) >> 20, and rho_re one lower changes the
+    amplitudes, so a lost carry of the accumulator shows. offset: D is odd, step(f2) has bit 1 set, and D * step
+    two lower (the product's first row short by its bit 1) moves the second reference enough to change the
+    estimate.
+    """
+    result, first = item.result, item.estimate.first
+    distance = (result.end - first.end) & COUNT_MASK
+    r_re, r_im = pair_correlation(first, result, distance)
+    base = pair_solution(r_re, r_im, first, result)
+    if base[0] != "pair" or base[1:] != (item.estimate.amplitude, item.estimate.amplitude_first):
+        raise RuntimeError("corners: the pair solution here differs from the model's")
+    rounding = (((r_re * joint.RHO_SCALE) & (joint.ONE_Q20 - 1)) < 8 * joint.RHO_SCALE
+                and pair_solution(r_re - 8, r_im, first, result) != base)
+    offset = (bool(distance & 1) and bool(step(result.frequency) & 2)
+              and pair_solution(*pair_correlation(first, result, distance, 2), first, result) != base)
+    return rounding, offset
+
+
+def sent_pairs(report, stream=None):
+    return [item for item in report.descriptors if item.descriptor.kind == 0 and item.descriptor.pair
+            and (stream is None or item.descriptor.stream == stream)]
+
+
+def edge_pair(stream, index, want):
+    """Pair of an edge segment: drawn until the model sends it and its estimate sits on the wanted edge.
+
+    For the offset edge the second flag ends an odd number of samples after the first, and the second Doppler is
+    near a fine frequency point f = 30k + 25 (f = 1 mod 3), whose NCO step has bit 1 set.
+    """
+    for seed in range(EDGE_SEEDS[index], EDGE_SEEDS[index] + 20000):
+        rng = np.random.default_rng(seed)
+        spacing = int(rng.integers(8, 32))
+        doppler = (float(rng.uniform(-3500, 3500)), float(rng.uniform(-3500, 3500)))
+        if want == 1:
+            doppler = (doppler[0], 25.0 * (30 * int(rng.integers(-4, 4)) + 25) + float(rng.uniform(-50, 50)))
+        polarity = (int(rng.integers(0, 2)), int(rng.integers(0, 2)))
+        esn0 = (float(rng.uniform(16, 26)), float(rng.uniform(16, 26)))
+        end = TAIL_LEAD + EDGE_STAGGER * index + int(rng.integers(0, 2))
+        new = list(pair_bursts(stream, end, spacing, seed, esn0, doppler, polarity))
+        new[1].flag_end += want
+        report = segment_outcome(new, stream, seed + 7, samples=EDGE_SAMPLES)
+        if settled(report, new) and pair_edges(sent_pairs(report)[0])[want]:
+            return new, seed + 7
+    raise RuntimeError(f"corners: no pair on the {('rounding', 'offset')[want]} edge for stream {stream}")
+
+
+def waiting_burst(stream, first_seed):
+    """Wrong-flag burst with a single candidate, near its flag end, and the beat count up to that candidate's."""
+    for seed in range(first_seed, first_seed + 200):
+        rng = np.random.default_rng(seed)
+        wrong = Burst(stream, flag_end=TAIL_LEAD, doppler_hz=float(rng.uniform(-3500, 3500)), esn0_db=22.0,
+                      polarity=int(rng.integers(0, 2)), carrier_phase=float(rng.uniform(0, 6.283)), seed=seed,
+                      flag_bits=(0, 1, 1, 1, 1, 1, 0, 0), label="wrong flag, waits")
+        report = segment_outcome([wrong], stream, seed + 7)
+        near = [c for c in report.candidates if abs(c.n0 - TAIL_LEAD) <= 8]
+        if not report.descriptors and len(near) == len(report.candidates) == 1:
+            return wrong, seed + 7, near[0].n0 // 2 + 1
+    raise RuntimeError(f"corners: no waiting burst for stream {stream}")
+
+
+def sending_burst(first_seed):
+    for seed in range(first_seed, first_seed + 200):
+        rng = np.random.default_rng(seed)
+        sending = Burst(SENDING_STREAM, flag_end=TAIL_LEAD, doppler_hz=float(rng.uniform(-3500, 3500)),
+                        esn0_db=22.0, polarity=int(rng.integers(0, 2)), carrier_phase=float(rng.uniform(0, 6.283)),
+                        seed=seed, label="sent while streams 21 and 20 wait")
+        report = segment_outcome([sending], SENDING_STREAM, seed + 7, samples=SENDING_SAMPLES)
+        if one_descriptor_each(report, [sending]) and len(report.candidates) == 1:
+            return sending, seed + 7
+    raise RuntimeError("corners: no burst for the sending stream")
+
+
+def long_pair(seed):
+    """Pair of the long stream's segment, drawn from one seed (the generator searches from LONG_SEED)."""
+    rng = np.random.default_rng(seed)
+    spacing = int(rng.integers(8, 32))
+    doppler = (float(rng.uniform(-3500, 3500)), float(rng.uniform(-3500, 3500)))
+    polarity = (int(rng.integers(0, 2)), int(rng.integers(0, 2)))
+    esn0 = (float(rng.uniform(14, 26)), float(rng.uniform(14, 26)))
+    first, second = pair_bursts(LONG_STREAM, TAIL_LEAD + int(rng.integers(0, 2)), spacing, seed, esn0, doppler,
+                                polarity)
+    first.delay = second.delay = float(rng.uniform(0, 1))
+    return [first, second]
+
+
+def first_window_end(report, first):
+    """Window end and offset of the first burst of a segment's pair, as sent."""
+    sent = [item.descriptor for item in report.descriptors
+            if item.descriptor.kind == 0 and abs(item.descriptor.sample_count - first.flag_end) <= COUNT_TOLERANCE]
+    if not sent:
+        return None, None
+    return (sent[0].sample_count - 4 * sent[0].offset) & COUNT_MASK, sent[0].offset
+
+
+def long_episode():
+    """The long stream's pair: the first burst matches at a negative offset (rare, about 1 pair in 5,000), so the
+    update descriptor's count e1 + 4*o1 borrows across bit 12 once the segment is placed near sample 4,096."""
+    for seed in range(LONG_SEED, LONG_SEED + 40000):
+        new = long_pair(seed)
+        report = segment_outcome(new, LONG_STREAM, seed + 7)
+        if not settled(report, new):
+            continue
+        end, offset = first_window_end(report, new[0])
+        if offset is not None and offset < 0:
+            return new, seed + 7, end
+    raise RuntimeError("corners: no pair with a negative first offset")
+
+
+def corner_tail():
+    """Beats and bursts of the corners tail (see TAIL_NOTES)."""
+    beats = []
+    bursts = []
+    position = {s: CORNER_SAMPLES for s in range(32)}
+
+    # Edge pairs, round robin with staggered flags
+    segments = {}
+    for index, stream in enumerate(EDGE_STREAMS):
+        new, noise_seed = edge_pair(stream, index, index % 2)
+        segments[stream] = segment_words(new, EDGE_SAMPLES, noise_seed)
+        bursts += moved(new, position[stream])
+        position[stream] += EDGE_SAMPLES
+    beats += interleave(segments, gap=0)
+
+    # Waiting episode: streams 21 and 20 pause after their candidates' beats while stream 4 sends a burst
+    waiting = [waiting_burst(stream, 700000 + 1000 * stream) for stream in WAITING_STREAMS]
+    sending, sending_seed = sending_burst(710000)
+    for wrong, seed, cut in waiting:
+        words = segment_words([wrong], TAIL_SAMPLES, seed)
+        beats += [(0 if k < cut - 16 else 24, wrong.stream, int(w)) for k, w in enumerate(words[:cut])]
+    beats += [(24, SENDING_STREAM, int(w)) for w in segment_words([sending], SENDING_SAMPLES, sending_seed)]
+    for wrong, seed, cut in waiting:
+        beats += [(24, wrong.stream, int(w)) for w in segment_words([wrong], TAIL_SAMPLES, seed)[cut:]]
+        bursts += moved([wrong], position[wrong.stream])
+    bursts += moved([sending], position[SENDING_STREAM])
+
+    # Long stream: noise up to the segment, placed so that the first window end is 4096 or 4097
+    new, noise_seed, end = long_episode()
+    start = LONG_FIRST_END - end + (end & 1)
+    filler = segment_words([], start - position[LONG_STREAM], 800000)
+    beats += [(0, LONG_STREAM, int(w)) for w in filler]
+    beats += [(30, LONG_STREAM, int(w)) for w in segment_words(new, TAIL_SAMPLES, noise_seed)]
+    bursts += moved(new, start)
+    return beats, bursts
+
+
+TAIL_NOTES = ("The tail then plays three episodes. Streams 24..31 hold pairs whose joint estimate sits on an edge: "
+              "on the even ones R_re is less than 8 above a rounding step of rho_re, on the odd ones D * step two "
+              "lower changes the estimate. Streams 21 and 20 send wrong-flag bursts and pause after their "
+              "candidates' beats, so the candidates wait in the flag search while stream 4 sends a burst and runs "
+              "116 beats on. Stream 1 runs on to sample 4,096, where a pair's first burst matches at a negative "
+              "offset with its window end at 4096 or 4097.")
+
+
+def check_tail(report, bursts):
+    """The tail's episodes hold in the full case as they did alone."""
+    edges = [pair_edges(item) for stream in EDGE_STREAMS for item in sent_pairs(report, stream)]
+    wanted = len(EDGE_STREAMS) // 2
+    if sum(rounding for rounding, _ in edges) < wanted or sum(offset for _, offset in edges) < wanted:
+        raise RuntimeError(f"corners: edge pairs lost their edges in the full case: {edges}")
+    times = {}
+    for time_now, candidate, what in report.events:
+        times.setdefault((id(candidate), what), time_now)
+    sending = [item for item in report.descriptors if item.descriptor.stream == SENDING_STREAM
+               and item.descriptor.sample_count >= CORNER_SAMPLES]
+    if len(sending) != 1:
+        raise RuntimeError("corners: the waiting episode's burst was not sent")
+    for stream in WAITING_STREAMS:
+        waiting = [c for c in report.candidates if c.stream == stream and c.n0 >= CORNER_SAMPLES
+                   and (id(c), "waiting") in times]
+        if not waiting or max(times[(id(c), "flag_drop")] for c in waiting) <= sending[0].fifo_time:
+            raise RuntimeError(f"corners: no candidate of stream {stream} waited while stream 4's burst was sent")
+    first = [b for b in bursts if b.stream == LONG_STREAM][0]
+    end, offset = first_window_end(report, first)
+    if offset is None or offset >= 0 or (end & 0xFFF) >= 4 * -offset or end < 4096:
+        raise RuntimeError(f"corners: the long stream's first burst has window end {end}, offset {offset}")
+
+
 def case_corners(check):
     rng = np.random.default_rng(1313)
     streams = {}
@@ -571,16 +820,18 @@ def case_corners(check):
         streams[s] = stream_beats(placed, CORNER_SAMPLES, seed=noise_seed)
         bursts += placed
     beats = interleave(streams, gap=0)
+    tail_beats, tail_bursts = corner_tail()
+    beats += tail_beats
+    bursts += tail_bursts
     report = Detector(DEFAULT_CONFIG).run(beats)
     if not settled(report, bursts):
-        sent = sorted((item.descriptor.stream, item.descriptor.kind, item.descriptor.sample_count, item.descriptor.pair)
-                      for item in report.descriptors)
-        missing = [(b.stream, b.flag_end) for b in bursts if not settled_one(report, b)]
+        missing = [(b.stream, b.flag_end) for b in bursts if b.flag_bits == FLAG_BITS and not settled_one(report, b)]
         raise RuntimeError(f"corners: bursts without their descriptors in the full case: {missing}, counts {report.counts.as_dict()}")
+    check_tail(report, tail_bursts)
     notes = ("All 32 streams back to back. Each stream holds three slots 300 samples apart: pairs 8 to 31 symbols "
              "apart at 16 to 26 dB, and on streams 16..31 a single burst in the last slot drawn until its timing "
              "phase is 01. On streams 0..11 the first pair is drawn until its first burst matches away from offset 0. "
-             "Symbol timing lags the sample grid by 0, 1/4, 1/2 or 3/4 sample.")
+             "Symbol timing lags the sample grid by 0, 1/4, 1/2 or 3/4 sample. " + TAIL_NOTES)
     return finish("corners", beats, bursts, DEFAULT_CONFIG, notes, check=check)
 
 

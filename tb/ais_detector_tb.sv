@@ -1054,6 +1054,7 @@ module ais_detector_tb;
     logic [31:0] after;
     bit          acked;
     int          slot;
+    real         release_time;
     slot = shadow_slot(address);
     old_value = shadow[slot];
     cfg_raise(write, address, data);
@@ -1066,9 +1067,16 @@ module ais_detector_tb;
     repeat (3) @(posedge clk_cfg);
     #5;
     rst_cfg_n = 1'b1;
+    release_time = $realtime;
 
     // the first access follows in the next clk_cfg cycle
     reg_read(address, after);
+
+    // The bridge leaves reset on the second rising clk_cfg edge after the release and takes the request on the
+    // third, and cfg_ack follows on the fourth edge after that, so it is not seen within seven cycles.
+    if (cfg_ack_rise_time - release_time < 7.0 * cfg_period) begin
+      fail($sformatf("first access after the cfg reset acknowledged %0.1f ns after the release, before the reset synchronizer and the handshake allow", cfg_ack_rise_time - release_time));
+    end
     if (write) begin
       if (after !== old_value && after !== (data & rw_mask(address))) begin
         fail($sformatf("cfg reset %0d cycles into a write of %08h: %s reads %08h, neither the old %08h nor the written value", delay_cycles, data, reg_name(address), after, old_value));
