@@ -29,15 +29,14 @@ export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_L
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
-# ABC's speed script builds the adders itself. The platform's full-adder map gave ripple chains of
-# about 1 ns a bit, and -noabc with the area script 119,000 logic cells, over the size check's 114,000.
+# ABC builds the adders itself: the platform's full-adder map gave ripple chains of about 1 ns a bit.
+# ABC reads no period from the project's SDC, so the target is given here: the slow corner's 11.1 ns
+# of logic a stage (12.5 ns less uncertainty, setup and clock-to-output) over the slow-to-typical
+# delay ratio of about 1.95, less a sixth for wires. Only the script named ABC_AREA maps to a delay
+# target (map -D); the other left 38-bit adds as maj3 ripple chains (runs 08 and 09).
 export SYNTH_ARGS =
-export ABC_AREA = 0
+export ABC_AREA = 1
 export ADDER_MAP_FILE :=
-# ABC maps with the typical Liberty and reads no period from the project's SDC, so it had no delay
-# target and built 38-bit adds as ripple chains of maj3 (run 08, 1 ns a bit at the slow corner).
-# The target is the slow corner's 11.1 ns of logic a stage (12.5 ns less uncertainty, setup and
-# clock-to-output) over the slow-to-typical delay ratio of about 1.95, less a sixth for wires.
 export ABC_CLOCK_PERIOD_IN_PS = 4800
 
 # FLOORPLAN
@@ -66,7 +65,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/padding.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place_pre.tcl
 # improve_placement ignores the per-master padding and left two flops against their neighbours
 export ENABLE_DPO = 0
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/padding.tcl

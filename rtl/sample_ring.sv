@@ -98,19 +98,14 @@ module sample_ring (
   endfunction
 
   // STREAM STATE
-  // Each stream's count sits behind its own clock gate, which replaces an enable mux on every bit.
+  // Each stream's count sits behind its own clock gate, which replaces an enable mux on every bit, and has its
+  // own incrementer, so that no stream select lies between a count and its update.
   logic [22:0] beats [32];   // beats received
   logic [31:0] full;         // fill has reached 96 beats, else fill = beats
 
   logic [22:0] write_beats;
-  logic        write_full;
-  logic [22:0] next_beats;
-  logic        next_full;
 
   assign write_beats = beats[write_stream];
-  assign write_full = full[write_stream];
-  assign next_beats = increment(write_beats);
-  assign next_full = write_full | (write_beats == 23'(RING_BEATS - 1));
 
   for (genvar s = 0; s < 32; s++) begin : g_stream
     logic stream_enable;
@@ -133,8 +128,8 @@ module sample_ring (
         beats_q <= '0;
         full_q <= 1'b0;
       end else begin
-        beats_q <= next_beats;
-        full_q <= next_full;
+        beats_q <= increment(beats_q);
+        full_q <= full_q | (beats_q == 23'(RING_BEATS - 1));
       end
     end
 

@@ -8,3 +8,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 06_retimed_rtl,detailed placement,-4.80,-111,0.37,,,797190
 08_ring_fence,detailed placement,-5.04,-365,0.37,,,796717
 07b_mutants,bench,,,,,,
+09_first_route,global route,-1.14,,,141011,,796717

@@ -41,7 +41,7 @@ def read_settings(paths):
 
 
 def is_buffer(inst):
-    return re.search(r"__(buf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_\d+$", inst.getMaster().getName()) is not None
+    return re.search(r"__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_\d+$", inst.getMaster().getName()) is not None
 
 
 def loads_through_buffers(net, depth=0):
