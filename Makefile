@@ -6,7 +6,12 @@ PLATFORM_COPY = $(WORK_HOME)/platform/sky130hd
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
 
-.PHONY: platform synth floorplan place ci-place cts route final views check-floorplan check-floorplan-bad check-placement timing-placed image early clean-flow ci
+.PHONY: platform synth floorplan place ci-place cts route final views signoff check-floorplan check-floorplan-bad check-placement timing-placed timing image picture early clean-flow ci
+
+# INPUT DATES
+# A fresh checkout dates every file anew. Inputs whose content the build has already seen get
+# their earlier dates back, so that a stage is redone only when its inputs' content changes.
+RESTAMP := $(shell python3 flow/restamp.py $(WORK_HOME)/input_stamps.json >&2)
 
 # PLATFORM COPY
 $(PLATFORM_COPY)/config.mk: flow/make_platform.py flow/yield_rules.tcl
@@ -37,8 +42,25 @@ route: platform
 final: platform
 	$(ORFS) finish
 
+# Hand-off views. Each corner's timing model is written in a session of its own, because with
+# both corners loaded the fast model takes the slow clock-to-output and hides hold at the top.
+VIEWS = $(CURDIR)/build/views
 views: final
-	$(ORFS) generate_abstract
+	mkdir -p $(VIEWS)
+	$(ORFS) do-generate_abstract CORNERS=slow
+	cp $(RESULTS)/ais_detector_slow.lib $(RESULTS)/ais_detector.lef $(VIEWS)/
+	$(ORFS) do-generate_abstract CORNERS=fast
+	cp $(RESULTS)/ais_detector_fast.lib $(VIEWS)/
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(VIEWS)/
+
+# SIGN-OFF
+# From a clean checkout to GDS and the views, then the sign-off run and the project's own
+# checks. The hand-off SPEF is the sign-off run's extraction of each corner.
+FINAL_ODB = $(RESULTS)/6_final.odb
+signoff: views
+	$(MAKE) check-floorplan ODB=$(FINAL_ODB)
+	$(MAKE) yield-report yield-report-bad scan-shift scan-shift-bad reset-sim reset-sim-bad port-skew port-skew-bad
+	signoff run signoff/ais_detector.toml; status=$$?; cp build/signoff/ais_detector/parasitics/*.spef $(VIEWS)/ && exit $$status
 
 # CHECKS
 ODB ?= $(RESULTS)/3_3_place_gp.odb
@@ -48,9 +70,14 @@ check-floorplan:
 check-placement:
 	openroad -exit -no_init -python scripts/check_floorplan.py --legal --odb $(RESULTS)/3_5_place_dp.odb --config flow/config.mk --platform $(PLATFORM_COPY)
 
-# Timing of the placed design at the slow corner, functional mode
+# Timing of a stage's database at one corner (TIMING_CORNER slow or fast, TIMING_PARASITICS
+# placement, global_routing or a SPEF)
+TIMING_ODB ?= $(RESULTS)/3_5_place_dp.odb
 timing-placed:
 	TIMING_ODB=$(RESULTS)/3_5_place_dp.odb $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl
+
+timing:
+	TIMING_ODB=$(TIMING_ODB) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl
 
 # Placement picture
 image:
@@ -60,6 +87,12 @@ image:
 	klayout -zz -r flow/placement_image.py -rd layout=$(WORK_HOME)/image.def \
 	  -rd lefs="$(PLATFORM_COPY)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_COPY)/lef/sky130_fd_sc_hd_merged.lef $(wildcard $(PLATFORM_COPY)/sram/*.lef)" \
 	  -rd png=$(WORK_HOME)/placement.png
+
+# Placement picture coloured by unit
+PICTURE ?= $(WORK_HOME)/placement.png
+picture:
+	openroad -exit -no_init -python flow/unit_boxes.py $(ODB) $(WORK_HOME)/unit_boxes.csv
+	klayout -zz -r flow/placement_picture.py -rd boxes=$(WORK_HOME)/unit_boxes.csv -rd png=$(PICTURE)
 
 early:
 	signoff run signoff/ais_detector.toml --early $(ODB)
@@ -81,3 +114,86 @@ ci: platform
 	$(MAKE) ci-place
 	$(MAKE) check-floorplan-bad
 	signoff run signoff/ais_detector.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/ci_early
+
+# YIELD RULES AND PORT SKEW
+# The yield report reads the routed database and the port skew check the database after the
+# tree, one corner per session. Each has a -bad target that must see its check fail on a copy
+# with planted faults, rule by rule, where the clean database does not.
+.PHONY: yield-report yield-report-bad port-skew port-skew-bad
+CHECK_HOME ?= $(WORK_HOME)/checks
+YIELD_REPORT = openroad -exit -no_init -python scripts/yield_report.py
+yield-report yield-report-bad: ODB = $(RESULTS)/6_final.odb
+port-skew port-skew-bad: ODB = $(RESULTS)/4_cts.odb
+
+yield-report:
+	$(YIELD_REPORT) --odb $(ODB)
+
+yield-report-bad:
+	mkdir -p $(CHECK_HOME)
+	openroad -exit -no_init -python scripts/plant_violation.py --odb $(ODB) --out $(CHECK_HOME)/yield_bad.odb
+	-$(YIELD_REPORT) --odb $(ODB) --summary $(CHECK_HOME)/yield_clean.txt > $(CHECK_HOME)/yield_clean.log
+	$(YIELD_REPORT) --odb $(CHECK_HOME)/yield_bad.odb --summary $(CHECK_HOME)/yield_bad.txt; test $$? -eq 1
+	awk 'NR == FNR { clean[$$1] = $$2; next } $$2 <= clean[$$1] { print "not caught:", $$1; missed = 1 } END { exit missed }' \
+	  $(CHECK_HOME)/yield_clean.txt $(CHECK_HOME)/yield_bad.txt
+
+# SKEW_ODB, CORNER (slow or fast), and the corner's Liberty from the flow's settings
+PORT_SKEW = SKEW_ODB=$(1) SKEW_CORNER=$(2) SKEW_SDC=constraints/ais_detector.sdc PLATFORM_DIR=$(PLATFORM_COPY) \
+	SKEW_LIB_FILES="$(shell $(ORFS) print-$(3)_LIB_FILES | sed -n 's/^$(3)_LIB_FILES: //p')" \
+	openroad -exit -no_init scripts/port_skew.tcl
+SKEW_OVER = sed -n 's/^PORT SKEW FAIL.*: \([0-9]*\) of .*/\1/p' $(1) | grep . || echo 0
+
+port-skew:
+	$(call PORT_SKEW,$(ODB),slow,SLOW); slow=$$?; $(call PORT_SKEW,$(ODB),fast,FAST) && test $$slow -eq 0
+
+# The register behind in_valid is clocked through four delay cells
+port-skew-bad:
+	mkdir -p $(CHECK_HOME)
+	openroad -exit -no_init -python scripts/plant_violation.py --odb $(ODB) --out $(CHECK_HOME)/skew_bad.odb --clock-delay in_valid --stages 4
+	-$(call PORT_SKEW,$(ODB),slow,SLOW) > $(CHECK_HOME)/skew_clean_slow.log
+	-$(call PORT_SKEW,$(ODB),fast,FAST) > $(CHECK_HOME)/skew_clean_fast.log
+	$(call PORT_SKEW,$(CHECK_HOME)/skew_bad.odb,slow,SLOW) > $(CHECK_HOME)/skew_bad_slow.log; test $$? -eq 1
+	$(call PORT_SKEW,$(CHECK_HOME)/skew_bad.odb,fast,FAST) > $(CHECK_HOME)/skew_bad_fast.log; test $$? -eq 1
+	for corner in slow fast; do \
+	  clean=$$($(call SKEW_OVER,$(CHECK_HOME)/skew_clean_$$corner.log)); \
+	  bad=$$($(call SKEW_OVER,$(CHECK_HOME)/skew_bad_$$corner.log)); \
+	  grep '^PORT SKEW' $(CHECK_HOME)/skew_bad_$$corner.log; \
+	  test $$bad -gt $$clean || exit 1; \
+	done
+
+# GATE-LEVEL SIMULATIONS
+# Scan shift through every chain and the four-state reset check, in Icarus with the kit's cell
+# and SRAM models. GATE_DB is a database or a netlist. An empty SCAN_CHAINS traces the chains in
+# the netlist instead of reading the flow's chain list.
+GATE_DB ?= $(RESULTS)/6_final.odb
+SCAN_CHAINS ?= $(RESULTS)/scan_chains.txt
+SIM_GATE = $(CURDIR)/build/sim_gate
+
+.PHONY: scan-shift scan-shift-bad reset-sim reset-sim-bad
+
+scan-shift:
+	python3 scripts/scan_shift.py --design $(GATE_DB) --chains "$(SCAN_CHAINS)" --work $(SIM_GATE)/scan
+
+reset-sim:
+	python3 scripts/reset_x.py --design $(GATE_DB) --work $(SIM_GATE)/reset
+
+# Each simulation must report the fault planted in a copy of the netlist (exit status 1);
+# a run that cannot start or ends without a verdict does not count.
+scan-shift-bad:
+	python3 scripts/scan_shift.py --design $(GATE_DB) --chains "$(SCAN_CHAINS)" --work $(SIM_GATE)/scan_good --prepare
+	python3 scripts/break_netlist.py scan-swap --chain 1 2 --netlist $(SIM_GATE)/scan_good/netlist.v \
+	  --chains $(SIM_GATE)/scan_good/chains.txt --out $(SIM_GATE)/scan_swap/netlist.v
+	python3 scripts/scan_shift.py --design $(SIM_GATE)/scan_swap/netlist.v --chains $(SIM_GATE)/scan_good/chains.txt \
+	  --work $(SIM_GATE)/scan_swap; test $$? -eq 1
+	python3 scripts/break_netlist.py scan-tie --chain 5 --netlist $(SIM_GATE)/scan_good/netlist.v \
+	  --chains $(SIM_GATE)/scan_good/chains.txt --out $(SIM_GATE)/scan_tie/netlist.v
+	python3 scripts/scan_shift.py --design $(SIM_GATE)/scan_tie/netlist.v --chains $(SIM_GATE)/scan_good/chains.txt \
+	  --work $(SIM_GATE)/scan_tie; test $$? -eq 1
+
+reset-sim-bad:
+	python3 scripts/reset_x.py --design $(GATE_DB) --work $(SIM_GATE)/reset_good
+	python3 scripts/break_netlist.py reset-open --port cfg_ack --netlist $(SIM_GATE)/reset_good/netlist.v \
+	  --out $(SIM_GATE)/reset_ack/netlist.v
+	python3 scripts/reset_x.py --design $(SIM_GATE)/reset_ack/netlist.v --work $(SIM_GATE)/reset_ack; test $$? -eq 1
+	python3 scripts/break_netlist.py reset-open --register '^u_desc/fill\[' --netlist $(SIM_GATE)/reset_good/netlist.v \
+	  --out $(SIM_GATE)/reset_fill/netlist.v
+	python3 scripts/reset_x.py --design $(SIM_GATE)/reset_fill/netlist.v --work $(SIM_GATE)/reset_fill; test $$? -eq 1
