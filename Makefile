@@ -6,7 +6,7 @@ PLATFORM_COPY = $(WORK_HOME)/platform/sky130hd
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
 
-.PHONY: platform synth floorplan place ci-place cts route final views signoff check-floorplan check-floorplan-bad check-placement timing-placed timing image picture early clean-flow ci
+.PHONY: platform synth floorplan place ci-place cts route final views signoff check-floorplan check-floorplan-bad check-placement timing-placed timing image picture congestion-picture early clean-flow ci
 
 # INPUT DATES
 # A fresh checkout dates every file anew. Inputs whose content the build has already seen get
@@ -94,6 +94,13 @@ picture:
 	openroad -exit -no_init -python flow/unit_boxes.py $(ODB) $(WORK_HOME)/unit_boxes.csv
 	klayout -zz -r flow/placement_picture.py -rd boxes=$(WORK_HOME)/unit_boxes.csv -rd png=$(PICTURE)
 
+# Global-route overflow map from the congestion report, over the macros
+CONGESTION_REPORT ?= $(WORK_HOME)/reports/sky130hd/ais_detector/base/congestion.rpt
+congestion-picture:
+	openroad -exit -no_init -python flow/unit_boxes.py $(ODB) $(WORK_HOME)/unit_boxes.csv
+	klayout -zz -r flow/congestion_picture.py -rd report=$(CONGESTION_REPORT) -rd boxes=$(WORK_HOME)/unit_boxes.csv \
+	  -rd png=$(WORK_HOME)/congestion.png
+
 early:
 	signoff run signoff/ais_detector.toml --early $(ODB)
 
@@ -108,11 +115,13 @@ check-floorplan-bad:
 
 # CONTINUOUS INTEGRATION
 # Function checks, the flow through global placement with its floorplan and scan check, the check's
-# own failure on a broken copy, and the early sign-off of the placed database.
+# own failure on a broken copy, the scan shift and four-state reset simulations of the placed netlist
+# with their planted faults, and the early sign-off of the placed database.
 ci: platform
 	signoff run signoff/ais_detector.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) ci-place
 	$(MAKE) check-floorplan-bad
+	$(MAKE) scan-shift scan-shift-bad reset-sim reset-sim-bad GATE_DB=$(RESULTS)/3_3_place_gp.odb
 	signoff run signoff/ais_detector.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/ci_early
 
 # YIELD RULES AND PORT SKEW

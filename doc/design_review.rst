@@ -109,15 +109,18 @@ have not yet been run. A run that has not yet been made on the design is marked 
      - medium
      - Joint estimator and flag search in the pocket. Channels of 108 and 76 um on a 1,434 um core.
      - placement run, density by region
-     - measured in run 03 (channel A 49.4%, channel B 49.0%, east column 60.9%, pocket 38.8%), final placement
-       planned
+     - measured in run 03 (channel A 49.4%, channel B 49.0%, east column 60.9%, pocket 38.8%) and run 12
+       (56.7%, 51.4%, 59.2%, 43.2%); global routing of run 12 overflows, centred on the ring's selects and on
+       the east column at channel A's height
    * - DR12
      - ``in_ready`` and the clock insertion delay from a corner pin. Not a fault, because the port budgets count
        from the mean clock arrival and only port-register skew binds.
      - none
      - The clock pin still moved to the middle of the south edge to shorten the trunks.
      - sign-off run, port-register skew
-     - planned
+     - measured by the project's skew check on the tree of run 12 (placement parasitics): ``clk_core`` port
+       registers within 0.491 ns of the mean at the slow corner and 0.195 ns at the fast one, against 0.5 ns;
+       the sign-off clocks check waits for a routed database
    * - R1
      - A cfg reset clears the bridge while a write request is inside the core's synchronizer, so the core writes
        cleared or mixed data to an address the host never named. A core reset likewise clears read data that is

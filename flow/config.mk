@@ -30,10 +30,10 @@ export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_L
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 # ABC builds the adders itself: the platform's full-adder map gave ripple chains of about 1 ns a bit.
-# ABC reads no period from the project's SDC, so the target is given here: the slow corner's 11.1 ns
-# of logic a stage (12.5 ns less uncertainty, setup and clock-to-output) over the slow-to-typical
-# delay ratio of about 1.95, less a sixth for wires. Only the script named ABC_AREA maps to a delay
-# target (map -D); the other left 38-bit adds as maj3 ripple chains (runs 08 and 09).
+# The script that ABC_AREA selects (map) gives fast adders where the other (&nf) left 38-bit adds as
+# maj3 ripple chains (runs 08 to 10). ABC reads no period from the project's SDC, so one is given
+# here: the slow corner's 11.1 ns of logic a stage over a slow-to-typical ratio of about 1.95, less a
+# sixth for wires. Targets of 4.8, 7.0 and 9.5 ns gave the same netlist (run 12).
 export SYNTH_ARGS =
 export ABC_AREA = 1
 export ADDER_MAP_FILE :=
@@ -85,6 +85,11 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
+# The floorplan does not route clean yet (runs 09 and 12 overflow in channel A and the east column).
+# Global routing keeps its result with the overflow, and detailed routing stops after ten passes, so
+# that the first full pass reaches the GDS and sign-off with its violations counted.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 10
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/padding.tcl
 export SKIP_REPORT_METRICS = 1
 # The stock antenna repair is replaced by the one in the post-route hook, which keeps a margin.

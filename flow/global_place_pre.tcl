@@ -7,41 +7,55 @@ source $::env(FLOW_DIR)/padding.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -pre_placement -verbose
 
-# SAMPLE RING FENCE
-# Run 06 left the ring's logic in the north-east corner beside its readers, so that every
-# access to the six ring macros crossed the die. The ring's cells are held to a strip along
-# the middle of channel A, between the macro rows whose pins face it. At twice their area
-# at the placement density (run 08) the ring's cells gathered in the middle and left both
-# ends of the strip empty, closed to other cells, so the strip now has 30% to spare.
+# FENCES
+# Run 06 left the ring's logic in the north-east corner, so that every access to the six ring
+# macros crossed the die. A strip along the whole of channel A (runs 08 to 10) spread each
+# stream's count and the 32-way selects over 2 mm, and global routing overflowed along the
+# channel. The ring's cells are now held to a block in the middle of channel A, between ring1
+# and ring4, over the channel's full height, with 30% to spare for repair and legalization.
+# A fence that held the fine correlator to the rest of channel A (run 11) spread each MAC cell
+# along the channel and raised the placer's congestion estimate, so the array is free.
 source $::env(FLOW_DIR)/floorplan_plan.tcl
-proc fence_ring { } {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set regions [plan_regions $block]
-  lassign [dict get $regions channel_a] x1 y1 x2 y2
-  set row_height [[lindex [$block getRows] 0] getSite]
-  set row_height [$row_height getHeight]
+
+proc unit_cells { block prefix } {
   set members {}
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if { ![$master isBlock] && [string match "u_ring/*" [$inst getName]] } {
+    if { ![$master isBlock] && [string match "${prefix}/*" [$inst getName]] } {
       lappend members $inst
       set area [expr { $area + double([$master getWidth]) * [$master getHeight] }]
     }
   }
-  set need [expr { 1.3 * $area / $::env(PLACE_DENSITY) / ($x2 - $x1) }]
-  set height [expr { min($y2 - $y1, int(ceil($need / $row_height)) * $row_height) }]
-  set low [expr { $y1 + (($y2 - $y1 - $height) / 2) / $row_height * $row_height }]
-  set region [odb::dbRegion_create $block ring_fence]
+  return [list $members $area]
+}
+
+proc fence { block name members boxes } {
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region $x1 $low $x2 [expr { $low + $height }]
-  set group [odb::dbGroup_create $region ring_fence]
+  set total 0.0
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    odb::dbBox_create $region $x1 $y1 $x2 $y2
+    set total [expr { $total + double($x2 - $x1) * ($y2 - $y1) }]
+  }
+  set group [odb::dbGroup_create $region $name]
   foreach inst $members {
     $group addInst $inst
   }
-  utl::info FLW 930 [format "Ring fence: %d cells, %.0f um2, strip (%.2f, %.2f) to (%.2f, %.2f)." \
-    [llength $members] [expr { $area / $dbu / $dbu }] [expr { double($x1) / $dbu }] \
-    [expr { double($low) / $dbu }] [expr { double($x2) / $dbu }] [expr { double($low + $height) / $dbu }]]
+  utl::info FLW 930 [format "Fence %s: %d cells in %d boxes of %.0f um2." $name [llength $members] \
+    [llength $boxes] [expr { $total / $dbu / $dbu }]]
 }
-fence_ring
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set regions [plan_regions $block]
+lassign [dict get $regions channel_a] x1 y1 x2 y2
+
+lassign [unit_cells $block u_ring] ring_cells ring_area
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set width [expr { 1.3 * $ring_area / $::env(PLACE_DENSITY) / ($y2 - $y1) }]
+set width [expr { int(ceil($width / $site_width)) * $site_width }]
+set left [expr { ($x1 + $x2 - $width) / 2 / $site_width * $site_width }]
+fence $block ring_fence $ring_cells [list [list $left $y1 [expr { $left + $width }] $y2]]

@@ -11,3 +11,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 09_first_route,global route,-1.14,,,141011,,796717
 10_map_script,detailed placement,-0.25,-0.78,0.36,,,791111
 11_array_fence,detailed placement,-3.50,-47.5,0.39,,,791111
+12_compact_ring,global route,-1.72,-14.1,,161000,,791111
