@@ -6,7 +6,7 @@ PLATFORM_COPY = $(WORK_HOME)/platform/sky130hd
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
 
-.PHONY: platform synth floorplan place ci-place cts route final views signoff check-floorplan check-floorplan-bad check-placement timing-placed timing image picture congestion-picture early clean-flow ci
+.PHONY: platform synth floorplan place ci-place cts route final views signoff check-floorplan check-floorplan-bad check-placement timing-placed timing image picture congestion-picture cell-count early clean-flow ci
 
 # INPUT DATES
 # A fresh checkout dates every file anew. Inputs whose content the build has already seen get
@@ -87,6 +87,10 @@ image:
 	klayout -zz -r flow/placement_image.py -rd layout=$(WORK_HOME)/image.def \
 	  -rd lefs="$(PLATFORM_COPY)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_COPY)/lef/sky130_fd_sc_hd_merged.lef $(wildcard $(PLATFORM_COPY)/sram/*.lef)" \
 	  -rd png=$(WORK_HOME)/placement.png
+
+# Synthesized cells by unit
+cell-count:
+	openroad -exit -no_init -python scripts/count_units.py $(RESULTS)/1_synth.odb
 
 # Placement picture coloured by unit
 PICTURE ?= $(WORK_HOME)/placement.png

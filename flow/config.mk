@@ -86,10 +86,9 @@ export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
 # The floorplan does not route clean yet (runs 09 and 12 overflow in channel A and the east column).
-# Global routing keeps its result with the overflow, and detailed routing stops after ten passes, so
-# that the first full pass reaches the GDS and sign-off with its violations counted.
+# Global routing keeps its result with the overflow, so that each trial's congestion report and map
+# can be read. Detailed routing is started only once the overflow is zero.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 10
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/padding.tcl
 export SKIP_REPORT_METRICS = 1
 # The stock antenna repair is replaced by the one in the post-route hook, which keeps a margin.

@@ -105,12 +105,6 @@ module joint_estimator (
     return {16'({step, 3'b0} - step), 16'(step + {step, 2'b0}), 16'(step + {step, 1'b0})};
   endfunction
 
-  function automatic logic [23:0] absolute(input logic [23:0] value);
-    logic [40:0] negated;
-    negated = add(40'(~value), '0, 1'b1);
-    return value[23] ? negated[23:0] : value;
-  endfunction
-
   // Baugh-Wooley rows of a 7 x 7 signed product with the sign bits inverted; the product is the row sum - 8064
   function automatic logic [13:0] product_row(input logic [6:0] multiplicand, input logic [6:0] multiplier,
                                               input int i);
@@ -692,10 +686,10 @@ module joint_estimator (
 
   always_ff @(posedge gated_clk) begin
     if (tick == 6'(TICK_TABLE)) begin
-      abs_re <= 37'(absolute(c2_re));
-      abs_im <= 37'(absolute(c2_im));
-      re_increment <= 1'b0;
-      im_increment <= 1'b0;
+      abs_re <= 37'(c2_re ^ {24{c2_re[23]}});
+      abs_im <= 37'(c2_im ^ {24{c2_im[23]}});
+      re_increment <= c2_re[23];
+      im_increment <= c2_im[23];
     end else if (schedule[4] || schedule[6]) begin
       abs_re <= numerator_ones;
       re_increment <= numerator[WIDTH-1];
