@@ -925,6 +925,13 @@ density near 60%, and splits the height left by the macro rows between the two c
 row next to a macro is shorter than 14 um, because taps need that. The macros of the west column sit flush with
 the west core edge, so the intake pins land at the mouths of channels A and B, where the intake flops sit.
 
+The sample ring's logic is fenced during global placement to a block in the middle of channel A, between
+``ring1`` and ``ring4`` and over the channel's full height, sized at 1.3 times its cell area at the placement
+density. Left free, it went to the north-east corner beside its readers (run 06). A strip along the whole
+channel (runs 08 to 10) spread its 32-way selects over 2 mm and congested the channel. The fence is removed
+before legalization. At the synthesized size (about 105,000 cells) the global route still overflows (run 12),
+so these regions are not final.
+
 ``clk_core`` enters in the middle of the south edge, in the gap between ``ring1`` and ``ring2``, so that its trunks
 up the gap and along channels A and B are short. The register port, resets and test pins sit on the south edge
 under the east column. Clock wiring above the leaf nets runs on met3 and met4. The port budgets count from the

@@ -65,6 +65,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/padding.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/resize_post.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place_pre.tcl
 # improve_placement ignores the per-master padding and left two flops against their neighbours
 export ENABLE_DPO = 0

@@ -12,3 +12,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 10_map_script,detailed placement,-0.25,-0.78,0.36,,,791111
 11_array_fence,detailed placement,-3.50,-47.5,0.39,,,791111
 12_compact_ring,global route,-1.72,-14.1,,161000,,791111
+13_joint_negate,detailed placement,-1.09,-6.75,0.39,,,790325
+14_placement_repair,detailed placement,-0.13,-0.13,0.39,,,790325
