@@ -90,7 +90,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
 # Global routing keeps its result with the overflow, so that each trial's congestion report and map
 # can be read. Detailed routing is started only once the overflow is zero.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/padding.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_pre.tcl
 export SKIP_REPORT_METRICS = 1
 # The stock antenna repair is replaced by the one in the post-route hook, which keeps a margin.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =

@@ -9,49 +9,57 @@ the candidate queue.
 
 ![placement](runs/placement.png)
 
-The design is **not signed off**: the flow stops at detailed placement and placed timing is still 4.8 ns short.
-The layout figures below come from commit `8f41bc0` (RTL, constraints and flow) and the runs named in the
-last column; the function figures come from commit `75db7e7`, whose RTL also shortens the two path families
-that run 06 left (not yet placed). The run records are in `runs/`.
+The design is **not signed off**. It is placed, scanned and clock-tree built with timing nearly met, but its
+global route overflows (run 12), so there is no routed database, GDS or whole sign-off run yet. The layout
+figures below come from commit `4df36b4` (runs 13 and 14) and from commit `71c96bf` for the clock tree and
+global route (run 12), and the function figures from `signoff run --only bench,coverage,mutants` on commit
+`776abf1`, whose RTL this README describes. The run records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core at ss 1.60 V 100 C, placed, 5% OCV, 375 ps uncertainty | slack at least 0 | WNS -4.80 ns, TNS -111 ns (two path families) | run 06 |
-| bench runs | all pass | 12 of 12 pass on RTL | `signoff --only bench`, commit 75db7e7 |
-| coverage (lines, branches) | 90% | passed | `signoff --only coverage` |
+| clk_core at ss 1.60 V 100 C, placed, 5% OCV, 375 ps uncertainty | within 5% of 12.5 ns | WNS -0.13 ns, TNS -0.13 ns | run 14 |
+| clk_core after the clock tree, slow corner (placement parasitics) | slack at least 0 | -0.09 ns | run 12 |
+| hold after the clock tree, ff -40 C 1.95 V (placement parasitics) | slack at least 0 | +0.07 ns | run 12 |
+| port-register skew, clk_core | 3% of the period or 500 ps | 0.491 ns slow, 0.195 ns fast (`make port-skew`) | run 12 |
+| global route on met1 to met4 | no overflow | overflow 161,000, 86% of capacity, met1 at 101% | run 12 |
+| detailed route, GDS, DRC, LVS, IR drop (3% a rail) | clean, 3% | not run: the global route overflows | |
+| yield rules (reserved tracks, trunks, padding) | 0 violations | in force from the floorplan; no routed database to report on | |
+| bench runs | all pass | 12 of 12 pass on RTL | `signoff --only bench` |
+| coverage (lines, branches) | 90% | 99.7%, 99.0% | `signoff --only coverage` |
+| mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | 96.7% (29 of 30); 80% (16 of 20) | `signoff --only mutants` |
 | beats accepted, mean cycles | at most 130 | 16 | bench `test=workload` |
 | cycles per candidate x array cells | at most 4,608 | 551 x 8 = 4,408 | bench `test=workload` |
 | descriptor latency x array cells | at most 5,600 | 623 x 8 = 4,984 | bench `test=latency` |
-| synthesized cells | about 38,000 (estimate); size check at most 114,000 | 78,203 | run 06 |
-| starting utilization | 44% | 44% (797,190 um2 of cells over 1,811,794 um2 of free core) | run 06 |
-| outline | 1.6:1 rectangle | core 2616.94 x 1637.44 um, die 2627.98 x 1648.48 um (4.33 mm2) | run 06 |
-| intake, descriptor, register pins | west, east, south | as planned (floorplan check passes) | run 06 |
-| macros | 3 x 3 grid, south row MX | as planned (floorplan check passes) | run 06 |
-| mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | 80% (24 of 30); control logic passes | `signoff --only mutants`, commit 75db7e7 |
-| static IR drop per rail | 3% | not run (no routed database) | |
-| yield rules (reserved tracks, trunks, padding) | 0 violations | in force from the floorplan; no routed database to report on yet | |
+| synthesized cells | about 38,000 (estimate); size check at most 114,000 | 104,425 | run 13 |
+| starting utilization | 44% | 44.0% (790,325 um2 of cells over 1,796,194 um2 of free core) | run 13 |
+| outline | 1.6:1 rectangle | core 2611.88 x 1634.72 um, die 2622.92 x 1645.76 um (4.32 mm2) | run 13 |
+| intake, descriptor, register pins; macro grid | west, east, south; 3 x 3, south row MX | as planned (floorplan check passes) | run 14 |
+| scan | nine chains, none changing clock | 8 x 1,604 or 1,605 flops on clk_core, 77 on clk_cfg; shift simulation passes | run 14, CI |
+| four-state reset simulation (Icarus) | no control output unknown | passes on the placed netlist | CI |
 
 ## Status
 
 Closed: the specification, interface and integration documents, the design-review table, the bit-exact
-reference model and its cases, the full RTL, the self-checking testbench with all twelve runs passing on the
-RTL, coverage, the control-logic part of the mutation check, the floorplan with the three yield rules in
-force, scan insertion of nine chains, and the early sign-off of the placed database.
+reference model and its cases, the full RTL, the self-checking testbench with all twelve runs passing,
+coverage, the mutation check, the floorplan with the three yield rules in force, nine scan chains stitched by
+location, placed timing within 5% of the period, the clock trees with the SRAM clock pins on the register
+tree, and the project's own checks (floorplan and scan targets, scan shift through every chain, four-state
+reset simulation, port-register skew, yield-rule report), each shown failing once on a planted fault.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Placed timing: two path families in the joint estimator (a 37-bit negate) and the flag search (a
-  product and add in one stage) miss by up to 4.8 ns (run 06).
-- Mutation check over all modules: 24 of 30 caught against 26 needed; the survivors sit in the joint
-  estimator's pair arithmetic, the timing phase, the flag search's duplicate distance and the ring's held test.
-- Everything after placement: clock tree, routing, GDS, and the sign-off checks that need them (gate-level
-  simulation, equivalence, crossings, timing, IR drop, DRC, LVS), and the project's yield-rule report, scan
-  shift simulation and four-state reset simulation.
-- Size: 78,203 synthesized cells against the statement of work's estimate of about 38,000. The RTL is
-  neither padded nor cut and the array stays at 2 x 4 cells. The locked limit plans 76,000 cells, twice the
-  estimate, and the size check allows 114,000.
-- The sample ring's logic placed in the north-east corner, away from its macros (run 06); the next
-  floorplan fences it into channel A.
+- Routability. The global route overflows by 161,000 with the demand at 86% of the capacity that met1 to
+  met4 leave (run 12). The overflow centres on the ring's 32-way selects and on the east column at channel
+  A's height, and spills over the macro rows. Detailed routing has not been started, so there is no GDS, no
+  hand-off view and no whole sign-off run; every check that needs them is pending.
+- Size. 104,425 synthesized cells against the statement of work's estimate of about 38,000, with 13,044
+  flops. The RTL is neither padded nor cut and the array stays at 2 x 4 cells. The locked limit plans 76,000
+  cells, twice the estimate, and the size check allows 114,000. The count is the first cause of the
+  overflow: the routing demand is about 5.6 um of wire for each um2 of free core, near what met1 to met4
+  offer there.
+- The yield-rule report has only run on a small block routed with the project's platform, where the detailed
+  router put met2 on a clock trunk that the global route held to met3 and met4.
+- Mutation survivor 5 (the ring's held test at a beat index near 2^21) is out of reach of any bench run.
 
 Known weaknesses of the detector itself, from the reference model (design review R5 to R8): at Es/N0 10 dB
 about half the bursts give a descriptor, and the count is specified to within two samples of the flag's last
@@ -65,25 +73,31 @@ The test command, which CI runs:
 
 It runs `signoff run signoff/ais_detector.toml --only lock,design,bench,coverage,mutants`, the flow through
 global placement with the floorplan and scan check (`make ci-place`), the same check on a deliberately broken
-copy of the database, which must fail (`make check-floorplan-bad`), and `signoff run --early` on the placed
-database; it takes about 45 minutes. `make place` takes the design through detailed placement (about 35
-minutes on 8 threads) and `make timing-placed` reports its slow-corner timing. The stages after placement
-and a `make signoff` target that rebuilds everything to GDS and runs the whole sign-off are not written yet.
+copy of the database, which must fail (`make check-floorplan-bad`), the scan shift and four-state reset
+simulations of the placed netlist with their planted faults, and `signoff run --early` on the placed database.
+
+`make place`, `make cts` and `make route` run the flow's stages; `make timing` reports a stage's timing at
+one corner, `make cell-count`, `make picture` and `make congestion-picture` give the cell count by unit, the
+placement picture and the overflow map. `make signoff` rebuilds everything to GDS and the views, runs the
+project's checks and then the whole sign-off; it stops at global routing while the route overflows.
+Unchanged inputs keep the dates that the build last saw (`flow/restamp.py`), so a fresh checkout over an
+existing build reruns only the stages whose inputs' content changed.
 
 Required tools, all on the `chip` machine image: the `signoff` command (the project's sign-off), OpenROAD and
-OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator 5, KLayout, Python 3 with NumPy, and the
-sky130A PDK with its SRAM macros (`$PDK_ROOT`).
+OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout, Python 3
+with NumPy, and the sky130A PDK with its SRAM macros (`$PDK_ROOT`).
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `pattern_rom.sv` and `sincos_rom.sv` are generated by `scripts/gen_tables.py` |
-| `tb/` | the top-level testbench |
+| `tb/` | the top-level testbench, and the scan shift and reset benches for gate netlists |
 | `model/` | the bit-exact reference model and the burst generator |
 | `tests/cases/` | bench cases written by `scripts/gen_cases.py` |
 | `constraints/` | SDC for the flow and for the `func` and `shift` modes |
-| `flow/` | ORFS configuration and the project's Tcl hooks (floorplan, pins, power grid, yield rules, scan) |
+| `flow/` | ORFS configuration and the project's Tcl hooks (floorplan, pins, power grid, yield rules, scan, fences, clock tree, routing) |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
-| `runs/` | table of runs, run records, layout picture and report excerpts |
+| `scripts/` | case and table generators, and the project's checks (floorplan, yield rules, skew, scan shift, reset) |
+| `runs/` | table of runs, run records, placement picture, congestion map and report excerpts |
