@@ -9,7 +9,7 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(TIMING_ODB)
 set tree 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if { [[$inst getMaster] getName] eq "sky130_fd_sc_hd__clkbuf_16" || [string match "clkbuf_*" [$inst getName]] } {
+  if { [string match "clkbuf_*" [$inst getName]] } {
     set tree 1
     break
   }

@@ -52,5 +52,19 @@ east column density         59.2%           58.3%           58.3%
 ==========================  ==============  ==============  ==============
 
 Placed timing is within 5% of the period (0.13 ns against 0.625 ns). The starting utilization is 44.0% of
-the free core and the core keeps its 1.6:1 outline. Not checked in these runs: routing (run 12's overflow
-stands for this floorplan), hold after routing.
+the free core and the core keeps its 1.6:1 outline.
+
+Run 14 was also taken through the clock tree and global routing. Its placement needs 13% less wire than
+run 12's (8.81 m against 10.17 m), and the overflow halved, but the route is not clean:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            349359        301716           86.36%             9 /  1 / 34333
+   met2            419867        323235           76.99%             1 /  7 / 21488
+   met3            331425        233310           70.40%             8 /  1 / 13466
+   met4            151784         63840           42.06%             2 /  5 / 5095
+   Total          1252435        922101           73.62%            20 / 14 / 74382
+
+The congestion map (``runs/congestion.png``) now has one centre, the compact ring block, with the east
+column nearly clear. Not checked in these runs: detailed routing, hold after routing.

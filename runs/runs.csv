@@ -13,4 +13,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 11_array_fence,detailed placement,-3.50,-47.5,0.39,,,791111
 12_compact_ring,global route,-1.72,-14.1,,161000,,791111
 13_joint_negate,detailed placement,-1.09,-6.75,0.39,,,790325
-14_placement_repair,detailed placement,-0.13,-0.13,0.39,,,790325
+14_placement_repair,global route,-0.13,-0.13,0.39,74382,,790325
+15_wide_ring_block,global route,-0.93,-1.47,,111263,,790325
+16_speed_script,global route,-0.95,-18.9,,30659,,810122

@@ -10,9 +10,9 @@ the candidate queue.
 ![placement](runs/placement.png)
 
 The design is **not signed off**. It is placed, scanned and clock-tree built with timing nearly met, but its
-global route overflows (run 12), so there is no routed database, GDS or whole sign-off run yet. The layout
-figures below come from commit `4df36b4` (runs 13 and 14) and from commit `71c96bf` for the clock tree and
-global route (run 12), and the function figures from `signoff run --only bench,coverage,mutants` on commit
+global route overflows (runs 12 to 16), so there is no routed database, GDS or whole sign-off run yet. The layout
+figures below come from commit `4df36b4` (runs 13 and 14; the flow's later commits change only detailed
+routing's start) and from commit `71c96bf` for the timing after the clock tree (run 12), and the function figures from `signoff run --only bench,coverage,mutants` on commit
 `776abf1`, whose RTL this README describes. The run records are in `runs/`.
 
 | target | specification | measured | run |
@@ -21,7 +21,7 @@ global route (run 12), and the function figures from `signoff run --only bench,c
 | clk_core after the clock tree, slow corner (placement parasitics) | slack at least 0 | -0.09 ns | run 12 |
 | hold after the clock tree, ff -40 C 1.95 V (placement parasitics) | slack at least 0 | +0.07 ns | run 12 |
 | port-register skew, clk_core | 3% of the period or 500 ps | 0.491 ns slow, 0.195 ns fast (`make port-skew`) | run 12 |
-| global route on met1 to met4 | no overflow | overflow 161,000, 86% of capacity, met1 at 101% | run 12 |
+| global route on met1 to met4 | no overflow | overflow 74,382, 74% of capacity, met1 at 86% | run 14 |
 | detailed route, GDS, DRC, LVS, IR drop (3% a rail) | clean, 3% | not run: the global route overflows | |
 | yield rules (reserved tracks, trunks, padding) | 0 violations | in force from the floorplan; no routed database to report on | |
 | bench runs | all pass | 12 of 12 pass on RTL | `signoff --only bench` |
@@ -48,10 +48,11 @@ reset simulation, port-register skew, yield-rule report), each shown failing onc
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Routability. The global route overflows by 161,000 with the demand at 86% of the capacity that met1 to
-  met4 leave (run 12). The overflow centres on the ring's 32-way selects and on the east column at channel
-  A's height, and spills over the macro rows. Detailed routing has not been started, so there is no GDS, no
-  hand-off view and no whole sign-off run; every check that needs them is pending.
+- Routability. The global route overflows by 74,382 with the demand at 74% of the capacity that met1 to
+  met4 leave (run 14), centred on the ring block's 32-way selects and spilling over the macro rows. With
+  the speed script's 80,613 cells the overflow falls to 30,659 (run 16). Detailed routing has not been
+  started, so there is no GDS, no hand-off view and no whole sign-off run; every check that needs them is
+  pending.
 - Size. 104,425 synthesized cells against the statement of work's estimate of about 38,000, with 13,044
   flops. The RTL is neither padded nor cut and the array stays at 2 x 4 cells. The locked limit plans 76,000
   cells, twice the estimate, and the size check allows 114,000. The count is the first cause of the
