@@ -45,3 +45,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 30_port_register_clocks,global route,0.06,0.00,0.10,23425,,770181
 31b_fences_at_shared_density,global route,0.05,0.00,0.10,51849,,770181
 32a_ring_wrappers_free,global route,0.05,0.00,0.10,17832,,770181
+32b_fifty_route_iterations,global route,0.05,0.00,0.10,37823,,770181
+33a_array_in_east_column,global route,0.05,0.00,0.10,46621,,770181
+33b_array_in_channel_a,global route,0.05,0.00,0.10,40257,,770181
+33c_array_split,global route,0.01,0.00,0.10,165077,,770181
