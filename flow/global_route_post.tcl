@@ -1,4 +1,11 @@
 # ANTENNAS
 # Repaired with margin at global route, because every later repair costs another detailed route.
-repair_antennas -iterations 5 -ratio_margin 30
+# On an overflowing route each incremental reroute of the repair runs the router's congestion
+# iterations again (over 40 minutes after repair_design in run 34), so a route taken on with its
+# overflow (ROUTE_OVERFLOW_ACCEPTED) goes without, and its antenna check is left to sign-off.
+if { [info exists ::env(ROUTE_OVERFLOW_ACCEPTED)] && $::env(ROUTE_OVERFLOW_ACCEPTED) == 1 } {
+  utl::warn FLW 952 "Antenna repair skipped on an overflowing route."
+} else {
+  repair_antennas -iterations 5 -ratio_margin 30
+}
 check_placement -verbose
