@@ -87,7 +87,17 @@ route, and since the trials of runs 12 to 33d have not brought the overflow to z
 through detailed routing, the GDS and the sign-off run with its overflow, so that their failures are known
 (run 34).
 
-Not run: detailed routing of runs 32b and 33a to 33d. Their global routes were stopped in the repair that
+Run 32c took run 32a's tree through OpenROAD's other global router (``global_route -use_cugr``). It
+finished in 30 seconds but left 62,945 nets with overflow and 180,888 of wire overflow, in its own
+measure, against FastRoute's 17,832 on the same tree, so FastRoute stays.
+
+::
+
+   run 32c  Nets with overflow: 62945.
+            Total wire overflow:   180888
+            [INFO GRT-0018] Total wirelength: 7764639 um
+
+Not run: detailed routing of runs 32b, 32c and 33a to 33d. Their global routes were stopped in the repair that
 follows the route, once the overflow had been read. The trials' fence and gap scripts were copies of
 ``flow/`` and are not committed. The congestion split above comes from ``congestion.rpt`` read against the
 macro outlines of each run's tree.
