@@ -100,7 +100,10 @@ simulations of the placed netlist with their planted faults, and `signoff run --
 `make place`, `make cts` and `make route` run the flow's stages; `make timing` reports a stage's timing at
 one corner, `make cell-count`, `make picture` and `make congestion-picture` give the cell count by unit, the
 placement picture and the overflow map. `make signoff` rebuilds everything to GDS and the views, runs the
-project's checks and then the whole sign-off; it stops at global routing while the route overflows.
+project's checks and then the whole sign-off; it stops at global routing while the route overflows. Given
+`ROUTE_OVERFLOW_ACCEPTED=1 SKIP_INCREMENTAL_REPAIR=1 SKIP_ANTENNA_REPAIR_POST_DRT=1 DETAILED_ROUTE_END_ITERATION=0`,
+it takes the overflowing route on through one pass of the detailed router to the GDS, the views and the
+sign-off run, so that their failures are known (run 34); that database is dirty and not a sign-off candidate.
 Unchanged inputs keep the dates that the build last saw (`flow/restamp.py`), so a fresh checkout over an
 existing build reruns only the stages whose inputs' content changed.
 Placement and the tree run on four threads and routing on eight (`PLACE_CORES` and `ROUTE_CORES` in the
