@@ -118,7 +118,8 @@ proc port_clock_output { inst } {
 proc port_clock_buffer { master source loads name placed } {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  # Verilog keeps instances and nets in one name space
+  set net [odb::dbNet_create $block "${name}_clock"]
   $net setSigType CLOCK
   if { $placed eq "source" || [llength $loads] == 0 } {
     $inst setLocation {*}[[$source getInst] getLocation]
@@ -155,7 +156,7 @@ proc port_clock_buffer { master source loads name placed } {
 proc port_clock_name { prefix } {
   set block [ord::get_db_block]
   set index 0
-  while { [$block findInst "${prefix}_$index"] ne "NULL" } {
+  while { [$block findInst "${prefix}_$index"] ne "NULL" || [$block findNet "${prefix}_${index}_clock"] ne "NULL" } {
     incr index
   }
   return "${prefix}_$index"
