@@ -51,3 +51,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 33c_array_split,global route,0.01,0.00,0.10,165077,,770181
 33d_wider_middle_row_gaps,global route,0.06,0.00,0.10,18735,,770181
 32c_cugr_router,global route (CUGR; 180888 wire overflow in its own measure),0.05,0.00,0.10,,,770181
+34_overflowing_route_to_gds,detailed route (one pass),,,,17832,165919,770181

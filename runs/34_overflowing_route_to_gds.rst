@@ -1,0 +1,60 @@
+Run 34: run 32a's route taken to the GDS with its overflow
+==========================================================
+
+Runs 12 to 33d did not bring the global route to zero overflow, and the best of them, run 32a, overflows by
+17,832. Run 34 takes run 32a's database (commit ``fd3bf2b``, whose placement and tree the committed flow
+repeats exactly) through detailed routing, fill and the finishing stage anyway, so that the GDS, the
+netlist and the whole sign-off run show what fails after routing. It is the first routed database of the
+design and it is not a candidate for sign-off.
+
+The committed flow stops on overflow in three places, and ``ROUTE_OVERFLOW_ACCEPTED=1`` (commit
+``bc12ebf``) lets each go on with a warning: the guard before detailed routing, the antenna repair at
+global route, and the stock script's incremental routes after repair, which end in GRT-0116 on any
+overflow. A first attempt with the repair after the global route spent over 40 minutes in the incremental
+route after ``repair_design`` and was stopped, so run 34 skips that repair (``SKIP_INCREMENTAL_REPAIR=1``).
+The timing repair after the tree, with placement parasitics, is the last one the design has seen.
+
+::
+
+   make ... FLOW_VARIANT=base ROUTE_OVERFLOW_ACCEPTED=1 SKIP_INCREMENTAL_REPAIR=1 DETAILED_ROUTE_END_ITERATION=1
+   Total          1215823        751606           61.82%            17 / 12 / 17832
+   [WARNING FLW-0951] Global routing left overflow (...congestion.rpt); detailed routing starts as ROUTE_OVERFLOW_ACCEPTED asks.
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 100% with 150595 violations.
+       elapsed time = 00:36:27, memory = 5887.95 (MB).
+   [INFO DRT-0199]   Number of violations = 165919.
+   Viol/Layer         li1   mcon   met1    via   met2   via2   met3   via3   met4
+   Short                0     12  76143    225  22275    944  20781    699   4156
+
+A first attempt allowed six passes of the detailed router and was stopped in its first pass, when the pass
+alone was seen to take over half an hour. A second allowed two: the second pass brought the violations from
+165,919 to 128,080 in another 37 minutes, but the stock antenna repair that follows detailed routing then
+inserted 1,867 diodes, and its incremental global route stopped the stage on the overflow (GRT-0232)
+before any database was written. Run 34 therefore makes one pass (``DETAILED_ROUTE_END_ITERATION=0``) and
+skips that repair (``SKIP_ANTENNA_REPAIR_POST_DRT=1``). The stage took 47 minutes on eight threads.
+
+::
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.     (second attempt)
+   5_2_route                       2806           6069 9eb1b7e1a22bf4eb4938                  (run 34)
+
+The routed database has 165,919 violations, nearly all shorts and spacing on met1 to met3, in the channels
+and in the east column, as the global route's overflow predicted (``excerpts/34_detailed_route.txt``).
+Fill, the finishing stage and the GDS then ran as usual.
+
+The yield-rule report (``excerpts/34_yield_report.txt``) reads the routed database:
+
+- Reserved met4 tracks: 129 signal shapes, all at SRAM pins, where the router reached a pin on a reserved
+  track. The tracks hold 49.9 um of metal over 488,496 um (0.010%).
+- Clock trunks: 2,406 shapes off met3 and met4 on 308 of the 337 trunk nets. The detailed router takes
+  trunk wires down to met1 and met2 at their pins and along the way; the global route's layer range for
+  clocks (met3 and met4) does not bind it.
+- Cell padding: no violation among 22,409 padded cells.
+
+``make yield-report-bad`` planted one violation of each rule in a copy and saw each count rise (130, 2,407
+and 2 against 129, 2,406 and 0).
+
+The final netlist could not be read. ``flow/port_clock.tcl`` named each buffer that it adds and the buffer's
+output net alike (``clkbuf_port_0``, ``clkdly_port_4``), which Verilog does not allow, so Icarus stopped the
+scan shift and reset simulations, and Yosys stopped sign-off's equivalence, structure, RTL and crossing
+checks. Commit ``033b68f`` gives the nets names of their own for the next run.
