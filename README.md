@@ -9,21 +9,25 @@ the candidate queue.
 
 ![placement](runs/placement.png)
 
-The design is **not signed off**. It is synthesized, placed, scanned and clock-tree built with timing met in
-the flow's estimate, but its global route still overflows (runs 12 to 32a), so there is no routed database, GDS
-or whole sign-off run yet. The layout figures below come from run 32a at commit `fd3bf2b` (RTL of commit
-`0abf5e5`), which leaves the ring macros' wrappers at their macros and balances the port registers. The
-function figures come from `signoff run --only bench,coverage,mutants` on commit `22a477d`, whose RTL this
-README describes. The run records are in `runs/`.
+The design is **not signed off**. It is synthesized, placed, scanned and clock-tree built, but its global
+route overflows (runs 12 to 33d), so detailed routing cannot finish clean. Run 34 took the best global
+route (run 32a's, at commit `fd3bf2b`, RTL of commit `0abf5e5`) through one pass of the detailed router to
+a GDS and the sign-off checks, with its overflow, so that what fails after routing is known; that database
+is dirty. The layout figures below come from run 34 (run 32a's database, routed with the flow of commit
+`bc12ebf`), the function figures from `signoff run --only
+bench,coverage,mutants` on commit `22a477d`, whose RTL this README describes. The run records are in
+`runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core at ss 1.60 V 100 C, 5% OCV, 375 ps uncertainty, after the tree | slack at least 0 | +0.01 ns (placement parasitics; estimate) | run 32a, `make timing` |
-| hold after the tree, ss and ff -40 C 1.95 V | slack at least 0 | +0.45 ns slow, +0.10 ns fast (placement parasitics; estimate) | run 32a, `make timing` |
-| port-register skew, clk_core | 3% of the period or 500 ps | 0.211 ns slow, 0.080 ns fast, none of 164 over (placement parasitics; estimate) | run 32a, `make port-skew` |
-| global route on met1 to met4 | no overflow | overflow 17,832, 62% of capacity | run 32a |
-| detailed route, GDS, DRC, LVS, IR drop (3% a rail) | clean, 3% | not run: the global route overflows | |
-| yield rules (reserved tracks, trunks, padding) | 0 violations | in force from the floorplan; no routed database to report on | |
+| clk_core setup at ss 1.60 V 100 C, 5% OCV, 375 ps uncertainty | slack at least 0 | -1.98 ns, 202 endpoints (extracted, dirty route; estimate where SRAMs are on the path) | run 34, sign-off slack |
+| hold, ss, tt and ff -40 C 1.95 V | slack at least 0 | -0.72 ns ss, -0.54 ns tt, -0.34 ns ff (extracted, dirty route) | run 34, sign-off slack |
+| port-register skew, clk_core | 3% of the period or 500 ps | 1.028 ns ss, 0.547 ns tt (extracted, dirty route); 0.211 ns with placement parasitics | run 34, sign-off clocks; run 32a |
+| global route on met1 to met4 | no overflow | overflow 17,832, 62% of capacity | runs 32a and 34 |
+| detailed route | no violation | 165,919 violations after one pass | run 34 |
+| antenna | no violation | 871 nets over (repair skipped on the overflowing route) | run 34, sign-off antenna |
+| yield rules (reserved tracks, trunks, padding) | 0 violations | 129, 2,406, 0; reserved tracks 0.010% occupied | run 34, `make yield-report` |
+| DRC, LVS, IR drop (3% a rail) | clean, 3% | see the sign-off table in `runs/34_overflowing_route_to_gds.rst` | run 34 |
 | bench runs | all pass | 12 of 12 pass on RTL | `signoff --only bench` |
 | coverage (lines, branches) | 90% | 99.7%, 99.0% | `signoff --only coverage` |
 | mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | 96.7% (29 of 30); 95% (19 of 20) | `signoff --only mutants` |
@@ -34,8 +38,8 @@ README describes. The run records are in `runs/`.
 | starting utilization | 44% | 44.0% (770,181 um2 of cells over 1,750,412 um2 of free core) | run 32a |
 | outline | 1.6:1 rectangle | core 2598.08 x 1623.84 um, die 2609.12 x 1634.88 um (4.27 mm2) | run 32a |
 | intake, descriptor, register pins; macro grid | west, east, south; 3 x 3, south row MX | as planned (floorplan check passes) | run 32a, CI |
-| scan | nine chains, none changing clock | 8 x 1,604 or 1,605 flops on clk_core, 77 on clk_cfg; shift simulation passes | run 32a (chains), CI |
-| four-state reset simulation (Icarus) | no control output unknown | passes on the placed netlist | CI |
+| scan | nine chains, none changing clock | 8 x 1,604 or 1,605 flops on clk_core, 77 on clk_cfg; shift simulation passes on the final netlist once its port-clock nets are renamed | run 34, CI |
+| four-state reset simulation (Icarus) | no control output unknown | passes on the final netlist once its port-clock nets are renamed | run 34, CI |
 
 ## Status
 
@@ -43,7 +47,8 @@ Closed: the specification, interface and integration documents, the design-revie
 reference model and its cases, the full RTL, the self-checking testbench with all twelve runs passing,
 coverage, the mutation check, the floorplan with the three yield rules in force, nine scan chains stitched by
 location, placed timing within 5% of the period, the clock trees with the SRAM clock pins on the register tree
-and the port registers balanced to within 0.21 ns of the mean arrival, and the project's own checks (floorplan
+and the port registers balanced to within 0.21 ns of the mean arrival with placement parasitics, a first
+routed database, GDS and hand-off views (dirty, run 34), and the project's own checks (floorplan
 and scan targets, scan shift through every chain, four-state reset simulation, port-register skew, yield-rule
 report), each shown failing once on a planted fault.
 
@@ -55,16 +60,21 @@ at 1.6:1 (synthesis and floorplan of run 28, repeated in runs 29 to 32a).
 Open, each listed in `signoff/pending` with its figure:
 
 - Routability. The global route overflows by 17,832 with the demand at 62% of the capacity that met1 to met4
-  leave (run 32a, `runs/congestion.png`; 23,425 in run 30 with the ring wrappers in the ring block). Most of
-  it lies over the middle row of macros, from array cells that the placer put in channel B, and the rest
-  along channel A, where the ring block's buses and the array share the horizontal tracks. Earlier centres are gone: the ring block (one select fewer, moved to the west end of channel A)
-  and the flag search's table (fenced, and gated by stream so that its flops legalize). Runs 27 and 28 kept
-  channel B for its own units, narrowed it, widened the column gaps, placed the ring wrappers at their macros
-  and fenced the array rows, and run 31b sized the fences at the same density as the rest. Each raised the
-  wirelength and none routed better (28,885 to 80,420). Detailed routing has not been started, so there is no
-  GDS, no hand-off view and no whole sign-off run; every check that needs them is pending.
-- Port-register skew is within the limit on run 32a's tree with placement parasitics, and the sign-off clocks
-  check still needs the routed database. The balancing step estimates single clock nets with a command that
+  leave (run 32a, repeated in run 34, `runs/congestion.png`). 12,181 of it lies in cells of zero capacity
+  over the SRAMs, 9,122 vertically over the middle row, from nets that join channel B to channel A and cross
+  straight over the macros, and most of the rest along channel A. Fences that kept units out of channel B or
+  fenced the array rows, more route iterations, middle-row gaps of 60 um and the CUGR router all left as much
+  or more (runs 27 to 33d, 18,735 to 165,077).
+- Run 34's routed database (one detailed-route pass on that route) has 165,919 routing violations, 871
+  antenna violations, 2,406 clock-trunk shapes off met3 and met4 and 129 signal shapes on reserved tracks at
+  SRAM pins. With extracted parasitics it misses setup by 1.98 ns and hold by 0.72 ns (slow) and 0.34 ns
+  (fast), and the port registers spread to 1.03 ns of the mean. These follow from the detoured, shorted
+  wires and the timing repair that was skipped after the global route; they are not yet a measure of the
+  design. The final netlist named 15 port-clock buffers and their nets alike, which stopped Icarus and
+  Yosys; the flow is fixed (`033b68f`), and `scripts/eco_net_names.py` renames them on run 34's database,
+  where the scan shift and reset simulations then pass.
+- Port-register skew is within the limit on run 32a's tree with placement parasitics, not on run 34's dirty
+  route, and the project's skew check estimates the wires from placement even on a routed database. The balancing step estimates single clock nets with a command that
   OpenROAD documents for debugging, and takes the SDC's 5% derate as a constant. The flow's two-corner
   session and a one-corner session choose different mean-arrival references, so the port budgets differ
   between them by tens of picoseconds.
@@ -72,8 +82,8 @@ Open, each listed in `signoff/pending` with its figure:
   The RTL is neither padded nor cut and the array stays at 2 x 4 cells. The locked limit plans 76,000 cells,
   twice the estimate, and the size check allows 114,000. The joint estimator's eight lanes (29,901 cells) are
   the largest unit.
-- The yield-rule report has only run on a small block routed with the project's platform, where the detailed
-  router put met2 on a clock trunk that the global route held to met3 and met4.
+- The detailed router takes clock trunks down to met1 and met2 although the global route holds them to met3
+  and met4 (run 34, and earlier a small block routed with the project's platform).
 - Mutation survivors: 5 (the ring's held test at a beat index above 2^20) is out of reach of any bench run, and
   106 (the flag search taking the joint estimator's duplicate flag in every cycle but the last) changes no
   value that is read, by reasoning; the tool's proof of it ran out of time.
