@@ -123,7 +123,9 @@ have not yet been run. A run that has not yet been made on the design is marked 
        0.634 ns at the slow corner on the tree of run 24a, where 101 of 164 are over 0.5 ns, early and late;
        after the tree the late port registers now move to taps higher up their own branch and the early ones
        get delay buffers (``flow/port_clock.tcl``), which left 0.164 ns slow and 0.138 ns fast on the tree of
-       run 30; the sign-off clocks check waits for a routed database
+       run 30 and 0.211 ns slow, 0.080 ns fast on run 32a's; the sign-off clocks check on run 34's dirty
+       route of that tree reads 1.028 ns at the slow corner (96 of 164 over) and 0.547 ns at the typical one,
+       with extracted parasitics of wires detoured around the overflow: open
    * - R1
      - A cfg reset clears the bridge while a write request is inside the core's synchronizer, so the core writes
        cleared or mixed data to an address the host never named. A core reset likewise clears read data that is
