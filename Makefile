@@ -66,6 +66,16 @@ signoff: views
 	$(MAKE) yield-report yield-report-bad scan-shift scan-shift-bad reset-sim reset-sim-bad port-skew port-skew-bad
 	signoff run signoff/ais_detector.toml; status=$$?; cp build/signoff/ais_detector/parasitics/*.spef $(VIEWS)/ && exit $$status
 
+# NET NAMES
+# Databases made before commit 033b68f name each port-clock buffer and its output net alike, which
+# Verilog forbids. This renames the nets of the final database in place, geometry untouched.
+.PHONY: eco-net-names
+eco-net-names:
+	mkdir -p $(WORK_HOME)/eco
+	ECO_ODB=$(RESULTS)/6_final.odb ECO_OUT=$(WORK_HOME)/eco/6_final openroad -exit -no_init scripts/eco_net_names.tcl
+	cp $(WORK_HOME)/eco/6_final.odb $(RESULTS)/6_final.odb
+	cp $(WORK_HOME)/eco/6_final.v $(RESULTS)/6_final.v
+
 # CHECKS
 ODB ?= $(RESULTS)/3_3_place_gp.odb
 check-floorplan:

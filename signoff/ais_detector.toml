@@ -2,10 +2,14 @@ include = "signoff/ais_detector.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's results; -D results=FOLDER judges another copy, such as an ECO's
+[vars]
+results = "build/flow/results/sky130hd/ais_detector/base"
+
 [files]
-synth = "build/flow/results/sky130hd/ais_detector/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/ais_detector/base/6_final.odb"
-gds = "build/flow/results/sky130hd/ais_detector/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
