@@ -71,7 +71,7 @@ Open, each listed in `signoff/pending` with its figure:
   (fast), and the port registers spread to 1.03 ns of the mean. These follow from the detoured, shorted
   wires and the timing repair that was skipped after the global route; they are not yet a measure of the
   design. The final netlist named 15 port-clock buffers and their nets alike, which stopped Icarus and
-  Yosys; the flow is fixed (`033b68f`), and `scripts/eco_net_names.py` renames them on run 34's database,
+  Yosys; the flow is fixed (`033b68f`), and `scripts/eco_net_names.tcl` renames them on run 34's database,
   where the scan shift and reset simulations then pass.
 - Port-register skew is within the limit on run 32a's tree with placement parasitics, not on run 34's dirty
   route, and the project's skew check estimates the wires from placement even on a routed database. The balancing step estimates single clock nets with a command that
