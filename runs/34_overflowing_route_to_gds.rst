@@ -58,3 +58,64 @@ The final netlist could not be read. ``flow/port_clock.tcl`` named each buffer t
 output net alike (``clkbuf_port_0``, ``clkdly_port_4``), which Verilog does not allow, so Icarus stopped the
 scan shift and reset simulations, and Yosys stopped sign-off's equivalence, structure, RTL and crossing
 checks. Commit ``033b68f`` gives the nets names of their own for the next run.
+
+Sign-off
+--------
+
+The whole run (``signoff run signoff/ais_detector.toml``) read run 34's database as the flow left it. The
+four netlist checks, the final gate simulation, power and IR drop could not read its netlist, so a second
+run (``-D results=build/eco --only equiv,structure,rtl,crossings,gatesim,power,ir,parasitics``) read a copy
+with the 15 nets renamed by ``make eco-net-names``, geometry unchanged. Its IR check then stopped on a VSS
+feed point that lay on no strap, because the committed feed points predated the current floorplan; they
+were written again and ``power,ir`` run a third time. The pending list of the time was the old one, so
+checks that otherwise passed show as failed only by their stale pending row; they are marked passed here.
+
+================  ==============================================================================  ========
+check             run 34                                                                          status
+================  ==============================================================================  ========
+lock, design      2 and 14 items                                                                  passed
+bench             16 of 16                                                                        passed
+coverage          3 of 3                                                                          passed
+mutants           2 of 2                                                                          passed
+size              2 of 2                                                                          passed
+gatesim           synthesized and final netlist (renamed copy), 24 of 24 items                    passed
+equiv             final against synthesized netlist (renamed copy), scan_en = 0                   passed
+structure         renamed copy                                                                    passed
+crossings         renamed copy                                                                    passed
+rtl               3,506 of 12,727 registers differ or are unmatched (below)                       failed
+placement         legal, taps                                                                     passed
+macros            9 SRAMs                                                                         passed
+grid              supplies in one piece                                                           passed
+routing           4 of 23 items; 34,436 violations in sign-off's count                            failed
+antenna           871 nets, worst ratio 1,680 against 400                                         failed
+power             101.45 mW (SRAMs at 5 mW each, estimate)                                        passed
+ir                see below                                                                       see below
+drc               see below                                                                       see below
+lvs               8 of 11 items: 1,799 shorts, 56,135 wires touching SRAM met1, fill missing      failed
+corners           slow with max RC, fast with min RC, typical                                     passed
+parasitics        every loaded net extracted (renamed copy)                                       passed
+slack             func setup -1.98 ns ss, +0.69 tt, +2.09 ff; shift setup +0.13 ns ss;             failed
+                  hold -0.72 ns ss, -0.54 tt, -0.34 ff in both modes
+clocks            clk_core port registers 1.028 ns from the mean (ss), 0.547 ns (tt); clock slew  failed
+                  364 ps at tt
+electrical        slew over at 4,413 pins (ss), capacitance over at 195 pins                       failed
+sdc               21 of 21 items                                                                  passed
+constrained       19 of 19 items                                                                  passed
+exceptions        3 of 3 items                                                                    passed
+record            no runs/signoff.csv yet                                                         failed
+================  ==============================================================================  ========
+
+The failures follow from the route. The worst setup path ends at the array control's clock gate through a
+``nand2_1`` that drives 247 fF with a 3.9 ns slew, a net detoured around the overflow, and the repair that
+would have resized it after the global route was skipped (``excerpts/34_worst_setup_slow.txt``). The worst
+hold path runs from an intake port register straight into the coarse lane's gated register, whose clock
+arrives 0.69 ns later on the routed tree (``excerpts/34_worst_hold_fast.txt``); hold was repaired after the
+tree with placement parasitics. The routed clock tree spreads by 1.82 ns at the slow corner.
+
+The rtl check pairs registers by name. The synthesized netlist names the bits of some two-dimensional arrays
+by their flat index (``u_fine.part_high_q[0][21]`` in a 20-bit array), which the check lists as only in the
+netlist, and most of the registers it reports as differing belong to such arrays. Both netlists pass every
+bench run (gatesim), so a naming mismatch is the likely cause, but it has not been traced.
+
+The GDS lacks the metal fill that the database holds (met1 to met3 fill datatype 28), which LVS's GDS check
+reports; the cause in the flow's stream-out has not been traced.
