@@ -89,8 +89,8 @@ grid              supplies in one piece                                         
 routing           4 of 23 items; 34,436 violations in sign-off's count                            failed
 antenna           871 nets, worst ratio 1,680 against 400                                         failed
 power             101.45 mW (SRAMs at 5 mW each, estimate)                                        passed
-ir                see below                                                                       see below
-drc               see below                                                                       see below
+ir                VDD 0.456% (8.2 mV), VSS 0.337% (6.1 mV), 3% allowed (estimate)                 passed
+drc               27,400 markers of 23 rules (12,731 m1.2, 9,399 m2.2, 2,622 m3.2), fill missing   failed
 lvs               8 of 11 items: 1,799 shorts, 56,135 wires touching SRAM met1, fill missing      failed
 corners           slow with max RC, fast with min RC, typical                                     passed
 parasitics        every loaded net extracted (renamed copy)                                       passed
@@ -104,6 +104,9 @@ constrained       19 of 19 items                                                
 exceptions        3 of 3 items                                                                    passed
 record            no runs/signoff.csv yet                                                         failed
 ================  ==============================================================================  ========
+
+``make eco-net-names`` then renamed the nets in the flow's own copy of run 34's database, so that the
+database and the hand-off netlist in ``build/views`` are the ones that the second and third runs judged.
 
 The failures follow from the route. The worst setup path ends at the array control's clock gate through a
 ``nand2_1`` that drives 247 fF with a 3.9 ns slew, a net detoured around the overflow, and the repair that

@@ -11,23 +11,26 @@ the candidate queue.
 
 The design is **not signed off**. It is synthesized, placed, scanned and clock-tree built, but its global
 route overflows (runs 12 to 33d), so detailed routing cannot finish clean. Run 34 took the best global
-route (run 32a's, at commit `fd3bf2b`, RTL of commit `0abf5e5`) through one pass of the detailed router to
-a GDS and the sign-off checks, with its overflow, so that what fails after routing is known; that database
-is dirty. The layout figures below come from run 34 (run 32a's database, routed with the flow of commit
-`bc12ebf`), the function figures from `signoff run --only
-bench,coverage,mutants` on commit `22a477d`, whose RTL this README describes. The run records are in
-`runs/`.
+route (run 32a's database, RTL of commit `0abf5e5`) through one pass of the detailed router with the flow
+of commit `bc12ebf` to a GDS, hand-off views and a whole sign-off run, with its overflow, so that what
+fails after routing is known. That database is dirty, and its figures below are a list of failures rather
+than a measure of the design. Its sign-off table is in `runs/34_overflowing_route_to_gds.rst`. The
+function figures come from `signoff run --only bench,coverage,mutants` on commit `22a477d`, whose RTL this
+README describes, and passed again in run 34's whole run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup at ss 1.60 V 100 C, 5% OCV, 375 ps uncertainty | slack at least 0 | -1.98 ns, 202 endpoints (extracted, dirty route; estimate where SRAMs are on the path) | run 34, sign-off slack |
-| hold, ss, tt and ff -40 C 1.95 V | slack at least 0 | -0.72 ns ss, -0.54 ns tt, -0.34 ns ff (extracted, dirty route) | run 34, sign-off slack |
+| clk_core setup at ss 1.60 V 100 C, 5% OCV, 375 ps uncertainty | slack at least 0 | func -1.98 ns, 202 endpoints; shift +0.13 ns (extracted, dirty route; estimate where SRAMs are on the path) | run 34, sign-off slack |
+| hold, ss, tt and ff -40 C 1.95 V | slack at least 0 | -0.72 ns ss, -0.54 ns tt, -0.34 ns ff in both modes (extracted, dirty route) | run 34, sign-off slack |
 | port-register skew, clk_core | 3% of the period or 500 ps | 1.028 ns ss, 0.547 ns tt (extracted, dirty route); 0.211 ns with placement parasitics | run 34, sign-off clocks; run 32a |
 | global route on met1 to met4 | no overflow | overflow 17,832, 62% of capacity | runs 32a and 34 |
 | detailed route | no violation | 165,919 violations after one pass | run 34 |
 | antenna | no violation | 871 nets over (repair skipped on the overflowing route) | run 34, sign-off antenna |
 | yield rules (reserved tracks, trunks, padding) | 0 violations | 129, 2,406, 0; reserved tracks 0.010% occupied | run 34, `make yield-report` |
-| DRC, LVS, IR drop (3% a rail) | clean, 3% | see the sign-off table in `runs/34_overflowing_route_to_gds.rst` | run 34 |
+| DRC | clean | 27,400 markers of 23 rules, nearly all metal spacing (dirty route); GDS lacks the metal fill | run 34, sign-off drc |
+| LVS | clean | 1,799 shorts, 56,135 wires touching SRAM met1 | run 34, sign-off lvs |
+| static IR drop, SRAMs at 5 mW | 3% a rail | VDD 0.46%, VSS 0.34% (estimate) | run 34, sign-off ir |
+| power | reported | 101.45 mW on the bench's workload (estimate) | run 34, sign-off power |
 | bench runs | all pass | 12 of 12 pass on RTL | `signoff --only bench` |
 | coverage (lines, branches) | 90% | 99.7%, 99.0% | `signoff --only coverage` |
 | mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | 96.7% (29 of 30); 95% (19 of 20) | `signoff --only mutants` |
@@ -50,7 +53,10 @@ location, placed timing within 5% of the period, the clock trees with the SRAM c
 and the port registers balanced to within 0.21 ns of the mean arrival with placement parasitics, a first
 routed database, GDS and hand-off views (dirty, run 34), and the project's own checks (floorplan
 and scan targets, scan shift through every chain, four-state reset simulation, port-register skew, yield-rule
-report), each shown failing once on a planted fault.
+report), each shown failing once on a planted fault. On run 34, sign-off passes lock, design, bench,
+coverage, mutants, size, gatesim, equiv, structure, crossings, placement, macros, grid, power, ir, corners,
+parasitics, sdc, constrained and exceptions; the netlist checks, gatesim, power and IR drop on the copy whose
+port-clock nets are renamed (`make eco-net-names`).
 
 The RTL of commit `0abf5e5`, unchanged since, is proposed for freeze. It synthesizes to 770,181 um2 of
 standard cells (79,151 cells), which at 44% starting utilization gives 1,750,412 um2 of free core, and with
@@ -73,6 +79,14 @@ Open, each listed in `signoff/pending` with its figure:
   design. The final netlist named 15 port-clock buffers and their nets alike, which stopped Icarus and
   Yosys; the flow is fixed (`033b68f`), and `scripts/eco_net_names.tcl` renames them on run 34's database,
   where the scan shift and reset simulations then pass.
+- Sign-off's rtl check reports 3,506 of 12,727 registers of run 34's netlist as differing from the RTL or
+  unmatched. The synthesized netlist names the bits of some two-dimensional arrays by their flat index
+  (`u_fine.part_high_q[0][21]` in a 20-bit array), most reported registers belong to such arrays, and both
+  netlists pass every bench run, so a naming mismatch is likely; it has not been traced.
+- The GDS lacks the metal fill that the database holds (met1 to met3), which the DRC and LVS checks report;
+  the cause in the flow's stream-out has not been traced.
+- `make signoff` has not been run from a clean checkout to the end. Run 34 ran its stages one by one on
+  run 32a's database, with the same flow and settings.
 - Port-register skew is within the limit on run 32a's tree with placement parasitics, not on run 34's dirty
   route, and the project's skew check estimates the wires from placement even on a routed database. The balancing step estimates single clock nets with a command that
   OpenROAD documents for debugging, and takes the SDC's 5% derate as a constant. The flow's two-corner
