@@ -26,8 +26,8 @@ The timing repair after the tree, with placement parasitics, is the last one the
    Viol/Layer         li1   mcon   met1    via   met2   via2   met3   via3   met4
    Short                0     12  76143    225  22275    944  20781    699   4156
 
-A first attempt allowed six passes of the detailed router and was stopped in its first pass, when the pass
-alone was seen to take over half an hour. A second allowed two: the second pass brought the violations from
+A first attempt allowed six passes of the detailed router and was stopped 80% into its first pass, which
+was on course to take over half an hour. A second allowed two: the second pass brought the violations from
 165,919 to 128,080 in another 37 minutes, but the stock antenna repair that follows detailed routing then
 inserted 1,867 diodes, and its incremental global route stopped the stage on the overflow (GRT-0232)
 before any database was written. Run 34 therefore makes one pass (``DETAILED_ROUTE_END_ITERATION=0``) and
