@@ -16,7 +16,8 @@ The timing repair after the tree, with placement parasitics, is the last one the
 
 ::
 
-   make ... FLOW_VARIANT=base ROUTE_OVERFLOW_ACCEPTED=1 SKIP_INCREMENTAL_REPAIR=1 DETAILED_ROUTE_END_ITERATION=1
+   make -f $FLOW_HOME/Makefile ... FLOW_VARIANT=base NUM_CORES=8 ROUTE_OVERFLOW_ACCEPTED=1 SKIP_INCREMENTAL_REPAIR=1 \
+        SKIP_ANTENNA_REPAIR_POST_DRT=1 DETAILED_ROUTE_END_ITERATION=0 do-5_1_grt do-5_2_route ... do-finish do-gds
    Total          1215823        751606           61.82%            17 / 12 / 17832
    [WARNING FLW-0951] Global routing left overflow (...congestion.rpt); detailed routing starts as ROUTE_OVERFLOW_ACCEPTED asks.
    [INFO DRT-0195] Start 0th optimization iteration.
@@ -38,17 +39,18 @@ skips that repair (``SKIP_ANTENNA_REPAIR_POST_DRT=1``). The stage took 47 minute
    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.     (second attempt)
    5_2_route                       2806           6069 9eb1b7e1a22bf4eb4938                  (run 34)
 
-The routed database has 165,919 violations, nearly all shorts and spacing on met1 to met3, in the channels
-and in the east column, as the global route's overflow predicted (``excerpts/34_detailed_route.txt``).
-Fill, the finishing stage and the GDS then ran as usual.
+The routed database has 165,919 violations, nearly all shorts and spacing on met1 to met3, in the channels,
+in the east column and over the middle row of SRAMs, where the global route had overflowed
+(``excerpts/34_detailed_route.txt``, ``routing.png``). Fill, the finishing stage and the GDS then ran as
+usual.
 
 The yield-rule report (``excerpts/34_yield_report.txt``) reads the routed database:
 
 - Reserved met4 tracks: 129 signal shapes, all at SRAM pins, where the router reached a pin on a reserved
   track. The tracks hold 49.9 um of metal over 488,496 um (0.010%).
-- Clock trunks: 2,406 shapes off met3 and met4 on 308 of the 337 trunk nets. The detailed router takes
-  trunk wires down to met1 and met2 at their pins and along the way; the global route's layer range for
-  clocks (met3 and met4) does not bind it.
+- Clock trunks: 2,406 shapes off met3 and met4 on 308 of the 337 trunk nets. The detailed router put
+  trunk wires on met1 and met2; the clock layers that the global route kept (met3 and met4) did not hold
+  on this route.
 - Cell padding: no violation among 22,409 padded cells.
 
 ``make yield-report-bad`` planted one violation of each rule in a copy and saw each count rise (130, 2,407
@@ -109,16 +111,16 @@ record            no runs/signoff.csv yet                                       
 database and the hand-off netlist in ``build/views`` are the ones that the second and third runs judged.
 
 The failures follow from the route. The worst setup path ends at the array control's clock gate through a
-``nand2_1`` that drives 247 fF with a 3.9 ns slew, a net detoured around the overflow, and the repair that
-would have resized it after the global route was skipped (``excerpts/34_worst_setup_slow.txt``). The worst
+``nand2_1`` that drives 247 fF of routed wire with a 3.9 ns slew, and the repair that would have resized
+it after the global route was skipped (``excerpts/34_worst_setup_slow.txt``). The worst
 hold path runs from an intake port register straight into the coarse lane's gated register, whose clock
 arrives 0.69 ns later on the routed tree (``excerpts/34_worst_hold_fast.txt``); hold was repaired after the
 tree with placement parasitics. The routed clock tree spreads by 1.82 ns at the slow corner.
 
 The rtl check pairs registers by name. The synthesized netlist names the bits of some two-dimensional arrays
 by their flat index (``u_fine.part_high_q[0][21]`` in a 20-bit array), which the check lists as only in the
-netlist, and most of the registers it reports as differing belong to such arrays. Both netlists pass every
-bench run (gatesim), so a naming mismatch is the likely cause, but it has not been traced.
+netlist, while it reports other bits of the same array as differing. Both netlists pass every bench run
+(gatesim), so a naming mismatch is the likely cause, but the other reported registers have not been traced.
 
 The GDS lacks the metal fill that the database holds (met1 to met3 fill datatype 28), which LVS's GDS check
 reports; the cause in the flow's stream-out has not been traced.
