@@ -1,5 +1,5 @@
 Runs 32b and 33a to 33d: where run 32a's overflow lies, array fences, route iterations, wider gaps
-=================================================================================================
+==================================================================================================
 
 Run 32a's congestion report lists 16,172 of overflow in 6.9 um cells (the global router's total is
 17,832). Sorted by the capacity that the router gives each cell, 12,181 of it lies in cells of zero
