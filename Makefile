@@ -259,12 +259,20 @@ SKEW_OVER = sed -n 's/^PORT SKEW FAIL.*: \([0-9]*\) of .*/\1/p' $(1) | grep . ||
 port-skew:
 	$(call PORT_SKEW,$(ODB),slow,SLOW); slow=$$?; $(call PORT_SKEW,$(ODB),fast,FAST) && test $$slow -eq 0
 
-# The register behind in_valid is clocked through four delay cells
+# The port register with the latest clock among those within the limit at the slow corner on the
+# clean database is clocked through four delay cells, and must then be counted over the limit at both
+# corners. A fixed register would miss where it is already over the limit (run 37: the one behind
+# in_valid was among the 77, so the planted copy read 77 too).
+SKEW_TARGET = awk '{ offset = $$3 < 0 ? -$$3 : $$3 } offset <= $$4 && (target == "" || $$3 > latest) { latest = $$3; target = $$2 } \
+	END { if (target == "") exit 1; print target }' $(1)
 port-skew-bad:
 	mkdir -p $(CHECK_HOME)
-	openroad -exit -no_init -python scripts/plant_violation.py --odb $(ODB) --out $(CHECK_HOME)/skew_bad.odb --clock-delay in_valid --stages 4
-	-$(call PORT_SKEW,$(ODB),slow,SLOW) > $(CHECK_HOME)/skew_clean_slow.log
+	rm -f $(CHECK_HOME)/skew_clean_slow.txt
+	-SKEW_LIST=$(CHECK_HOME)/skew_clean_slow.txt $(call PORT_SKEW,$(ODB),slow,SLOW) > $(CHECK_HOME)/skew_clean_slow.log
 	-$(call PORT_SKEW,$(ODB),fast,FAST) > $(CHECK_HOME)/skew_clean_fast.log
+	register=$$($(call SKEW_TARGET,$(CHECK_HOME)/skew_clean_slow.txt)) && echo "delayed port register: $$register" && \
+	  openroad -exit -no_init -python scripts/plant_violation.py --odb $(ODB) --out $(CHECK_HOME)/skew_bad.odb \
+	    --clock-delay-register "$$register" --stages 4
 	$(call PORT_SKEW,$(CHECK_HOME)/skew_bad.odb,slow,SLOW) > $(CHECK_HOME)/skew_bad_slow.log; test $$? -eq 1
 	$(call PORT_SKEW,$(CHECK_HOME)/skew_bad.odb,fast,FAST) > $(CHECK_HOME)/skew_bad_fast.log; test $$? -eq 1
 	for corner in slow fast; do \

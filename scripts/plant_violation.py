@@ -105,13 +105,9 @@ def plant_padding(block, site_width):
 
 
 # DELAYED PORT REGISTER
-# The clock pin of the nearest register behind an input port moves to a net behind a chain
-# of delay cells, placed on the register.
-def plant_clock_delay(block, port, stages, delay_master):
-    db = block.getDb()
-    master = db.findMaster(delay_master)
-    if master is None:
-        raise SystemExit("no master %s" % delay_master)
+# The clock pin of a port register (named, or the nearest register behind an input port)
+# moves to a net behind a chain of delay cells, placed on the register.
+def register_behind(block, port):
     bterm = block.findBTerm(port)
     if bterm is None or bterm.getNet() is None:
         raise SystemExit("no port %s" % port)
@@ -135,6 +131,13 @@ def plant_clock_delay(block, port, stages, delay_master):
             queue += [t.getNet() for t in inst.getITerms() if t.isOutputSignal() and t.getNet()]
     if register is None:
         raise SystemExit("no register behind %s" % port)
+    return register
+
+
+def plant_clock_delay(block, register, stages, delay_master):
+    master = block.getDb().findMaster(delay_master)
+    if master is None:
+        raise SystemExit("no master %s" % delay_master)
     clock_pin = [t for t in register.getITerms() if t.getMTerm().getSigType() == "CLOCK"][0]
     net = clock_pin.getNet()
     supplies = {n.getSigType(): n for n in block.getNets() if n.getSigType() in ("POWER", "GROUND")}
@@ -161,6 +164,7 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--clock-delay", metavar="PORT", help="delay the clock of the register behind PORT instead")
+    parser.add_argument("--clock-delay-register", metavar="INSTANCE", help="delay the clock of this register instead")
     parser.add_argument("--stages", type=int, default=4)
     parser.add_argument("--delay-master", default="sky130_fd_sc_hd__clkdlybuf4s50_1")
     args = parser.parse_args()
@@ -169,8 +173,14 @@ def main():
     odb.read_db(db, args.odb)
     block = db.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
-    if args.clock_delay:
-        plant_clock_delay(block, args.clock_delay, args.stages, args.delay_master)
+    if args.clock_delay or args.clock_delay_register:
+        if args.clock_delay_register:
+            register = block.findInst(args.clock_delay_register)
+            if register is None:
+                raise SystemExit("no instance %s" % args.clock_delay_register)
+        else:
+            register = register_behind(block, args.clock_delay)
+        plant_clock_delay(block, register, args.stages, args.delay_master)
     else:
         macros = [box(i.getBBox()) for i in block.getInsts() if i.getMaster().isBlock()]
         plant_track(block, macros, dbu)

@@ -99,6 +99,7 @@ foreach clock [all_clocks] {
         continue
       }
       dict set arrivals [get_full_name $pin] [expr { ($early + $late) / 2.0 }]
+      dict set instance_of [get_full_name $pin] [[sta::sta_to_db_inst [$pin instance]] getName]
     }
   }
   if { [dict size $arrivals] == 0 } {
@@ -115,6 +116,15 @@ foreach clock [all_clocks] {
     }
   }
   set offsets [lsort -real -decreasing -index 0 $offsets]
+  # Every port register with its signed offset, for the check's own failure test
+  if { [info exists ::env(SKEW_LIST)] && $::env(SKEW_LIST) ne "" } {
+    set list [open $::env(SKEW_LIST) a]
+    foreach item $offsets {
+      lassign $item offset pin arrival
+      puts $list [format "%s %s %.4f %.4f" $name [dict get $instance_of $pin] [expr { $arrival - $mean }] $limit]
+    }
+    close $list
+  }
   set over 0
   foreach item $offsets {
     if { [lindex $item 0] > $limit } {
