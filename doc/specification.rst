@@ -1030,7 +1030,7 @@ macros form a 3 x 3 grid, unrotated, with the port-0 edges facing the channels t
      - coarse lane, queue logic
      - 69,839 um2, 48%
      - 66%
-   * - channel A, east end (fence ``ring``)
+   * - channel A, west end (fence ``ring``)
      - 639 x 201.3 um, between the pin strips
      - sample ring's counts, access stage, grants
      - 72,074 um2, 56%
@@ -1117,8 +1117,7 @@ plan it works out is kept on the block so that pins, macros, fences and checks a
 (632,417 um2 of cells) the core is 2,499.64 x 1,564.00 um and the die 2,510.68 x 1,575.04 um (3.954 mm2).
 
 * West passage. The middle row is set back from the west core edge by a passage for the nets between channel
-  B's units and the intake and the ring, counted from the netlist (47 nets, of which the intake's 24 use it,
-  since the ring's block is at the east end of channel A). It is sized for half of the vertical tracks that met2
+  B's units and the intake and the ring, counted from the netlist (47 nets). It is sized for half of the vertical tracks that met2
   and the three unreserved met4 tracks in four leave at the global router's adjustments, and at least two
   column gaps wide: 50.6 um.
 * Channel B. Its height is the larger of the coarse lane's and queue's padded area at 60% and the nets that
@@ -1158,9 +1157,8 @@ overflowed by 67,027; with the trees built from the placement it overflowed by 1
      - channel B from the intake to the queue's east edge
      - ``u_coarse``, ``u_queue``
    * - ring
-     - east end of channel A, between the pin strips, as long as its area needs at 42% (the others at 60%):
-       it is the hub of the ring's readers and takes their repair and tree buffers, and at 60% it reached 74%
-       padded after the tree (trial 43)
+     - west end of channel A, east of the intake's strip and between the pin strips, as long as its area
+       needs at 60%
      - ``u_ring`` (counts, access stage, grants, held test)
    * - flag
      - the pocket, channel B's east end and the column, from the middle row's top to the north edge
@@ -1172,13 +1170,24 @@ overflowed by 67,027; with the trees built from the placement it overflowed by 1
      - south end of the column, by the register-port pins
      - ``u_regs``, ``u_bridge``, the reset synchronizers
 
-The fine correlator and the SRAM wrappers are left free. The fences leave them channel A west of the ring, the
+The fine correlator and the SRAM wrappers are left free. The fences leave them channel A east of the ring, the
 strips along the ring macros' port-0 edges and the south of the column, so the array stays on the south side
-of the middle row. The ring's block sits at the east end of channel A beside its two readers, because a read
-request meets the ring's grant and count lookup in the same cycle. The read select chain and the wrappers'
-registers sit at their macros' pins. With every fence holding its units, no unit has cells on both sides of the
-middle row: the intake's nets reach both channel mouths through the west passage, and every other net between
-channel B and channel A runs through the east column.
+of the middle row in one piece. The ring's block sits at the west end of channel A, by the intake and the west
+passage. At the east end (runs 35 to 37) it lay between the fine correlator's part in channel A and its part in
+the column, about 480 of the array's nets ran through it, and channel A overflowed there (5,066 in run 37's
+global route, 1,433 of it along channel A's east end); at the west end channel A's overflow fell to about 160
+and the total to 2,275 (trial 49). The read
+select chain and the wrappers' registers sit at their macros' pins.
+
+The nets between channel A and the rows north of the middle row can cross it only through the west passage,
+the two gaps between the middle SRAMs and the east column, because the SRAMs block met1 to met3 and leave no
+met4 track free. About 220 nets cross after placement (the ring and its readers, the array and the queue and
+flag search, and the wire buffers that repair places over the SRAMs). The global router does not detour a net
+that far: it routes it over the SRAM and reports 40 to 60 cells of overflow for it, which is most of what is
+left of the overflow with the ring's block at the west end. A step that buffers each crossing net in the
+crossing that adds the least wire (``flow/gap_buffers.tcl``, ``GAP_BUFFERS = 1``) takes them off the SRAMs, but
+the detours then cost the flag search's read beat 1.9 ns at the slow corner after the tree (trial 52), so it
+is off. The plan still has to give the ring's readers in the north a shorter way to the ring.
 
 ``clk_core`` enters in the middle of the south edge, in the gap between ``ring1`` and ``ring2``, so that its trunks
 up the gap and along channels A and B are short. The register port, resets and test pins sit on the south edge

@@ -65,12 +65,12 @@ export SCAN_CHAINS_CORE = 8
 # target is set below that, so that each fenced unit spreads over its whole fence. At 0.62 the ring's
 # cells filled only the east three quarters of theirs (run 22c).
 export PLAN_DENSITY = 0.60
-# The ring's block at the east end of channel A is the hub of the ring's readers and takes the
-# repair and tree buffers of their nets: sized at 60% it reached 74% padded after the tree (50 um
-# bins) and the route overflowed over it and the SRAMs beside it. Sized at 42% (about 790 um of
-# channel A instead of 550) the global-route overflow fell from 11,922 to 5,222 with setup met
-# after the tree (trial 43).
-export PLAN_RING_DENSITY = 0.42
+# The ring's block sits at the west end of channel A, beside the intake and the west passage. At
+# the east end it lay between the fine correlator's two parts, whose nets then ran through it, and
+# channel A overflowed there (5,066 in run 37). At the west end channel A overflowed by about 160
+# (trial 49) and the block is sized at the plan's density, which gave the better setup slack after
+# the tree (-0.74 ns against -0.99 ns at 42%).
+export PLAN_RING_DENSITY = 0.60
 export PLACE_DENSITY = 0.50
 # Timing-driven placement runs repair_design inside the placer, which spends an hour on the
 # 10,000-load scan enable and reset nets. Repair waits for the resize step instead.
@@ -84,6 +84,11 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/padding.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/resize_post.tcl
+# Crossing buffers for the nets between channel A and the rows north of the middle row. They took
+# the crossings off the SRAMs, but the detours through the gaps then cost the ring's readers up to
+# 1.9 ns at the slow corner after the tree, and the tree's repair stopped on a net whose only load
+# was such a buffer (RSZ-3009, trial 53), so they stay off until the plan gives those nets shorter ways.
+export GAP_BUFFERS ?= 0
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place_pre.tcl
 # improve_placement ignores the per-master padding and left two flops against their neighbours
 export ENABLE_DPO = 0

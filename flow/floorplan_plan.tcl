@@ -248,8 +248,8 @@ proc plan_make { block } {
   set strip [expr { int(ceil($strip / $row_height)) * $row_height }]
   set strip [expr { max($strip, 14 * $dbu / $row_height * $row_height + $row_height) }]
 
-  # The ring's access stage, counts and grants at the east end of channel A, beside its two readers,
-  # because each read request meets the ring's grant and count lookup in the same cycle
+  # The ring's access stage, counts and grants at the west end of channel A, by the intake and the
+  # west passage to channel B
   set area_ring [plan_area $block {u_ring/*} $padded]
   set area_ring [expr { $area_ring - $area_pins }]
   set intake_strip [expr { 40 * $dbu / $site_width * $site_width }]
@@ -374,13 +374,13 @@ proc plan_regions { block } {
     east [list $column_west $y0 $x1 $y1] \
     pocket [list $queue_east [expr { $y1 - $queue_height }] $column_west $y1] \
     intake [list $x0 [expr { $a_low + $strip }] [expr { $x0 + $intake_strip }] $b_high] \
-    ring [list [expr { $column_west - $ring_length }] [expr { $a_low + $strip }] $column_west [expr { $a_high - $strip }]] \
+    ring [list [expr { $x0 + $intake_strip }] [expr { $a_low + $strip }] [expr { $x0 + $intake_strip + $ring_length }] [expr { $a_high - $strip }]] \
     coarse [list [expr { $x0 + $intake_strip }] $b_low $queue_east $b_high] \
     regs [list $south_east $y0 $x1 [expr { $y0 + $regs_height }]] \
     joint [list $column_west $split $x1 $flag_low] \
     flag [list $queue_east $flag_low $x1 $y1] \
     fine [list \
-      [list [expr { $x0 + $intake_strip }] $a_low [expr { $column_west - $ring_length }] $a_high] \
+      [list [expr { $x0 + $intake_strip + $ring_length }] $a_low $column_west $a_high] \
       [list $column_west [expr { $y0 + $regs_height }] $x1 $split] \
       [list $south_east [expr { $y0 + $regs_height }] $column_west $a_low]] \
     gap_west [list [expr { [dict get $place ring0] + $macro_width }] $y0 [dict get $place ring1] $a_low] \
