@@ -69,7 +69,7 @@ export PLAN_DENSITY = 0.60
 # the east end it lay between the fine correlator's two parts, whose nets then ran through it, and
 # channel A overflowed there (5,066 in run 37). At the west end channel A overflowed by about 160
 # (trial 49) and the block is sized at the plan's density, which gave the better setup slack after
-# the tree (-0.74 ns against -0.99 ns at 42%).
+# the tree (-0.74 ns against -0.97 ns at 42%).
 export PLAN_RING_DENSITY = 0.60
 export PLACE_DENSITY = 0.50
 # Timing-driven placement runs repair_design inside the placer, which spends an hour on the

@@ -35,7 +35,7 @@ baseline   run 37's flow                                                        
 46         50 congestion iterations instead of 10                                6,391       6.19 m
 45         the queue's own fence over channel B's part under the queue and the   14,890      6.02 m
            strip below its foot
-48         the ring's block at the west end of channel A, fence at 42%          2,420       5.26 m         -0.99 ns
+48         the ring's block at the west end of channel A, fence at 42%          2,420       5.26 m         -0.97 ns
 49         the ring's block at the west end, fence at the plan's 60%            2,275       5.29 m         -0.74 ns
 50         49 with a buffer in a crossing for each net across the middle row    2,306       5.31 m         -0.71 ns
 51         50 with the queue's fence                                             2,257       5.33 m         -0.57 ns

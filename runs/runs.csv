@@ -65,7 +65,7 @@ trial44_ring_west_grant_logic_free,global route,0.06,0.00,0.10,5478,,632417
 run37_release_25d473c,final,-3.21,-170.5,-0.59,5066,53991,632417
 trial45_queue_fence,global route,,,,14890,,632417
 trial46_fifty_congestion_iterations,global route,,,,6391,,632417
-trial48_ring_west_42_percent,global route,-0.99,-29.0,,2420,,632417
+trial48_ring_west_42_percent,global route,-0.97,-24.6,0.10,2420,,632417
 trial49_ring_west_60_percent,global route,-0.74,-8.3,0.10,2275,,632417
 trial50_crossing_buffers,global route,-0.71,-8.5,0.10,2306,,632417
 trial51_crossing_buffers_queue_fence,global route,-0.57,-6.8,0.10,2257,,632417
