@@ -79,3 +79,61 @@ from a block at the west end, and the crossings that serve them are full. A plan
 with the fine correlator in one piece, or that widens a gap for the readers, is the next step.
 
 Not done: detailed routing of any trial; the hold side of trials 48 to 53 was not read.
+
+Run 38: make signoff from a clean checkout of 631ba3a
+-----------------------------------------------------
+
+Command, in a clean clone of commit ``631ba3a`` with an empty build folder (1 h 52 min)::
+
+   make signoff ROUTE_OVERFLOW_ACCEPTED=1 SKIP_INCREMENTAL_REPAIR=1 SKIP_ANTENNA_REPAIR_POST_DRT=1 \
+        DETAILED_ROUTE_END_ITERATION=5 SIGNOFF_ARGS=--record
+
+The run went to the end (MAKE EXIT 2: checks failed). ``runs/signoff.csv`` is its record. Placement, the tree
+and the global route repeated trial 49 exactly (overflow 2,275, wirelength 5,285,786 um, setup after the tree
+-0.735 ns, 1,447 hold buffers).
+
+- Detailed route, 6 passes on 8 threads, 47 min: 77,427, 47,943, 44,328, 14,242, 4,359, 2,156 violations
+  (``excerpts/38_detailed_route.txt``). The last three passes took the count down by a factor of 20, so more
+  passes would have helped; 839 of the 2,156 lie over ``ring4`` and ``ring5``, on the crossing nets.
+- Sign-off: SIGNOFF OPEN, 20 passed; open rtl, routing, antenna, drc, lvs, slack, clocks, electrical.
+
+=======================================  ==========================  ==========================
+figure                                   run 37 (ring's block east)  run 38 (ring's block west)
+=======================================  ==========================  ==========================
+global-route overflow                    5,066                       2,275
+global-route wirelength                  5.65 m                      5.29 m
+detailed-route violations (router)       53,991 after 3 passes       2,156 after 6 passes
+sign-off routing rules                   (a)                         2,158, 268 shorts
+DRC on the GDS                           m1.2 9,359, m2.2 1,509 ...  1,288 (m1.2 855, m2.2 267)
+LVS shorts, wires at SRAM inner met1     1,844, 11,481               79, 3,302
+antenna nets                             752                         728
+setup at ss                              -3.21 ns                    -4.88 ns
+hold at ss, tt, ff                       -0.59, -0.40, -0.23 ns      -0.68, -0.44, -0.23 ns
+slew pins over at ss                     11,306                      9,728
+clk_core port-register skew at ss        0.599 ns (2 of 164)         0.825 ns (148 of 164)
+clock slew at tt                         326 ps (538 pins)           390 ps (425 pins)
+yield rules: reserved, trunks, padding   102, 2,768, 0               108, 2,686, 0
+IR drop VSS, VDD (estimate)              0.53%, 0.33%                0.53%, 0.33%
+power on the workload (estimate)         104 mW                      103.6 mW
+=======================================  ==========================  ==========================
+
+(a) not taken from run 37's record.
+
+- The worst setup path (``excerpts/38_worst_paths.txt``) is the flag search's read beat through the ring's
+  grant, now 2 mm away at the west end: ``u_ring/wire1710`` drives 1,049 fF of detoured wire for 4.57 ns.
+  Repair after global routing, which would have buffered it again, was skipped because of the overflow.
+- The clk_core trunk crosses ``ring4`` on met1 and met2 (sign-off's shorts ``clk_core and inst:u_ring/ring4/macro``
+  and the yield report's first trunk shapes): the tree builder places its buffers without regard to the
+  SRAMs.
+- The port registers were within 0.119 ns of the mean after the tree with placement parasitics; with the
+  routed clock wires 148 of 164 are more than 0.5 ns late at the slow corner.
+- Project checks: floorplan and scan PASS; scan shift and four-state reset PASS on the final netlist, and
+  their planted faults were caught; yield report FAIL (108, 2,686, 0; ``excerpts/38_yield_report.txt``), its
+  planted faults caught (109, 2,687, 2); port skew FAIL at the slow corner (150 of 239, extracted), and
+  port-skew-bad, which now delays the latest port register within the limit (``u_core_reset/sync_q``), was
+  caught (151 and 1).
+- The rtl check names its registers in full now: 68 only in the RTL (``u_fine.part_low_q`` 26, ``step_q`` 8,
+  ``age_low_q`` 6, ``u_joint.step_fold`` 6 and others) and 16 only in the netlist, through which all 218
+  differing registers come.
+
+The block is not signed off, and no release was tagged from this run.
