@@ -9,24 +9,26 @@ the candidate queue.
 
 ![placement](runs/placement.png)
 
-The design is **not signed off**. Run 37 (`make signoff` from a clean checkout of commit `25d473c`, figures
+The design is **not signed off**. Run 38 (`make signoff` from a clean checkout of commit `631ba3a`, figures
 below from it unless a row names another run) took the frozen RTL (`2ef7cf9`) to a GDS, the views and a whole
-sign-off run with `--record`. Its global route still overflows (5,066 at 59% of capacity), detailed routing was
-taken on with that overflow, and 53,991 routing violations, 1,844 shorts, 752 antenna nets, setup -3.21 ns and
-hold -0.59 ns remain. gatesim, equiv, structure, crossings, placement, macros, grid, power, IR drop, corners,
-parasitics, SDC, bench, coverage and mutants pass on it (`runs/37_release_run.rst`). Older rows of the table
-below name run 35.
+sign-off run with `--record`: SIGNOFF OPEN, with 20 checks passed and rtl, routing, antenna, DRC, LVS, slack,
+clocks and electrical open. The ring's block now sits at the west end of channel A, which took the global
+route's overflow from 5,066 to 2,275 and the detailed router's violations from 53,991 to 2,156. What overflows
+now is about 80 nets that cross the middle SRAM row over the SRAMs, and the flag search's read beat, which
+reaches the ring's grant across the die, misses setup by 4.88 ns (`runs/38_ring_west_and_crossings.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup at ss 1.60 V 100 C, 5% OCV, 375 ps uncertainty | slack at least 0 | -3.21 ns (262 of 27,962 endpoints), routed with overflow | run 37, sign-off |
-| hold at ss and ff | slack at least 0 (flow margin 0.1 ns) | -0.59 ns ss, -0.23 ns ff, routed with overflow | run 37, sign-off |
-| port-register skew, clk_core | 3% of the period or 500 ps | 0.599 ns at ss (2 of 164 over) | run 37, sign-off |
-| global route on met1 to met4 | no overflow | overflow 5,066, 59% of capacity; 2,069 over ring5, 1,257 in channel A's east part, 735 over ring2 | run 37 |
-| detailed route, antenna, DRC, LVS | clean | 53,991 route violations after 3 passes; 752 antenna nets; 1,844 shorts | run 37, sign-off |
-| yield rules (reserved tracks, trunks, padding) | 0 violations | 102, 2,768, 0; reserved-track occupancy 0.010% | run 37, make yield-report |
-| static IR drop, SRAMs at 5 mW | 3% a rail | VSS 0.53%, VDD 0.33% (estimate: typical-only SRAM model) | run 37, sign-off |
-| bench runs | all pass | 12 of 12 pass on RTL | CI at `dd44b29` (RTL of `2ef7cf9`) |
+| clk_core setup at ss 1.60 V 100 C, 5% OCV, 375 ps uncertainty | slack at least 0 | -4.88 ns (430 of 27,962 endpoints), routed with overflow | run 38, sign-off |
+| hold at ss, tt and ff | slack at least 0 (flow margin 0.1 ns) | -0.68 ns ss, -0.44 ns tt, -0.23 ns ff, routed with overflow | run 38, sign-off |
+| port-register skew, clk_core | 3% of the period or 500 ps | 0.825 ns at ss (148 of 164 over) | run 38, sign-off |
+| clock slew at the registers | 150 ps at tt | 390 ps (425 of 11,858 pins over) | run 38, sign-off |
+| global route on met1 to met4 | no overflow | overflow 2,275, 55% of capacity; 679 over ring4, 422 over ring5 | run 38 |
+| detailed route, antenna, DRC, LVS | clean | 2,158 route violations after 6 passes; 728 antenna nets; 1,288 DRC; 79 shorts | run 38, sign-off |
+| yield rules (reserved tracks, trunks, padding) | 0 violations | 108, 2,686, 0; reserved-track occupancy 0.007% | run 38, make yield-report |
+| static IR drop, SRAMs at 5 mW | 3% a rail | VSS 0.53%, VDD 0.33% (estimate: typical-only SRAM model) | run 38, sign-off |
+| power on the bench's workload | reported | 103.6 mW (estimate: typical-only SRAM model) | run 38, sign-off |
+| bench runs | all pass | 12 of 12 pass on RTL; gate-level runs pass on the final netlist | CI at `dd44b29` (RTL of `2ef7cf9`); run 38 |
 | coverage (lines, branches) | 90% | 99.8%, 99.1% | CI at `dd44b29` |
 | mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | 93% (28 of 30); 100% (20 of 20) | CI at `dd44b29` |
 | beats accepted, mean cycles | at most 130 | 16 | bench `test=workload` |
@@ -35,9 +37,9 @@ below name run 35.
 | synthesized cells | about 38,000 (estimate); size check at most 114,000 | 60,484 (79,151 before the revision) | `make cell-count`, `2ef7cf9` |
 | starting utilization | 44% | 44.0% (632,417 um2 of cells over 1,437,310 um2 of free core) | run 35 |
 | outline | 1.6:1 rectangle, die at most 4,265,600 um2 | core 2499.64 x 1564.00 um, die 2510.68 x 1575.04 um (3.954 mm2) | run 35 |
-| region density | 60% at most, padded | flag search 68% in the placer's padded view (62% unpadded); joint 57%, ring 56%, registers 55% unpadded | run 35, FLW-0930 |
-| intake, descriptor, register pins; macro grid | west, east, south; 3 x 3, south row MX | as planned, middle row set back by a 50.6 um west passage (floorplan check passes) | run 35, CI |
-| scan | nine chains, none changing clock | 8 chains of 1,469 or 1,470 flops on clk_core, one on clk_cfg | run 35, floorplan check |
+| region density | 60% at most, padded | fences at global placement: flag search 57%, joint 57%, registers 56%, ring 55%, coarse lane and queue 42% (unpadded); final cells by region: channel A 57.1%, channel B 52.4%, east column 63.7%, pocket 62.4% | run 38, FLW-0930 and floorplan check |
+| intake, descriptor, register pins; macro grid | west, east, south; 3 x 3, south row MX | as planned, middle row set back by a 50.6 um west passage (floorplan check passes) | run 38, floorplan check |
+| scan | nine chains, none changing clock | 8 chains of 1,471 or 1,472 flops on clk_core, one of 79 on clk_cfg; shift simulation passes on the final netlist | run 38, floorplan check and make scan-shift |
 
 ## Status
 
@@ -45,47 +47,45 @@ Closed: the specification, interface and integration documents, the design-revie
 R9, RV1 to RV4), the bit-exact reference model and its cases, the RTL of the size revision, the self-checking
 testbench with all twelve runs passing (including an access in the first cycle after a cfg reset with
 `clk_core` running and held still, and a latency pair at -4 and +4 kHz), coverage, the mutation check, the
-region plan derived from the synthesized netlist with one rectangular fence a unit, placement and the clock
-tree with timing met at both corners (placement parasitics), and the hand-off scripts: an abstract LEF that
-leaves the reserved met4 tracks open, the pin order file, both with checks that fail on planted faults, and a
-comparison of the Liberty models with the block's own timing. Flow fixes of this round: the GDS now carries
-the database's met1 to met3 fill on the kit's fill layers (36/28, 41/28, 34/28), synthesis keeps register
-names for sign-off's rtl check (3,506 failing registers down to 207 on a floorplan database), and the port-skew
-check extracts a routed database from its wires.
+region plan derived from the synthesized netlist with one rectangular fence a unit, and the hand-off scripts:
+an abstract LEF that leaves the reserved met4 tracks open, the pin order file, both with checks that fail on
+planted faults, and a comparison of the Liberty models with the block's own timing. On run 38's final
+database, sign-off's design, size, structure, crossings, placement, equiv, grid, parasitics, corners, macros,
+bench, coverage, exceptions, constrained, SDC, gatesim, mutants, power, IR drop and goals checks pass, and so
+do the project's floorplan and scan check, scan shift through all nine chains and the four-state reset
+simulation. The port-skew check's own failure test now delays the latest port register that is within the
+limit, so it no longer misses where the fixed register was already over (run 37).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Routability. The global route of run 35 overflows by 67,027 at 74% of capacity. Over `ring3` and `ring4`
-  only about 1,200 remains (run 32a had 9,122 over the middle row), but the east column's spillover lies over
-  `ring5` (10,124) and `ring2` (6,136), because at 44% starting utilization the
-  east column, the pocket and channel A cannot hold their units at the plan's 60%: the flag search (9,076
-  cells against a budget of 6,500) fills its fence to 68% in the placer's padded view and the ring's block and
-  the fine correlator crowd channel A's east end. Overflow lies mostly on met1 and met2 in those blocks, with
-  met4 at 44% of its capacity (`runs/congestion.png`, `runs/excerpts/35_congestion.txt`). Trial 39 moved the
-  ring's block back west and split the flag search's table into the column; its result is in the run 35
-  record. The plan's alternative, a logic column between the macro columns, is the next attempt, after its
-  own review.
-- Nothing after the global route has been run on the new floorplan: detailed routing, the repairs after it,
-  antenna, fill, GDS, DRC, LVS, IR drop, the yield-rule report, the routed port skew and clock slew, the
-  views, and a whole sign-off run (`make signoff`, `runs/signoff.csv`).
-- Clock slew. After the tree, 46 clock pins of run 35 were over the 150 ps allowed at the typical corner
-  (placement parasitics, worst 335 ps), on the nets that feed the array's gated row clocks; smaller leaf
-  clusters (run 35) did no better than the tool's own (28 pins in trial 38), and the flow is back to those.
-- Clock trunks. The detailed router leaves the trunks' met3 and met4 for short met2 jogs of 2 to 10 um at the
-  pins of the gates and buffers that drive them (run 34, 2,406 shapes on 308 nets); not yet fixed.
-- Reserved tracks at SRAM pins. The SRAM port-0 pins are not on a regular pitch, so no macro position keeps all
-  of them off the reserved tracks; at the best positions 6 of 72 (512x32) and 7 of 74 (256x32) overlap one.
-- Sign-off's rtl check: 207 of 13,181 registers still differ or are unmatched on a floorplan database with
-  the new synthesis, from registers that synthesis removes (unread or constant) and a retimed lookup in the
-  ring; not yet on the frozen RTL.
+- Routability. The global route overflows by 2,275 (run 38). Channel A routes now that the ring's block is at
+  its west end; what is left is about 80 nets that cross the middle SRAM row over `ring4` and `ring5`, where
+  the SRAMs leave no track, and some 250 cells along channel B. A step that buffers every crossing net in the
+  passage, a gap or the east column (`GAP_BUFFERS = 1`) took them off the SRAMs but cost the flag search's read
+  beat 1.9 ns, so it is off (trials 50 to 53). The ring's readers in the north need a shorter way to the ring
+  in the plan itself.
+- Routing, DRC, LVS, antenna. 2,156 violations remained after six passes of the detailed router, 839 of them
+  over `ring4` and `ring5`; 1,288 DRC faults, 79 shorts and 728 antenna nets follow from that route. Repair
+  after global routing and antenna repair are skipped while the route overflows.
+- Timing. Setup misses by 4.88 ns at the slow corner on the flag search's read beat through the ring's grant,
+  which is now across the die, on a wire that repair after global routing would have buffered; after the tree
+  the ring's grant to the fine correlator's read beat already missed by 0.74 ns, a path that is longer than
+  the period (balancing its registers' clocks made it worse). Hold misses by up to 0.68 ns. The clk_core port
+  registers drift 0.8 ns from the mean once the clock wires are routed, and the clk_core trunk crosses `ring4`
+  on met1 and met2, because the tree builder places its buffers without regard to the SRAMs.
+- Clock slew. 425 clock pins are over the 150 ps allowed at the typical corner (worst 390 ps).
+- Yield rules. 108 signal shapes on reserved met4 tracks, at SRAM pins that no macro position keeps clear,
+  and 2,686 trunk shapes off met3 and met4 on 292 of 327 trunk nets, most of them detours of the overflowing
+  route.
+- Sign-off's rtl check: all 218 differing registers come through 68 RTL registers without a partner (unread or
+  constant ones that synthesis removes, and the joint estimator's step selection, which it recodes) and 16
+  netlist registers without one; the `[[retimed]]` entries for them are not yet written.
 - Budgets. The joint estimator has 10,600 cells against 10,000 and the flag search 9,076 against 6,500, each
   with its function kept.
-- Mutation survivors (CI's mutation run at commit `dd44b29`, 28 of 30 and 20 of 20 caught): 23 (the ring's
-  held test at a beat index above 2^20, out of reach of any bench run) and 3 (the joint estimator's amplitude
-  saturation at 4095, which no burst can drive: the largest single amplitude is about 3,212, and the model's
-  pairs reach 2,202). Mutants 12 and 108 of the earlier run are caught by the checks of `a8bc0b8`.
-- The project's port-skew check now extracts a routed database from its wires; it has not yet run on one of the
-  new floorplan.
+- Mutation survivors (CI's mutation run at commit `dd44b29`, and run 38's sign-off: 28 of 30 and 20 of 20
+  caught): 23 (the ring's held test at a beat index above 2^20, out of reach of any bench run) and 3 (the joint
+  estimator's amplitude saturation at 4095, which no burst can drive: the largest single amplitude is about
+  3,212, and the model's pairs reach 2,202).
 
 Known weaknesses of the detector itself, from the reference model (design review R5 to R8): at Es/N0 10 dB
 about half the bursts give a descriptor, and the count is specified to within two samples of the flag's last
@@ -106,9 +106,9 @@ simulations of the placed netlist with their planted faults, and `signoff run --
 one corner, `make cell-count`, `make picture` and `make congestion-picture` give the cell count by unit, the
 placement picture and the overflow map. `make signoff` rebuilds everything to GDS and the views, runs the
 project's checks and then the whole sign-off; it stops at global routing while the route overflows. Given
-`ROUTE_OVERFLOW_ACCEPTED=1 SKIP_INCREMENTAL_REPAIR=1 SKIP_ANTENNA_REPAIR_POST_DRT=1 DETAILED_ROUTE_END_ITERATION=0`,
-it takes the overflowing route on through one pass of the detailed router to the GDS, the views and the
-sign-off run, so that their failures are known (run 34); that database is dirty and not a sign-off candidate.
+`ROUTE_OVERFLOW_ACCEPTED=1 SKIP_INCREMENTAL_REPAIR=1 SKIP_ANTENNA_REPAIR_POST_DRT=1 DETAILED_ROUTE_END_ITERATION=5`,
+it takes the overflowing route on through six passes of the detailed router to the GDS, the views and the
+sign-off run, so that their failures are known (run 38); that database is dirty and not a sign-off candidate.
 `make views` builds the hand-off views from the final database: the GDS, the netlist, the slow and fast
 Liberty models (each in a session of its own), the abstract LEF from `flow/abstract.tcl`, which leaves the
 reserved met4 tracks open, and the pin order file (`scripts/handoff_pins.py`), and checks the last two
