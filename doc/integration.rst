@@ -6,11 +6,10 @@ The AIS burst detector is hardened as one flat block in sky130hd. It sits betwee
 mux is across the die, and the demodulator, which is adjacent. The block uses met1 to met4 and leaves met5 to
 the chip. These notes give what the chip needs to place, power, route over and time the block.
 
-The outline below is that of the frozen RTL's floorplan (run 35). Run 35 reached the global route, which
-still overflows, so no views of it exist yet. The other figures that come from a layout are from run 34, the
-first routed database, on the earlier RTL and floorplan. That route is dirty (one pass of the detailed router over
-a global route that overflows), so its positions, timing and IR figures describe that database and not a
-sign-off result, and they will move when the views are built again.
+The figures below that come from a layout are from run 38, ``make signoff`` from a clean checkout of commit
+``631ba3a`` on the frozen RTL. That route is dirty (six passes of the detailed router over a global route that
+overflows by 2,275, leaving 2,156 violations), so its positions, timing and IR figures describe that database
+and not a sign-off result, and they will move when the views are built again.
 
 Outline and origin
 ==================
@@ -23,7 +22,7 @@ notes and in the views counts from there.
    :header-rows: 1
 
    * - item
-     - run 35 (frozen RTL)
+     - run 38 (frozen RTL)
    * - die
      - 2510.68 x 1575.04 um (3.954 mm2)
    * - core
@@ -78,23 +77,23 @@ edges and from west to east on the south edge. A bus runs from its highest bit t
 The pin order file (``ais_detector_pins.txt`` among the views) gives every signal pin with its edge, its rank
 along the edge, its layer and the position of its centre along the edge in um. It is written from the final
 database by ``scripts/handoff_pins.py`` and checked against the LEF's pins, so the chip should take positions
-from it and not from these notes. On run 34 the pins of one group are 2.04 to 3.40 um apart on met3 and 0.92 to
-2.30 um apart on met2, not the even four tracks that the floorplan script asks for. The cause has not been
+from it and not from these notes. On run 38 the pins of one group are 2.04 to 3.40 um apart on met3 and from
+0.92 um apart on met2, not the even four tracks that the floorplan script asks for. The cause has not been
 traced, and the file holds the positions as placed.
 
 Clock pins
 ==========
 
 ``clk_core`` (80 MHz) and ``clk_cfg`` (25 MHz) are asynchronous to each other and enter on met2 at the south
-edge. ``clk_core`` sits in the gap between ``ring1`` and ``ring2`` (x = 1409.21 um on run 34), under its trunk
-up that gap, and ``clk_cfg`` sits in the south group (x = 2268.03 um on run 34).
+edge. ``clk_core`` sits in the gap between ``ring1`` and ``ring2`` (x = 1411.97 um on run 38), under its trunk
+up that gap, and ``clk_cfg`` sits in the south group (x = 2246.87 um on run 38).
 
 The block crosses between the clocks only in its register bridge, where every crossing path is bounded by a
 ``set_max_delay`` of 10 ns and the hold check is cut. The chip needs no constraint of its own between the two
 clocks inside the block. In scan shift mode both clocks run at 20 MHz and are timed apart.
 
-The timing models count from the clock pins, so they include the insertion delay of the block's tree. On run 34
-the models give these clock tree paths:
+The timing models count from the clock pins, so they include the insertion delay of the block's tree. On run 38
+the models give these clock tree paths (rise and fall):
 
 .. list-table::
    :header-rows: 1
@@ -103,11 +102,11 @@ the models give these clock tree paths:
      - slow, min to max
      - fast, min to max
    * - ``clk_core``
-     - 5.28 to 7.11 ns
-     - 2.06 to 2.73 ns
+     - 4.58 to 8.37 ns
+     - 1.91 to 3.29 ns
    * - ``clk_cfg``
-     - 0.72 to 0.73 ns
-     - 0.29 to 0.30 ns
+     - 0.70 to 0.74 ns
+     - 0.28 to 0.30 ns
 
 Port budgets
 ============
@@ -145,7 +144,7 @@ Timing models against the block
 ``make liberty-compare`` sets the port arcs of each corner's model beside OpenSTA on the routed database. It
 times the model itself under a top level, as the chip will, and the database with the corner's sign-off SPEF
 and the flow's derates, both with the same drivers, loads and clocks and without uncertainty. For one pin of
-each group, rising data, run 34 gives (ns):
+each group, rising data, run 38 gives (ns):
 
 .. list-table::
    :header-rows: 1
@@ -158,92 +157,93 @@ each group, rising data, run 34 gives (ns):
      - fast, block
    * - ``in_data[0]``
      - setup
-     - -3.451
-     - -3.397
-     - -1.516
-     - -1.343
+     - -4.702
+     - -3.529
+     - -2.027
+     - -1.367
    * - ``in_data[0]``
      - hold
-     - 3.786
-     - 4.527
-     - 1.622
-     - 1.733
+     - 5.023
+     - 4.619
+     - 2.125
+     - 1.740
    * - ``desc_ready``
      - setup
-     - -1.962
-     - -1.252
-     - -0.980
-     - -0.728
+     - -1.362
+     - 0.020
+     - -0.839
+     - -0.237
    * - ``desc_ready``
      - hold
-     - 3.875
-     - 3.967
-     - 1.665
-     - 1.595
+     - 4.267
+     - 3.980
+     - 1.854
+     - 1.531
    * - ``cfg_wdata[0]``
      - setup
-     - 0.359
-     - 0.439
-     - 0.044
-     - 0.067
+     - 0.394
+     - 0.469
+     - 0.057
+     - 0.074
    * - ``cfg_wdata[0]``
      - hold
-     - -0.309
-     - -0.264
-     - -0.031
-     - -0.007
+     - -0.344
+     - -0.288
+     - -0.044
+     - -0.012
    * - ``in_ready``
      - max delay
-     - 8.188
-     - 8.188
-     - 3.242
-     - 2.992
+     - 8.618
+     - 8.317
+     - 3.364
+     - 2.960
    * - ``in_ready``
      - min delay
-     - 8.188
-     - 7.408
-     - 3.242
-     - 2.707
-   * - ``desc_data[0]``
-     - max delay
-     - 7.585
+     - 8.618
      - 7.525
-     - 2.926
-     - 2.709
+     - 3.364
+     - 2.678
+   * - ``desc_data[0]``
+     - max delay
+     - 8.248
+     - 7.868
+     - 3.210
+     - 2.816
    * - ``desc_data[0]``
      - min delay
-     - 7.585
-     - 6.808
-     - 2.926
-     - 2.451
+     - 8.248
+     - 7.118
+     - 3.210
+     - 2.548
    * - ``cfg_rdata[0]``
      - max delay
-     - 1.970
-     - 2.028
-     - 0.717
-     - 0.712
+     - 2.299
+     - 2.395
+     - 0.851
+     - 0.834
    * - ``cfg_rdata[0]``
      - min delay
-     - 1.970
-     - 1.835
-     - 0.717
-     - 0.644
+     - 2.299
+     - 2.167
+     - 0.851
+     - 0.754
 
 We read three causes from the full report:
 
 - The setup and hold arcs equal OpenSTA on the flow's own extraction without derates, to the picosecond. The
   models therefore carry neither the 5% derate nor the corner extraction that the block is signed off with.
 - The arcs already contain the delay of the ``buf_4`` that the block's constraints put at each input. The
-  chip adds its own driver at the clock pin on top, which moves the ``clk_core`` arcs by 0.41 to 0.50 ns at the
-  slow corner and 0.19 to 0.23 ns at the fast one, and the ``clk_cfg`` arcs by 0.01 to 0.06 ns.
+  chip adds its own driver at the clock pin on top, which moves the ``clk_core`` arcs by 0.77 to 1.09 ns at the
+  slow corner and 0.35 to 0.50 ns at the fast one, and the ``clk_cfg`` arcs by 0.00 to 0.17 ns.
 - Each output has a single delay table, which serves as both its minimum and its maximum delay.
 
-As a result the models are optimistic for hold on these ports. The hold requirement of ``in_data[0]`` is 0.74 ns
-lower in the model than in the block at the slow corner and 0.11 ns lower at the fast one, and the minimum output
-delays are up to 0.80 ns (slow) and 0.54 ns (fast) too high. Setup at ``desc_ready`` is 0.71 ns optimistic at
-the slow corner. Until the models are written with the corner extraction and the derates, the chip must check
-hold on the port paths against the block's own figures. The run-34 differences come from a dirty route and will
-change with the next one.
+As a result the models are optimistic for setup at the ``clk_core`` inputs and for hold at the ``clk_core``
+outputs. The setup requirement of ``in_data[0]`` is 1.17 ns lower in the model than in the block at the slow
+corner (0.66 ns at the fast one), that of ``desc_ready`` 1.38 ns lower, and the minimum output delays are up to
+1.13 ns (slow) and 0.69 ns (fast) too high. The ``clk_core`` hold requirements are 0.29 to 0.40 ns higher in the model,
+which is safe, and that of ``cfg_wdata[0]`` 0.06 ns lower. Until the models are written with the corner extraction and the derates, the chip must check these port
+paths against the block's own figures. The run-38 differences come from a dirty route and will change with the
+next one.
 
 Resets
 ======
@@ -297,12 +297,13 @@ ensure that each channel is fed. We therefore fix the met5 positions relative to
 
 The crossings of these straps with the block's met4 straps of the same net are the feed points of the block's
 IR-drop sign-off, so the signed-off result holds for the chip only if its met5 lies at these positions. On the
-floorplan of run 34 channel A is crossed by VDD at 450, 550 and 650 um and by VSS at 500 and 600 um, and channel B
+floorplan of run 38 channel A is crossed by VDD at 450, 550 and 650 um and by VSS at 500 and 600 um, and channel B
 by VDD at 1150 um and VSS at 1200 um. ``scripts/power_sources.py`` writes the feed points from the floorplan
 database, and a new floorplan must be checked again for a crossing of each net over each channel.
 
-Static IR drop in the block must stay within 3% on each rail, with every SRAM taken at 5 mW. Run 34 gives 0.46%
-(8.2 mV) on VDD and 0.34% (6.1 mV) on VSS, an estimate because of the SRAM power. That limit covers the block from the feed points down, and the chip's
+Static IR drop in the block must stay within 3% on each rail, with every SRAM taken at 5 mW. Run 38 gives 0.33%
+(5.85 mV) on VDD and 0.53% (9.51 mV) on VSS, both at the south row's SRAMs, an estimate because of the SRAM
+power. That limit covers the block from the feed points down, and the chip's
 own drop to the feed points comes out of the chip's share of the supply budget.
 
 Reserved met4 tracks
@@ -312,8 +313,9 @@ The chip's sample buses cross the block on met4. Every fourth met4 track outside
 obstruction inside the block and is kept free of signal, clock, power and fill metal. On the sky130hd met4 grid
 (pitch 0.92 um, first track at x = 0.46 um) these are the tracks at x = 3.22 + 3.68*k um from the block origin.
 
-On run 34 there are 709 such tracks, with 488,496 um of track outside the macros in 2,325 stretches. The 152
-tracks that miss every macro run the full die height:
+On run 38 there are 682 such tracks, with 402,691 um of track outside the macros in 2,300 stretches. The 96
+tracks that miss every macro run the full die height. The middle macro row is set back by the west passage, so
+no gap between macro columns is open from the south edge to the north edge:
 
 .. list-table::
    :header-rows: 1
@@ -324,15 +326,9 @@ tracks that miss every macro run the full die height:
    * - west margin
      - 1
      - 3.22 um
-   * - gap between the west and middle macro columns
-     - 7
-     - 691.38 to 713.46 um
-   * - gap between the middle and east macro columns
-     - 7
-     - 1397.94 to 1420.02 um
    * - east column
-     - 137
-     - 2108.18 to 2608.66 um
+     - 95
+     - 2163.38 to 2509.30 um
 
 The abstract leaves each stretch open from 0.45 um left to 0.45 um right of the track centre, which is one
 minimum-width wire (0.3 um) with the minimum spacing (0.3 um) on either side. The chip may route there:
@@ -344,8 +340,8 @@ via4 is wider than the opening, so buses change layer outside the block. Over th
 obstructs met1 to met4 completely.
 
 The abstract shows the tracks open whatever the routed database holds, so the yield-rule report
-(``make yield-report``) must show no metal on them before a hand-off. Run 34 has 129 signal shapes on reserved
-tracks, all at SRAM pins (49.9 um in all, dirty route).
+(``make yield-report``) must show no metal on them before a hand-off. Run 38 has 108 signal shapes on reserved
+tracks (29.9 um in all, dirty route); those listed are at SRAM pins.
 
 Scan
 ====
@@ -365,7 +361,7 @@ model and derates them by 10%, so every figure on a path through a macro is an e
 that model:
 
 - the internal timing around the macros, and with it the block's own setup and hold results,
-- the block's power (101.45 mW on the bench's workload in run 34, with nine SRAMs at 5 mW each) and the IR drop
+- the block's power (103.59 mW on the bench's workload in run 38, with nine SRAMs at 5 mW each) and the IR drop
   computed from it,
 - the clock insertion delay in the timing models, because the SRAM clock pins load the register tree with their
   typical capacitance at both corners.
@@ -431,5 +427,5 @@ comparison and is a report, not a check. Each target reads ``HANDOFF_ODB``, whic
 unless given.
 
 The stock abstract of the flow (``write_abstract_lef -bloat_occupied_layers``) covers met1 to met4 with one
-obstruction over the whole die. On run 34 it closed all 709 reserved tracks and covered every pin, and
+obstruction over the whole die. On run 34 it closed all 709 reserved tracks of that floorplan and covered every pin, and
 ``flow/abstract.tcl`` replaces it for that reason.
