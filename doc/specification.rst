@@ -1030,13 +1030,13 @@ macros form a 3 x 3 grid, unrotated, with the port-0 edges facing the channels t
      - coarse lane, queue logic
      - 69,839 um2, 48%
      - 66%
-   * - channel A, west end (fence ``ring``)
-     - 639 x 201.3 um, between the pin strips
+   * - east column, above the register file (fence ``ring``)
+     - 343.9 x 323.7 um (trial 54)
      - sample ring's counts, access stage, grants
-     - 72,074 um2, 56%
-     - 70%
-   * - channel A, the rest, and the pin strips
-     - 2,162 x 233.9 um less the ring's block
+     - 61,340 um2, 55% (trial 54)
+     -
+   * - channel A and the pin strips
+     - 2,162 x 233.9 um
      - fine correlator, SRAM wrappers, read chain (free)
      - see below
      - 81% with the column's south part
@@ -1157,8 +1157,7 @@ overflowed by 67,027; with the trees built from the placement it overflowed by 1
      - channel B from the intake to the queue's east edge
      - ``u_coarse``, ``u_queue``
    * - ring
-     - west end of channel A, east of the intake's strip and between the pin strips, as long as its area
-       needs at 60%
+     - south of the east column above the register fence, as tall as its area needs at 60%
      - ``u_ring`` (counts, access stage, grants, held test)
    * - flag
      - the pocket, channel B's east end and the column, from the middle row's top to the north edge
@@ -1170,24 +1169,27 @@ overflowed by 67,027; with the trees built from the placement it overflowed by 1
      - south end of the column, by the register-port pins
      - ``u_regs``, ``u_bridge``, the reset synchronizers
 
-The fine correlator and the SRAM wrappers are left free. The fences leave them channel A east of the ring, the
-strips along the ring macros' port-0 edges and the south of the column, so the array stays on the south side
-of the middle row in one piece. The ring's block sits at the west end of channel A, by the intake and the west
-passage. At the east end (runs 35 to 37) it lay between the fine correlator's part in channel A and its part in
+The fine correlator and the SRAM wrappers are left free. The fences leave them all of channel A, the strips
+along the ring macros' port-0 edges and the column between the ring's block and the joint estimator, so the
+array stays on the south side of the middle row in one piece. The ring's block sits in the south of the east
+column, where channel A's east mouth, the column up to the flag search and channel B's east end meet. At the
+east end of channel A (runs 35 to 37) it lay between the fine correlator's part in channel A and its part in
 the column, about 480 of the array's nets ran through it, and channel A overflowed there (5,066 in run 37's
-global route, 1,433 of it along channel A's east end); at the west end channel A's overflow fell to about 160
-and the total to 2,275 (trial 49). The read
-select chain and the wrappers' registers sit at their macros' pins.
+global route, 1,433 of it along channel A's east end). At the west end of channel A (run 38) channel A routed,
+but the ring's readers in the north were across the die: the overflow was 2,275, most of it on nets across
+the middle row, and the flag search's read beat missed setup by 4.88 ns. In the column the overflow was 965,
+with setup met after the tree (trial 54). The read select chain and the wrappers' registers sit at their
+macros' pins.
 
 The nets between channel A and the rows north of the middle row can cross it only through the west passage,
 the two gaps between the middle SRAMs and the east column, because the SRAMs block met1 to met3 and leave no
 met4 track free. About 220 nets cross after placement (the ring and its readers, the array and the queue and
 flag search, and the wire buffers that repair places over the SRAMs). The global router does not detour a net
-that far: it routes it over the SRAM and reports 40 to 60 cells of overflow for it, which is most of what is
+that far: it routes it over the SRAM and reports 40 to 60 cells of overflow for it, which was most of what was
 left of the overflow with the ring's block at the west end. A step that buffers each crossing net in the
 crossing that adds the least wire (``flow/gap_buffers.tcl``, ``GAP_BUFFERS = 1``) takes them off the SRAMs, but
 the detours then cost the flag search's read beat 1.9 ns at the slow corner after the tree (trial 52), so it
-is off. The plan still has to give the ring's readers in the north a shorter way to the ring.
+is off.
 
 ``clk_core`` enters in the middle of the south edge, in the gap between ``ring1`` and ``ring2``, so that its trunks
 up the gap and along channels A and B are short. The register port, resets and test pins sit on the south edge

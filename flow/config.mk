@@ -65,11 +65,12 @@ export SCAN_CHAINS_CORE = 8
 # target is set below that, so that each fenced unit spreads over its whole fence. At 0.62 the ring's
 # cells filled only the east three quarters of theirs (run 22c).
 export PLAN_DENSITY = 0.60
-# The ring's block sits at the west end of channel A, beside the intake and the west passage. At
-# the east end it lay between the fine correlator's two parts, whose nets then ran through it, and
-# channel A overflowed there (5,066 in run 37). At the west end channel A overflowed by about 160
-# (trial 49) and the block is sized at the plan's density, which gave the better setup slack after
-# the tree (-0.74 ns against -0.97 ns at 42%).
+# The ring's block sits in the south of the east column, above the register file, and the fine
+# correlator has all of channel A. At the east end of channel A the block lay between the fine
+# correlator's two parts, whose nets then ran through it (5,066 in run 37); at the west end its
+# readers in the north were across the die, about 80 nets crossed the middle row over the SRAMs and
+# setup missed by 4.88 ns (run 38). In the column the global route overflowed by 965 with setup met
+# after the tree (trial 54).
 export PLAN_RING_DENSITY = 0.60
 export PLACE_DENSITY = 0.50
 # Timing-driven placement runs repair_design inside the placer, which spends an hour on the

@@ -248,8 +248,9 @@ proc plan_make { block } {
   set strip [expr { int(ceil($strip / $row_height)) * $row_height }]
   set strip [expr { max($strip, 14 * $dbu / $row_height * $row_height + $row_height) }]
 
-  # The ring's access stage, counts and grants at the west end of channel A, by the intake and the
-  # west passage to channel B
+  # The ring's access stage, counts and grants take the south of the east column above the register
+  # file, where channel A's east mouth meets the column that leads up to the flag search and channel B.
+  # The fence has the area that a stretch of channel A of this length would have.
   set area_ring [plan_area $block {u_ring/*} $padded]
   set area_ring [expr { $area_ring - $area_pins }]
   set intake_strip [expr { 40 * $dbu / $site_width * $site_width }]
@@ -268,10 +269,10 @@ proc plan_make { block } {
   set area_joint [plan_area $block {u_joint/*} $padded]
   lassign [plan_north $block $area_joint $column_west $height_a] flag_low split
 
-  # The fine correlator takes the rest of channel A and of the column
+  # The fine correlator takes channel A and the column between the ring's block and the joint estimator
   set area_fine [plan_area $block {u_fine/*} $padded]
-  set room_fine [expr { double($column_west - $x0 - $intake_strip - $ring_length) * $height_a \
-    + double($x1 - $column_west) * ($split - $y0 - $regs_height) }]
+  set room_fine [expr { double($column_west - $x0 - $intake_strip) * $height_a \
+    + double($x1 - $column_west) * ($split - $y0 - $regs_height) - double($ring_length) * ($height_a - 2 * $strip) }]
   set room_fine [expr { $room_fine / $dbu / $dbu }]
   set room_flag [expr { double($x1 - $queue_east) * ($y1 - $flag_low) / $dbu / $dbu }]
 
@@ -292,9 +293,9 @@ proc plan_make { block } {
   set um [expr { double($dbu) }]
   utl::info FLW 922 [format "Channel A %.2f um, channel B %.2f um (%d nets along it), passage %.2f um (%d nets), east column %.2f um wide." \
     [expr { $height_a / $um }] [expr { $height_b / $um }] $along_b [expr { $passage / $um }] $passage_nets [expr { $east_width / $um }]]
-  utl::info FLW 923 [format "Channel B %.0f um2 padded at %.0f%%. Ring %.0f um2 in %.2f um of channel A, pin strips %.2f um." \
+  utl::info FLW 923 [format "Channel B %.0f um2 padded at %.0f%%. Ring %.0f um2 in %.2f um of the east column, pin strips %.2f um." \
     $area_b [expr { 100.0 * $area_b / (($column_west - $x0) / $um * $height_b / $um) }] $area_ring \
-    [expr { $ring_length / $um }] [expr { $strip / $um }]]
+    [expr { double($ring_length) * ($height_a - 2 * $strip) / $east_width / $um }] [expr { $strip / $um }]]
   utl::info FLW 927 [format "Flag search and output %.0f um2 padded (%.0f%%), joint estimator %.0f um2 from y %.2f um, fine correlator %.0f um2 in %.0f um2 (%.0f%%), registers %.2f um." \
     $area_flag [expr { 100.0 * $area_flag / $room_flag }] $area_joint [expr { $split / $um }] \
     $area_fine $room_fine [expr { 100.0 * $area_fine / $room_fine }] [expr { $regs_height / $um }]]
@@ -363,6 +364,9 @@ proc plan_regions { block } {
   set south_east [expr { [dict get $place ring2] + $macro_width }]
   set column_west [expr { max($south_east, [dict get $place ring5] + $macro_width) }]
   set queue_east [expr { [dict get $place queue] + [$narrow getWidth] }]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set ring_height [expr { double($ring_length) * ($height_a - 2 * $strip) / ($x1 - $column_west) }]
+  set ring_height [expr { int(ceil($ring_height / $row_height)) * $row_height }]
 
   # The placer holds a fence to the bounding box of its boxes, and inside it sees no macro, so
   # every fence is one rectangle clear of the SRAMs. The fine correlator and the SRAM wrappers
@@ -374,14 +378,14 @@ proc plan_regions { block } {
     east [list $column_west $y0 $x1 $y1] \
     pocket [list $queue_east [expr { $y1 - $queue_height }] $column_west $y1] \
     intake [list $x0 [expr { $a_low + $strip }] [expr { $x0 + $intake_strip }] $b_high] \
-    ring [list [expr { $x0 + $intake_strip }] [expr { $a_low + $strip }] [expr { $x0 + $intake_strip + $ring_length }] [expr { $a_high - $strip }]] \
+    ring [list $column_west [expr { $y0 + $regs_height }] $x1 [expr { $y0 + $regs_height + $ring_height }]] \
     coarse [list [expr { $x0 + $intake_strip }] $b_low $queue_east $b_high] \
     regs [list $south_east $y0 $x1 [expr { $y0 + $regs_height }]] \
     joint [list $column_west $split $x1 $flag_low] \
     flag [list $queue_east $flag_low $x1 $y1] \
     fine [list \
-      [list [expr { $x0 + $intake_strip + $ring_length }] $a_low $column_west $a_high] \
-      [list $column_west [expr { $y0 + $regs_height }] $x1 $split] \
+      [list [expr { $x0 + $intake_strip }] $a_low $column_west $a_high] \
+      [list $column_west [expr { $y0 + $regs_height + $ring_height }] $x1 $split] \
       [list $south_east [expr { $y0 + $regs_height }] $column_west $a_low]] \
     gap_west [list [expr { [dict get $place ring0] + $macro_width }] $y0 [dict get $place ring1] $a_low] \
     gap_east [list [expr { [dict get $place ring1] + $macro_width }] $y0 [dict get $place ring2] $a_low] \
