@@ -12,10 +12,12 @@ the candidate queue.
 The design is **not signed off**. Run 38 (`make signoff` from a clean checkout of commit `631ba3a`, figures
 below from it unless a row names another run) took the frozen RTL (`2ef7cf9`) to a GDS, the views and a whole
 sign-off run with `--record`: SIGNOFF OPEN, with 20 checks passed and rtl, routing, antenna, DRC, LVS, slack,
-clocks and electrical open. The ring's block now sits at the west end of channel A, which took the global
-route's overflow from 5,066 to 2,275 and the detailed router's violations from 53,991 to 2,156. What overflows
-now is about 80 nets that cross the middle SRAM row over the SRAMs, and the flag search's read beat, which
-reaches the ring's grant across the die, misses setup by 4.88 ns (`runs/38_ring_west_and_crossings.rst`).
+clocks and electrical open. Run 38 had the ring's block at the west end of channel A, which took the global
+route's overflow from 5,066 to 2,275 and the detailed router's violations from 53,991 to 2,156. What overflowed
+there is about 80 nets that cross the middle SRAM row over the SRAMs, and the flag search's read beat, which
+reaches the ring's grant across the die, missed setup by 4.88 ns (`runs/38_ring_west_and_crossings.rst`).
+The flow at `b3a58da` and later places the block in the east column instead (trial 54: overflow 965, setup met
+after the tree), which no whole run has yet taken to sign-off.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -58,12 +60,13 @@ limit, so it no longer misses where the fixed register was already over (run 37)
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Routability. The global route overflows by 2,275 (run 38). Channel A routes now that the ring's block is at
-  its west end; what is left is about 80 nets that cross the middle SRAM row over `ring4` and `ring5`, where
-  the SRAMs leave no track, and some 250 cells along channel B. A step that buffers every crossing net in the
-  passage, a gap or the east column (`GAP_BUFFERS = 1`) took them off the SRAMs but cost the flag search's read
-  beat 1.9 ns, so it is off (trials 50 to 53). The ring's readers in the north need a shorter way to the ring
-  in the plan itself.
+- Routability. The global route of run 38 overflows by 2,275. Channel A routes with the ring's block at its
+  west end, but about 80 nets then cross the middle SRAM row over `ring4` and `ring5`, where the SRAMs leave no
+  track. A step that buffers every crossing net in the passage, a gap or the east column (`GAP_BUFFERS = 1`)
+  took them off the SRAMs but cost the flag search's read beat 1.9 ns, so it is off (trials 50 to 53). Since
+  commit `b3a58da` the flow puts the ring's block in the south of the east column instead, with the fine
+  correlator in all of channel A: at global route the overflow fell to 965 and setup was met after the tree
+  (trial 54, `runs/39_ring_in_column.rst`). That floorplan has not been through `make signoff` yet.
 - Routing, DRC, LVS, antenna. 2,156 violations remained after six passes of the detailed router, 839 of them
   over `ring4` and `ring5`; 1,288 DRC faults, 79 shorts and 728 antenna nets follow from that route. Repair
   after global routing and antenna repair are skipped while the route overflows.
