@@ -14,7 +14,7 @@ below from it unless a row names another run) took the frozen RTL (`2ef7cf9`) to
 sign-off run with `--record`: SIGNOFF OPEN, with 20 checks passed and rtl, routing, antenna, DRC, LVS, slack,
 clocks and electrical open. Run 38 had the ring's block at the west end of channel A, which took the global
 route's overflow from 5,066 to 2,275 and the detailed router's violations from 53,991 to 2,156. What overflowed
-there is about 80 nets that cross the middle SRAM row over the SRAMs, and the flag search's read beat, which
+there was about 80 nets that cross the middle SRAM row over the SRAMs, and the flag search's read beat, which
 reaches the ring's grant across the die, missed setup by 4.88 ns (`runs/38_ring_west_and_crossings.rst`).
 The flow at `b3a58da` and later places the block in the east column instead (trial 54: overflow 965, setup met
 after the tree), which no whole run has yet taken to sign-off.
