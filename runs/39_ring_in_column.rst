@@ -29,7 +29,7 @@ What overflows now is spread thinly: over ``ring0``, ``ring1`` and ``ring2`` (17
 column and the pocket). Detailed routing of the trial (6 passes on 8 threads, ``DETAILED_ROUTE_END_ITERATION=5``, no repair after global
 routing, as in run 38) went 77,473, 47,595, 44,189, 13,017, 4,606, 2,886. The violations over ``ring4`` and
 ``ring5`` fell from 839 (run 38) to 59, but 2,029 now lie in the east column, nearly all met1 shorts and
-spacing: 966 between y 600 and 1,000 um, where the joint estimator sits, and 916 between y 1,300 and 1,569 um,
+spacing: 969 between y 600 and 1,000 um, where the joint estimator sits, and 916 between y 1,300 and 1,569 um,
 in the flag search. The ring's nets to the flag search and channel B now run up the column through the joint
 estimator's fence. The column's share of those nets, or their room, is the next thing to look at; a trial with
 the ring's block between the joint estimator and the flag search would be one way to shorten them.

@@ -66,7 +66,9 @@ Open, each listed in `signoff/pending` with its figure:
   took them off the SRAMs but cost the flag search's read beat 1.9 ns, so it is off (trials 50 to 53). Since
   commit `b3a58da` the flow puts the ring's block in the south of the east column instead, with the fine
   correlator in all of channel A: at global route the overflow fell to 965 and setup was met after the tree
-  (trial 54, `runs/39_ring_in_column.rst`). That floorplan has not been through `make signoff` yet.
+  (trial 54, `runs/39_ring_in_column.rst`). Its detailed route left 2,886 violations after six passes, only 59
+  of them over `ring4` and `ring5` but 2,029 in the east column, where the ring's nets to the north now run
+  through the joint estimator's fence. That floorplan has not been through `make signoff` yet.
 - Routing, DRC, LVS, antenna. 2,156 violations remained after six passes of the detailed router, 839 of them
   over `ring4` and `ring5`; 1,288 DRC faults, 79 shorts and 728 antenna nets follow from that route. Repair
   after global routing and antenna repair are skipped while the route overflows.
