@@ -1163,7 +1163,7 @@ overflowed by 67,027; with the trees built from the placement it overflowed by 1
      - the pocket, channel B's east end and the column, from the middle row's top to the north edge
      - ``u_flag``, ``u_desc``
    * - joint
-     - the column below the flag fence, as far down as its area needs
+     - the column below the flag fence, down to where it and the fine correlator have one density
      - ``u_joint``
    * - regs
      - south end of the column, by the register-port pins
@@ -1180,6 +1180,13 @@ but the ring's readers in the north were across the die: the overflow was 2,275,
 the middle row, and the flag search's read beat missed setup by 4.88 ns. In the column the overflow was 965,
 with setup met after the tree (trial 54). The read select chain and the wrappers' registers sit at their
 macros' pins.
+
+The joint estimator and the fine correlator share the column between the ring's block and the flag fence, the
+joint estimator above. Both are arithmetic of the same kind, so the split between them gives both one density
+(56% padded at the frozen size, at most the plan's 60%). Sized on its own at 60%, the joint estimator's fence
+held 57% of its area in cells against the fine correlator's 50%, and 969 of trial 54's 2,886 detailed-route
+violations lay in it, on the joint estimator's own nets (three quarters of the wire there). With the shared
+density its fence holds 52%, and the global route's overflow fell from 965 to 694 (trial 56).
 
 The nets between channel A and the rows north of the middle row can cross it only through the west passage,
 the two gaps between the middle SRAMs and the east column, because the SRAMs block met1 to met3 and leave no

@@ -114,7 +114,17 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
 # Global routing keeps its result with the overflow, so that each trial's congestion report and map
 # can be read. Detailed routing is started only once the overflow is zero.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Repair after global routing, with the global route's parasitics. Its reroutes take seconds at the
+# overflow that the floorplan now leaves (trial 56: repair_design 111 s, reroute 15 s, repair_timing 54 s,
+# setup at the slow corner +0.045 ns after it). On trial 54's route the detours had left -4.51 ns with the
+# same parasitics, most of it slow edges on long wires (trial 55).
+export SKIP_INCREMENTAL_REPAIR ?= 0
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_pre.tcl
+# The last timing and electrical violations are repaired on the routed database (ECO = 0 skips it),
+# and the router's second call then runs at most ECO_ROUTE_END_ITERATION + 1 passes
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_post.tcl
+export ECO ?= 1
+export ECO_ROUTE_END_ITERATION ?= 9
 export SKIP_REPORT_METRICS = 1
 # The stock antenna repair is replaced by the one in the post-route hook, which keeps a margin.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =

@@ -149,19 +149,45 @@ proc plan_macro_x { block master low } {
 
 # The flag search, its last-burst table and the output hold the pocket, channel B's east end
 # and the column beside them, from the north edge down to the middle row's top. The joint
-# estimator takes the column below, as far down as its area needs.
-proc plan_north { block area_joint column_west height_a } {
+# estimator takes the column below, and the fine correlator the column between the joint
+# estimator and the ring's block as well as channel A. The two are arithmetic of the same kind,
+# so the split between them gives both one density (at most the plan's): with the joint
+# estimator sized alone at 60%, its fence ran at 57% against the fine correlator's 50%, and 969
+# of trial 54's 2,886 detailed-route violations lay in it, nearly all on its own nets.
+# low is the ring block's top, and room_fine the fine correlator's room outside the column.
+proc plan_north { block area_joint area_fine column_west height_a low room_fine } {
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set macro [plan_macros $block]
   set macro_height [[[dict get $macro ring0] getMaster] getHeight]
-  set density $::env(PLAN_DENSITY)
   set flag_low [expr { [$core yMin] + 2 * $macro_height + $height_a }]
+  set width [expr { [$core xMax] - $column_west }]
 
-  set joint_height [expr { $area_joint / $density * $dbu * $dbu / ([$core xMax] - $column_west) }]
+  set shared [expr { double($room_fine) + double($width) * ($flag_low - $low) }]
+  set density [expr { min($::env(PLAN_DENSITY), ($area_joint + $area_fine) * $dbu * $dbu / $shared) }]
+  set joint_height [expr { $area_joint / $density * $dbu * $dbu / $width }]
   set split [expr { $flag_low - int(ceil($joint_height / $row_height)) * $row_height }]
-  return [list $flag_low [expr { max($split, [$core yMin] + $macro_height / 2) }]]
+  return [list $flag_low [expr { max($split, $low) }] $density]
+}
+
+# Height of the ring's block in the east column and the fine correlator's room outside the column
+proc plan_ring_height { block ring_length height_a strip column_west } {
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set height [expr { double($ring_length) * ($height_a - 2 * $strip) / ([$core xMax] - $column_west) }]
+  return [expr { int(ceil($height / $row_height)) * $row_height }]
+}
+
+proc plan_room_fine { block height_a strip intake_strip regs_height } {
+  set core [$block getCoreArea]
+  set macro [plan_macros $block]
+  set macro_width [[[dict get $macro ring0] getMaster] getWidth]
+  set macro_height [[[dict get $macro ring0] getMaster] getHeight]
+  set south_east [expr { [plan_property $block plan_x_ring2] + $macro_width }]
+  set column_west [expr { max($south_east, [plan_property $block plan_x_ring5] + $macro_width) }]
+  return [expr { double($column_west - [$core xMin] - $intake_strip) * ($height_a - 2 * $strip) \
+    + double($column_west - $south_east) * ($macro_height - $regs_height) }]
 }
 
 # Region sizes from the synthesized, padded area of the units each region holds
@@ -267,13 +293,17 @@ proc plan_make { block } {
   # joint estimator in the column below them
   set area_flag [plan_area $block {u_flag/* u_desc/*} $padded]
   set area_joint [plan_area $block {u_joint/*} $padded]
-  lassign [plan_north $block $area_joint $column_west $height_a] flag_low split
+  set area_fine [plan_area $block {u_fine/*} $padded]
+  foreach name [dict keys $place] {
+    plan_property $block plan_x_$name [dict get $place $name]
+  }
+  set ring_height [plan_ring_height $block $ring_length $height_a $strip $column_west]
+  set room_outside [plan_room_fine $block $height_a $strip $intake_strip $regs_height]
+  lassign [plan_north $block $area_joint $area_fine $column_west $height_a \
+    [expr { $y0 + $regs_height + $ring_height }] $room_outside] flag_low split shared_density
 
   # The fine correlator takes channel A and the column between the ring's block and the joint estimator
-  set area_fine [plan_area $block {u_fine/*} $padded]
-  set room_fine [expr { double($column_west - $x0 - $intake_strip) * $height_a \
-    + double($x1 - $column_west) * ($split - $y0 - $regs_height) - double($ring_length) * ($height_a - 2 * $strip) }]
-  set room_fine [expr { $room_fine / $dbu / $dbu }]
+  set room_fine [expr { ($room_outside + double($x1 - $column_west) * ($split - $y0 - $regs_height - $ring_height)) / $dbu / $dbu }]
   set room_flag [expr { double($x1 - $queue_east) * ($y1 - $flag_low) / $dbu / $dbu }]
 
   plan_property $block plan_gap $gap
@@ -326,7 +356,14 @@ proc plan_resize { block areas } {
   set regs_height [expr { max(int(ceil($regs_height / $row_height)) * $row_height, 6 * $row_height) }]
   plan_property $block plan_regs_height $regs_height
 
-  lassign [plan_north $block [dict get $areas joint] $column_west $height_a] flag_low split
+  set padded [plan_masters_padded]
+  set intake_strip [plan_property $block plan_intake_strip]
+  set ring_height [plan_ring_height $block [plan_property $block plan_ring_length] $height_a $strip $column_west]
+  set room_outside [plan_room_fine $block $height_a $strip $intake_strip $regs_height]
+  lassign [plan_north $block [dict get $areas joint] [plan_area $block {u_fine/*} $padded] $column_west $height_a \
+    [expr { [$core yMin] + $regs_height + $ring_height }] $room_outside] flag_low split shared_density
+  utl::info FLW 928 [format "Joint estimator and fine correlator at %.0f%% padded, the joint estimator from y %.2f um." \
+    [expr { 100.0 * $shared_density }] [expr { double($split) / $dbu }]]
   plan_property $block plan_flag_low $flag_low
   plan_property $block plan_split $split
 }

@@ -111,9 +111,12 @@ simulations of the placed netlist with their planted faults, and `signoff run --
 one corner, `make cell-count`, `make picture` and `make congestion-picture` give the cell count by unit, the
 placement picture and the overflow map. `make signoff` rebuilds everything to GDS and the views, runs the
 project's checks and then the whole sign-off; it stops at global routing while the route overflows. Given
-`ROUTE_OVERFLOW_ACCEPTED=1 SKIP_INCREMENTAL_REPAIR=1 SKIP_ANTENNA_REPAIR_POST_DRT=1 DETAILED_ROUTE_END_ITERATION=5`,
-it takes the overflowing route on through six passes of the detailed router to the GDS, the views and the
-sign-off run, so that their failures are known (run 38); that database is dirty and not a sign-off candidate.
+`ROUTE_OVERFLOW_ACCEPTED=1 SKIP_ANTENNA_REPAIR_POST_DRT=1 DETAILED_ROUTE_END_ITERATION=N`, it takes the
+overflowing route on through N + 1 passes of the detailed router to the GDS, the views and the sign-off run,
+so that their failures are known; that database is dirty and not a sign-off candidate. Repair after global
+routing runs with the global route's parasitics, and the ECO stage (`flow/detail_route_post.tcl`, in the
+router's own session) repairs slew, capacitance, setup and hold on the routed database and routes the changed
+nets again; `ECO=0` leaves it out. Antenna repair is skipped while the route overflows.
 `make views` builds the hand-off views from the final database: the GDS, the netlist, the slow and fast
 Liberty models (each in a session of its own), the abstract LEF from `flow/abstract.tcl`, which leaves the
 reserved met4 tracks open, and the pin order file (`scripts/handoff_pins.py`), and checks the last two
