@@ -135,7 +135,20 @@ signoff: views
 	  for check in $(PROJECT_CHECKS); do $(MAKE) $$check || { echo "PROJECT CHECK FAILED: $$check"; status=1; }; done; \
 	  signoff run signoff/ais_detector.toml $(SIGNOFF_ARGS) || status=1; \
 	  cp build/signoff/ais_detector/parasitics/*.spef $(VIEWS)/ || status=1; \
+	  $(MAKE) timing-models || status=1; \
 	  exit $$status
+
+# TIMING MODELS FROM THE SIGN-OFF EXTRACTION
+# make views writes first models from the flow's own extraction. Once the sign-off run has
+# extracted each corner, they are written again from that extraction and the functional mode's
+# constraints (flow/timing_model.tcl), one corner a session.
+.PHONY: timing-models
+timing-models: platform
+	for pair in slow:ss_100C_1v60 fast:ff_n40C_1v95; do \
+	  corner=$${pair%%:*}; spef=$(VIEWS)/$${pair##*:}.spef; \
+	  MODEL_ODB=$(FINAL_ODB) MODEL_SPEF=$$spef MODEL_LIB=$(VIEWS)/ais_detector_$$corner.lib \
+	    $(ORFS) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/timing_model.tcl RUN_LOG_NAME_STEM=timing_model_$$corner || exit 1; \
+	done
 
 # NET NAMES
 # Databases made before commit 033b68f name each port-clock buffer and its output net alike, which
