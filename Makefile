@@ -40,8 +40,35 @@ ci-place: platform
 cts: platform
 	$(ORFS) cts
 
+# The ECO is a stage of its own between the detailed route and the fill cells: the router's
+# database is kept as 5_2_route_dr.odb, and the ECO (flow/eco.tcl) writes 5_2_route.odb, which
+# the fill cells read. It is redone when the route or its own scripts change; ECO=0 passes the
+# router's database on unchanged.
+ROUTE_DR = $(RESULTS)/5_2_route_dr.odb
+ECO_STAMP = $(RESULTS)/5_2_route_eco.$(if $(filter 0,$(ECO)),skipped,done)
+
 route: cts
+	$(ORFS_ROUTE) $(RESULTS)/5_1_grt.odb
+	$(MAKE) $(ECO_STAMP)
 	$(ORFS_ROUTE) route
+
+$(RESULTS)/5_1_grt.odb:
+	$(ORFS_ROUTE) $@
+
+$(ROUTE_DR): $(RESULTS)/5_1_grt.odb
+	$(ORFS_ROUTE) do-5_2_route
+	cp $(RESULTS)/5_2_route.odb $@
+
+$(RESULTS)/5_2_route_eco.done: $(ROUTE_DR) flow/eco.tcl flow/padding.tcl flow/detail_place_pre.tcl flow/config.mk
+	rm -f $(RESULTS)/5_2_route_eco.skipped
+	ECO_IN=5_2_route_dr.odb ECO_OUT=5_2_route.odb \
+	  $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+	touch $@
+
+$(RESULTS)/5_2_route_eco.skipped: $(ROUTE_DR)
+	rm -f $(RESULTS)/5_2_route_eco.done
+	cp $(ROUTE_DR) $(RESULTS)/5_2_route.odb
+	touch $@
 
 final: route
 	$(ORFS_ROUTE) finish

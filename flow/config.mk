@@ -120,9 +120,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # same parasitics, most of it slow edges on long wires (trial 55).
 export SKIP_INCREMENTAL_REPAIR ?= 0
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_pre.tcl
-# The last timing and electrical violations are repaired on the routed database (ECO = 0 skips it),
-# and the router's second call then runs at most ECO_ROUTE_END_ITERATION + 1 passes
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_post.tcl
+# The last timing and electrical violations are repaired on the routed database by a stage of its
+# own (flow/eco.tcl, make route; ECO = 0 skips it), whose route runs at most
+# ECO_ROUTE_END_ITERATION + 1 passes
 export ECO ?= 1
 export ECO_ROUTE_END_ITERATION ?= 9
 export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,161 @@
+# ECO ON THE ROUTED DATABASE
+# A stage of its own between the detailed route and the fill cells (make route): it reads the
+# detailed router's database (ECO_IN), repairs slew, capacitance, setup and hold on the routed
+# wires' own extraction, and routes again only the nets that the repair changed (ECO_OUT).
+#   1. Extraction of the routed wires (OpenRCX, the platform's rules); the nets that the repair
+#      changes are estimated from the incremental global route.
+#   2. repair_design, then repair_timing for setup and for hold, at both corners.
+#   3. Cells that the repair neither added nor resized are LOCKED while the legalizer places the
+#      new and resized ones, and PLACED again after it, so that no routed cell moves.
+#   4. Each net whose pins changed, whose cells were resized or moved, or that is new loses its
+#      wires; the incremental global route gives it guides, and the detailed router, which keeps
+#      every other net's wires in its first passes, routes it and then repairs the last
+#      violations for ECO_ROUTE_END_ITERATION passes at most.
+# On trial 54's routed database, the repair took setup from -4.51 to -0.15 ns and hold from
+# -0.061 to +0.075 ns at the global route's parasitics (trial 55), and most setup misses came
+# from slow edges on detoured wires, which is why repair_design runs first.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_IN) 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/padding.tcl
+source $::env(FLOW_DIR)/detail_place_pre.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+proc eco_report { stage } {
+  puts "$stage:"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  puts "max slew violations [sta::max_slew_violation_count]"
+  puts "max capacitance violations [sta::max_capacitance_violation_count]"
+}
+
+# 1. Extraction of the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route_eco_before.spef
+read_spef $::env(RESULTS_DIR)/5_2_route_eco_before.spef
+eco_report "Before the ECO (routed wires extracted)"
+
+# The state before the repair: each cell's master and place, and each net's pins
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+  set loc [$inst getLocation]
+  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [lindex $loc 0] [lindex $loc 1] [$inst getOrient]]
+}
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  dict set before_nets [$net getName] [net_pins $net]
+}
+
+# 2. Repair
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+eco_report "After the repair (changed nets at the resizer's estimate)"
+
+# 3. Legalization of the new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $before_cells $name] } {
+    continue
+  }
+  if { [lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName] } {
+    continue
+  }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+utl::info FLW 990 "ECO: [llength $locked] unchanged cells locked for legalization."
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# 4. The changed nets lose their wires
+set changed {}
+set new_cells 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set why ""
+  if { ![dict exists $before_cells $name] } {
+    set why new
+    incr new_cells
+  } else {
+    lassign [dict get $before_cells $name] master x y orient
+    set loc [$inst getLocation]
+    if { $master ne [[$inst getMaster] getName] } {
+      set why resized
+      incr resized
+    } elseif { $x != [lindex $loc 0] || $y != [lindex $loc 1] || $orient ne [$inst getOrient] } {
+      set why moved
+      incr moved
+    }
+  }
+  if { $why eq "" } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set name [$net getName]
+  if { ![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net] } {
+    dict set changed $name $net
+  }
+}
+set destroyed 0
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+utl::info FLW 991 "ECO: $new_cells new, $resized resized and $moved moved cells; [dict size $changed] nets changed, $destroyed of them lost their wires."
+if { $moved > 0 } {
+  utl::warn FLW 992 "ECO: $moved cells that the repair did not change were moved by the legalizer."
+}
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# 5. The changed nets are routed, and the last violations repaired
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
+log_cmd detailed_route {*}$route_args
+if { ![design_is_routed] } {
+  utl::error FLW 993 "ECO: the design has unrouted nets after the ECO's route."
+}
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)

@@ -114,9 +114,9 @@ project's checks and then the whole sign-off; it stops at global routing while t
 `ROUTE_OVERFLOW_ACCEPTED=1 SKIP_ANTENNA_REPAIR_POST_DRT=1 DETAILED_ROUTE_END_ITERATION=N`, it takes the
 overflowing route on through N + 1 passes of the detailed router to the GDS, the views and the sign-off run,
 so that their failures are known; that database is dirty and not a sign-off candidate. Repair after global
-routing runs with the global route's parasitics, and the ECO stage (`flow/detail_route_post.tcl`, in the
-router's own session) repairs slew, capacitance, setup and hold on the routed database and routes the changed
-nets again; `ECO=0` leaves it out. Antenna repair is skipped while the route overflows.
+routing runs with the global route's parasitics, and the ECO stage (`flow/eco.tcl`, a stage of its own after
+the detailed route) repairs slew, capacitance, setup and hold on the extracted routed database, keeps every
+unchanged cell in place and routes only the changed nets again; `ECO=0` leaves it out. Antenna repair is skipped while the route overflows.
 `make views` builds the hand-off views from the final database: the GDS, the netlist, the slow and fast
 Liberty models (each in a session of its own), the abstract LEF from `flow/abstract.tcl`, which leaves the
 reserved met4 tracks open, and the pin order file (`scripts/handoff_pins.py`), and checks the last two
