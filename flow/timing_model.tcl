@@ -18,10 +18,19 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(MODEL_ODB)
 cd $::env(PROJECT_DIR)
+# The chip drives every input itself, the clock pins too, so the constraints' driving cell is left
+# out: write_timing_model counts it into every arc, and the chip's own driver at the clock pin then
+# came on top of it (0.77 to 1.09 ns on the clk_core arcs at the slow corner, run 38).
+rename set_driving_cell set_driving_cell_sdc
+proc set_driving_cell { args } {
+  utl::info FLW 983 "Left out of the timing model: set_driving_cell $args"
+}
 read_sdc constraints/func.sdc
+rename set_driving_cell {}
+rename set_driving_cell_sdc set_driving_cell
 read_spef $::env(MODEL_SPEF)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 report_checks -path_delay max -format end -group_path_count 1
 write_timing_model -scene $model_corner $::env(MODEL_LIB)
-utl::info FLW 982 "Timing model $::env(MODEL_LIB) from $::env(MODEL_SPEF) and constraints/func.sdc (no derates)."
+utl::info FLW 982 "Timing model $::env(MODEL_LIB) from $::env(MODEL_SPEF) and constraints/func.sdc (no derates, no driving cell)."
