@@ -71,3 +71,5 @@ trial50_crossing_buffers,global route,-0.71,-8.5,0.10,2306,,632417
 trial51_crossing_buffers_queue_fence,global route,-0.57,-6.8,0.10,2257,,632417
 run38_release_631ba3a,final,-4.88,-539.7,-0.68,2275,2156,632417
 trial54_ring_in_east_column,detailed route,0.06,0.0,0.10,965,2886,632417
+trial55_eco_on_trial54_route,eco (global-route parasitics),-0.15,,0.08,965,2886,632417
+trial56_joint_fine_one_density,global route,0.05,,0.10,694,,632417
