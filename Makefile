@@ -41,7 +41,8 @@ cts: platform
 	$(ORFS) cts
 
 # The ECO is a stage of its own between the detailed route and the fill cells: the router's
-# database is kept as 5_2_route_dr.odb, and the ECO (flow/eco.tcl) writes 5_2_route.odb, which
+# database is kept as 5_2_route_dr.odb, its wires are extracted in a session of their own
+# (flow/eco_extract.tcl), and the ECO (flow/eco.tcl) writes 5_2_route.odb, which
 # the fill cells read. It is redone when the route or its own scripts change; ECO=0 passes the
 # router's database on unchanged.
 ROUTE_DR = $(RESULTS)/5_2_route_dr.odb
@@ -59,9 +60,13 @@ $(ROUTE_DR): $(RESULTS)/5_1_grt.odb
 	$(ORFS_ROUTE) do-5_2_route
 	cp $(RESULTS)/5_2_route.odb $@
 
-$(RESULTS)/5_2_route_eco.done: $(ROUTE_DR) flow/eco.tcl flow/padding.tcl flow/detail_place_pre.tcl flow/config.mk
+$(RESULTS)/5_2_route_dr.spef: $(ROUTE_DR) flow/eco_extract.tcl
+	ECO_IN=5_2_route_dr.odb ECO_SPEF=$@ \
+	  $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_route_eco_extract
+
+$(RESULTS)/5_2_route_eco.done: $(ROUTE_DR) $(RESULTS)/5_2_route_dr.spef flow/eco.tcl flow/padding.tcl flow/detail_place_pre.tcl flow/config.mk
 	rm -f $(RESULTS)/5_2_route_eco.skipped
-	ECO_IN=5_2_route_dr.odb ECO_OUT=5_2_route.odb \
+	ECO_IN=5_2_route_dr.odb ECO_SPEF=$(RESULTS)/5_2_route_dr.spef ECO_OUT=5_2_route.odb \
 	  $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
 	touch $@
 
