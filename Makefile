@@ -60,14 +60,15 @@ $(ROUTE_DR): $(RESULTS)/5_1_grt.odb
 	$(ORFS_ROUTE) do-5_2_route
 	cp $(RESULTS)/5_2_route.odb $@
 
-$(RESULTS)/5_2_route_dr.spef: $(ROUTE_DR) flow/eco_extract.tcl
-	ECO_IN=5_2_route_dr.odb ECO_SPEF=$@ \
-	  $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_route_eco_extract
+$(RESULTS)/5_2_route_dr_%.spef: $(ROUTE_DR) flow/eco_extract.tcl flow/config.mk
+	ECO_IN=5_2_route_dr.odb ECO_SPEF=$@ ECO_CORNER=$* \
+	  $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_route_eco_extract_$*
 
-$(RESULTS)/5_2_route_eco.done: $(ROUTE_DR) $(RESULTS)/5_2_route_dr.spef flow/eco.tcl flow/padding.tcl flow/detail_place_pre.tcl flow/config.mk
+$(RESULTS)/5_2_route_eco.done: $(ROUTE_DR) $(RESULTS)/5_2_route_dr_slow.spef $(RESULTS)/5_2_route_dr_fast.spef \
+  flow/eco.tcl flow/padding.tcl flow/detail_place_pre.tcl flow/config.mk
 	rm -f $(RESULTS)/5_2_route_eco.skipped
-	ECO_IN=5_2_route_dr.odb ECO_SPEF=$(RESULTS)/5_2_route_dr.spef ECO_OUT=5_2_route.odb \
-	  $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+	ECO_IN=5_2_route_dr.odb ECO_SPEF_SLOW=$(RESULTS)/5_2_route_dr_slow.spef ECO_SPEF_FAST=$(RESULTS)/5_2_route_dr_fast.spef \
+	  ECO_OUT=5_2_route.odb $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
 	touch $@
 
 $(RESULTS)/5_2_route_eco.skipped: $(ROUTE_DR)

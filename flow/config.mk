@@ -124,6 +124,11 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_pre.tcl
 # own (flow/eco.tcl, make route; ECO = 0 skips it), whose route runs at most
 # ECO_ROUTE_END_ITERATION + 1 passes
 export ECO ?= 1
+# The ECO's extraction of each corner, with the kit's rules and resistance per cut as the block is signed off
+RCX_RULES_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
+export ECO_RCX_RULES_SLOW = $(RCX_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+export ECO_RCX_RULES_FAST = $(RCX_RULES_DIR)/rules.openrcx.sky130A.min.calibre
+export ECO_CUT_RESISTANCE = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 export ECO_ROUTE_END_ITERATION ?= 9
 export SKIP_REPORT_METRICS = 1
 # The stock antenna repair is replaced by the one in the post-route hook, which keeps a margin.

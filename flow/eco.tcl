@@ -2,10 +2,10 @@
 # A stage of its own between the detailed route and the fill cells (make route): it reads the
 # detailed router's database (ECO_IN), repairs slew, capacitance, setup and hold on the routed
 # wires' own extraction, and routes again only the nets that the repair changed (ECO_OUT).
-#   1. The routed wires' extraction (ECO_SPEF, OpenRCX with the platform's rules, written by
-#      flow/eco_extract.tcl in a session of its own, since extraction rewrites the wires in a form
-#      that the detailed router refuses); the nets that the repair changes are estimated from the
-#      incremental global route.
+#   1. The routed wires' extraction at each corner (ECO_SPEF_SLOW with the kit's maximum rules,
+#      ECO_SPEF_FAST with its minimum ones, written by flow/eco_extract.tcl in sessions of their
+#      own, since extraction rewrites the wires in a form that the detailed router refuses); the
+#      nets that the repair changes are estimated from the incremental global route.
 #   2. repair_design, then repair_timing for setup and for hold, at both corners.
 #   3. Cells that the repair neither added nor resized are LOCKED while the legalizer places the
 #      new and resized ones, and PLACED again after it, so that no routed cell moves.
@@ -33,8 +33,9 @@ proc eco_report { stage } {
   puts "max capacitance violations [sta::max_capacitance_violation_count]"
 }
 
-# 1. The routed wires' extraction, made by flow/eco_extract.tcl in a session of its own
-read_spef $::env(ECO_SPEF)
+# 1. The routed wires' extraction of each corner, made by flow/eco_extract.tcl in sessions of their own
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
 eco_report "Before the ECO (routed wires extracted)"
 
 # The state before the repair: each cell's master and place, and each net's pins
