@@ -76,7 +76,10 @@ $(RESULTS)/5_2_route_eco.skipped: $(ROUTE_DR)
 	cp $(ROUTE_DR) $(RESULTS)/5_2_route.odb
 	touch $@
 
+# The GDS merge reads every LEF beside the final DEF, so an abstract of an earlier database left
+# there by make views stops it (a duplicate MACRO ais_detector): it is removed first.
 final: route
+	rm -f $(RESULTS)/ais_detector.lef $(RESULTS)/ais_detector_stock.lef
 	$(ORFS_ROUTE) finish
 
 # HAND-OFF VIEWS
