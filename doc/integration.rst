@@ -6,10 +6,12 @@ The AIS burst detector is hardened as one flat block in sky130hd. It sits betwee
 mux is across the die, and the demodulator, which is adjacent. The block uses met1 to met4 and leaves met5 to
 the chip. These notes give what the chip needs to place, power, route over and time the block.
 
-The figures below that come from a layout are from run 38, ``make signoff`` from a clean checkout of commit
-``631ba3a`` on the frozen RTL. That route is dirty (six passes of the detailed router over a global route that
-overflows by 2,275, leaving 2,156 violations), so its positions, timing and IR figures describe that database
-and not a sign-off result, and they will move when the views are built again.
+The figures below that come from a layout are from run 43 unless they name another run: ``make signoff``
+restarted at the ECO stage on the build of run 42, a clean checkout of commit ``735a05e`` with an empty build
+folder, with the flow of commit ``b51d0ea`` (whose earlier stages have the same inputs). That route is not clean
+(333 detailed-route violations over a global route that overflows by 694), so its timing and IR figures describe
+that database and not a sign-off result, and they will move when the views are built again. Positions and the
+outline are the same as in run 38.
 
 Outline and origin
 ==================
@@ -92,21 +94,21 @@ The block crosses between the clocks only in its register bridge, where every cr
 ``set_max_delay`` of 10 ns and the hold check is cut. The chip needs no constraint of its own between the two
 clocks inside the block. In scan shift mode both clocks run at 20 MHz and are timed apart.
 
-The timing models count from the clock pins, so they include the insertion delay of the block's tree. On run 38
-the models give these clock tree paths (rise and fall):
+The timing models count from the clock pins, so they include the insertion delay of the block's tree. On run 43
+sign-off reads the mean clock arrival at the port registers as follows (``clock_arrival`` figures of its report):
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - slow, min to max
-     - fast, min to max
+     - slow
+     - fast
    * - ``clk_core``
-     - 4.58 to 8.37 ns
-     - 1.91 to 3.29 ns
+     - 4.94 ns
+     - 1.78 ns
    * - ``clk_cfg``
-     - 0.70 to 0.74 ns
-     - 0.28 to 0.30 ns
+     - 0.73 ns
+     - 0.28 ns
 
 Port budgets
 ============
@@ -142,108 +144,107 @@ Timing models against the block
 -------------------------------
 
 ``make liberty-compare`` sets the port arcs of each corner's model beside OpenSTA on the routed database. It
-times the model itself under a top level, as the chip will, and the database with the corner's sign-off SPEF
-and the flow's derates, both with the same drivers, loads and clocks and without uncertainty. For one pin of
-each group, rising data, run 38 gives (ns):
+times the model itself under a top level, as the chip will ("in context"), and the database with the corner's
+sign-off SPEF, with and without the block's derates, both with the same drivers, loads and clocks and without
+uncertainty. The models are written from sign-off's SPEF of their corner and the functional mode's constraints,
+without the constraints' driving cell at the inputs (``make timing-models``). For one pin of each group, rising
+data, run 43 gives (ns; the whole table is in ``runs/excerpts/43_liberty_compare.txt``):
 
 .. list-table::
    :header-rows: 1
 
    * - pin
      - arc
-     - slow, model
-     - slow, block
-     - fast, model
-     - fast, block
+     - slow, model in context
+     - slow, block derated
+     - fast, model in context
+     - fast, block derated
    * - ``in_data[0]``
      - setup
-     - -4.702
-     - -3.529
-     - -2.027
-     - -1.367
+     - -2.141
+     - -2.082
+     - -0.947
+     - -0.876
    * - ``in_data[0]``
      - hold
-     - 5.023
-     - 4.619
-     - 2.125
-     - 1.740
+     - 2.488
+     - 3.055
+     - 1.052
+     - 1.209
    * - ``desc_ready``
      - setup
-     - -1.362
-     - 0.020
-     - -0.839
-     - -0.237
+     - 0.646
+     - 0.869
+     - -0.050
+     - 0.071
    * - ``desc_ready``
      - hold
-     - 4.267
-     - 3.980
-     - 1.854
-     - 1.531
+     - 2.474
+     - 3.115
+     - 0.994
+     - 1.175
    * - ``cfg_wdata[0]``
      - setup
-     - 0.394
-     - 0.469
-     - 0.057
-     - 0.074
+     - 0.782
+     - 0.916
+     - 0.181
+     - 0.218
    * - ``cfg_wdata[0]``
      - hold
-     - -0.344
-     - -0.288
-     - -0.044
-     - -0.012
+     - -0.730
+     - -0.700
+     - -0.167
+     - -0.143
    * - ``in_ready``
      - max delay
-     - 8.618
-     - 8.317
-     - 3.364
-     - 2.960
+     - 6.509
+     - 7.076
+     - 2.385
+     - 2.530
    * - ``in_ready``
      - min delay
-     - 8.618
-     - 7.525
-     - 3.364
-     - 2.678
+     - 6.509
+     - 6.402
+     - 2.385
+     - 2.289
    * - ``desc_data[0]``
      - max delay
-     - 8.248
-     - 7.868
-     - 3.210
-     - 2.816
+     - 6.180
+     - 6.675
+     - 2.276
+     - 2.390
    * - ``desc_data[0]``
      - min delay
-     - 8.248
-     - 7.118
-     - 3.210
-     - 2.548
+     - 6.180
+     - 6.040
+     - 2.276
+     - 2.162
    * - ``cfg_rdata[0]``
      - max delay
-     - 2.299
-     - 2.395
-     - 0.851
-     - 0.834
+     - 2.169
+     - 2.211
+     - 0.777
+     - 0.776
    * - ``cfg_rdata[0]``
      - min delay
-     - 2.299
-     - 2.167
-     - 0.851
-     - 0.754
+     - 2.169
+     - 2.001
+     - 0.777
+     - 0.702
 
-We read three causes from the full report:
+What the comparison shows:
 
-- The setup and hold arcs equal OpenSTA on the flow's own extraction without derates, to the picosecond. The
-  models therefore carry neither the 5% derate nor the corner extraction that the block is signed off with.
-- The arcs already contain the delay of the ``buf_4`` that the block's constraints put at each input. The
-  chip adds its own driver at the clock pin on top, which moves the ``clk_core`` arcs by 0.77 to 1.09 ns at the
-  slow corner and 0.35 to 0.50 ns at the fast one, and the ``clk_cfg`` arcs by 0.00 to 0.17 ns.
-- Each output has a single delay table, which serves as both its minimum and its maximum delay.
-
-As a result the models are optimistic for setup at the ``clk_core`` inputs and for hold at the ``clk_core``
-outputs. The setup requirement of ``in_data[0]`` is 1.17 ns lower in the model than in the block at the slow
-corner (0.66 ns at the fast one), that of ``desc_ready`` 1.38 ns lower, and the minimum output delays are up to
-1.13 ns (slow) and 0.69 ns (fast) too high. The ``clk_core`` hold requirements are 0.29 to 0.40 ns higher in the model,
-which is safe, and that of ``cfg_wdata[0]`` 0.06 ns lower. Until the models are written with the corner extraction and the derates, the chip must check these port
-paths against the block's own figures. The run-38 differences come from a dirty route and will change with the
-next one.
+- ``write_timing_model`` leaves out ``set_timing_derate``, so the models carry none of the block's 5% derate. The
+  setup requirements come within 0.07 ns of the derated block at both corners for ``in_data[0]``, but the
+  ``clk_core`` hold requirements are 0.57 to 0.65 ns lower in the model at the slow corner (0.16 to 0.18 ns at the
+  fast one), and the maximum output delays 0.50 to 0.58 ns lower (0.11 to 0.15 ns fast): the derate on the
+  block's 4.9 ns clock insertion. The chip must apply its own derate to the models, at least the block's 5% on
+  cell and net delay.
+- Without the driving cell (run 38's models had it), the ``clk_core`` arcs no longer carry a second clock
+  driver: run 38's setup requirement at ``in_data[0]`` was 1.17 ns below the block's, run 43's is within
+  0.06 ns of it.
+- Each output has a single delay table, which serves as both its minimum and its maximum delay, so the minimum
+  output delays are up to 0.17 ns higher in the model than in the block.
 
 Resets
 ======
@@ -301,9 +302,8 @@ floorplan of run 38 channel A is crossed by VDD at 450, 550 and 650 um and by VS
 by VDD at 1150 um and VSS at 1200 um. ``scripts/power_sources.py`` writes the feed points from the floorplan
 database, and a new floorplan must be checked again for a crossing of each net over each channel.
 
-Static IR drop in the block must stay within 3% on each rail, with every SRAM taken at 5 mW. Run 38 gives 0.33%
-(5.85 mV) on VDD and 0.53% (9.51 mV) on VSS, both at the south row's SRAMs, an estimate because of the SRAM
-power. That limit covers the block from the feed points down, and the chip's
+Static IR drop in the block must stay within 3% on each rail, with every SRAM taken at 5 mW. Run 43 gives 0.32%
+(5.84 mV) on VDD and 0.53% (9.47 mV) on VSS, an estimate because of the SRAM power. That limit covers the block from the feed points down, and the chip's
 own drop to the feed points comes out of the chip's share of the supply budget.
 
 Reserved met4 tracks
@@ -361,7 +361,7 @@ model and derates them by 10%, so every figure on a path through a macro is an e
 that model:
 
 - the internal timing around the macros, and with it the block's own setup and hold results,
-- the block's power (103.59 mW on the bench's workload in run 38, with nine SRAMs at 5 mW each) and the IR drop
+- the block's power (103.09 mW on the bench's workload in run 43, with nine SRAMs at 5 mW each) and the IR drop
   computed from it,
 - the clock insertion delay in the timing models, because the SRAM clock pins load the register tree with their
   typical capacitance at both corners.
@@ -395,8 +395,10 @@ SPEF.
      - ``6_final.odb``
    * - timing models
      - ``ais_detector_slow.lib``, ``ais_detector_fast.lib``
-     - ``make views``, the flow's abstract step, one corner a session
-     - ``6_final.odb`` with the flow's own SPEF and ``6_final.sdc``
+     - ``make signoff`` (``make timing-models``, ``flow/timing_model.tcl``), one corner a session; ``make views``
+       writes first models from the flow's own SPEF, which these replace
+     - ``6_final.odb`` with sign-off's SPEF of the corner and ``constraints/func.sdc``, without the driving
+       cell at the inputs and without the derates
    * - GDS
      - ``6_final.gds``
      - ``make views`` (copy)
