@@ -73,3 +73,5 @@ run38_release_631ba3a,final,-4.88,-539.7,-0.68,2275,2156,632417
 trial54_ring_in_east_column,detailed route,0.06,0.0,0.10,965,2886,632417
 trial55_eco_on_trial54_route,eco (global-route parasitics),-0.15,,0.08,965,2886,632417
 trial56_joint_fine_one_density,global route,0.05,,0.10,694,,632417
+run42_signoff_735a05e,final,-0.93,-5.37,-0.10,694,403,632417
+run43_eco_corner_extraction_b51d0ea,final,-3.68,-65.47,-0.10,694,333,632417
