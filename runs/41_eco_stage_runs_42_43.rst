@@ -96,3 +96,30 @@ fails on its planted fault. The yield report fails: 104 signal shapes on reserve
 0.006%) and 3,157 clock-trunk shapes off met3 and met4 on 301 of 320 trunk nets, with padding at 0. The detailed
 router takes no layer range for a net; it keeps to the global route's guides, which put the trunks on met3 and
 met4, only in its first passes.
+
+Trial 57: a second round of the ECO
+-----------------------------------
+
+The ECO stage's scripts (as committed at ``b51d0ea``) ran again by hand on run 43's ECO output, in a copy of
+the build at 8 threads. They extracted each corner, repaired, routed the changed nets and extracted again, and
+OpenSTA then timed the result with both corners loaded. Timed the same way, run 43's database reads exactly
+sign-off's figures (setup -3.685 ns, hold -0.098 ns, 820 slew misses), so the flow's view and sign-off's now
+agree.
+
+=========================================  ===============  ==================
+figure                                     run 43 (round 1)  trial 57 (round 2)
+=========================================  ===============  ==================
+setup at ss                                -3.685 ns         -5.425 ns
+setup TNS                                  -63.7 ns          -44.3 ns
+hold (slow and fast loaded)                -0.098 ns         +0.100 ns
+slew misses                                820               436
+cells added / resized in the round         80 / 294          29 / 94
+nets routed again                          1,109             322
+router violations at the end               333               320
+=========================================  ===============  ==================
+
+The second round mended hold and halved the slew misses, but setup got worse. The worst endpoints are still the
+fine correlator's ``result_c_re`` and ``result_c_im`` registers, reached from the flag search's corner of the
+east column: the repaired nets were routed again around the same congestion. Further rounds of repair and
+route do not converge while the route overflows there. The cause to work on is the congestion and the length of
+that path between the two units, so the ECO's round count stays at one.

@@ -75,3 +75,4 @@ trial55_eco_on_trial54_route,eco (global-route parasitics),-0.15,,0.08,965,2886,
 trial56_joint_fine_one_density,global route,0.05,,0.10,694,,632417
 run42_signoff_735a05e,final,-0.93,-5.37,-0.10,694,403,632417
 run43_eco_corner_extraction_b51d0ea,final,-3.68,-65.47,-0.10,694,333,632417
+trial57_second_eco_round_by_hand,eco (sign-off's extraction),-5.43,-44.26,0.10,694,320,632417
