@@ -72,8 +72,9 @@ Open, each listed in `signoff/pending` with its figure:
   the route overflows.
 - Timing. Setup misses by 3.685 ns at the slow corner (65 endpoints). The worst path runs through a buffer
   that the ECO added for a short wire, and the ECO's own route took its net to 849 fF. One round of repair
-  and route does not converge where the changed nets must detour; run 42's round on the typical extraction left
-  -0.934 ns, on an edge that extraction did not show. One scan path misses hold by 0.098 ns at ff and 0.076 ns
+  and route does not converge where the changed nets must detour: run 42's round on the typical extraction left
+  -0.934 ns, on an edge that extraction did not show, and a second round by hand on run 43 (trial 57) met hold
+  but took setup to -5.425 ns on the same endpoints. One scan path misses hold by 0.098 ns at ff and 0.076 ns
   at tt; the ECO repairs hold at the flow's slow and fast corners only. Four clk_core port registers are
   0.51 to 0.56 ns from the mean at ss.
 - Clock slew. 1,630 clock pins are over the 150 ps allowed at the typical corner (worst 278 ps).
