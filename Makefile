@@ -299,9 +299,11 @@ yield-report-bad:
 	awk 'NR == FNR { clean[$$1] = $$2; next } $$2 <= clean[$$1] { print "not caught:", $$1; missed = 1 } END { exit missed }' \
 	  $(CHECK_HOME)/yield_clean.txt $(CHECK_HOME)/yield_bad.txt
 
-# SKEW_ODB, CORNER (slow or fast), and the corner's Liberty from the flow's settings
+# SKEW_ODB, CORNER (slow or fast), and the corner's Liberty and extraction rules from the flow's settings
+FLOW_SETTING = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 PORT_SKEW = SKEW_ODB=$(1) SKEW_CORNER=$(2) SKEW_SDC=constraints/ais_detector.sdc PLATFORM_DIR=$(PLATFORM_COPY) \
-	SKEW_LIB_FILES="$(shell $(ORFS) print-$(3)_LIB_FILES | sed -n 's/^$(3)_LIB_FILES: //p')" \
+	SKEW_LIB_FILES="$(call FLOW_SETTING,$(3)_LIB_FILES)" SKEW_RCX_RULES="$(call FLOW_SETTING,ECO_RCX_RULES_$(3))" \
+	SKEW_CUT_RESISTANCE="$(call FLOW_SETTING,ECO_CUT_RESISTANCE)" \
 	openroad -exit -no_init scripts/port_skew.tcl
 SKEW_OVER = sed -n 's/^PORT SKEW FAIL.*: \([0-9]*\) of .*/\1/p' $(1) | grep . || echo 0
 

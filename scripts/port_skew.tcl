@@ -27,9 +27,32 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
+# The corner's own rules and the kit's resistance per cut, as the block is signed off. With the
+# platform's typical rules at both corners the mean clk_core arrival read 2.50 ns at the slow
+# corner against sign-off's 4.94 ns (run 43).
+if { $routed } {
+  foreach file [list $::env(SKEW_RCX_RULES)] {
+    if { ![file readable $file] } {
+      puts "PORT SKEW ERROR: cannot read $file"
+      exit 2
+    }
+  }
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} $::env(SKEW_CUT_RESISTANCE) {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+}
+# Extraction alone does not annotate the timer, so its SPEF is read back. Without that the
+# arrivals had no wire delay (run 43).
 proc skew_parasitics {} {
   if { $::routed } {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    extract_parasitics -ext_model_file $::env(SKEW_RCX_RULES)
+    set folder [expr { [info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp" }]
+    set spef [file join $folder [format "port_skew_%s_%d.spef" $::env(SKEW_CORNER) [pid]]]
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
   } else {
     estimate_parasitics -placement
   }

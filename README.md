@@ -56,8 +56,7 @@ their comparison with the block's own timing, and an ECO stage after the detaile
 corner's extraction, moves no routed cell and routes only the changed nets. On run 43's final database,
 sign-off's design, size, structure, crossings, placement, equiv, grid, parasitics, corners, macros, bench,
 coverage, exceptions, constrained, SDC, gatesim, mutants, power, IR drop and goals checks pass, and so do the
-project's floorplan and scan check, scan shift through all nine chains, the four-state reset simulation and
-the port-skew script (but see its weakness below).
+project's floorplan and scan check, scan shift through all nine chains and the four-state reset simulation.
 
 Open, each listed in `signoff/pending` with its figure:
 
@@ -76,7 +75,7 @@ Open, each listed in `signoff/pending` with its figure:
   -0.934 ns, on an edge that extraction did not show, and a second round by hand on run 43 (trial 57) met hold
   but took setup to -5.425 ns on the same endpoints. One scan path misses hold by 0.098 ns at ff and 0.076 ns
   at tt; the ECO repairs hold at the flow's slow and fast corners only. Four clk_core port registers are
-  0.51 to 0.56 ns from the mean at ss.
+  0.51 to 0.56 ns from the mean at ss, which the project's port-skew script now reads as sign-off does.
 - Clock slew. 1,630 clock pins are over the 150 ps allowed at the typical corner (worst 278 ps).
 - Electrical. 820 pins over the slew limit and 27 over the capacitance limit at ss, on nets that the ECO's
   route detoured.
@@ -95,9 +94,9 @@ Open, each listed in `signoff/pending` with its figure:
 
 Weaknesses of the project's own checks and views:
 
-- The port-skew script passes on run 43 (worst 0.288 ns from the mean) where sign-off's port-skew item fails
-  (0.562 ns): its mean clk_core arrival at slow reads 2.50 ns against sign-off's 4.94 ns, a gap not yet
-  traced.
+- Until the port-skew script read its extraction back into the timer, it timed the clock tree without wire
+  delay and passed run 43 (0.288 ns) where sign-off failed it. It now extracts each corner with the kit's
+  rules and reads sign-off's figures on that database (0.562 ns at ss, 0.180 ns at ff).
 - The Liberty models lack the block's derates (`write_timing_model` leaves them out), so their clk_core hold
   requirements read 0.57 to 0.65 ns low at the slow corner; the integration notes say what the chip must add.
 - Each SRAM pin's route is judged only against the router's view of the reserved tracks; the yield report
