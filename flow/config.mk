@@ -43,6 +43,10 @@ export ADDER_MAP_FILE :=
 export ABC_CLOCK_PERIOD_IN_PS = 4800
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_register_arrays.tcl
 
+# PARASITIC ESTIMATES
+# Fitted per corner to the sign-off extraction of a routed database (flow/layer_rc.tcl)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/die_size.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
