@@ -40,13 +40,16 @@ ci-place: platform
 cts: platform
 	$(ORFS) cts
 
-# The ECO is a stage of its own between the detailed route and the fill cells: the router's
-# database is kept as 5_2_route_dr.odb, its wires are extracted in a session of their own
-# (flow/eco_extract.tcl), and the ECO (flow/eco.tcl) writes 5_2_route.odb, which
-# the fill cells read. It is redone when the route or its own scripts change; ECO=0 passes the
-# router's database on unchanged.
+# The ECO is a stage of its own between the detailed route and the fill cells, in two rounds: the
+# router's database is kept as 5_2_route_dr.odb, its wires are extracted in a session of their own
+# (flow/eco_extract.tcl), the first round (flow/eco.tcl, ECO_REPAIR=timing) writes
+# 5_2_route_eco1.odb, whose wires are extracted again, and the second round (hold and antenna
+# diodes) writes 5_2_route.odb, which the fill cells read. It is redone when the route or its own
+# scripts change; ECO=0 passes the router's database on unchanged.
 ROUTE_DR = $(RESULTS)/5_2_route_dr.odb
+ROUTE_ECO1 = $(RESULTS)/5_2_route_eco1.odb
 ECO_STAMP = $(RESULTS)/5_2_route_eco.$(if $(filter 0,$(ECO)),skipped,done)
+ECO_SCRIPTS = flow/eco.tcl flow/padding.tcl flow/detail_place_pre.tcl flow/config.mk
 
 route: cts
 	$(ORFS_ROUTE) $(RESULTS)/5_1_grt.odb
@@ -64,11 +67,20 @@ $(RESULTS)/5_2_route_dr_%.spef: $(ROUTE_DR) flow/eco_extract.tcl flow/config.mk
 	ECO_IN=5_2_route_dr.odb ECO_SPEF=$@ ECO_CORNER=$* \
 	  $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_route_eco_extract_$*
 
-$(RESULTS)/5_2_route_eco.done: $(ROUTE_DR) $(RESULTS)/5_2_route_dr_slow.spef $(RESULTS)/5_2_route_dr_fast.spef \
-  flow/eco.tcl flow/padding.tcl flow/detail_place_pre.tcl flow/config.mk
-	rm -f $(RESULTS)/5_2_route_eco.skipped
+$(ROUTE_ECO1): $(ROUTE_DR) $(RESULTS)/5_2_route_dr_slow.spef $(RESULTS)/5_2_route_dr_fast.spef $(ECO_SCRIPTS)
 	ECO_IN=5_2_route_dr.odb ECO_SPEF_SLOW=$(RESULTS)/5_2_route_dr_slow.spef ECO_SPEF_FAST=$(RESULTS)/5_2_route_dr_fast.spef \
-	  ECO_OUT=5_2_route.odb $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+	  ECO_REPAIR=timing ECO_NAME=eco1 ECO_OUT=5_2_route_eco1.odb \
+	  $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco1
+
+$(RESULTS)/5_2_route_eco1_%.spef: $(ROUTE_ECO1) flow/eco_extract.tcl flow/config.mk
+	ECO_IN=5_2_route_eco1.odb ECO_SPEF=$@ ECO_CORNER=$* \
+	  $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_route_eco1_extract_$*
+
+$(RESULTS)/5_2_route_eco.done: $(ROUTE_ECO1) $(RESULTS)/5_2_route_eco1_slow.spef $(RESULTS)/5_2_route_eco1_fast.spef $(ECO_SCRIPTS)
+	rm -f $(RESULTS)/5_2_route_eco.skipped
+	ECO_IN=5_2_route_eco1.odb ECO_SPEF_SLOW=$(RESULTS)/5_2_route_eco1_slow.spef ECO_SPEF_FAST=$(RESULTS)/5_2_route_eco1_fast.spef \
+	  ECO_REPAIR=hold_antenna ECO_NAME=eco2 ECO_OUT=5_2_route.odb \
+	  $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco2
 	touch $@
 
 $(RESULTS)/5_2_route_eco.skipped: $(ROUTE_DR)

@@ -1,12 +1,14 @@
 # ECO ON THE ROUTED DATABASE
-# A stage of its own between the detailed route and the fill cells (make route): it reads the
-# detailed router's database (ECO_IN), repairs slew, capacitance, setup and hold on the routed
-# wires' own extraction, and routes again only the nets that the repair changed (ECO_OUT).
+# A stage of its own between the detailed route and the fill cells (make route), in two rounds.
+# Each round reads a routed database (ECO_IN), repairs on the routed wires' own extraction, and
+# routes again only the nets that the repair changed (ECO_OUT).
 #   1. The routed wires' extraction at each corner (ECO_SPEF_SLOW with the kit's maximum rules,
 #      ECO_SPEF_FAST with its minimum ones, written by flow/eco_extract.tcl in sessions of their
 #      own, since extraction rewrites the wires in a form that the detailed router refuses); the
 #      nets that the repair changes are estimated from the incremental global route.
-#   2. repair_design, then repair_timing for setup and for hold, at both corners.
+#   2. ECO_REPAIR timing (the first round): repair_design, then repair_timing for setup and for
+#      hold, at both corners. ECO_REPAIR hold_antenna (the second round, on the first round's
+#      route): hold only, then antenna diodes from the routed wires' own antenna check.
 #   3. Cells that the repair neither added nor resized are LOCKED while the legalizer places the
 #      new and resized ones, and PLACED again after it, so that no routed cell moves.
 #   4. Each net whose pins changed, whose cells were resized or moved, or that is new loses its
@@ -15,7 +17,8 @@
 #      violations for ECO_ROUTE_END_ITERATION passes at most.
 # On trial 54's routed database, the repair took setup from -4.51 to -0.15 ns and hold from
 # -0.061 to +0.075 ns at the global route's parasitics (trial 55), and most setup misses came
-# from slow edges on detoured wires, which is why repair_design runs first.
+# from slow edges on detoured wires, which is why repair_design runs first. A second round that
+# repaired setup again made it worse (trial 57), so the second round repairs hold and antennas only.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_IN) 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -63,11 +66,27 @@ foreach net [$block getNets] {
 }
 
 # 2. Repair
+set repair $::env(ECO_REPAIR)
+if { $repair ni {timing hold_antenna} } {
+  utl::error FLW 995 "ECO: ECO_REPAIR is $repair, not timing or hold_antenna."
+}
 global_route -start_incremental
-repair_design -verbose
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+if { $repair eq "timing" } {
+  repair_design -verbose
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 eco_report "After the repair (changed nets at the resizer's estimate)"
+
+# ANTENNA DIODES
+# From the routed wires, with a margin, because the nets that get diodes are routed again. The
+# repair places each diode beside its pin without the padding, so the diodes are legalized with
+# the other new cells below.
+if { $repair eq "hold_antenna" } {
+  set antenna_nets [check_antennas]
+  utl::info FLW 996 "ECO: $antenna_nets nets break an antenna rule before the repair."
+  repair_antennas -iterations 1 -ratio_margin $::env(ECO_ANTENNA_MARGIN) -diode_only
+}
 
 # 3. Legalization of the new and resized cells only
 set locked {}
@@ -142,10 +161,11 @@ utl::info FLW 991 "ECO: $new_cells new, $resized resized and $moved moved cells;
 if { $moved > 0 } {
   utl::warn FLW 992 "ECO: $moved cells that the repair did not change were moved by the legalizer."
 }
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(ECO_NAME).rpt
 
 # 5. The changed nets are routed, and the last violations repaired
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log]
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_$::env(ECO_NAME).rpt \
+  -output_maze $::env(RESULTS_DIR)/maze_$::env(ECO_NAME).log]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
@@ -157,5 +177,8 @@ lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
 log_cmd detailed_route {*}$route_args
 if { ![design_is_routed] } {
   utl::error FLW 993 "ECO: the design has unrouted nets after the ECO's route."
+}
+if { $repair eq "hold_antenna" } {
+  utl::info FLW 997 "ECO: [check_antennas] nets break an antenna rule after the route."
 }
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
