@@ -3,8 +3,9 @@
 # global_routing or a SPEF file; a database with a clock tree is timed with propagated clocks.
 set corner [expr { [info exists ::env(TIMING_CORNER)] ? $::env(TIMING_CORNER) : "slow" }]
 set parasitics [expr { [info exists ::env(TIMING_PARASITICS)] ? $::env(TIMING_PARASITICS) : "placement" }]
+define_corners $corner
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
-  read_liberty $lib
+  read_liberty -corner $corner $lib
 }
 read_db $::env(TIMING_ODB)
 set tree 0
@@ -20,7 +21,8 @@ if { $tree } {
 
 # The port delays count from the mean clock arrival, which the constraints take when they are
 # read, so the wires are estimated first.
-source $::env(PLATFORM_DIR)/setRC.tcl
+set ::env(CORNERS) $corner
+source $::env(LAYER_PARASITICS_FILE)
 if { $parasitics eq "placement" || $parasitics eq "global_routing" } {
   estimate_parasitics -$parasitics
 } else {
