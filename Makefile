@@ -43,8 +43,8 @@ cts: platform
 # The ECO is a stage of its own between the detailed route and the fill cells, in two rounds: the
 # router's database is kept as 5_2_route_dr.odb, its wires are extracted in a session of their own
 # (flow/eco_extract.tcl), the first round (flow/eco.tcl, ECO_REPAIR=timing) writes
-# 5_2_route_eco1.odb, whose wires are extracted again, and the second round (hold and antenna
-# diodes) writes 5_2_route.odb, which the fill cells read. It is redone when the route or its own
+# 5_2_route_eco1.odb, whose wires are extracted again, and the second round (hold only) writes
+# 5_2_route.odb, which the fill cells read. It is redone when the route or its own
 # scripts change; ECO=0 passes the router's database on unchanged.
 ROUTE_DR = $(RESULTS)/5_2_route_dr.odb
 ROUTE_ECO1 = $(RESULTS)/5_2_route_eco1.odb
@@ -79,7 +79,7 @@ $(RESULTS)/5_2_route_eco1_%.spef: $(ROUTE_ECO1) flow/eco_extract.tcl flow/config
 $(RESULTS)/5_2_route_eco.done: $(ROUTE_ECO1) $(RESULTS)/5_2_route_eco1_slow.spef $(RESULTS)/5_2_route_eco1_fast.spef $(ECO_SCRIPTS)
 	rm -f $(RESULTS)/5_2_route_eco.skipped
 	ECO_IN=5_2_route_eco1.odb ECO_SPEF_SLOW=$(RESULTS)/5_2_route_eco1_slow.spef ECO_SPEF_FAST=$(RESULTS)/5_2_route_eco1_fast.spef \
-	  ECO_REPAIR=hold_antenna ECO_NAME=eco2 ECO_OUT=5_2_route.odb \
+	  ECO_REPAIR=hold ECO_NAME=eco2 ECO_OUT=5_2_route.odb \
 	  $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco2
 	touch $@
 

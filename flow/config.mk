@@ -138,9 +138,6 @@ export ECO_RCX_RULES_SLOW = $(RCX_RULES_DIR)/rules.openrcx.sky130A.max.calibre
 export ECO_RCX_RULES_FAST = $(RCX_RULES_DIR)/rules.openrcx.sky130A.min.calibre
 export ECO_CUT_RESISTANCE = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 export ECO_ROUTE_END_ITERATION ?= 9
-# The second round's antenna diodes go on every net within this many percent of a rule, because
-# those nets are routed again and their new wires can differ a little.
-export ECO_ANTENNA_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 # The stock antenna repair is replaced by the one in the post-route hook, which keeps a margin.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =

@@ -7,8 +7,8 @@
 #      own, since extraction rewrites the wires in a form that the detailed router refuses); the
 #      nets that the repair changes are estimated from the incremental global route.
 #   2. ECO_REPAIR timing (the first round): repair_design, then repair_timing for setup and for
-#      hold, at both corners. ECO_REPAIR hold_antenna (the second round, on the first round's
-#      route): hold only, then antenna diodes from the routed wires' own antenna check.
+#      hold, at both corners. ECO_REPAIR hold (the second round, on the first round's route):
+#      hold only, because the first round's route moves hold paths by up to 0.2 ns (run 43).
 #   3. Cells that the repair neither added nor resized are LOCKED while the legalizer places the
 #      new and resized ones, and PLACED again after it, so that no routed cell moves.
 #   4. Each net whose pins changed, whose cells were resized or moved, or that is new loses its
@@ -18,7 +18,9 @@
 # On trial 54's routed database, the repair took setup from -4.51 to -0.15 ns and hold from
 # -0.061 to +0.075 ns at the global route's parasitics (trial 55), and most setup misses came
 # from slow edges on detoured wires, which is why repair_design runs first. A second round that
-# repaired setup again made it worse (trial 57), so the second round repairs hold and antennas only.
+# repaired setup again made it worse (trial 57), so the second round repairs hold only. Antenna
+# diodes from the routed wires' own check (808 nets, 2,844 diodes on run 43's database) made the
+# router take 950 nets again, and it left 1,817 violations where 333 had stood (trial 60).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_IN) 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -67,8 +69,8 @@ foreach net [$block getNets] {
 
 # 2. Repair
 set repair $::env(ECO_REPAIR)
-if { $repair ni {timing hold_antenna} } {
-  utl::error FLW 995 "ECO: ECO_REPAIR is $repair, not timing or hold_antenna."
+if { $repair ni {timing hold} } {
+  utl::error FLW 995 "ECO: ECO_REPAIR is $repair, not timing or hold."
 }
 global_route -start_incremental
 if { $repair eq "timing" } {
@@ -77,16 +79,6 @@ if { $repair eq "timing" } {
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 eco_report "After the repair (changed nets at the resizer's estimate)"
-
-# ANTENNA DIODES
-# From the routed wires, with a margin, because the nets that get diodes are routed again. The
-# repair places each diode beside its pin without the padding, so the diodes are legalized with
-# the other new cells below.
-if { $repair eq "hold_antenna" } {
-  set antenna_nets [check_antennas]
-  utl::info FLW 996 "ECO: $antenna_nets nets break an antenna rule before the repair."
-  repair_antennas -iterations 1 -ratio_margin $::env(ECO_ANTENNA_MARGIN) -diode_only
-}
 
 # 3. Legalization of the new and resized cells only
 set locked {}
@@ -177,8 +169,5 @@ lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
 log_cmd detailed_route {*}$route_args
 if { ![design_is_routed] } {
   utl::error FLW 993 "ECO: the design has unrouted nets after the ECO's route."
-}
-if { $repair eq "hold_antenna" } {
-  utl::info FLW 997 "ECO: [check_antennas] nets break an antenna rule after the route."
 }
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
