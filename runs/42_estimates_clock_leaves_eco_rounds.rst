@@ -1,0 +1,123 @@
+Trials 58 to 62: fitted wire parasitics, split clock leaves, the ECO's second round
+===================================================================================
+
+Run 43 left three faults whose cause lay in the flow rather than the floorplan: the repairs before the route
+saw about half the slow corner's wire resistance, the tree's leaf nets were too large for the 150 ps allowed
+at tt, and one scan hold path moved by 0.2 ns in the ECO's own route. The project's port-skew script also
+read a different figure from sign-off's. These trials worked on copies of run 42's build (placement, tree and
+global route) and run 43's routed database, each on a database that had not changed since.
+
+Port-skew script
+----------------
+
+The script extracted the routed wires and then timed the tree, but extraction alone does not annotate the
+timer, so the arrivals had no wire delay: mean clk_core arrival 2.50 ns at ss against sign-off's 4.94 ns, worst
+port register 0.288 ns from it, a pass. It now extracts each corner with the kit's rules and per-cut
+resistance, as the ECO does, writes the SPEF and reads it back (commit ``73b7e22``). On run 43's final
+database it reads sign-off's figures exactly::
+
+  clk_core at slow: 11777 registers, mean arrival 4.942 ns (SDC reference 4.942 ns)
+    163 port registers, worst 0.562 ns from the mean, limit 0.500 ns, 4 over
+  PORT SKEW FAIL at slow: 4 of 238 port registers over the limit
+  clk_core at fast: 11777 registers, mean arrival 1.784 ns (SDC reference 1.784 ns)
+    163 port registers, worst 0.180 ns from the mean, limit 0.500 ns, 0 over
+
+Fitted wire parasitics (trial 59)
+---------------------------------
+
+Every net of run 43's routed database (5_2_route_dr.odb, 63,180 signal and clock nets) was read with its two
+sign-off SPEFs, and each net's extracted wire capacitance and total resistance were fitted by least squares
+to its routed length on each layer and its cuts. The cut resistances came back within 8% of the kit's
+per-cut figures, and the relative error of the capacitance fit is 15% (slow) and 12% (fast) a net.
+
+=======  ==================  ==================  ==================
+layer    platform R / C      slow R / C          fast R / C
+=======  ==================  ==================  ==================
+met1     0.893 / 0.172       1.672 / 0.200       0.941 / 0.166
+met2     0.893 / 0.136       1.669 / 0.184       0.939 / 0.143
+met3     0.157 / 0.215       0.232 / 0.244       0.127 / 0.199
+met4     0.157 / 0.148       0.233 / 0.189       0.128 / 0.161
+=======  ==================  ==================  ==================
+
+(ohm/um and fF/um.) The platform's one set is close to the fast corner, but at the slow corner met1 and met2
+have nearly twice its resistance and met2 and met4 about a quarter more capacitance. That is why run 43's
+route went into its ECO with 3,217 slew misses after repairs that had seen none. ``flow/layer_rc.tcl`` now
+gives each corner its own figures, and the placement estimate takes the routed mix of layers (commit
+``11df594``). The global route and its repair on run 42's tree with these figures (trial 59):
+
+===========================================  ===============  ===============
+figure                                       run 42           trial 59
+===========================================  ===============  ===============
+overflow after the repair                    694              662
+slew / capacitance misses found              772 / 25         1,427 / 46
+buffers inserted by repair_design            228              524
+setup endpoints repaired                     141              265
+setup at ss after the repair                 +0.045 ns        -0.152 ns
+===========================================  ===============  ===============
+
+The repair now sees and mends what sign-off would find, and leaves an honest -0.152 ns where it had reported a
+pass.
+
+Clock leaves (trials 58 and 61)
+-------------------------------
+
+Run 43's clock pins over 150 ps at tt sit on leaf nets of 15 to 22 registers, driven by ``clkbuf_16`` with 94 to
+148 fF of wire: 22 registers over 431 by 11 um in channel B, 16 to 19 over about 150 by 160 um for each entry
+of the flag search's table. Trial 58 ran the tree with smaller clusters (``-sink_clustering_size 10
+-sink_clustering_max_diameter 30``) on run 42's placement. It added 780 clock buffers, and the typical-corner
+estimate got worse, from 362 to 443 pins over 150 ps. The table's leaves are branches of small gated trees,
+not sink clusters, so the option does not reach them.
+
+``flow/clock_leaves.tcl`` (commit ``f99ce29``) splits each leaf net whose estimated edge at the slow corner
+exceeds 0.15 ns: a copy of its buffer, fed from the same net and placed at the centre of the far half of its
+registers, takes that half. Nets that reach a macro or a clock gate keep their shape, and the tree builder's
+dummy loads stay where they are. On run 42's placement the CTS stage split 513 leaves in three passes (trial
+61). The typical-corner estimates (placement parasitics, platform rules, 11,931 clock pins):
+
+====================  ========  ========
+clock pins            run 42    trial 61
+====================  ========  ========
+over 150 ps           362       5
+over 120 ps           2,488     62
+over 100 ps           3,721     68
+worst                 270 ps    270 ps
+====================  ========  ========
+
+The five left are clock-gate inputs on the trunk. The port-register balancing that follows brought the 163
+clk_core port registers to 0.211 ns of the mean at the slow corner. On run 43 the routed count over 150 ps
+(1,783 with the flow's own extraction) is about the estimate's count over 120 ps, so the route added about
+30 ps; whether the routed tree now meets 150 ps is for the next full run to show.
+
+The ECO's second round (trials 60 and 62)
+------------------------------------------
+
+Run 43's one hold miss (-0.098 ns at ff) appeared in the ECO's own route: the repair had left it at +0.100 ns
+by the estimate. A second round on the first round's route, extracted again, repairs hold only. Trial 60 ran
+that round on run 43's database with antenna diodes as well, from the routed wires' own check:
+
+==============================================  ===========
+trial 60 (run 43's ECO output)                  figure
+==============================================  ===========
+hold before / after the repair (estimate)       -0.098 / +0.100 ns, 7 buffers
+antenna nets (check_antennas)                   808, the same nets as sign-off's
+diodes inserted                                 2,844
+placed against the padding by the repair        691 (DPL-0011), legalized again
+nets routed again                               952
+router violations after passes 0 to 8           26,167, 7,801, 6,708, 3,526, 2,663, 2,159, 2,009, 1,868, 1,817
+==============================================  ===========
+
+The router had 333 violations before that round. The repair takes the wires off every net that it gives a
+diode, and in the congested corners the router did not find room for them again within ten passes, so the
+diodes left the block far worse than the antennas they were meant to fix. Trial 62 put diodes on at the
+global route instead (``-diode_only -allow_congestion``, 1,191 nets). The legalizer behind the repair moved
+placed cells to make room and then failed on three of them in the flag search's corner (DPL-0036). The second
+round therefore repairs hold only (commit ``afe4e34``), and the 808 antenna nets stay open with sign-off's
+check.
+
+What was not run
+----------------
+
+None of these trials was routed to the end with all three changes together. Run 45 takes commit ``afe4e34``
+from a clean checkout through ``make signoff``. Run 44 (commit ``c3f62c8``: fitted parasitics and the
+second round with diodes, without the clock leaves) was started before trial 60 had finished and is kept as a
+record of that round on a full run.
