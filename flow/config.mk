@@ -106,10 +106,6 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 # after the tree stopped on the rule's nets (ODB-0445) where it was applied.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -apply_ndr none
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-# Leaf nets whose estimated edge at the slow corner exceeds this are split (flow/clock_leaves.tcl).
-# Slow-corner edges run 1.6 to 1.7 times the typical ones on this tree, so 0.15 ns holds the
-# estimate near 0.09 ns at the typical corner and leaves the route about 60 ps of the 150 ps allowed.
-export CLOCK_LEAF_SLEW = 0.15
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.05
 

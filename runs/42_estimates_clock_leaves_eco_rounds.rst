@@ -1,5 +1,5 @@
-Trials 58 to 62: fitted wire parasitics, split clock leaves, the ECO's second round
-===================================================================================
+Trials 58 to 64 and runs 44 to 46: fitted wire parasitics, split clock leaves, the ECO's second round
+===================================================================================================
 
 Run 43 left three faults whose cause lay in the flow rather than the floorplan: the repairs before the route
 saw about half the slow corner's wire resistance, the tree's leaf nets were too large for the 150 ps allowed
@@ -68,10 +68,10 @@ of the flag search's table. Trial 58 ran the tree with smaller clusters (``-sink
 estimate got worse, from 362 to 443 pins over 150 ps. The table's leaves are branches of small gated trees,
 not sink clusters, so the option does not reach them.
 
-``flow/clock_leaves.tcl`` (commit ``f99ce29``) splits each leaf net whose estimated edge at the slow corner
-exceeds 0.15 ns: a copy of its buffer, fed from the same net and placed at the centre of the far half of its
-registers, takes that half. Nets that reach a macro or a clock gate keep their shape, and the tree builder's
-dummy loads stay where they are. On run 42's placement the CTS stage split 513 leaves in three passes (trial
+``flow/clock_leaves.tcl`` (commit ``f99ce29``, since removed) split each leaf net whose estimated edge at the
+slow corner exceeded 0.15 ns: a copy of its buffer, fed from the same net and placed at the centre of the far
+half of its registers, took that half. Nets that reached a macro or a clock gate kept their shape, and the tree builder's
+dummy loads stayed where they were. On run 42's placement the CTS stage split 513 leaves in three passes (trial
 61). The typical-corner estimates (placement parasitics, platform rules, 11,931 clock pins):
 
 ====================  ========  ========
@@ -114,10 +114,34 @@ placed cells to make room and then failed on three of them in the flag search's 
 round therefore repairs hold only (commit ``afe4e34``), and the 808 antenna nets stay open with sign-off's
 check.
 
-What was not run
-----------------
+Runs 44 and 45, and trials 63 and 64
+------------------------------------
 
-None of these trials was routed to the end with all three changes together. Run 45 takes commit ``afe4e34``
-from a clean checkout through ``make signoff``. Run 44 (commit ``c3f62c8``: fitted parasitics and the
-second round with diodes, without the clock leaves) was started before trial 60 had finished and is kept as a
-record of that round on a full run.
+Run 44 (commit ``c3f62c8``: fitted parasitics, second round with diodes, no clock leaves) and run 45 (commit
+``afe4e34``: fitted parasitics, clock leaves, second round hold only) started from clean checkouts. Run 44 placed
+and routed as run 42 had: global-route overflow 723 (run 42: 694) after a repair that found 907 slew misses and
+left setup at -0.103 ns, and the detailed router at 78,156 -> 48,191 -> 43,911 -> 13,283 -> 5,400 -> 2,703 ->
+1,815 -> 1,293 after eight passes (run 42: 940). It was stopped there, because its second ECO round was the one
+that trial 60 had shown to fail, and its build was taken on as run 46 below.
+
+Run 45 failed at the global route: overflow 18,019 at 60.7% of capacity, setup -2.167 ns after the repair. The
+clock leaves had put 518 ``clkbuf_16`` at the centres of their registers, in regions at their planned
+density, and the legalization after them moved the other cells 90,466 um in all and lengthened the wires by 8%
+(run 44's: 967 um, 0%). Run 45 was stopped.
+
+Trial 64 legalized the new buffers alone with every other cell locked. They then moved 132 um on average (at
+most 360 um) to find room, and the typical-corner estimate still improved (over 150 ps: 5; over 120 ps: 240;
+run 44: 384 and 2,491). The global route overflowed by 1,801 at 57.2%, against run 44's 723. Halving the
+leaves costs routing that the block does not have, so the split was taken out of the flow again; a leaf
+buffer needs room kept for it at placement before this can work. The tree's leaf slew stays open.
+
+Trial 63 took the 320 clock trunk nets of run 43's routed database off and routed them again with met3 and
+met4 only, for three passes: 9,834 -> 8,772 -> 8,572 violations, nearly all met3 shorts and spacing in the flag
+search's corner (``clknet_0_u_flag/g_table[*].table_clk`` among them). met3 has no room there for the trunks
+alone, so the trunk rule stays open as well.
+
+Run 46
+------
+
+Run 46 is run 44's build (commit ``c3f62c8`` up to the global route) taken on at the detailed route with the
+flow of commit ``6eb48ae``, whose ECO stage is ``afe4e34``'s: two rounds, the second hold only.

@@ -124,9 +124,8 @@ project's checks and then the whole sign-off; it stops at global routing while t
 `ROUTE_OVERFLOW_ACCEPTED=1 SKIP_ANTENNA_REPAIR_POST_DRT=1 DETAILED_ROUTE_END_ITERATION=N`, it takes the
 overflowing route on through N + 1 passes of the detailed router to the GDS, the views and the sign-off run,
 so that their failures are known; that database is dirty and not a sign-off candidate. The flow's
-estimates take per-corner wire parasitics fitted to sign-off's extraction (`flow/layer_rc.tcl`), the tree's
-large leaf nets are split after clock tree synthesis (`flow/clock_leaves.tcl`), and repair after global
-routing runs with the global route's parasitics. The ECO stage (`flow/eco.tcl`, a stage of its own after the
+estimates take per-corner wire parasitics fitted to sign-off's extraction (`flow/layer_rc.tcl`), and repair
+after global routing runs with the global route's parasitics. The ECO stage (`flow/eco.tcl`, a stage of its own after the
 detailed route) works on the routed database, extracted at each corner with the kit's rules as sign-off
 extracts it (`flow/eco_extract.tcl`), keeps every unchanged cell in place and routes only the changed nets
 again, in two rounds: slew, capacitance, setup and hold first, then hold alone on the first round's route;
