@@ -76,3 +76,12 @@ trial56_joint_fine_one_density,global route,0.05,,0.10,694,,632417
 run42_signoff_735a05e,final,-0.93,-5.37,-0.10,694,403,632417
 run43_eco_corner_extraction_b51d0ea,final,-3.68,-65.47,-0.10,694,333,632417
 trial57_second_eco_round_by_hand,eco (sign-off's extraction),-5.43,-44.26,0.10,694,320,632417
+trial58_cts_sink_clusters_10_30um,clock tree,,,,,,632417
+trial59_fitted_parasitics_on_run42_tree,global route,-0.15,-0.2,0.10,662,,632417
+trial60_eco_second_round_with_diodes,eco (second round),,,0.10,694,1817,632417
+trial61_clock_leaves_on_run42_placement,clock tree,,,,,,632417
+trial62_diodes_at_global_route,global route (failed DPL-0036),,,,,,632417
+trial63_trunks_met3_met4_only,detailed route (trunks only),,,,694,8572,632417
+run44_c3f62c8,detailed route (stopped after 8 passes),-0.10,-0.1,0.10,723,1293,632417
+run45_afe4e34,global route (stopped),-2.17,-7.9,0.10,18019,,632417
+trial64_clock_leaves_legalized_alone,global route,-0.20,-0.2,0.09,1801,,632417
