@@ -145,3 +145,57 @@ Run 46
 
 Run 46 is run 44's build (commit ``c3f62c8`` up to the global route) taken on at the detailed route with the
 flow of commit ``6eb48ae``, whose ECO stage is ``afe4e34``'s: two rounds, the second hold only.
+The global route is run 44's (``excerpts/46_congestion.txt``): overflow 723 at 55.9% of capacity, 5.36 m of
+wire. The detailed router went 78,156 -> 48,191 -> 43,911 -> 13,283 -> 5,400 -> 2,703 -> 1,815 -> 1,293 ->
+1,100 -> 960 -> 745 -> 525 in 12 passes (run 42: 324). The repairs before the route put in 316 buffers and
+resized 803 cells where run 42's had put in 228 and resized 716, and those cells sit where the route was
+already short of room.
+
+The fitted parasitics did what they were meant to do at the ECO. The routed wires, extracted as sign-off
+extracts them, went into the ECO with far less to mend than run 43's:
+
+==============================================  ===============  ===============
+figure (slow and fast corners loaded)           run 43           run 46
+==============================================  ===============  ===============
+setup before the ECO                            -0.484 ns        -0.176 ns
+setup TNS before the ECO                        -5.521 ns        -0.263 ns
+hold before the ECO                             +0.070 ns        +0.073 ns
+slew / capacitance misses before the ECO        3,217 / 7        344 / 0
+cells added / resized by the first round        80 / 294         20 / 56
+nets routed again by the first round            1,109            233
+router violations after the first round         333              476
+setup after the first round's route             -3.685 ns        -0.855 ns
+hold after the first round's route              -0.098 ns        +0.102 ns
+slew / capacitance misses after it              820 / 27         229 / 7
+==============================================  ===============  ===============
+
+The first round's route still costs setup: the repair's estimate read +0.057 ns, and the 233 nets that it
+routed again came back at -0.855 ns (TNS -1.127 ns). The second round found no hold violation and changed
+nothing, and its route only repaired violations.
+
+Sign-off (``--record``, ``signoff.csv``) ends SIGNOFF OPEN with the same 20 checks passed and the same eight
+open as run 43 (``excerpts/46_worst_paths.txt``, ``46_yield_report.txt``, ``46_detailed_route.txt``):
+
+======================================  ===================  ===================
+figure                                  run 43               run 46
+======================================  ===================  ===================
+setup at ss, func                       -3.685 ns, 65 ends   -0.180 ns, 2 ends
+output setup at ss, func                met                  -0.787 ns (scan_out[2])
+hold tt / ff                            -0.076 / -0.098 ns   +0.165 / +0.100 ns
+port-register skew at ss                0.562 ns, 4 over     0.763 ns, 4 over
+clock slew at tt                        278 ps, 1,630 over   262.5 ps, 1,678 over
+slew / capacitance misses at ss         820 / 27             229 / 7
+sign-off's router count                 327                  428
+DRC on the GDS / LVS shorts             23 / 12              55 / 20
+antenna nets                            808                  811
+yield rules (tracks, trunks, padding)   104, 3,157, 0        110, 3,230, 0
+IR drop VDD / VSS (estimate)            0.32% / 0.53%        0.32% / 0.53%
+power (estimate)                        103.09 mW            103.9 mW
+======================================  ===================  ===================
+
+The project's checks: floorplan and scan, scan shift, the four-state reset simulation and every ``-bad`` twin
+pass; the yield report and the port-skew script fail, as sign-off's items do. The new output-setup miss and
+the larger port skew both come from ``u_queue/pop_word0[29]``, the launch register of ``scan_out[2]``, which
+the port-register balancing took behind delay buffers; that register's clock is the next item to trace. The
+route's new faults at ring5's north-east corner sit where the first repair's extra buffers crowd the mouth
+of channel B.

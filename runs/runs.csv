@@ -85,3 +85,4 @@ trial63_trunks_met3_met4_only,detailed route (trunks only),,,,694,8572,632417
 run44_c3f62c8,detailed route (stopped after 8 passes),-0.10,-0.1,0.10,723,1293,632417
 run45_afe4e34,global route (stopped),-2.17,-7.9,0.10,18019,,632417
 trial64_clock_leaves_legalized_alone,global route,-0.20,-0.2,0.09,1801,,632417
+run46_c3f62c8_to_grt_6eb48ae_after,final,-0.79,-1.06,0.10,723,428,632417

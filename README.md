@@ -9,30 +9,30 @@ the candidate queue.
 
 ![placement](runs/placement.png)
 
-The design is **not signed off**. The figures below come from run 43 unless a row names another run: `make
-signoff` restarted at the ECO stage on the build of run 42 (a clean checkout of commit `735a05e` with an empty
-build folder) with the flow of commit `b51d0ea`, whose earlier stages have the same inputs, and `--record`
-(`runs/41_eco_stage_runs_42_43.rst`). It ends SIGNOFF OPEN, with 20 checks passed and rtl, routing, antenna,
-DRC, LVS, slack, clocks and electrical open. The ring's block now sits in the east column and the joint
-estimator and fine correlator share one density, which took the global route's overflow from 2,275 (run 38) to
-694, DRC from 1,288 to 23 and LVS from 79 shorts to 12. The ECO stage after the detailed route repairs on each
-corner's extraction. Its one round left setup at -3.69 ns behind a buffer that it added and whose net its own
-route then detoured; run 42's round on the typical extraction left -0.93 ns.
+The design is **not signed off**. The figures below come from run 46 unless a row names another run: `make
+signoff` on the build of run 44 (a clean checkout of commit `c3f62c8` with an empty build folder, through the
+global route) taken on at the detailed route with the flow of commit `6eb48ae`, with `--record`
+(`runs/42_estimates_clock_leaves_eco_rounds.rst`); the stages of both commits match the final commit's in
+content. The placement picture is run 43's. It ends SIGNOFF OPEN, with 20 checks passed and rtl, routing,
+antenna, DRC, LVS, slack, clocks and electrical open. The flow's estimates now take wire parasitics fitted to
+sign-off's extraction, and the ECO stage repairs in two rounds: setup went from -3.685 ns (run 43) to
+-0.180 ns at two endpoints and hold is met at every corner, while the route, which had more repair cells to
+carry, left 428 violations against run 43's 327.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup at ss 1.60 V 100 C, 5% OCV, 375 ps uncertainty | slack at least 0 | -3.685 ns (65 of 27,962 endpoints), routed with overflow; -0.934 ns in run 42 | run 43, sign-off |
-| hold at ss, tt and ff | slack at least 0 (flow margin 0.1 ns) | +0.111 ns ss, -0.076 ns tt, -0.098 ns ff (one scan path), routed with overflow | run 43, sign-off |
-| port-register skew, clk_core | 3% of the period or 500 ps | 0.562 ns at ss (4 of 163 over) | run 43, sign-off |
-| clock slew at the registers | 150 ps at tt | 278 ps (1,630 of 11,858 pins over) | run 43, sign-off |
-| global route on met1 to met4 | no overflow | overflow 694, 54.9% of capacity, at macro corners and in the flag search's corner | runs 42 and 43 |
-| detailed route, antenna, DRC, LVS | clean | 327 route violations (211 of them at SRAM pins beside reserved tracks); 808 antenna nets; 23 DRC; 12 shorts | run 43, sign-off |
-| yield rules (reserved tracks, trunks, padding) | 0 violations | 104, 3,157, 0; reserved-track occupancy 0.006% | run 43, make yield-report |
-| static IR drop, SRAMs at 5 mW | 3% a rail | VSS 0.53%, VDD 0.32% (estimate: typical-only SRAM model) | run 43, sign-off |
-| power on the bench's workload | reported | 103.1 mW (estimate: typical-only SRAM model) | run 43, sign-off |
-| bench runs | all pass | 12 of 12 pass on RTL; gate-level runs pass on the final netlist | CI at `dd44b29` (RTL of `2ef7cf9`); run 43 |
-| coverage (lines, branches) | 90% | 99.8%, 99.1% | CI at `dd44b29`; run 43's sign-off the same |
-| mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | 93% (28 of 30); 100% (20 of 20) | CI at `dd44b29`; run 43's sign-off the same |
+| clk_core setup at ss 1.60 V 100 C, 5% OCV, 375 ps uncertainty | slack at least 0 | -0.180 ns (2 of 27,962 endpoints); -0.787 ns at the scan_out[2] output in func; routed with overflow | run 46, sign-off |
+| hold at ss, tt and ff | slack at least 0 (flow margin 0.1 ns) | +0.371 ns ss, +0.165 ns tt, +0.100 ns ff | run 46, sign-off |
+| port-register skew, clk_core | 3% of the period or 500 ps | 0.763 ns at ss (4 of 163 over) | run 46, sign-off and make port-skew |
+| clock slew at the registers | 150 ps at tt | 262.5 ps (1,678 of 11,858 pins over) | run 46, sign-off |
+| global route on met1 to met4 | no overflow | overflow 723, 55.9% of capacity, at macro corners and in the flag search's corner | runs 44 and 46 |
+| detailed route, antenna, DRC, LVS | clean | 428 route violations (222 of them at SRAM pins beside reserved tracks); 811 antenna nets; 55 DRC; 20 shorts | run 46, sign-off |
+| yield rules (reserved tracks, trunks, padding) | 0 violations | 110, 3,230, 0; reserved-track occupancy 0.007% | run 46, make yield-report |
+| static IR drop, SRAMs at 5 mW | 3% a rail | VSS 0.53%, VDD 0.32% (estimate: typical-only SRAM model) | run 46, sign-off |
+| power on the bench's workload | reported | 103.9 mW (estimate: typical-only SRAM model) | run 46, sign-off |
+| bench runs | all pass | 12 of 12 pass on RTL; gate-level runs pass on the final netlist | CI at `dd44b29` (RTL of `2ef7cf9`); run 46 |
+| coverage (lines, branches) | 90% | 99.8%, 99.1% | CI at `dd44b29`; run 46's sign-off the same |
+| mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | 93% (28 of 30); 100% (20 of 20) | CI at `dd44b29`; run 46's sign-off the same |
 | beats accepted, mean cycles | at most 130 | 16 | bench `test=workload` |
 | cycles per candidate x array cells | at most 4,608 | 557 x 8 = 4,456 | bench `test=workload` |
 | descriptor latency x array cells | at most 5,600 | 692 x 8 = 5,536 | bench `test=latency` |
@@ -40,8 +40,8 @@ route then detoured; run 42's round on the typical extraction left -0.93 ns.
 | starting utilization | 44% | 44.0% (632,417 um2 of cells over 1,437,310 um2 of free core) | run 35 |
 | outline | 1.6:1 rectangle, die at most 4,265,600 um2 | core 2499.64 x 1564.00 um, die 2510.68 x 1575.04 um (3.954 mm2) | run 35 |
 | region density | 60% at most, padded | joint estimator 56% padded (52% of its fence unpadded); flag search about 68% padded, over the plan's 60% | trial 56 (the placement of runs 42 and 43), FLW-0928 |
-| intake, descriptor, register pins; macro grid | west, east, south; 3 x 3, south row MX | as planned, middle row set back by the west passage (floorplan check passes) | run 43, floorplan check |
-| scan | nine chains, none changing clock | 8 chains of 1,471 or 1,472 flops on clk_core, one of 79 on clk_cfg; shift simulation passes on the final netlist | run 43, floorplan check and make scan-shift |
+| intake, descriptor, register pins; macro grid | west, east, south; 3 x 3, south row MX | as planned, middle row set back by the west passage (floorplan check passes) | run 46, floorplan check |
+| scan | nine chains, none changing clock | 8 chains of 1,471 or 1,472 flops on clk_core, one of 79 on clk_cfg; shift simulation passes on the final netlist | run 46, floorplan check and make scan-shift |
 
 ## Status
 
@@ -53,41 +53,38 @@ region plan derived from the synthesized netlist with one rectangular fence a un
 an abstract LEF that leaves the reserved met4 tracks open, the pin order file, both with checks that fail on
 planted faults, Liberty models written from sign-off's extraction of each corner (`make timing-models`) and
 their comparison with the block's own timing, and an ECO stage after the detailed route that repairs on each
-corner's extraction, moves no routed cell and routes only the changed nets. On run 43's final database,
+corner's extraction, moves no routed cell and routes only the changed nets. On run 46's final database,
 sign-off's design, size, structure, crossings, placement, equiv, grid, parasitics, corners, macros, bench,
 coverage, exceptions, constrained, SDC, gatesim, mutants, power, IR drop and goals checks pass, and so do the
 project's floorplan and scan check, scan shift through all nine chains and the four-state reset simulation.
 
-Open, each listed in `signoff/pending` with its figure:
+Open, each listed in `signoff/pending` with its figure (run 46):
 
-- Routability. The global route overflows by 694 (run 38: 2,275), at macro corners and edges and in the flag
-  search's corner of the east column, whose fence is about 68% in the placer's padded view against the plan's
-  60%: the flag search kept its function over its cell budget.
-- Routing, DRC, LVS, antenna. 327 route violations remain in sign-off's count. 211 are met4 faults against the
+- Routability. The global route overflows by 723, at macro corners and edges and in the flag search's corner
+  of the east column, whose fence is about 68% in the placer's padded view against the plan's 60%: the flag
+  search kept its function over its cell budget.
+- Routing, DRC, LVS, antenna. 428 route violations remain in sign-off's count. 222 are met4 faults against the
   reserved-track obstructions at about 30 SRAM pins of each macro: the pins lie on a 0.68 um grid and the
-  tracks every 3.68 um, so no macro x position clears them (15 or 19 pins of 72 to 74 too close at the best).
-  Most of the rest are met1 and met2 in the flag search's corner. DRC on the GDS has 23 faults and LVS 12
-  shorts and 3 wires at ring5's inner met2 edge; 808 nets break an antenna rule. Antenna repair is skipped while
-  the route overflows.
-- Timing. Setup misses by 3.685 ns at the slow corner (65 endpoints). The worst path runs through a buffer
-  that the ECO added for a short wire, and the ECO's own route took its net to 849 fF. One round of repair
-  and route does not converge where the changed nets must detour: run 42's round on the typical extraction left
-  -0.934 ns, on an edge that extraction did not show, and a second round by hand on run 43 (trial 57) met hold
-  but took setup to -5.425 ns on the same endpoints. One scan path misses hold by 0.098 ns at ff and 0.076 ns
-  at tt; the ECO repairs hold at the flow's slow and fast corners only. Four clk_core port registers are
-  0.51 to 0.56 ns from the mean at ss, which the project's port-skew script now reads as sign-off does.
-- Clock slew. 1,630 clock pins are over the 150 ps allowed at the typical corner (worst 278 ps).
-- Electrical. 820 pins over the slew limit and 27 over the capacitance limit at ss, on nets that the ECO's
-  route detoured.
-- Yield rules. 104 signal shapes on reserved met4 tracks at those SRAM pins, and 3,157 trunk shapes off met3
-  and met4 on 301 of 320 trunk nets: the detailed router takes no layer range for a net and keeps to the
-  trunks' met3 and met4 guides only in its first passes.
+  tracks every 3.68 um, so no macro x position clears them. Most of the rest sit at ring5's north-east corner
+  and in the flag search's corner. DRC on the GDS has 55 faults and LVS 20 shorts and 4 wires at ring5's inner
+  met4 edge; 811 nets break an antenna rule. Antenna repair is skipped while the route overflows, and diodes
+  put on after the route made it far worse (trial 60).
+- Timing. Setup misses by 0.180 ns at the slow corner on two flag-search endpoints, and the scan_out[2] output
+  misses its functional budget by 0.787 ns, launched from a register whose clock runs through the port-register
+  delay buffers. Four clk_core port registers are up to 0.763 ns from the mean at ss, which the project's
+  port-skew script reads as sign-off does. Hold is met at every corner.
+- Clock slew. 1,678 clock pins are over the 150 ps allowed at the typical corner (worst 262.5 ps). Splitting
+  the large leaf nets cured the estimate but cost routing the block does not have (trials 61 and 64).
+- Electrical. 229 pins over the slew limit and 7 over the capacitance limit at ss (run 43: 820 and 27).
+- Yield rules. 110 signal shapes on reserved met4 tracks at those SRAM pins, and 3,230 trunk shapes off met3
+  and met4 on 329 of 349 trunk nets: the detailed router takes no layer range for a net, and routing the trunks
+  again on met3 and met4 alone left 8,572 violations (trial 63).
 - Sign-off's rtl check: all 218 differing registers come through 68 RTL registers without a partner (unread or
   constant ones that synthesis removes, and the joint estimator's step selection, which it recodes) and 16
   netlist registers without one; a `[[retimed]]` entry tried on run 38 made it worse and was not kept.
 - Budgets. The joint estimator has 10,600 cells against 10,000 and the flag search 9,076 against 6,500, each
   with its function kept.
-- Mutation survivors (CI's mutation run at commit `dd44b29`, and run 43's sign-off: 28 of 30 and 20 of 20
+- Mutation survivors (CI's mutation run at commit `dd44b29`, and run 46's sign-off: 28 of 30 and 20 of 20
   caught): 23 (the ring's held test at a beat index above 2^20, out of reach of any bench run) and 3 (the joint
   estimator's amplitude saturation at 4095, which no burst can drive: the largest single amplitude is about
   3,212, and the model's pairs reach 2,202).
