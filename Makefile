@@ -18,7 +18,7 @@ ORFS_ROUTE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RESTAMP := $(shell python3 flow/restamp.py $(WORK_HOME)/input_stamps.json >&2)
 
 # PLATFORM COPY
-$(PLATFORM_COPY)/config.mk: flow/make_platform.py flow/yield_rules.tcl
+$(PLATFORM_COPY)/config.mk: flow/make_platform.py flow/yield_rules.tcl scripts/reserved_tracks.py
 	python3 flow/make_platform.py $(PLATFORM_COPY)
 
 platform: $(PLATFORM_COPY)/config.mk

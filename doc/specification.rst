@@ -1233,7 +1233,14 @@ The product's three yield rules are added by script to a run-time copy of the pl
 so the kit's DRC and LVS decks stand:
 
 * Reserved tracks. Every fourth met4 track outside the macro footprints is blocked by a routing obstruction and
-  kept clear of signal, clock and power metal. The chip's sample buses cross the block there.
+  kept clear of signal, clock and power metal. The chip's sample buses cross the block there. A track that runs
+  into a macro ends at the macro's edge, except where one of the macro's met4 pins on that edge stands within
+  the layer's spacing (0.3 um) of the track: a wire on the track would break spacing with that pin, or short to
+  it, so the track ends one pin clearance of 1 um before that edge. The block reaches such a pin in the
+  clearance with a via to met3 beside the track: the via's met4 landing is 0.33 um tall and keeps 0.3 um from
+  the track's end. The SRAM pins lie on a 0.68 um grid and the tracks on a 3.68 um period, so no macro position
+  clears them all: on run 44's floorplan 273 track ends stand beside such pins. Run 46, whose obstructions ran
+  up to the macro edges, left 222 router faults at them.
 * Clock trunks. Clock nets that drive only clock buffers, inverters or gates are trunks and are routed on met3
   and met4, apart from the via stacks at their pins. Leaf nets (those reaching a register or SRAM clock pin) may
   use any signal layer.

@@ -43,37 +43,17 @@ foreach bterm [$block getBTerms] {
 # RESERVED TRACKS
 # Each reserved track is left open outside the macro footprints, a minimum-width wire wide
 # and a minimum spacing on either side, so that a chip wire on the track is legal against
-# the obstructions beside it.
+# the obstructions beside it. Where a macro's pin stands beside the track at the macro's
+# edge, the opening ends one pin clearance before that edge, as the flow's obstruction does
+# (yield_reserved_spans), since the block's wires reach the pin there.
 source $::env(YIELD_RULES_TCL)
 set reserved [$tech findLayer $::env(RESERVED_TRACK_LAYER)]
 set half [expr { [$reserved getWidth] / 2 }]
 set band [expr { $half + [$reserved getSpacing] }]
-set macros {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    lappend macros [$inst getBBox]
-  }
-}
-set track_count 0
-foreach x [yield_reserved_track_positions] {
-  set spans {}
-  foreach box $macros {
-    if { [$box xMin] < $x + $half && [$box xMax] > $x - $half } {
-      lappend spans [list [$box yMin] [$box yMax]]
-    }
-  }
-  set y [$die yMin]
-  foreach span [lsort -integer -index 0 $spans] {
-    lassign $span macro_low macro_high
-    if { $macro_low > $y } {
-      dict lappend keepouts [$reserved getName] [list [expr { $x - $band }] $y [expr { $x + $band }] $macro_low]
-    }
-    set y [expr { max($y, $macro_high) }]
-  }
-  if { $y < [$die yMax] } {
-    dict lappend keepouts [$reserved getName] [list [expr { $x - $band }] $y [expr { $x + $band }] [$die yMax]]
-  }
-  incr track_count
+set track_count [llength [yield_reserved_track_positions]]
+foreach span [yield_reserved_spans] {
+  lassign $span x low high
+  dict lappend keepouts [$reserved getName] [list [expr { $x - $band }] $low [expr { $x + $band }] $high]
 }
 
 # OBSTRUCTIONS

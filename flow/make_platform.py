@@ -5,8 +5,12 @@ import json
 import os
 import re
 import shutil
+import sys
 
 import klayout.db as kdb
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+import reserved_tracks  # noqa: E402
 
 SRAMS = ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"]
 
@@ -156,6 +160,7 @@ def main():
         out.write("export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0\n")
         out.write("export RESERVED_TRACK_LAYER = met4\n")
         out.write("export RESERVED_TRACK_PERIOD = 4\n")
+        out.write("export RESERVED_TRACK_PIN_CLEARANCE = %g\n" % reserved_tracks.CLEARANCE_UM)
         out.write("\n# SRAM VIEWS\n")
         out.write("export SRAM_LEFS = %s\n" % " ".join("$(PLATFORM_DIR)/sram/%s.lef" % n for n in SRAMS))
         out.write("export SRAM_LIBS = %s\n" % " ".join("$(PLATFORM_DIR)/sram/%s_TT_1p8V_25C.lib" % n for n in SRAMS))

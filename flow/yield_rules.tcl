@@ -50,42 +50,133 @@ proc yield_reserved_track_positions {} {
   return $positions
 }
 
-proc yield_reserved_tracks {} {
+# A track that runs into a macro ends at its edge, unless one of the macro's met4 pins stands on
+# that edge within the layer's spacing of the track: a wire on the track would break spacing with
+# that pin or short to it, so the track ends one pin clearance (RESERVED_TRACK_PIN_CLEARANCE)
+# before the edge, and the block reaches the pin there with a via to met3 beside the track. Run 46
+# left 222 router faults at such pins, against obstructions that ran up to the macro edge.
+# scripts/reserved_tracks.py reads the same stretches for the checks.
+proc yield_macro_edge_pins { inst layer } {
+  set outline [$inst getBBox]
+  lassign [$inst getOrigin] ox oy
+  set orient [$inst getOrient]
+  set pins {}
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if { [$mterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if { [$shape getTechLayer] ne $layer } {
+          continue
+        }
+        set x1 [$shape xMin]
+        set y1 [$shape yMin]
+        set x2 [$shape xMax]
+        set y2 [$shape yMax]
+        switch $orient {
+          R0 { set box [list [expr { $ox + $x1 }] [expr { $oy + $y1 }] [expr { $ox + $x2 }] [expr { $oy + $y2 }]] }
+          MX { set box [list [expr { $ox + $x1 }] [expr { $oy - $y2 }] [expr { $ox + $x2 }] [expr { $oy - $y1 }]] }
+          MY { set box [list [expr { $ox - $x2 }] [expr { $oy + $y1 }] [expr { $ox - $x1 }] [expr { $oy + $y2 }]] }
+          R180 { set box [list [expr { $ox - $x2 }] [expr { $oy - $y2 }] [expr { $ox - $x1 }] [expr { $oy - $y1 }]] }
+          default { utl::error FLW 906 "Macro [$inst getName] has orientation $orient." }
+        }
+        lassign $box bx1 by1 bx2 by2
+        if { $by1 == [$outline yMin] } {
+          lappend pins [list $bx1 $bx2 $by1]
+        }
+        if { $by2 == [$outline yMax] } {
+          lappend pins [list $bx1 $bx2 $by2]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc yield_near_pin { pins edge x half spacing } {
+  foreach pin $pins {
+    lassign $pin x1 x2 y
+    if { $y == $edge && $x1 < $x + $half + $spacing && $x2 > $x - $half - $spacing } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Reserved stretches, {x low high} each, in database units
+proc yield_reserved_spans {} {
   set block [ord::get_db_block]
   set layer [[$block getTech] findLayer $::env(RESERVED_TRACK_LAYER)]
   set half [expr { [$layer getWidth] / 2 }]
+  set spacing [$layer getSpacing]
+  set clearance [expr { round($::env(RESERVED_TRACK_PIN_CLEARANCE) * [$block getDbUnitsPerMicron]) }]
   set die [$block getDieArea]
 
   set macros {}
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] isBlock] } {
-      lappend macros [$inst getBBox]
+      set box [$inst getBBox]
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [yield_macro_edge_pins $inst $layer]]
     }
   }
 
-  set count 0
+  set spans {}
+  set ::yield_reserved_pulled 0
   foreach x [yield_reserved_track_positions] {
-    set spans {}
-    foreach box $macros {
-      if { [$box xMin] < $x + $half && [$box xMax] > $x - $half } {
-        lappend spans [list [$box yMin] [$box yMax]]
+    set crossing {}
+    foreach macro $macros {
+      if { [lindex $macro 0] < $x + $half && [lindex $macro 2] > $x - $half } {
+        lappend crossing $macro
       }
     }
-    set y [$die yMin]
-    foreach span [lsort -integer -index 0 $spans] {
-      lassign $span low high
-      if { $low > $y } {
-        odb::dbObstruction_create $block $layer [expr { $x - $half }] $y [expr { $x + $half }] $low
-        incr count
+    set low [$die yMin]
+    set below ""
+    foreach macro [lsort -integer -index 1 $crossing] {
+      lassign $macro mx1 my1 mx2 my2 pins
+      if { $my1 > $low } {
+        set start $low
+        if { $below ne "" && [yield_near_pin [lindex $below 4] [lindex $below 3] $x $half $spacing] } {
+          set start [expr { $low + $clearance }]
+          incr ::yield_reserved_pulled
+        }
+        set end $my1
+        if { [yield_near_pin $pins $my1 $x $half $spacing] } {
+          set end [expr { $my1 - $clearance }]
+          incr ::yield_reserved_pulled
+        }
+        if { $end > $start } {
+          lappend spans [list $x $start $end]
+        }
       }
-      set y [expr { max($y, $high) }]
+      if { $my2 >= $low } {
+        set low $my2
+        set below $macro
+      }
     }
-    if { $y < [$die yMax] } {
-      odb::dbObstruction_create $block $layer [expr { $x - $half }] $y [expr { $x + $half }] [$die yMax]
-      incr count
+    if { $low < [$die yMax] } {
+      set start $low
+      if { $below ne "" && [yield_near_pin [lindex $below 4] [lindex $below 3] $x $half $spacing] } {
+        set start [expr { $low + $clearance }]
+        incr ::yield_reserved_pulled
+      }
+      lappend spans [list $x $start [$die yMax]]
     }
   }
-  utl::info FLW 901 "Reserved tracks: $count obstructions on $::env(RESERVED_TRACK_LAYER)."
+  return $spans
+}
+
+proc yield_reserved_tracks {} {
+  set block [ord::get_db_block]
+  set layer [[$block getTech] findLayer $::env(RESERVED_TRACK_LAYER)]
+  set half [expr { [$layer getWidth] / 2 }]
+  set count 0
+  foreach span [yield_reserved_spans] {
+    lassign $span x low high
+    odb::dbObstruction_create $block $layer [expr { $x - $half }] $low [expr { $x + $half }] $high
+    incr count
+  }
+  utl::info FLW 901 "Reserved tracks: $count obstructions on $::env(RESERVED_TRACK_LAYER), $::yield_reserved_pulled ends one pin clearance from a macro edge."
 }
 
 # CLOCK TRUNKS

@@ -7,6 +7,8 @@ import sys
 import odb
 
 from handoff_lef import LefError, overlaps, read_abstract, uncovered
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import reserved_tracks  # noqa: E402
 
 
 class ReadError(Exception):
@@ -25,19 +27,6 @@ def read_settings(paths):
 
 def box(rect):
     return rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()
-
-
-def free_spans(x, half, die, macros):
-    """Stretches of the track at x that lie outside every macro footprint."""
-    spans = []
-    y = die[1]
-    for m in sorted((m for m in macros if m[0] < x + half and m[2] > x - half), key=lambda m: m[1]):
-        if m[1] > y:
-            spans.append((y, m[1]))
-        y = max(y, m[3])
-    if y < die[3]:
-        spans.append((y, die[3]))
-    return spans
 
 
 def main():
@@ -108,8 +97,9 @@ def main():
     bands = []
     blocked = []
     length = 0
-    for x in positions:
-        for low, high in free_spans(x, half, die, macros):
+    clearance = round(reserved_tracks.CLEARANCE_UM * dbu)
+    for x, spans in reserved_tracks.reserved_spans(block, reserved, positions, clearance):
+        for low, high in spans:
             opening = (x - band, low, x + band, high)
             bands.append(opening)
             length += high - low

@@ -1,9 +1,13 @@
 """Hold a placed database and the flow's settings to the floorplan and scan targets."""
 import argparse
+import os
 import re
 import sys
 
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import reserved_tracks  # noqa: E402
 
 MACRO_GRID = {
     "ring0": ("south", 0, "MX"), "ring1": ("south", 1, "MX"), "ring2": ("south", 2, "MX"),
@@ -276,17 +280,13 @@ def main():
     half = met4.getWidth() // 2
     spacing = met4.getSpacing()
     missing = 0
-    for x in reserved:
+    clearance_um = float(settings.get("RESERVED_TRACK_PIN_CLEARANCE", "nan"))
+    check(clearance_um == reserved_tracks.CLEARANCE_UM, "reserved-track pin clearance %s um in the platform, %g um in the rule"
+          % (settings.get("RESERVED_TRACK_PIN_CLEARANCE"), reserved_tracks.CLEARANCE_UM))
+    clearance = round(reserved_tracks.CLEARANCE_UM * dbu)
+    for x, spans in reserved_tracks.reserved_spans(block, met4, reserved, clearance):
         covered = [o for o in obstructions if o[0] <= x - half and o[2] >= x + half]
-        free_spans = []
-        y = die.yMin()
-        for b in sorted([m for m in macro_boxes if m[0] < x + half and m[2] > x - half], key=lambda b: b[1]):
-            if b[1] > y:
-                free_spans.append((y, b[1]))
-            y = max(y, b[3])
-        if y < die.yMax():
-            free_spans.append((y, die.yMax()))
-        for low, top in free_spans:
+        for low, top in spans:
             if not any(o[1] <= low and o[3] >= top for o in covered):
                 missing += 1
     check(missing == 0, "%d reserved met4 spans without an obstruction (%d tracks)" % (missing, len(reserved)))

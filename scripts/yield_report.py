@@ -6,6 +6,9 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import reserved_tracks  # noqa: E402
+
 RESERVED_LAYER = "met4"
 RESERVED_PERIOD = 4
 TRUNK_LAYERS = ("met3", "met4")
@@ -89,18 +92,8 @@ class ReservedTracks:
         if not self.positions:
             raise ReadError("no %s tracks" % RESERVED_LAYER)
         self.half = layer.getWidth() // 2
-        die = block.getDieArea()
-        self.free = []
-        for x in self.positions:
-            spans = []
-            y = die.yMin()
-            for m in sorted((m for m in macros if m[0] < x + self.half and m[2] > x - self.half), key=lambda m: m[1]):
-                if m[1] > y:
-                    spans.append((y, m[1]))
-                y = max(y, m[3])
-            if y < die.yMax():
-                spans.append((y, die.yMax()))
-            self.free.append(spans)
+        clearance = round(reserved_tracks.CLEARANCE_UM * block.getDbUnitsPerMicron())
+        self.free = [spans for _, spans in reserved_tracks.reserved_spans(block, layer, self.positions, clearance)]
         self.used = [[] for _ in self.positions]
         self.hits = {}
 
@@ -336,7 +329,8 @@ def main():
 
     # RULE A
     print()
-    print("RESERVED TRACKS (%s, every %dth track outside the macros)" % (RESERVED_LAYER, RESERVED_PERIOD))
+    print("RESERVED TRACKS (%s, every %dth track outside the macros, ending %g um before a macro edge with a pin beside it)"
+          % (RESERVED_LAYER, RESERVED_PERIOD, reserved_tracks.CLEARANCE_UM))
     length = tracks.length()
     occupied = tracks.occupied()
     print("  reserved tracks       %d, %.1f um outside the macros" % (len(tracks.positions), length / dbu))
