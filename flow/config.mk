@@ -42,6 +42,8 @@ export ABC_AREA = 0
 export ADDER_MAP_FILE :=
 export ABC_CLOCK_PERIOD_IN_PS = 4800
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_register_arrays.tcl
+# The stock synthesis with flip-flops kept out of inferred ROMs (flow/synth.tcl)
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
 
 # PARASITIC ESTIMATES
 # Fitted per corner to the sign-off extraction of a routed database (flow/layer_rc.tcl)
