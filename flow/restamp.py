@@ -6,7 +6,7 @@ import json
 import os
 import sys
 
-PATTERNS = ["rtl/*.sv", "design.json", "constraints/*.sdc", "flow/*", "Makefile"]
+PATTERNS = ["rtl/*.sv", "design.json", "constraints/*.sdc", "flow/*", "scripts/reserved_tracks.py", "Makefile"]
 
 
 def digest(path):
