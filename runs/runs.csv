@@ -86,3 +86,8 @@ run44_c3f62c8,detailed route (stopped after 8 passes),-0.10,-0.1,0.10,723,1293,6
 run45_afe4e34,global route (stopped),-2.17,-7.9,0.10,18019,,632417
 trial64_clock_leaves_legalized_alone,global route,-0.20,-0.2,0.09,1801,,632417
 run46_c3f62c8_to_grt_6eb48ae_after,final,-0.79,-1.06,0.10,723,428,632417
+trial65_repair_clock_nets_200,global route,-0.76,,-0.08,1249,,632417
+trial67_synth_nordff,synthesis (rtl check on 1_synth.odb: 95 registers differ),,,,,,
+trial68_synth_nordff_keep_flops,synthesis (rtl check on 1_synth.odb: 102 registers differ),,,,,,
+run47_ba181d2,final,-2.99,-2.99,0.10,756,746,632417
+run47b_ba181d2_eco0,final (ECO left out),0.02,0.00,0.07,756,631,632417
