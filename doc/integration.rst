@@ -330,7 +330,7 @@ no gap between macro columns is open from the south edge to the north edge:
      - 95
      - 2163.38 to 2509.30 um
 
-A stretch that meets a macro edge where one of the SRAM's met4 pins stands within 0.3 um of the track ends 1 um
+A stretch that meets a macro edge where one of the SRAM's met4 pins stands within 0.3 um of the track ends 2 um
 before that edge, since a wire on the track would break spacing with that pin or short to it; the block
 reaches the pin in that clearance beside the track (the specification's yield rules). These ends are computed
 from the placed macros by ``yield_reserved_spans`` in ``flow/yield_rules.tcl`` and by ``scripts/reserved_tracks.py``

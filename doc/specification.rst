@@ -1236,9 +1236,10 @@ so the kit's DRC and LVS decks stand:
   kept clear of signal, clock and power metal. The chip's sample buses cross the block there. A track that runs
   into a macro ends at the macro's edge, except where one of the macro's met4 pins on that edge stands within
   the layer's spacing (0.3 um) of the track: a wire on the track would break spacing with that pin, or short to
-  it, so the track ends one pin clearance of 1 um before that edge. The block reaches such a pin in the
-  clearance with a via to met3 beside the track: the via's met4 landing is 0.33 um tall and keeps 0.3 um from
-  the track's end. The SRAM pins lie on a 0.68 um grid and the tracks on a 3.68 um period, so no macro position
+  it, so the track ends one pin clearance of 2 um before that edge. The block reaches such a pin in the
+  clearance with a via to met3 beside the track: the router's stub from the pin to that via ends up to 0.9 um
+  beyond the edge and keeps 0.3 um from the track's end, with a met3 pitch to spare. With 1 um, run 47 left 51
+  router faults where such stubs came within spacing of the track's end. The SRAM pins lie on a 0.68 um grid and the tracks on a 3.68 um period, so no macro position
   clears them all: on run 44's floorplan 273 track ends stand beside such pins. Run 46, whose obstructions ran
   up to the macro edges, left 222 router faults at them.
 * Clock trunks. Clock nets that drive only clock buffers, inverters or gates are trunks and are routed on met3

@@ -5,11 +5,13 @@ that runs into a macro ends at its edge, unless one of the macro's pins on that 
 on that edge within the layer's spacing of the track. A wire on the track could not reach
 that edge, since it would break spacing with the pin or short to it, so the track ends one
 pin clearance before the edge, and the block reaches the pin there with a via to met3 beside
-the track. The clearance is the via's met4 landing (0.33 um) and a spacing (0.30 um) below a
-pin that the wire on the track must keep clear of, rounded up to 1 um.
+the track. The clearance holds the router's pin-access stub, which runs down from the pin to a
+via3 whose met4 landing ends up to 0.9 um beyond the edge (run 47), and the layer's spacing
+(0.30 um) to the track's end, with a met3 pitch (0.68 um) to spare: 2 um. At 1 um the stubs
+came within spacing of the track's end (51 router faults in run 47).
 """
 
-CLEARANCE_UM = 1.0
+CLEARANCE_UM = 2.0
 
 
 def box(rect):
