@@ -44,12 +44,15 @@ cts: platform
 # router's database is kept as 5_2_route_dr.odb, its wires are extracted in a session of their own
 # (flow/eco_extract.tcl), the first round (flow/eco.tcl, ECO_REPAIR=timing) writes
 # 5_2_route_eco1.odb, whose wires are extracted again, and the second round (hold only) writes
-# 5_2_route.odb, which the fill cells read. It is redone when the route or its own
-# scripts change; ECO=0 passes the router's database on unchanged.
+# 5_2_route.odb, which the fill cells read. The second round first judges the first on its
+# extraction and runs on the router's database instead if the first left any class worse; a
+# round whose route ends worse than it began is not written, and its input is passed on. It is
+# redone when the route or its own scripts change; ECO=0 passes the router's database on unchanged.
 ROUTE_DR = $(RESULTS)/5_2_route_dr.odb
 ROUTE_ECO1 = $(RESULTS)/5_2_route_eco1.odb
 ECO_STAMP = $(RESULTS)/5_2_route_eco.$(if $(filter 0,$(ECO)),skipped,done)
 ECO_SCRIPTS = flow/eco.tcl flow/padding.tcl flow/detail_place_pre.tcl flow/config.mk
+ECO1_REJECTED = $(RESULTS)/5_2_route_eco1.rejected
 
 route: cts
 	$(ORFS_ROUTE) $(RESULTS)/5_1_grt.odb
@@ -68,19 +71,36 @@ $(RESULTS)/5_2_route_dr_%.spef: $(ROUTE_DR) flow/eco_extract.tcl flow/config.mk
 	  $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_route_eco_extract_$*
 
 $(ROUTE_ECO1): $(ROUTE_DR) $(RESULTS)/5_2_route_dr_slow.spef $(RESULTS)/5_2_route_dr_fast.spef $(ECO_SCRIPTS)
-	ECO_IN=5_2_route_dr.odb ECO_SPEF_SLOW=$(RESULTS)/5_2_route_dr_slow.spef ECO_SPEF_FAST=$(RESULTS)/5_2_route_dr_fast.spef \
+	rm -f $@ $(ECO1_REJECTED)
+	ECO_IN=5_2_route_dr.odb ECO_IN_DRC=5_route_drc.rpt ECO_FIGURES=$(RESULTS)/5_2_route_dr.figures \
+	  ECO_ROUTE_REJECTED=$(ECO1_REJECTED) \
+	  ECO_SPEF_SLOW=$(RESULTS)/5_2_route_dr_slow.spef ECO_SPEF_FAST=$(RESULTS)/5_2_route_dr_fast.spef \
 	  ECO_REPAIR=timing ECO_NAME=eco1 ECO_OUT=5_2_route_eco1.odb \
 	  $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco1
+	test -f $@ || cp $(ROUTE_DR) $@
 
 $(RESULTS)/5_2_route_eco1_%.spef: $(ROUTE_ECO1) flow/eco_extract.tcl flow/config.mk
 	ECO_IN=5_2_route_eco1.odb ECO_SPEF=$@ ECO_CORNER=$* \
 	  $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_route_eco1_extract_$*
 
 $(RESULTS)/5_2_route_eco.done: $(ROUTE_ECO1) $(RESULTS)/5_2_route_eco1_slow.spef $(RESULTS)/5_2_route_eco1_fast.spef $(ECO_SCRIPTS)
-	rm -f $(RESULTS)/5_2_route_eco.skipped
-	ECO_IN=5_2_route_eco1.odb ECO_SPEF_SLOW=$(RESULTS)/5_2_route_eco1_slow.spef ECO_SPEF_FAST=$(RESULTS)/5_2_route_eco1_fast.spef \
+	rm -f $(RESULTS)/5_2_route_eco.skipped $(RESULTS)/5_2_route.odb
+	if [ ! -f $(ECO1_REJECTED) ]; then \
+	  ECO_IN=5_2_route_eco1.odb ECO_IN_DRC=5_route_drc_eco1.rpt ECO_FIGURES=$(RESULTS)/5_2_route_eco1.figures \
+	  ECO_BASELINE=$(RESULTS)/5_2_route_dr.figures ECO_REJECTED=$(ECO1_REJECTED) \
+	  ECO_SPEF_SLOW=$(RESULTS)/5_2_route_eco1_slow.spef ECO_SPEF_FAST=$(RESULTS)/5_2_route_eco1_fast.spef \
 	  ECO_REPAIR=hold ECO_NAME=eco2 ECO_OUT=5_2_route.odb \
-	  $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco2
+	  $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco2; \
+	fi
+	if [ -f $(ECO1_REJECTED) ]; then \
+	  ECO_IN=5_2_route_dr.odb ECO_IN_DRC=5_route_drc.rpt \
+	  ECO_SPEF_SLOW=$(RESULTS)/5_2_route_dr_slow.spef ECO_SPEF_FAST=$(RESULTS)/5_2_route_dr_fast.spef \
+	  ECO_REPAIR=hold ECO_NAME=eco2 ECO_OUT=5_2_route.odb \
+	  $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco2_dr; \
+	  test -f $(RESULTS)/5_2_route.odb || cp $(ROUTE_DR) $(RESULTS)/5_2_route.odb; \
+	else \
+	  test -f $(RESULTS)/5_2_route.odb || cp $(ROUTE_ECO1) $(RESULTS)/5_2_route.odb; \
+	fi
 	touch $@
 
 $(RESULTS)/5_2_route_eco.skipped: $(ROUTE_DR)

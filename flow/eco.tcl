@@ -15,6 +15,9 @@
 #      wires; the incremental global route gives it guides, and the detailed router, which keeps
 #      every other net's wires in its first passes, routes it and then repairs the last
 #      violations for ECO_ROUTE_END_ITERATION passes at most.
+#   5. The second round starts by judging the first on its own extraction (ECO_BASELINE): if the
+#      first round left any class worse, the second round runs on the router's database instead.
+#      A round whose route ends with more violations than it began with is not written either.
 # On trial 54's routed database, the repair took setup from -4.51 to -0.15 ns and hold from
 # -0.061 to +0.075 ns at the global route's parasitics (trial 55), and most setup misses came
 # from slow edges on detoured wires, which is why repair_design runs first. A second round that
@@ -42,6 +45,64 @@ proc eco_report { stage } {
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 eco_report "Before the ECO (routed wires extracted)"
+
+# FIGURES OF THE INPUT
+proc route_violations { report } {
+  if { ![file exists $report] } {
+    utl::error FLW 996 "ECO: no router report $report."
+  }
+  set count 0
+  set stream [open $report]
+  while { [gets $stream line] >= 0 } {
+    if { [string match "violation type:*" $line] } {
+      incr count
+    }
+  }
+  close $stream
+  return $count
+}
+set input_route [route_violations $::env(REPORTS_DIR)/$::env(ECO_IN_DRC)]
+set figures [dict create setup [sta::worst_slack -max] hold [sta::worst_slack -min] \
+  slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] route $input_route]
+puts "ECO input figures: $figures"
+if { [info exists ::env(ECO_FIGURES)] } {
+  set stream [open $::env(ECO_FIGURES) w]
+  puts $stream $figures
+  close $stream
+}
+
+# ACCEPTANCE OF THE PREVIOUS ROUND
+# A round is kept only if it leaves no class worse than it found it: no new or deeper setup or
+# hold miss, and no more slew, capacitance or router violations. On run 47 the first round's
+# reroute took setup from +0.024 to -2.992 ns and the router from 663 to 960 violations.
+if { [info exists ::env(ECO_BASELINE)] } {
+  set stream [open $::env(ECO_BASELINE)]
+  set baseline [read $stream]
+  close $stream
+  set worse {}
+  foreach key {setup hold} {
+    set before [dict get $baseline $key]
+    set after [dict get $figures $key]
+    if { $after < min($before, 0.0) } {
+      lappend worse [format "%s slack %.3f -> %.3f ns" $key $before $after]
+    }
+  }
+  foreach key {slew capacitance route} {
+    set before [dict get $baseline $key]
+    set after [dict get $figures $key]
+    if { $after > $before } {
+      lappend worse "$key violations $before -> $after"
+    }
+  }
+  if { [llength $worse] > 0 } {
+    set stream [open $::env(ECO_REJECTED) w]
+    puts $stream [join $worse \n]
+    close $stream
+    utl::warn FLW 997 "ECO: the previous round is not kept ([join $worse {, }])."
+    exit
+  }
+  utl::info FLW 998 "ECO: the previous round is kept."
+}
 
 # The state before the repair: each cell's master and place, and each net's pins
 set before_cells [dict create]
@@ -169,5 +230,18 @@ lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
 log_cmd detailed_route {*}$route_args
 if { ![design_is_routed] } {
   utl::error FLW 993 "ECO: the design has unrouted nets after the ECO's route."
+}
+
+# A route that ends with more violations than it started from is not written, and the
+# Makefile passes the input on.
+set output_route [route_violations $::env(REPORTS_DIR)/5_route_drc_$::env(ECO_NAME).rpt]
+if { $output_route > $input_route } {
+  utl::warn FLW 999 "ECO: the route ended with $output_route violations against $input_route before; the round is not kept."
+  if { [info exists ::env(ECO_ROUTE_REJECTED)] } {
+    set stream [open $::env(ECO_ROUTE_REJECTED) w]
+    puts $stream "route violations $input_route -> $output_route"
+    close $stream
+  }
+  exit
 }
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
