@@ -30,6 +30,7 @@ foreach pin $::sram_clock_pins {
     [expr { $best_distance / 1000.0 }]]
 }
 
+source $::env(FLOW_DIR)/clock_crossings.tcl
 source $::env(FLOW_DIR)/port_clock.tcl
 
 # PORT BUDGETS AFTER THE TREE
