@@ -1204,6 +1204,13 @@ under the east column. Clock wiring above the leaf nets runs on met3 and met4. T
 mean clock arrival at the port registers, so insertion delay cancels and what binds is the skew among port
 registers, which sign-off checks.
 
+The tree builder places its buffers without regard to the macro rows, so a few of its nets (nine on run 48's
+placement) run from channel A to registers north of the middle row. Routed, such a net goes round an SRAM
+through a gap or the east column, up to 2.5 times its bounding box, while the estimate that the port-register
+balancing reads takes the straight way (run 46: 2,129 um of wire for a bounding box of 856 um, 0.74 ns of slew
+at ss). Each of them therefore gets a ``clkbuf_16`` at the far mouth of the crossing that adds the least wire,
+driving the loads beyond the row (``flow/clock_crossings.tcl``), before the port registers are balanced.
+
 The SRAM clock pins are part of the register tree. The tree builder would give the macros a tree of their own
 and balance it only coarsely against the registers, so the flow takes the macro clock pins off the net while
 the tree is built and then joins each to the leaf net of its own wrapper's input registers. A macro and the

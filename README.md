@@ -136,8 +136,10 @@ estimates take per-corner wire parasitics fitted to sign-off's extraction (`flow
 after global routing runs with the global route's parasitics. The ECO stage (`flow/eco.tcl`, a stage of its own after the
 detailed route) works on the routed database, extracted at each corner with the kit's rules as sign-off
 extracts it (`flow/eco_extract.tcl`), keeps every unchanged cell in place and routes only the changed nets
-again, in two rounds: slew, capacitance, setup and hold first, then hold alone on the first round's route;
-`ECO=0` leaves it out. Antenna repair is skipped while the route overflows.
+again, in two rounds: slew, capacitance, setup and hold first, then hold alone on the first round's route.
+A round is kept only if it leaves no class worse than it found it (setup, hold, slew, capacitance and router
+violations): the second round judges the first on its own extraction and otherwise runs on the router's
+database, and a round whose route ends worse than it began passes its input on. `ECO=0` leaves the stage out. Antenna repair is skipped while the route overflows.
 `make views` builds the hand-off views from the final database: the GDS, the netlist, the slow and fast
 Liberty models (each in a session of its own), the abstract LEF from `flow/abstract.tcl`, which leaves the
 reserved met4 tracks open, and the pin order file (`scripts/handoff_pins.py`), and checks the last two
