@@ -175,3 +175,31 @@ set regions [plan_regions $block]
 foreach name {intake ring coarse regs joint flag} {
   fence $block $name [dict get $members $name] [list [dict get $regions $name]]
 }
+
+# RING5 CORNER KEEP-OUT
+# The nets between the east column and channel B all turn round ring5's north-east corner. Run 48
+# left 178 of its 300 router faults within 25 um of that corner, among cells at about 75% density.
+# A soft placement blockage of 30 um on the three open sides leaves the corner to the wires. A hard
+# one fails the legalizer's row check on the taps inside it (DPL-0004).
+set keepout [expr { 30 * $dbu }]
+set corner_macro [$block findInst u_ring/ring5/macro]
+if { $corner_macro ne "NULL" } {
+  set corner [$corner_macro getBBox]
+  set corner_x [$corner xMax]
+  set corner_y [$corner yMax]
+  set present 0
+  foreach blockage [$block getBlockages] {
+    set existing [$blockage getBBox]
+    if { [$existing xMin] == $corner_x - $keepout && [$existing yMin] == $corner_y } {
+      set present 1
+    }
+  }
+  if { !$present } {
+    set north [odb::dbBlockage_create $block [expr { $corner_x - $keepout }] $corner_y [expr { $corner_x + $keepout }] [expr { $corner_y + $keepout }]]
+    set east [odb::dbBlockage_create $block $corner_x [expr { $corner_y - $keepout }] [expr { $corner_x + $keepout }] $corner_y]
+    $north setSoft
+    $east setSoft
+    utl::info FLW 933 [format "Soft placement blockage of %.0f um round ring5's north-east corner at (%.2f, %.2f) um." \
+      [expr { $keepout / $dbu }] [expr { double($corner_x) / $dbu }] [expr { double($corner_y) / $dbu }]]
+  }
+}
