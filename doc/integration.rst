@@ -6,12 +6,11 @@ The AIS burst detector is hardened as one flat block in sky130hd. It sits betwee
 mux is across the die, and the demodulator, which is adjacent. The block uses met1 to met4 and leaves met5 to
 the chip. These notes give what the chip needs to place, power, route over and time the block.
 
-The figures below that come from a layout are from run 43 unless they name another run: ``make signoff``
-restarted at the ECO stage on the build of run 42, a clean checkout of commit ``735a05e`` with an empty build
-folder, with the flow of commit ``b51d0ea`` (whose earlier stages have the same inputs). That route is not clean
-(333 detailed-route violations over a global route that overflows by 694), so its timing and IR figures describe
-that database and not a sign-off result, and they will move when the views are built again. Positions and the
-outline are the same as in run 38.
+The figures below that come from a layout are from run 48 unless they name another run: ``make signoff`` from a
+clean checkout of commit ``ae69a5b`` with an empty build folder, with the ECO stage left out (``ECO=0``). That
+route is not clean (297 router violations in sign-off's count, over a global route that overflows by 834), so
+its timing and IR figures describe that database and not a sign-off result, and they will move when the views
+are built again. Macro positions and rows are the same as in run 38.
 
 Outline and origin
 ==================
@@ -24,11 +23,11 @@ notes and in the views counts from there.
    :header-rows: 1
 
    * - item
-     - run 38 (frozen RTL)
+     - run 48 (frozen RTL)
    * - die
-     - 2510.68 x 1575.04 um (3.954 mm2)
+     - 2512.06 x 1575.04 um (3.957 mm2)
    * - core
-     - 2499.64 x 1564.00 um, from (5.52, 8.16) um
+     - 2501.02 x 1561.28 um, from (5.52, 8.16) um
    * - macro rows (y)
      - south 8.16 to 424.70 um, middle 658.62 to 1075.16 um (set back 52.13 um from the west core edge by the
        west passage), north from 1152.90 um (``queue`` from 1171.94 um)
@@ -87,15 +86,15 @@ Clock pins
 ==========
 
 ``clk_core`` (80 MHz) and ``clk_cfg`` (25 MHz) are asynchronous to each other and enter on met2 at the south
-edge. ``clk_core`` sits in the gap between ``ring1`` and ``ring2`` (x = 1411.97 um on run 38), under its trunk
-up that gap, and ``clk_cfg`` sits in the south group (x = 2246.87 um on run 38).
+edge. ``clk_core`` sits in the gap between ``ring1`` and ``ring2`` (x = 1411.97 um on run 48), under its trunk
+up that gap, and ``clk_cfg`` sits in the south group (x = 2247.79 um on run 48).
 
 The block crosses between the clocks only in its register bridge, where every crossing path is bounded by a
 ``set_max_delay`` of 10 ns and the hold check is cut. The chip needs no constraint of its own between the two
 clocks inside the block. In scan shift mode both clocks run at 20 MHz and are timed apart.
 
-The timing models count from the clock pins, so they include the insertion delay of the block's tree. On run 43
-sign-off reads the mean clock arrival at the port registers as follows (``clock_arrival`` figures of its report):
+The timing models count from the clock pins, so they include the insertion delay of the block's tree. On run 48
+sign-off reads the mean clock arrival at the port registers as follows (the port-skew items of its report):
 
 .. list-table::
    :header-rows: 1
@@ -104,11 +103,11 @@ sign-off reads the mean clock arrival at the port registers as follows (``clock_
      - slow
      - fast
    * - ``clk_core``
-     - 4.94 ns
-     - 1.78 ns
+     - 5.62 ns
+     - 2.02 ns
    * - ``clk_cfg``
-     - 0.73 ns
-     - 0.28 ns
+     - 0.74 ns
+     - 0.29 ns
 
 Port budgets
 ============
@@ -148,7 +147,7 @@ times the model itself under a top level, as the chip will ("in context"), and t
 sign-off SPEF, with and without the block's derates, both with the same drivers, loads and clocks and without
 uncertainty. The models are written from sign-off's SPEF of their corner and the functional mode's constraints,
 without the constraints' driving cell at the inputs (``make timing-models``). For one pin of each group, rising
-data, run 43 gives (ns; the whole table is in ``runs/excerpts/43_liberty_compare.txt``):
+data, run 48 gives (ns; the whole table is in ``runs/excerpts/48_liberty_compare.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -161,90 +160,90 @@ data, run 43 gives (ns; the whole table is in ``runs/excerpts/43_liberty_compare
      - fast, block derated
    * - ``in_data[0]``
      - setup
-     - -2.141
-     - -2.082
-     - -0.947
-     - -0.876
+     - -3.711
+     - -3.670
+     - -1.502
+     - -1.438
    * - ``in_data[0]``
      - hold
-     - 2.488
-     - 3.055
-     - 1.052
-     - 1.209
+     - 4.045
+     - 4.579
+     - 1.603
+     - 1.750
    * - ``desc_ready``
      - setup
-     - 0.646
-     - 0.869
-     - -0.050
-     - 0.071
+     - -1.336
+     - -1.147
+     - -0.695
+     - -0.581
    * - ``desc_ready``
      - hold
-     - 2.474
-     - 3.115
-     - 0.994
-     - 1.175
+     - 3.343
+     - 3.918
+     - 1.357
+     - 1.515
    * - ``cfg_wdata[0]``
      - setup
-     - 0.782
-     - 0.916
-     - 0.181
-     - 0.218
+     - 0.706
+     - 0.837
+     - 0.155
+     - 0.191
    * - ``cfg_wdata[0]``
      - hold
-     - -0.730
-     - -0.700
-     - -0.167
-     - -0.143
+     - -0.655
+     - -0.627
+     - -0.141
+     - -0.119
    * - ``in_ready``
      - max delay
-     - 6.509
-     - 7.076
-     - 2.385
-     - 2.530
+     - 6.702
+     - 7.271
+     - 2.470
+     - 2.619
    * - ``in_ready``
      - min delay
-     - 6.509
-     - 6.402
-     - 2.385
-     - 2.289
+     - 6.702
+     - 6.578
+     - 2.470
+     - 2.370
    * - ``desc_data[0]``
      - max delay
-     - 6.180
-     - 6.675
-     - 2.276
-     - 2.390
+     - 6.600
+     - 7.107
+     - 2.425
+     - 2.546
    * - ``desc_data[0]``
      - min delay
-     - 6.180
-     - 6.040
-     - 2.276
-     - 2.162
+     - 6.600
+     - 6.430
+     - 2.425
+     - 2.303
    * - ``cfg_rdata[0]``
      - max delay
-     - 2.169
-     - 2.211
-     - 0.777
-     - 0.776
+     - 2.181
+     - 2.225
+     - 0.784
+     - 0.783
    * - ``cfg_rdata[0]``
      - min delay
-     - 2.169
-     - 2.001
-     - 0.777
-     - 0.702
+     - 2.181
+     - 2.013
+     - 0.784
+     - 0.708
 
 What the comparison shows:
 
 - ``write_timing_model`` leaves out ``set_timing_derate``, so the models carry none of the block's 5% derate. The
   setup requirements come within 0.07 ns of the derated block at both corners for ``in_data[0]``, but the
-  ``clk_core`` hold requirements are 0.57 to 0.65 ns lower in the model at the slow corner (0.16 to 0.18 ns at the
-  fast one), and the maximum output delays 0.50 to 0.58 ns lower (0.11 to 0.15 ns fast): the derate on the
-  block's 4.9 ns clock insertion. The chip must apply its own derate to the models, at least the block's 5% on
+  ``clk_core`` hold requirements are 0.53 to 0.58 ns lower in the model at the slow corner (0.15 to 0.16 ns at the
+  fast one), and the maximum output delays 0.51 to 0.58 ns lower (0.12 to 0.16 ns fast): the derate on the
+  block's 5.6 ns clock insertion. The chip must apply its own derate to the models, at least the block's 5% on
   cell and net delay.
 - Without the driving cell (run 38's models had it), the ``clk_core`` arcs no longer carry a second clock
-  driver: run 38's setup requirement at ``in_data[0]`` was 1.17 ns below the block's, run 43's is within
-  0.06 ns of it.
+  driver: run 38's setup requirement at ``in_data[0]`` was 1.17 ns below the block's, run 48's is within
+  0.07 ns of it.
 - Each output has a single delay table, which serves as both its minimum and its maximum delay, so the minimum
-  output delays are up to 0.17 ns higher in the model than in the block.
+  output delays are up to 0.18 ns higher in the model than in the block.
 
 Resets
 ======
@@ -302,8 +301,8 @@ floorplan of run 38 channel A is crossed by VDD at 450, 550 and 650 um and by VS
 by VDD at 1150 um and VSS at 1200 um. ``scripts/power_sources.py`` writes the feed points from the floorplan
 database, and a new floorplan must be checked again for a crossing of each net over each channel.
 
-Static IR drop in the block must stay within 3% on each rail, with every SRAM taken at 5 mW. Run 43 gives 0.32%
-(5.84 mV) on VDD and 0.53% (9.47 mV) on VSS, an estimate because of the SRAM power. That limit covers the block from the feed points down, and the chip's
+Static IR drop in the block must stay within 3% on each rail, with every SRAM taken at 5 mW. Run 48 gives 0.33%
+(5.85 mV) on VDD and 0.53% (9.5 mV) on VSS, an estimate because of the SRAM power. That limit covers the block from the feed points down, and the chip's
 own drop to the feed points comes out of the chip's share of the supply budget.
 
 Reserved met4 tracks
@@ -346,8 +345,8 @@ via4 is wider than the opening, so buses change layer outside the block. Over th
 obstructs met1 to met4 completely.
 
 The abstract shows the tracks open whatever the routed database holds, so the yield-rule report
-(``make yield-report``) must show no metal on them before a hand-off. Run 38 has 108 signal shapes on reserved
-tracks (29.9 um in all, dirty route); those listed are at SRAM pins.
+(``make yield-report``) must show no metal on them before a hand-off. Run 48 has 4 signal shapes on reserved
+tracks (0.3 um in all, dirty route), stubs of two ``coarse0`` output pins that run 2.15 um below the macro edge.
 
 Scan
 ====
@@ -367,7 +366,7 @@ model and derates them by 10%, so every figure on a path through a macro is an e
 that model:
 
 - the internal timing around the macros, and with it the block's own setup and hold results,
-- the block's power (103.09 mW on the bench's workload in run 43, with nine SRAMs at 5 mW each) and the IR drop
+- the block's power (104.1 mW on the bench's workload in run 48, with nine SRAMs at 5 mW each) and the IR drop
   computed from it,
 - the clock insertion delay in the timing models, because the SRAM clock pins load the register tree with their
   typical capacitance at both corners.

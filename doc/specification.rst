@@ -1115,6 +1115,8 @@ their own units and nets, run far below it.
 The floorplan script (``flow/floorplan_plan.tcl``) derives the regions from the synthesized netlist, and the
 plan it works out is kept on the block so that pins, macros, fences and checks agree. At the frozen size
 (632,417 um2 of cells) the core is 2,499.64 x 1,564.00 um and the die 2,510.68 x 1,575.04 um (3.954 mm2).
+Synthesis with flip-flops kept out of inferred ROMs gives 634,051 um2, so the core is 2,501.02 x 1,564.00 um and
+the die 2,512.06 x 1,575.04 um (3.957 mm2, run 48); the macro positions and rows are unchanged.
 
 * West passage. The middle row is set back from the west core edge by a passage for the nets between channel
   B's units and the intake and the ring, counted from the netlist (47 nets). It is sized for half of the vertical tracks that met2

@@ -91,3 +91,7 @@ trial67_synth_nordff,synthesis (rtl check on 1_synth.odb: 95 registers differ),,
 trial68_synth_nordff_keep_flops,synthesis (rtl check on 1_synth.odb: 102 registers differ),,,,,,
 run47_ba181d2,final,-2.99,-2.99,0.10,756,746,632417
 run47b_ba181d2_eco0,final (ECO left out),0.02,0.00,0.07,756,631,632417
+trial69_eco_acceptance_on_run47,ECO stage (round 1 dropped on its route; round 2 on the router's database),0.02,0.00,0.10,756,554,632417
+run48_ae69a5b_eco0,final (ECO left out),0.12,0.00,0.07,834,297,634051
+trial70_clock_crossings,global route (overflow in the report after the repair; first route 972),0.05,0.00,0.07,795,,634051
+trial71_slew_margin_20,global route (overflow in the report after the repair; first route 972),0.05,0.00,0.09,1038,,634051

@@ -9,42 +9,41 @@ the candidate queue.
 
 ![placement](runs/placement.png)
 
-The design is **not signed off**. The figures below come from run 47 unless a row names another run: `make
-signoff` from a clean checkout of commit `ba181d2` with an empty build folder, with `--record`
-(`runs/43_pin_clearance_rom_registers.rst`). The placement picture is run 47's final database. It ends SIGNOFF
-OPEN, with 20 checks passed and rtl, routing, antenna, DRC, LVS, slack, clocks and electrical open. The
-reserved met4 tracks now end a pin clearance before an SRAM edge where a pin stands beside them: their yield
-rule is met for the first time (0 shapes) and the router's faults at SRAM pins fell from 222 to 51, but this
-route crowded ring5's north-east corner and the joint estimator's part of the east column, and the ECO's
-reroute there left a 7.98 ns edge that costs -2.992 ns of setup at one endpoint. The same route taken to
-sign-off with the ECO left out (run 47b, `make signoff ECO=0` on a copy of run 47's build) meets setup and hold
-at every corner and mode (+0.024 ns at ss, +0.073 ns hold at ff), with 631 route violations.
-Commits after `ba181d2` change synthesis (`dc285e8`, not yet laid out) and the input dates (`d4164d1`), and add
-records.
+The design is **not signed off**. The figures below come from run 48 unless a row names another run: `make
+signoff ECO=0` from a clean checkout of commit `ae69a5b` with an empty build folder, with `--record`
+(`runs/44_eco_acceptance_clock_crossings.rst`). The placement picture is run 48's final database. It ends with
+20 checks passed and rtl, routing, antenna, DRC, LVS, clocks and electrical open; setup and hold are met at every
+corner and mode. Its verdict read SIGNOFF FAIL only because `signoff/pending` still held the slack row of run 47,
+under which nothing failed; the row is gone. Against run 47 the synthesis keeps flip-flops out of inferred ROMs and
+the reserved tracks end 2 um before an SRAM edge with a pin beside them: the router's faults fell from 663 to 300,
+DRC from 126 to 92 and the port-skew miss from 0.724 to 0.518 ns. Commits after `ae69a5b` add the ECO's
+acceptance rule (`b5754cd`), clock buffers at the middle-row crossings (`91f37c8`) and a soft placement blockage
+at ring5's north-east corner (`0156b02`); runs 49 and 50 lay them out and had not reached sign-off when these
+figures were written.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup at ss 1.60 V 100 C, 5% OCV, 375 ps uncertainty | slack at least 0 | -2.992 ns (1 of 27,962 endpoints), outputs met; +0.024 ns with the ECO left out; routed with overflow | runs 47 and 47b, sign-off |
-| hold at ss, tt and ff | slack at least 0 (flow margin 0.1 ns) | +0.380 ns ss, +0.169 ns tt, +0.101 ns ff (run 47b: +0.384, +0.167, +0.073) | runs 47 and 47b, sign-off |
-| port-register skew, clk_core | 3% of the period or 500 ps | 0.724 ns at ss (4 of 163 over) | run 47, sign-off and make port-skew |
-| clock slew at the registers | 150 ps at tt | 331.7 ps (1,686 of 11,858 pins over) | run 47, sign-off |
-| global route on met1 to met4 | no overflow | overflow 756, 56.0% of capacity, at macro corners and in the flag search's corner | run 47 |
-| detailed route, antenna, DRC, LVS | clean | 746 route violations (51 at SRAM pins); 778 antenna nets; 126 DRC; 21 shorts | run 47, sign-off |
-| yield rules (reserved tracks, trunks, padding) | 0 violations | 0, 3,386, 0; reserved-track occupancy 0.000% | run 47, make yield-report |
-| static IR drop, SRAMs at 5 mW | 3% a rail | VSS 0.53%, VDD 0.32% (estimate: typical-only SRAM model) | run 47, sign-off |
-| power on the bench's workload | reported | 103.9 mW (estimate: typical-only SRAM model) | run 47, sign-off |
-| bench runs | all pass | 12 of 12 pass on RTL; gate-level runs pass on the final netlist | CI at `dd44b29` (RTL of `2ef7cf9`); run 47 |
-| coverage (lines, branches) | 90% | 99.8%, 99.1% | CI at `dd44b29`; run 47's sign-off the same |
-| mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | 93% (28 of 30); 100% (20 of 20) | CI at `dd44b29`; run 47's sign-off the same |
+| clk_core setup at ss 1.60 V 100 C, 5% OCV, 375 ps uncertainty | slack at least 0 | +0.121 ns; shift mode +3.151 ns; routed with overflow | run 48, sign-off |
+| hold at ss, tt and ff | slack at least 0 (flow margin 0.1 ns) | +0.306 ns ss, +0.100 ns tt, +0.071 ns ff | run 48, sign-off |
+| port-register skew, clk_core | 3% of the period or 500 ps | 0.518 ns at ss (1 of 163 over), 0.265 ns tt, 0.150 ns ff | run 48, sign-off and make port-skew |
+| clock slew at the registers | 150 ps at tt | 193.9 ps (1,228 of 11,848 pins over) | run 48, sign-off |
+| global route on met1 to met4 | no overflow | overflow 834, 55.1% of capacity, most at ring5's north-east corner and the flag search's corner | run 48 |
+| detailed route, antenna, DRC, LVS | clean | 297 route violations (178 at ring5's north-east corner); 733 antenna nets; 92 DRC; 10 shorts and 466 SRAM-edge faults | run 48, sign-off |
+| yield rules (reserved tracks, trunks, padding) | 0 violations | 4, 2,892, 0; reserved-track occupancy 0.000% (0.3 um) | run 48, make yield-report |
+| static IR drop, SRAMs at 5 mW | 3% a rail | VSS 0.53%, VDD 0.33% (estimate: typical-only SRAM model) | run 48, sign-off |
+| power on the bench's workload | reported | 104.1 mW (estimate: typical-only SRAM model) | run 48, sign-off |
+| bench runs | all pass | 12 of 12 pass on RTL; gate-level runs pass on the final netlist | CI at `dd44b29` (RTL of `2ef7cf9`); run 48 |
+| coverage (lines, branches) | 90% | 99.8%, 99.1% | CI at `dd44b29`; run 48's sign-off the same |
+| mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | 93% (28 of 30); 100% (20 of 20) | CI at `dd44b29`; run 48's sign-off the same |
 | beats accepted, mean cycles | at most 130 | 16 | bench `test=workload` |
 | cycles per candidate x array cells | at most 4,608 | 557 x 8 = 4,456 | bench `test=workload` |
 | descriptor latency x array cells | at most 5,600 | 692 x 8 = 5,536 | bench `test=latency` |
-| synthesized cells | about 38,000 (estimate); size check at most 114,000 | 60,484 (79,151 before the revision); 60,851 with `dc285e8`'s synthesis | `make cell-count`, `2ef7cf9`; trial 67 |
-| starting utilization | 44% | 44.0% (632,417 um2 of cells over 1,437,310 um2 of free core) | run 35 |
-| outline | 1.6:1 rectangle, die at most 4,265,600 um2 | core 2499.64 x 1564.00 um, die 2510.68 x 1575.04 um (3.954 mm2) | run 35 |
-| region density | 60% at most, padded | joint estimator 56% padded (52% of its fence unpadded); flag search about 68% padded, over the plan's 60% | trial 56 (the placement of runs 42 and 43), FLW-0928 |
-| intake, descriptor, register pins; macro grid | west, east, south; 3 x 3, south row MX | as planned, middle row set back by the west passage (floorplan check passes) | run 47, floorplan check |
-| scan | nine chains, none changing clock | 8 chains of 1,471 or 1,472 flops on clk_core, one of 79 on clk_cfg; shift simulation passes on the final netlist | run 47, floorplan check and make scan-shift |
+| synthesized cells | about 38,000 (estimate); size check at most 114,000 | 60,842 (60,484 at the RTL freeze with the stock synthesis; 79,151 before the revision) | run 48, sign-off's size figures; `make cell-count` at `2ef7cf9` |
+| starting utilization | 44% | 44.0% (634,051 um2 of cells over 1,441,024 um2 of free core) | run 48, FLW-0910 |
+| outline | 1.6:1 rectangle, die at most 4,265,600 um2 | core 2501.02 x 1564.00 um, die 2512.06 x 1575.04 um (3.957 mm2) | run 48 |
+| region density | 60% at most, padded | east column 64.8%, pocket 61.0%, channel A 59.1%, channel B 53.9% (floorplan check on the final database) | run 48, floorplan check |
+| intake, descriptor, register pins; macro grid | west, east, south; 3 x 3, south row MX | as planned, middle row set back by the west passage (floorplan check passes) | run 48, floorplan check |
+| scan | nine chains, none changing clock | 8 chains of 1,470 or 1,471 flops on clk_core, one of 79 on clk_cfg; shift simulation passes on the final netlist | run 48, floorplan check and make scan-shift |
 
 ## Status
 
@@ -56,43 +55,41 @@ region plan derived from the synthesized netlist with one rectangular fence a un
 an abstract LEF that leaves the reserved met4 tracks open, the pin order file, both with checks that fail on
 planted faults, Liberty models written from sign-off's extraction of each corner (`make timing-models`) and
 their comparison with the block's own timing, and an ECO stage after the detailed route that repairs on each
-corner's extraction, moves no routed cell and routes only the changed nets. On run 47's final database,
-sign-off's design, size, structure, crossings, placement, equiv, grid, parasitics, corners, macros, bench,
-coverage, exceptions, constrained, SDC, gatesim, mutants, power, IR drop and goals checks pass, and so do the
-project's floorplan and scan check, scan shift through all nine chains and the four-state reset simulation.
+corner's extraction, moves no routed cell, routes only the changed nets and keeps a round only if it leaves no
+class worse. On run 48's final database, sign-off's design, size, structure, crossings, placement, equiv, grid,
+parasitics, corners, macros, bench, coverage, exceptions, constrained, SDC, gatesim, mutants, power, IR drop,
+slack and goals checks pass, and so do the project's floorplan and scan check, scan shift through all nine
+chains and the four-state reset simulation.
 
-Open, each listed in `signoff/pending` with its figure (run 47):
+Open, each listed in `signoff/pending` with its figure (run 48):
 
-- Routability. The global route overflows by 756, at macro corners and edges and in the flag search's corner
-  of the east column, whose fence is about 68% in the placer's padded view against the plan's 60%: the flag
-  search kept its function over its cell budget.
-- Routing, DRC, LVS, antenna. 746 route violations remain in sign-off's count, 392 of them at ring5's
-  north-east corner and 129 in the joint estimator's part of the east column. 51 are met4 stubs at SRAM pins
-  that the router ran past the 1 um reserved-track clearance (run 46 had 222 against obstructions up to the
-  macro edge); a clearance of about 2 um is the next change. DRC on the GDS has 126 faults and LVS 21 shorts
-  and 12 wires at SRAM edges; 778 nets break an antenna rule. Antenna repair is skipped while the route
-  overflows, and diodes put on after the route made it far worse (trial 60).
-- Timing. Setup misses by 2.992 ns at the slow corner on one endpoint, through a net that the ECO's reroute
-  took round the congestion; before the ECO the routed database had +0.024 ns. Four clk_core port registers
-  are up to 0.724 ns from the mean at ss: their clock comes down tree nets that cross the middle macro row and
-  go round ring5, which the balancing after the tree judged by straight-line estimates. Buffering long clock
-  wires after the tree doubled hold repair and cost 0.74 ns of setup (trial 65). Hold is met at every corner.
-- Clock slew. 1,686 clock pins are over the 150 ps allowed at the typical corner (worst 331.7 ps), mostly on
+- Routability. The global route overflows by 834. The nets between the east column and channel B turn round
+  ring5's north-east corner, and the flag search's fence runs over the plan's 60% once the tree and repairs are
+  in (the east column at 64.8%): the flag search kept its function over its cell budget.
+- Routing, DRC, LVS, antenna. 297 route violations remain in sign-off's count, 178 of them within 25 um of
+  ring5's north-east corner. 12 are met4 stubs at SRAM pins that now run 0.15 um past the 2 um reserved-track
+  clearance (51 at 1 um in run 47). DRC on the GDS has 92 faults and LVS 10 shorts and 466 faults where wires of
+  two nets that the global route took over ring5 touch the SRAM's inner met1; 733 nets break an antenna rule.
+  Antenna repair is skipped while the route overflows, and diodes put on after the route made it far worse
+  (trial 60).
+- Clocks. One clk_core port register (`u_intake/data_q[0][1]`) is 0.518 ns early against the mean at ss, over
+  the 0.5 ns bar; 1,228 clock pins are over the 150 ps allowed at the typical corner (worst 193.9 ps), mostly on
   the leaves of the flag search's 32 table clocks, whose registers spread over about 316 by 305 um each.
   Splitting the large leaf nets cured the estimate but cost routing the block does not have (trials 61 and 64).
-- Electrical. 420 pins over the slew limit and 19 over the capacitance limit at ss (run 46: 229 and 7).
-- Yield rules. The reserved tracks and the padding are clean; 3,386 trunk shapes lie off met3 and met4 on 333
-  of 349 trunk nets, most within 5 um of a pin: the detailed router takes no layer range for a net, and
-  routing the trunks again on met3 and met4 alone left 8,572 violations (trial 63).
-- Sign-off's rtl check: 218 registers differ, all through 68 RTL registers and 16 netlist registers without a
-  partner, and the synthesized netlist alone shows the same, so synthesis makes them. Yosys merged address
-  registers into the read ports of ROMs made from constant tables and mapped them with the register on the
-  table's output under generated names. With that merge turned off (`flow/synth.tcl`, commit `dc285e8`, not
-  yet laid out) the synthesized netlist has 95 differing, through 52 RTL register bits of the fine correlator
-  and coarse detector that still have no partner (trial 67).
+- Electrical. 344 pins over the slew limit and 2 over the capacitance limit at ss. A fifth of run 47b's misses
+  lay on six leaves of the flag search's high-fanout trees; a 20% slew margin at the global route's repair
+  cost 30% more overflow (trial 71).
+- Yield rules. The padding is clean; the reserved tracks carry 4 shapes (two `coarse0` pin stubs, 0.3 um); 2,892
+  trunk shapes lie off met3 and met4 on 323 of 348 trunk nets, most within 5 um of a pin: the detailed router
+  takes no layer range for a net, and routing the trunks again on met3 and met4 alone left 8,572 violations
+  (trial 63).
+- Sign-off's rtl check: 95 registers differ, all through 52 RTL register bits of the fine correlator and coarse
+  detector that synthesis merged or removed and that have no partner in the netlist.
+- The ECO's acceptance rule is strict: on run 49 it dropped a first round that had mended setup at the
+  estimate (-0.201 to +0.115 ns) because its route ended with 575 violations against 527.
 - Budgets. The joint estimator has 10,600 cells against 10,000 and the flag search 9,076 against 6,500, each
   with its function kept.
-- Mutation survivors (CI's mutation run at commit `dd44b29`, and run 47's sign-off: 28 of 30 and 20 of 20
+- Mutation survivors (CI's mutation run at commit `dd44b29`, and run 48's sign-off: 28 of 30 and 20 of 20
   caught): 23 (the ring's held test at a beat index above 2^20, out of reach of any bench run) and 3 (the joint
   estimator's amplitude saturation at 4095, which no burst can drive: the largest single amplitude is about
   3,212, and the model's pairs reach 2,202).
@@ -101,11 +98,12 @@ Weaknesses of the project's own checks and views:
 
 - Until the port-skew script read its extraction back into the timer, it timed the clock tree without wire
   delay and passed run 43 (0.288 ns) where sign-off failed it. It now extracts each corner with the kit's
-  rules and reads sign-off's figures on that database (0.562 ns at ss, 0.180 ns at ff).
+  rules and reads sign-off's figures on that database.
 - The Liberty models lack the block's derates (`write_timing_model` leaves them out), so their clk_core hold
-  requirements read 0.57 to 0.65 ns low at the slow corner; the integration notes say what the chip must add.
+  requirements read 0.53 to 0.58 ns low at the slow corner (run 48); the integration notes say what the chip must
+  add.
 - Each SRAM pin's route is judged only against the router's view of the reserved tracks; the yield report
-  counts shapes on a track, not spacing to it. The 1 um clearance at SRAM edges is outside the reserved
+  counts shapes on a track, not spacing to it. The 2 um clearance at SRAM edges is outside the reserved
   stretches, so shapes there are not counted; the floorplan check tests that every reserved stretch is
   obstructed, not that an obstruction stops at the clearance.
 
