@@ -127,3 +127,70 @@ faults left at SRAM pins are stubs that the router now ends 0.15 um past the 2 u
 the obstruction's end rather than a fixed depth. Sign-off's LVS counts 466 faults where wires of two nets that
 the global route had taken over ring5 (``u_fine/net1379``, ``net2977``) touch the SRAM's inner met1. The one
 port register over the skew bar is early (``u_intake/data_q[0][1]`` at 5.101 ns against a mean of 5.619 ns).
+
+Run 49
+------
+
+Run 49 is ``make signoff`` from a clean checkout of commit ``91f37c8`` (run 48's inputs, the ECO's acceptance
+rule and the clock buffers at the middle-row crossings) with an empty build folder, to the end with
+``--record``. Placement and the tree repeated trial 70 exactly. The detailed route ended at 527 violations, and
+the routed extraction read setup at -0.201 ns. The ECO's first round mended it at the estimate (+0.115 ns) but
+its route ended worse, so the stage dropped it, and the second round ran on the router's database:
+
+.. code-block:: text
+
+   ECO input figures: setup -0.20091662235951488 hold 0.06589506904421674 slew 337 capacitance 4 route 527
+   [INFO FLW-0991] ECO: 38 new, 56 resized and 0 moved cells; 258 nets changed, 220 of them lost their wires.
+   [WARNING FLW-0999] ECO: the route ended with 575 violations against 527 before; the round is not kept.
+   round 2 on the router's database: 834. 658. 627. 515. 497. 494. 489. 476. 475. 455.
+
+=========================================  ===========================  ===========================
+figure (sign-off)                          run 48 (``ae69a5b``, ECO=0)  run 49 (``91f37c8``)
+=========================================  ===========================  ===========================
+router violations                          297                          442
+DRC on the GDS / LVS shorts                92 / 10                      606 / 12
+antenna nets                               733                          745
+setup at ss (func)                         +0.121 ns                    -0.202 ns (3 endpoints)
+hold at ss / tt / ff                       +0.306 / +0.100 / +0.071     +0.343 / +0.114 / +0.089
+port-register skew at ss                   0.518 ns (1 over)            0.322 ns (none over)
+clock slew at tt                           193.9 ps, 1,228 over         197.2 ps, 1,274 over
+slew / capacitance misses at ss            344 / 2                      337 / 4
+=========================================  ===========================  ===========================
+
+The crossing buffers did what they were for: the port-register skew passes at every corner, in sign-off and in
+``make port-skew``, for the first time. But one of them (``clkcross_1``, at x 2171.2 um on the east column's
+edge) stands at ring5's north-east corner, and its output net is among the shorts there; DRC's m2.2 count (417)
+sits at that corner. Its verdict is SIGNOFF OPEN with 20 checks passed, because its checkout still had run 47's
+slack row. The acceptance rule, as written, ranks the router's count with timing: here it kept a route whose
+setup misses by 0.202 ns to avoid 48 more router violations, on a block whose route fails sign-off either way.
+
+Run 50 and run 50b
+------------------
+
+Run 50 is ``make signoff`` from a clean checkout of commit ``0156b02``, which adds a soft placement blockage of
+30 um round ring5's north-east corner (``FLW-0933``). The first global route overflowed by 862 (run 49: 972),
+and the corner's 100 um tile fell from 51 to 11 in the report after the repair. The detailed route ended at 220
+violations: 78682, 48121, 45137, 12532, 4140, 1826, 1030, 740, 613, 565, 304, 220. Run 50's own ECO stage was
+still running when this record was written. Run 50b is the same route taken to sign-off with the ECO left out
+(``make signoff ECO=0`` on a copy of run 50's build at ``0156b02``):
+
+=========================================  ===========================  ===========================
+figure (sign-off)                          run 48                       run 50b
+=========================================  ===========================  ===========================
+router violations                          297                          214
+DRC on the GDS / LVS shorts / edge faults  92 / 10 / 466                37 / 9 / 11
+antenna nets                               733                          748
+setup at ss (func)                         +0.121 ns                    +0.204 ns
+hold at ss / tt / ff                       +0.306 / +0.100 / +0.071     +0.286 / +0.116 / +0.064
+port-register skew at ss                   0.518 ns (1 over)            0.682 ns (1 over)
+clock slew at tt                           193.9 ps, 1,228 over         196.6 ps, 1,008 over
+slew / capacitance misses at ss            344 / 2                      315 / 4
+=========================================  ===========================  ===========================
+
+The corner no longer leads the router's faults; the largest group is now the joint estimator's tile south of
+the blockage (x 2200 to 2300 um, y 900 to 1000 um, 75). The port-register balancing after the tree left one
+register over its bound already (``FLW-0971``, 0.764 ns at the estimate), and sign-off finds it late
+(``u_ring/g_stream[29].beats_q[4]`` at 6.509 ns against a mean of 5.828 ns). Routing, antenna, DRC, LVS, clocks,
+electrical and rtl stay open. Next: the crossing buffer that stands in the corner (run 49) should move out of
+the blockage, the late port register needs its own look, and the ECO's acceptance rule should weigh a mended
+timing class against router faults that fail either way.
