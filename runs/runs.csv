@@ -95,3 +95,5 @@ trial69_eco_acceptance_on_run47,ECO stage (round 1 dropped on its route; round 2
 run48_ae69a5b_eco0,final (ECO left out),0.12,0.00,0.07,834,297,634051
 trial70_clock_crossings,global route (overflow in the report after the repair; first route 972),0.05,0.00,0.07,795,,634051
 trial71_slew_margin_20,global route (overflow in the report after the repair; first route 972),0.05,0.00,0.09,1038,,634051
+run49_91f37c8,final (ECO round 1 dropped; round 2 on the router's database),-0.20,-0.56,0.09,972,442,634051
+run50b_0156b02_eco0,final (ECO left out; copy of run 50's build),0.20,0.00,0.06,862,214,634051

@@ -18,8 +18,9 @@ under which nothing failed; the row is gone. Against run 47 the synthesis keeps 
 the reserved tracks end 2 um before an SRAM edge with a pin beside them: the router's faults fell from 663 to 300,
 DRC from 126 to 92 and the port-skew miss from 0.724 to 0.518 ns. Commits after `ae69a5b` add the ECO's
 acceptance rule (`b5754cd`), clock buffers at the middle-row crossings (`91f37c8`) and a soft placement blockage
-at ring5's north-east corner (`0156b02`); runs 49 and 50 lay them out and had not reached sign-off when these
-figures were written.
+at ring5's north-east corner (`0156b02`); run 49 (`91f37c8`) passes port skew (0.322 ns) but misses setup by
+0.202 ns with 442 router faults, and run 50b (`0156b02`, ECO left out) has 214 router faults, DRC 37 and setup
++0.204 ns with one port register 0.682 ns late (record 44).
 
 | target | specification | measured | run |
 |---|---|---|---|
