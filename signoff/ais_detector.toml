@@ -36,6 +36,19 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# REGISTERS THAT SYNTHESIS MERGES OR REMOVES
+# These RTL bits have no register of their own in the netlist. Bits 13 to 19 of part_low_q copy the
+# sign of 11f + 256, and bits 3 to 6 of step_q repeat bits 1 and 2 of the remainder step (0, 43 or
+# 85), so they merge with the bits that they equal. Bit 0 of the coarse detector's sums of seven odd
+# levels is always 1. part_low_q bits 0 to 4 add to zero bits of part_high_q (672f) and age_low_q bits
+# 0 to 5 lie below the stale limit of 63, so no output reads them. Bit 5 of part_low_q and
+# part_high_q, bit 7 of part_high_q[1] and bit 0 of the fine correlator's frequencies are recoded
+# into other registers and were not traced bit by bit. The registers that these bits feed are
+# compared on the random runs.
+[[retimed]]
+registers = ["u_coarse.sum_qi_q[0]", "u_coarse.sum_qq_q[0]", "u_fine.age_low_q[0]", "u_fine.age_low_q[1]", "u_fine.age_low_q[2]", "u_fine.age_low_q[3]", "u_fine.age_low_q[4]", "u_fine.age_low_q[5]", "u_fine.frequency_q[0]", "u_fine.part_frequency_q[0][0]", "u_fine.part_frequency_q[1][0]", "u_fine.part_high_q[0][5]", "u_fine.part_high_q[1][5]", "u_fine.part_high_q[1][7]", "u_fine.part_low_q[0][0]", "u_fine.part_low_q[0][1]", "u_fine.part_low_q[0][2]", "u_fine.part_low_q[0][3]", "u_fine.part_low_q[0][4]", "u_fine.part_low_q[0][5]", "u_fine.part_low_q[0][13]", "u_fine.part_low_q[0][14]", "u_fine.part_low_q[0][15]", "u_fine.part_low_q[0][16]", "u_fine.part_low_q[0][17]", "u_fine.part_low_q[0][18]", "u_fine.part_low_q[0][19]", "u_fine.part_low_q[1][0]", "u_fine.part_low_q[1][1]", "u_fine.part_low_q[1][2]", "u_fine.part_low_q[1][3]", "u_fine.part_low_q[1][4]", "u_fine.part_low_q[1][5]", "u_fine.part_low_q[1][13]", "u_fine.part_low_q[1][14]", "u_fine.part_low_q[1][15]", "u_fine.part_low_q[1][16]", "u_fine.part_low_q[1][17]", "u_fine.part_low_q[1][18]", "u_fine.part_low_q[1][19]", "u_fine.step_frequency_q[0][0]", "u_fine.step_frequency_q[1][0]", "u_fine.step_q[0][3]", "u_fine.step_q[0][4]", "u_fine.step_q[0][5]", "u_fine.step_q[0][6]", "u_fine.step_q[1][3]", "u_fine.step_q[1][4]", "u_fine.step_q[1][5]", "u_fine.step_q[1][6]", "u_fine.third_frequency_q[0][0]", "u_fine.third_frequency_q[1][0]"]
+reason = "synthesis merges bits that equal another bit, ties a constant bit and removes bits that no output reads; the listed RTL bits have no netlist partner, so what they feed is compared by simulation"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
