@@ -24,12 +24,14 @@ set row_high [[lindex $middle 0] yMax]
 set row_west [[lindex $middle 0] xMin]
 set row_east [[lindex $middle end] xMax]
 
-# Crossing centres, west to east: the west passage, the two gaps and the east column's edge
+# Crossing centres, west to east: the west passage, the two gaps and the east column. The east
+# crossing stands 40 um from ring5, clear of the 30 um keep-out at its north-east corner, where
+# run 49's buffer added shorts.
 set crossings [list [expr { ([$core xMin] + $row_west) / 2 }]]
 for { set index 1 } { $index < [llength $middle] } { incr index } {
   lappend crossings [expr { ([[lindex $middle [expr { $index - 1 }]] xMax] + [[lindex $middle $index] xMin]) / 2 }]
 }
-lappend crossings [expr { $row_east + 10 * $dbu }]
+lappend crossings [expr { $row_east + 40 * $dbu }]
 
 proc crossing_side { y low high } {
   if { $y >= $high } {

@@ -196,6 +196,32 @@ proc port_clock_shortfall { names offsets before } {
   return [list $shortfall $gain]
 }
 
+# Tap level and new buffers that predict an arrival nearest the mean for a pin at location whose
+# clock path has the given drivers, or "" where none beats offset
+proc port_clock_best { drivers location arrival mean edge reach offset } {
+  lassign $location x y
+  set best ""
+  set best_offset $offset
+  for {set buffers 0} {$buffers < 3 && $buffers < [llength $drivers]} {incr buffers} {
+    set cost [expr { $arrival - [get_property [lindex $drivers $buffers] arrival_max_$edge] }]
+    for {set level [expr { $buffers + 1 }]} {$level < [llength $drivers]} {incr level} {
+      set driver [lindex $drivers $level]
+      if { $buffers == 0 } {
+        lassign [[sta::sta_to_db_inst [$driver instance]] getLocation] driver_x driver_y
+        if { abs($driver_x - $x) + abs($driver_y - $y) > $reach } {
+          continue
+        }
+      }
+      set predicted [expr { [get_property $driver arrival_max_$edge] + $cost - $mean }]
+      if { abs($predicted) < abs($best_offset) } {
+        set best [list $level $buffers]
+        set best_offset $predicted
+      }
+    }
+  }
+  return [list $best $best_offset]
+}
+
 # PORT REGISTERS
 # Capture registers of timed input paths and launch registers in the fan-in of the outputs.
 # Bounded set_max_delay paths (resets and test controls) do not count.
@@ -257,34 +283,44 @@ foreach clock [all_clocks] {
   # whichever its present path below the leaf, parent or grandparent predicts nearest the mean.
   # The first new buffer stands beside the tap, and a register joins a tap net directly only
   # within 100 um of its driver, because a long stub slows every other sink of the tap net.
+  # Where the branch ends at a clock gate whose own input is late, and the best tap of the branch
+  # still leaves the register over half the limit, the gate's clock pin moves instead, with every
+  # register behind it (run 50: u_ring/g_stream[29].beats_q[4], 0.73 ns late on its stream gate's
+  # output net). A gate such as an array row's carries a whole unit, so it is not moved for less.
   set reach [expr { 100 * $micron }]
   set taps {}
+  set gates {}
   dict for {name item} $offsets {
     lassign $item pin edge offset
     if { $offset <= $bound } {
       continue
     }
     set drivers [port_clock_drivers $pin]
+    if { [llength $drivers] == 0 } {
+      continue
+    }
     set register [sta::sta_to_db_pin $pin]
-    lassign [[$register getInst] getLocation] x y
+    set gate [[lindex $drivers end] instance]
+    set gate_name [[sta::sta_to_db_inst $gate] getName]
+    set gated [regexp {dlclkp} [get_name [get_lib_cells -of_objects $gate]]]
+    if { $gated && [dict exists $gates $gate_name] } {
+      set tap [dict get $gates $gate_name]
+      dict set taps $tap extra [concat [dict get $taps $tap extra] [list $name]]
+      continue
+    }
     set arrival [expr { $mean + $offset }]
-    set best ""
-    set best_offset $offset
-    for {set buffers 0} {$buffers < 3 && $buffers < [llength $drivers]} {incr buffers} {
-      set cost [expr { $arrival - [get_property [lindex $drivers $buffers] arrival_max_$edge] }]
-      for {set level [expr { $buffers + 1 }]} {$level < [llength $drivers]} {incr level} {
-        set driver [lindex $drivers $level]
-        if { $buffers == 0 } {
-          lassign [[sta::sta_to_db_inst [$driver instance]] getLocation] driver_x driver_y
-          if { abs($driver_x - $x) + abs($driver_y - $y) > $reach } {
-            continue
-          }
-        }
-        set predicted [expr { [get_property $driver arrival_max_$edge] + $cost - $mean }]
-        if { abs($predicted) < abs($best_offset) } {
-          set best [list $level $buffers]
-          set best_offset $predicted
-        }
+    lassign [port_clock_best $drivers [[$register getInst] getLocation] $arrival $mean $edge $reach $offset] \
+      best best_offset
+    if { $gated && abs($best_offset) > $limit / 2 } {
+      set gate_clock [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+      set gate_drivers [port_clock_drivers $gate_clock]
+      lassign [port_clock_best $gate_drivers [[sta::sta_to_db_inst $gate] getLocation] $arrival $mean $edge $reach \
+        $best_offset] gate_best gate_offset
+      if { $gate_best ne "" } {
+        set best $gate_best
+        set best_offset $gate_offset
+        set drivers $gate_drivers
+        set register [sta::sta_to_db_pin $gate_clock]
       }
     }
     if { $best eq "" } {
@@ -302,6 +338,10 @@ foreach clock [all_clocks] {
       dict set taps $tap step [expr { $level - $first }]
       dict set taps $tap buffers $buffers
       dict set taps $tap loads {}
+      dict set taps $tap extra {}
+    }
+    if { [regexp {dlclkp} [[[$register getInst] getMaster] getName]] } {
+      dict set gates [[$register getInst] getName] $tap
     }
     set tap_loads [dict get $taps $tap loads]
     lappend tap_loads [list $register [sta::sta_to_db_pin [lindex $drivers 0]] $name]
@@ -341,6 +381,7 @@ foreach clock [all_clocks] {
         lappend groups [list $x $y [list $load]]
       }
     }
+    set members [concat $members [dict get $taps $tap extra]]
     set leaf_master [[[lindex $items 0 4] getInst] getMaster]
     set heads {}
     set moving {}
