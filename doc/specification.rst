@@ -1211,7 +1211,14 @@ placement) run from channel A to registers north of the middle row. Routed, such
 through a gap or the east column, up to 2.5 times its bounding box, while the estimate that the port-register
 balancing reads takes the straight way (run 46: 2,129 um of wire for a bounding box of 856 um, 0.74 ns of slew
 at ss). Each of them therefore gets a ``clkbuf_16`` at the far mouth of the crossing that adds the least wire,
-driving the loads beyond the row (``flow/clock_crossings.tcl``), before the port registers are balanced.
+driving the loads beyond the row (``flow/clock_crossings.tcl``), before the port registers are balanced. The
+east column's crossing stands 40 um east of ``ring5``, outside the keep-out at its north-east corner.
+
+The port registers are then balanced against the mean arrival of all registers of their clock
+(``flow/port_clock.tcl``). A late register moves up its own branch, and an early one gets a chain of delay
+buffers. Where a late register's branch ends at a clock gate whose own input arrives late, the gate's clock pin
+moves up the gate's branch instead, with all the registers behind it. A gate is moved only where the register's
+own branch would leave it over half the skew limit, because an array row's gate carries a whole row.
 
 The SRAM clock pins are part of the register tree. The tree builder would give the macros a tree of their own
 and balance it only coarsely against the registers, so the flow takes the macro clock pins off the net while

@@ -227,21 +227,30 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
-log_cmd detailed_route {*}$route_args
+
+# A route that stops, or that ends with more violations than it started from, is not written,
+# and the Makefile passes the input on. Run 52's first round stopped on an unchanged dummy clock
+# load whose pin the router found no access to (DRT-1231, clkload288/A).
+proc eco_route_rejected { text } {
+  if { [info exists ::env(ECO_ROUTE_REJECTED)] } {
+    set stream [open $::env(ECO_ROUTE_REJECTED) w]
+    puts $stream $text
+    close $stream
+  }
+}
+if { [catch { log_cmd detailed_route {*}$route_args } message] } {
+  utl::warn FLW 989 "ECO: the route stopped ($message); the round is not kept."
+  eco_route_rejected "route stopped: $message"
+  exit
+}
 if { ![design_is_routed] } {
   utl::error FLW 993 "ECO: the design has unrouted nets after the ECO's route."
 }
 
-# A route that ends with more violations than it started from is not written, and the
-# Makefile passes the input on.
 set output_route [route_violations $::env(REPORTS_DIR)/5_route_drc_$::env(ECO_NAME).rpt]
 if { $output_route > $input_route } {
   utl::warn FLW 999 "ECO: the route ended with $output_route violations against $input_route before; the round is not kept."
-  if { [info exists ::env(ECO_ROUTE_REJECTED)] } {
-    set stream [open $::env(ECO_ROUTE_REJECTED) w]
-    puts $stream "route violations $input_route -> $output_route"
-    close $stream
-  }
+  eco_route_rejected "route violations $input_route -> $output_route"
   exit
 }
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
