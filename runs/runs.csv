@@ -97,3 +97,9 @@ trial70_clock_crossings,global route (overflow in the report after the repair; f
 trial71_slew_margin_20,global route (overflow in the report after the repair; first route 972),0.05,0.00,0.09,1038,,634051
 run49_91f37c8,final (ECO round 1 dropped; round 2 on the router's database),-0.20,-0.56,0.09,972,442,634051
 run50b_0156b02_eco0,final (ECO left out; copy of run 50's build),0.20,0.00,0.06,862,214,634051
+trial72_east_crossing_40um,global route (first route),,,,856,,634051
+trial73_gated_port_registers,global route (overflow of the first route; setup and hold after the repair),0.05,0.00,0.07,839,,634051
+run51_4c4bff5,final (ECO round 1 dropped; round 2 on the router's database),0.21,0.00,0.10,862,137,634051
+run52_80d4a51,ECO stopped on DRT-1231 (resumed at aee61c9: both rounds dropped),0.26,,,839,120,634051
+run52b_80d4a51_eco0,final (ECO left out; copy of run 52's build),0.26,0.00,-0.00,839,116,634051
+trial74_jumpers_at_grt,global route (jumper-only antenna repair); detailed route unfinished,,,,839,,634051

@@ -9,42 +9,41 @@ the candidate queue.
 
 ![placement](runs/placement.png)
 
-The design is **not signed off**. The figures below come from run 48 unless a row names another run: `make
-signoff ECO=0` from a clean checkout of commit `ae69a5b` with an empty build folder, with `--record`
-(`runs/44_eco_acceptance_clock_crossings.rst`). The placement picture is run 48's final database. It ends with
-20 checks passed and rtl, routing, antenna, DRC, LVS, clocks and electrical open; setup and hold are met at every
-corner and mode. Its verdict read SIGNOFF FAIL only because `signoff/pending` still held the slack row of run 47,
-under which nothing failed; the row is gone. Against run 47 the synthesis keeps flip-flops out of inferred ROMs and
-the reserved tracks end 2 um before an SRAM edge with a pin beside them: the router's faults fell from 663 to 300,
-DRC from 126 to 92 and the port-skew miss from 0.724 to 0.518 ns. Commits after `ae69a5b` add the ECO's
-acceptance rule (`b5754cd`), clock buffers at the middle-row crossings (`91f37c8`) and a soft placement blockage
-at ring5's north-east corner (`0156b02`); run 49 (`91f37c8`) passes port skew (0.322 ns) but misses setup by
-0.202 ns with 442 router faults, and run 50b (`0156b02`, ECO left out) has 214 router faults, DRC 37 and setup
-+0.204 ns with one port register 0.682 ns late (record 44).
+The design is **not signed off**. The figures below come from run 52b unless a row names another run: the
+routed database of run 52 (`make signoff` from a clean checkout of commit `80d4a51` with an empty build folder,
+16 passes of the detailed router) taken to the end with `ECO=0` and `--record` (`runs/45_retimed_registers_gated_port_registers.rst`).
+Run 52's own ECO stage stopped on a router error; from commit `aee61c9` on, such a round is dropped, and run
+52, taken on from its routed database at `aee61c9`, passed that same database on (its sign-off was still
+running when these figures were written). The pictures are
+run 52b's final database and global route. Run 52b ends with 21 checks passed, port-register skew and rtl among
+them for the first time, hold at the fast corner missed by 0.084 ps on one input path, and routing, antenna,
+DRC, LVS, clock slew and electrical open. `runs/signoff.csv` holds run 51's figures, the last clean `make
+signoff` to finish (commit `4c4bff5`, with its ECO): 21 checks passed, setup and hold met at every corner and
+mode, 137 router violations, one port register 0.682 ns late.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup at ss 1.60 V 100 C, 5% OCV, 375 ps uncertainty | slack at least 0 | +0.121 ns; shift mode +3.151 ns; routed with overflow | run 48, sign-off |
-| hold at ss, tt and ff | slack at least 0 (flow margin 0.1 ns) | +0.306 ns ss, +0.100 ns tt, +0.071 ns ff | run 48, sign-off |
-| port-register skew, clk_core | 3% of the period or 500 ps | 0.518 ns at ss (1 of 163 over), 0.265 ns tt, 0.150 ns ff | run 48, sign-off and make port-skew |
-| clock slew at the registers | 150 ps at tt | 193.9 ps (1,228 of 11,848 pins over) | run 48, sign-off |
-| global route on met1 to met4 | no overflow | overflow 834, 55.1% of capacity, most at ring5's north-east corner and the flag search's corner | run 48 |
-| detailed route, antenna, DRC, LVS | clean | 297 route violations (178 at ring5's north-east corner); 733 antenna nets; 92 DRC; 10 shorts and 466 SRAM-edge faults | run 48, sign-off |
-| yield rules (reserved tracks, trunks, padding) | 0 violations | 4, 2,892, 0; reserved-track occupancy 0.000% (0.3 um) | run 48, make yield-report |
-| static IR drop, SRAMs at 5 mW | 3% a rail | VSS 0.53%, VDD 0.33% (estimate: typical-only SRAM model) | run 48, sign-off |
-| power on the bench's workload | reported | 104.1 mW (estimate: typical-only SRAM model) | run 48, sign-off |
-| bench runs | all pass | 12 of 12 pass on RTL; gate-level runs pass on the final netlist | CI at `dd44b29` (RTL of `2ef7cf9`); run 48 |
-| coverage (lines, branches) | 90% | 99.8%, 99.1% | CI at `dd44b29`; run 48's sign-off the same |
-| mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | 93% (28 of 30); 100% (20 of 20) | CI at `dd44b29`; run 48's sign-off the same |
+| clk_core setup at ss 1.60 V 100 C, 5% OCV, 375 ps uncertainty | slack at least 0 | +0.264 ns; shift mode +2.777 ns; routed with overflow | run 52b, sign-off |
+| hold at ss, tt and ff | slack at least 0 (flow margin 0.1 ns) | +0.389 ns ss, +0.098 ns tt, -0.000084 ns ff (one input path, `in_data[3]`); run 51: +0.286, +0.116, +0.098 ns | run 52b and run 51, sign-off |
+| port-register skew, clk_core | 3% of the period or 500 ps | 0.245 ns at ss, 0.084 ns at ff; run 51: 0.682 ns at ss (1 of 164 over) | run 52b, sign-off and make port-skew |
+| clock slew at the registers | 150 ps at tt | 187.5 ps (937 of 11,848 pins over) | run 52b, sign-off |
+| global route on met1 to met4 | no overflow | overflow 839, 55.9% of capacity, most at the flag search's corner, the gap between ring4 and ring5 and the west passage | run 52 |
+| detailed route, antenna, DRC, LVS | clean | 116 route violations and 22 shorts (65 of the router's 120 in the joint estimator's tile east of ring5); 737 antenna nets; 16 DRC; 7 shorts and 10 SRAM-edge faults | run 52b, sign-off |
+| yield rules (reserved tracks, trunks, padding) | 0 violations | 4, 3,161, 0; reserved-track occupancy 0.000% (0.3 um) | run 52b, make yield-report |
+| static IR drop, SRAMs at 5 mW | 3% a rail | VSS 0.53%, VDD 0.32% (estimate: typical-only SRAM model) | run 52b, sign-off |
+| power on the bench's workload | reported | 104.5 mW (estimate: typical-only SRAM model) | run 52b, sign-off |
+| bench runs | all pass | 12 of 12 pass on RTL; gate-level runs pass on the final netlist | CI at `aee61c9`; run 52b |
+| coverage (lines, branches) | 90% | 99.8%, 99.1% | run 52b's sign-off |
+| mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | 93% (28 of 30); 100% (20 of 20) | run 52b's sign-off |
 | beats accepted, mean cycles | at most 130 | 16 | bench `test=workload` |
 | cycles per candidate x array cells | at most 4,608 | 557 x 8 = 4,456 | bench `test=workload` |
 | descriptor latency x array cells | at most 5,600 | 692 x 8 = 5,536 | bench `test=latency` |
-| synthesized cells | about 38,000 (estimate); size check at most 114,000 | 60,842 (60,484 at the RTL freeze with the stock synthesis; 79,151 before the revision) | run 48, sign-off's size figures; `make cell-count` at `2ef7cf9` |
-| starting utilization | 44% | 44.0% (634,051 um2 of cells over 1,441,024 um2 of free core) | run 48, FLW-0910 |
-| outline | 1.6:1 rectangle, die at most 4,265,600 um2 | core 2501.02 x 1564.00 um, die 2512.06 x 1575.04 um (3.957 mm2) | run 48 |
-| region density | 60% at most, padded | east column 64.8%, pocket 61.0%, channel A 59.1%, channel B 53.9% (floorplan check on the final database) | run 48, floorplan check |
-| intake, descriptor, register pins; macro grid | west, east, south; 3 x 3, south row MX | as planned, middle row set back by the west passage (floorplan check passes) | run 48, floorplan check |
-| scan | nine chains, none changing clock | 8 chains of 1,470 or 1,471 flops on clk_core, one of 79 on clk_cfg; shift simulation passes on the final netlist | run 48, floorplan check and make scan-shift |
+| synthesized cells | about 38,000 (estimate); size check at most 114,000 | 60,842 (60,484 at the RTL freeze with the stock synthesis; 79,151 before the revision) | run 52b, sign-off's size figures; `make cell-count` at `2ef7cf9` |
+| starting utilization | 44% | 44.0% (634,051 um2 of cells over 1,441,024 um2 of free core) | run 52, FLW-0910 |
+| outline | 1.6:1 rectangle, die at most 4,265,600 um2 | core 2501.02 x 1564.00 um, die 2512.06 x 1575.04 um (3.957 mm2) | run 52 |
+| region density | 60% at most, padded | east column 65.3%, pocket 63.2%, channel A 59.0%, channel B 54.3% (missed in the east column and pocket; the floorplan check bounds it at 80%) | run 52b, floorplan check |
+| intake, descriptor, register pins; macro grid | west, east, south; 3 x 3, south row MX | as planned, middle row set back by the west passage (floorplan check passes) | run 52b, floorplan check |
+| scan | nine chains, none changing clock | 8 chains of 1,470 or 1,471 flops on clk_core, one of 79 on clk_cfg; shift simulation passes on the final netlist | run 52b, floorplan check and make scan-shift |
 
 ## Status
 
@@ -57,46 +56,49 @@ an abstract LEF that leaves the reserved met4 tracks open, the pin order file, b
 planted faults, Liberty models written from sign-off's extraction of each corner (`make timing-models`) and
 their comparison with the block's own timing, and an ECO stage after the detailed route that repairs on each
 corner's extraction, moves no routed cell, routes only the changed nets and keeps a round only if it leaves no
-class worse. On run 48's final database, sign-off's design, size, structure, crossings, placement, equiv, grid,
-parasitics, corners, macros, bench, coverage, exceptions, constrained, SDC, gatesim, mutants, power, IR drop,
-slack and goals checks pass, and so do the project's floorplan and scan check, scan shift through all nine
-chains and the four-state reset simulation.
+class worse. On run 52b's final database, sign-off's design, size, structure, crossings, placement, equiv, rtl,
+grid, parasitics, corners, macros, bench, coverage, exceptions, constrained, SDC, gatesim, mutants, power, IR
+drop and goals checks pass, and so do the project's floorplan and scan check, scan shift through all nine
+chains, the four-state reset simulation and the port-skew script. Sign-off's rtl check passes with the 52
+RTL register bits that synthesis merges, ties or removes listed as retimed, each group with its reason in
+`signoff/ais_detector.toml`; 124 of its 36,435 compare points rest on random runs.
 
-Open, each listed in `signoff/pending` with its figure (run 48):
+Open, each listed in `signoff/pending` with its figure (run 52b unless named):
 
-- Routability. The global route overflows by 834. The nets between the east column and channel B turn round
-  ring5's north-east corner, and the flag search's fence runs over the plan's 60% once the tree and repairs are
-  in (the east column at 64.8%): the flag search kept its function over its cell budget.
-- Routing, DRC, LVS, antenna. 297 route violations remain in sign-off's count, 178 of them within 25 um of
-  ring5's north-east corner. 12 are met4 stubs at SRAM pins that now run 0.15 um past the 2 um reserved-track
-  clearance (51 at 1 um in run 47). DRC on the GDS has 92 faults and LVS 10 shorts and 466 faults where wires of
-  two nets that the global route took over ring5 touch the SRAM's inner met1; 733 nets break an antenna rule.
-  Antenna repair is skipped while the route overflows, and diodes put on after the route made it far worse
-  (trial 60).
-- Clocks. One clk_core port register (`u_intake/data_q[0][1]`) is 0.518 ns early against the mean at ss, over
-  the 0.5 ns bar; 1,228 clock pins are over the 150 ps allowed at the typical corner (worst 193.9 ps), mostly on
-  the leaves of the flag search's 32 table clocks, whose registers spread over about 316 by 305 um each.
-  Splitting the large leaf nets cured the estimate but cost routing the block does not have (trials 61 and 64).
-- Electrical. 344 pins over the slew limit and 2 over the capacitance limit at ss. A fifth of run 47b's misses
-  lay on six leaves of the flag search's high-fanout trees; a 20% slew margin at the global route's repair
-  cost 30% more overflow (trial 71).
-- Yield rules. The padding is clean; the reserved tracks carry 4 shapes (two `coarse0` pin stubs, 0.3 um); 2,892
-  trunk shapes lie off met3 and met4 on 323 of 348 trunk nets, most within 5 um of a pin: the detailed router
-  takes no layer range for a net, and routing the trunks again on met3 and met4 alone left 8,572 violations
+- Routability. The global route overflows by 839. The east column (65.3%) and the pocket (63.2%) run over the
+  plan's 60% once the tree and repairs are in: the flag search and the joint estimator kept their function
+  over their cell budgets.
+- Routing, DRC, LVS, antenna. 116 route violations and 22 shorts remain in sign-off's count; 65 of the
+  router's 120 lie in one 100 um tile of the joint estimator east of ring5, and one net of the fine correlator
+  runs into ring5's west edge. DRC on the GDS has 16 faults and LVS 7 shorts and 10 SRAM-edge faults; 737 nets
+  break an antenna rule. Antenna repair is skipped while the route overflows: diodes put on after the route
+  made it far worse (trial 60), diodes at the global route stopped the legalizer (trial 62), and jumpers alone
+  at the global route (trial 74) are not yet routed.
+- Hold at the fast corner misses by 0.084 ps on one input path (`in_data[3]` to `u_intake/data_q[1][3]`). The
+  ECO's hold round would repair it, but on run 52's route both ECO rounds stopped on a router error
+  (DRT-1231, no access point for the tree's dummy load `clkload288/A`, not traced) and were dropped. Run 51,
+  whose ECO routed, meets hold everywhere.
+- Clocks. 937 clock pins are over the 150 ps allowed at the typical corner (worst 187.5 ps), mostly on the
+  leaves of the flag search's 32 table clocks. Splitting the large leaf nets cured the estimate but cost
+  routing the block does not have (trials 61 and 64). The port-register skew passes.
+- Electrical. 286 pins over the slew limit and 1 over the capacitance limit at ss; a 20% slew margin at the
+  global route's repair cost 30% more overflow (trial 71).
+- Yield rules. The padding is clean; the reserved tracks carry 4 shapes (SRAM pin stubs, 0.3 um); 3,161 trunk
+  shapes lie off met3 and met4 on 348 of 390 trunk nets, most within 5 um of a pin: the detailed router takes
+  no layer range for a net, and routing the trunks again on met3 and met4 alone left 8,572 violations
   (trial 63).
-- Sign-off's rtl check: 95 registers differ, all through 52 RTL register bits of the fine correlator and coarse
-  detector that synthesis merged or removed and that have no partner in the netlist.
 - The ECO's acceptance rule is strict: on run 49 it dropped a first round that had mended setup at the
   estimate (-0.201 to +0.115 ns) because its route ended with 575 violations against 527.
 - Budgets. The joint estimator has 10,600 cells against 10,000 and the flag search 9,076 against 6,500, each
   with its function kept.
-- Mutation survivors (CI's mutation run at commit `dd44b29`, and run 48's sign-off: 28 of 30 and 20 of 20
-  caught): 23 (the ring's held test at a beat index above 2^20, out of reach of any bench run) and 3 (the joint
-  estimator's amplitude saturation at 4095, which no burst can drive: the largest single amplitude is about
-  3,212, and the model's pairs reach 2,202).
+- Mutation survivors (run 52b's sign-off: 28 of 30 and 20 of 20 caught): 23 (the ring's held test at a beat
+  index above 2^20, out of reach of any bench run) and 3 (the joint estimator's amplitude saturation at 4095,
+  which no burst can drive: the largest single amplitude is about 3,212, and the model's pairs reach 2,202).
 
 Weaknesses of the project's own checks and views:
 
+- The floorplan check bounds each region's density at 80%, not at the plan's 60%, so it passes the east
+  column at 65.3% and the pocket at 63.2%; the table above reports the miss.
 - Until the port-skew script read its extraction back into the timer, it timed the clock tree without wire
   delay and passed run 43 (0.288 ns) where sign-off failed it. It now extracts each corner with the kit's
   rules and reads sign-off's figures on that database.
@@ -138,7 +140,7 @@ extracts it (`flow/eco_extract.tcl`), keeps every unchanged cell in place and ro
 again, in two rounds: slew, capacitance, setup and hold first, then hold alone on the first round's route.
 A round is kept only if it leaves no class worse than it found it (setup, hold, slew, capacitance and router
 violations): the second round judges the first on its own extraction and otherwise runs on the router's
-database, and a round whose route ends worse than it began passes its input on. `ECO=0` leaves the stage out. Antenna repair is skipped while the route overflows.
+database, and a round whose route ends worse than it began, or stops, passes its input on. `ECO=0` leaves the stage out. Antenna repair is skipped while the route overflows.
 `make views` builds the hand-off views from the final database: the GDS, the netlist, the slow and fast
 Liberty models (each in a session of its own), the abstract LEF from `flow/abstract.tcl`, which leaves the
 reserved met4 tracks open, and the pin order file (`scripts/handoff_pins.py`), and checks the last two
