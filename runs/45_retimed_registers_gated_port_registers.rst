@@ -167,7 +167,7 @@ route and its repair:
 
 The trial's detailed route (12 passes, 8 threads) ran beside run 52's sign-off and had reached its fourth pass
 at 11,839 violations (run 52 at that pass: 11,904) when this record was written. Whether the jumpers lower the
-antenna count on the routed wires, and what they cost the router, is for the next session; the flow does not
+antenna count on the routed wires, and what they cost the router, is for a later run; the flow does not
 use them yet.
 
 Still open
