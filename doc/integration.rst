@@ -267,12 +267,6 @@ the resets bypass the synchronizers.
      - Clears only the register port bridge. ``cfg_rdata`` reads 0 until the next acknowledge, and a request held
        across the reset is served once after the release.
 
-Note that with ``clk_core`` stopped, a register request made within about two ``clk_cfg`` cycles of the bridge
-leaving a cfg reset can be acknowledged by the core's old acknowledge, with the old data, because the reset
-clears the bridge's acknowledge synchronizer. The chip should wait at least eight ``clk_cfg`` cycles after
-releasing ``rst_cfg_n`` before the first request, as the testbench does. The crossing cases are listed in the
-interface specification.
-
 Power
 =====
 

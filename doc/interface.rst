@@ -296,13 +296,16 @@ candidate in 10^5 beats of noise.
 A counter holds 16 bits in [15:0] and saturates at ``0xFFFF``. A write of any value clears it. ``STALE_DROPS``
 counts both of its sources, so a stale drop in the array and one in the flag search on the same cycle add two.
 
-``ARRAY_CYCLES`` [9:0] counts from the array's acceptance of a candidate to its result or stale drop, saturating
-at 1,023, and it is updated for every candidate. A write of any value clears the maximum in [25:16] and leaves
+``ARRAY_CYCLES`` [9:0] counts from the array's acceptance of a candidate to the cycle in which its result enters
+the array's output register, the wait for the flag search to take the one before included, or to its stale drop.
+It saturates at 1,023 and is updated for every candidate. A write of any value clears the maximum in [25:16] and leaves
 the last count in [9:0] as it is.
 
 ``STATUS`` [0] always reads 1, because no access is served before the sweep ends. ``STATUS`` [1] is 1 when no
 record is held in the queue or in the register that offers the head record to the array. ``STATUS`` [2] is 1 when
 the descriptor FIFO is empty and ``desc_valid`` is low. An idle block therefore reads ``STATUS`` as ``0x7``.
+The block is idle when no candidate is in the queue, the array, the joint estimator or the flag search and no
+descriptor waits. ``STATUS`` does not show the array and the flag search, so ``0x7`` alone does not mean idle.
 
 Requests that meet
 ==================

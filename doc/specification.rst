@@ -628,8 +628,8 @@ Result
 
 The array passes on: stream, ``e`` and ``(f, pol)`` of the best point (``f`` 9-bit signed), the timing phase,
 ``c_re`` and ``c_im`` (24-bit signed), the magnitude (25 bits) and ``quality = min(63, |M| >> 3)`` from the
-candidate record. For the ``ARRAY_CYCLES`` register it reports the cycles each candidate spent in the array, from
-acceptance to result or drop, saturating at 1,023.
+candidate record. For the ``ARRAY_CYCLES`` register it reports the cycles each candidate spent in the array, as
+the interface specification defines them.
 
 Array mapping
 -------------
@@ -649,8 +649,10 @@ three rows of offset) and needs a fill of ``ARRAY_ROWS + 1`` cycles. Each pass t
 that hold samples ``n0 - 130 .. n0 + 1``, 264 ring reads a candidate, with at most eleven of them requested and
 not yet fed. The fill of each pass is overlapped with the end of the one before.
 
-Uncontended, a candidate takes ``546 + RD_LATENCY`` cycles from its acceptance to the result, 556 with the
-ring's latency of 10. The limit is 576 cycles from leaving the queue to the result, uncontended.
+Uncontended means that no other candidate is ahead of it in the queue, the array, the joint estimator or the flag
+search and ``desc_ready`` is high, with beats arriving at the channelizer's rate. Uncontended, a candidate takes
+``546 + RD_LATENCY`` cycles from its acceptance to the result, 556 with the ring's latency of 10. The limit is
+576 cycles from leaving the queue to the result, uncontended.
 
 Another ``ARRAY_ROWS`` changes the time a candidate may take to ``4,608 / cells`` cycles (the limits hold
 ``cycles x cells <= 4,608``). The plain row mapping cannot meet that, because the rows are exactly the four
@@ -842,7 +844,8 @@ Descriptor
    * - 57:34
      - sample count of the flag's last sample, ``a7`` (for an update the first burst's ``e1 + 4*o1``)
    * - 33:25
-     - fine frequency, signed, 25 Hz units
+     - fine frequency, signed, 25 Hz units, of the stronger NRZI reading; ``(f, pol)`` and
+       ``(f -/+ 192, not pol)`` describe the same burst
    * - 24:23
      - timing phase
    * - 22:11
@@ -856,8 +859,9 @@ Descriptor
    * - 5:0
      - quality
 
-The sample count is specified to lie within two samples of the flag's last sample. The RTL must equal the
-model bit for bit, and the test cases hold the model's counts to that tolerance against the true flag ends.
+The flag's last sample is the first sample at or after the end of the flag's last symbol. The sample count is
+specified to lie within two samples of it. The RTL must equal the model bit for bit, and the test cases hold the
+model's counts to that tolerance against the true flag ends.
 
 An update descriptor repeats the stored fields of the first burst as the joint estimator read them, with
 ``amp1`` as amplitude and the pair flag set. The first burst of a pair has always left earlier with its single
@@ -875,8 +879,8 @@ The register file runs on ``clk_core`` behind the ``clk_cfg`` bridge. The regist
 the counter rules are given in the interface specification. The units take ``detect_enable``, ``threshold_total`` and
 ``threshold_flag`` (coarse lane) and ``pair_bound`` (joint estimator) straight from the register outputs.
 
-When the block is idle and no counter has saturated or been cleared since the core reset, the counters obey
-one identity that a test can check::
+When the block is idle, as the interface specification defines it under ``STATUS``, and no counter has
+saturated or been cleared since the core reset, the counters obey one identity that a test can check::
 
    CANDIDATES - QUEUE_DROPS = STALE_DROPS + FLAG_DROPS + DUPLICATE_DROPS + DESCRIPTORS
 
