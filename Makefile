@@ -130,7 +130,7 @@ views: final
 	cp $(RESULTS)/ais_detector_slow.lib $(VIEWS)/
 	$(ORFS_ROUTE) do-generate_abstract CORNERS=fast
 	cp $(RESULTS)/ais_detector_fast.lib $(VIEWS)/
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(VIEWS)/
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(VIEWS)/
 	$(MAKE) abstract pin-order check-abstract check-pin-order
 
 abstract:
@@ -184,7 +184,7 @@ CORNER_LIBS = $(shell $(ORFS) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: 
 
 liberty-compare:
 	mkdir -p $(HANDOFF_WORK)
-	python3 scripts/handoff_liberty.py --odb $(HANDOFF_ODB) --sdc $(VIEWS)/6_final.sdc --views $(VIEWS) --work $(HANDOFF_WORK) \
+	python3 scripts/handoff_liberty.py --odb $(HANDOFF_ODB) --sdc $(VIEWS)/ais_detector_func.sdc --views $(VIEWS) --work $(HANDOFF_WORK) \
 	  --corner slow $(LIBERTY_SPEF_SLOW) "$(call CORNER_LIBS,SLOW)" --corner fast $(LIBERTY_SPEF_FAST) "$(call CORNER_LIBS,FAST)" \
 	  $(if $(wildcard $(LIBERTY_FLOW_SPEF)),--flow-odb $(LIBERTY_FLOW_ODB) --flow-spef $(LIBERTY_FLOW_SPEF)) \
 	  > $(HANDOFF_WORK)/liberty_compare.txt; status=$$?; cat $(HANDOFF_WORK)/liberty_compare.txt; exit $$status
@@ -204,6 +204,7 @@ signoff: views
 	  signoff run signoff/ais_detector.toml $(SIGNOFF_ARGS) || status=1; \
 	  cp build/signoff/ais_detector/parasitics/*.spef $(VIEWS)/ || status=1; \
 	  $(MAKE) timing-models || status=1; \
+	  $(MAKE) mode-sdc || status=1; \
 	  exit $$status
 
 # TIMING MODELS FROM THE SIGN-OFF EXTRACTION
@@ -216,6 +217,17 @@ timing-models: platform
 	  corner=$${pair%%:*}; spef=$(VIEWS)/$${pair##*:}.spef; \
 	  MODEL_ODB=$(FINAL_ODB) MODEL_SPEF=$$spef MODEL_LIB=$(VIEWS)/ais_detector_$$corner.lib \
 	    $(ORFS) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/timing_model.tcl RUN_LOG_NAME_STEM=timing_model_$$corner || exit 1; \
+	done
+
+# CONSTRAINTS OF THE SIGN-OFF MODES
+# One resolved SDC for each mode that sign-off judges, written from the final database with
+# that mode's constraints and the sign-off run's slow and fast extractions (flow/mode_sdc.tcl).
+.PHONY: mode-sdc
+mode-sdc: platform
+	for mode in func shift; do \
+	  MODE=$$mode MODE_ODB=$(FINAL_ODB) MODE_SPEF_SLOW=$(VIEWS)/ss_100C_1v60.spef MODE_SPEF_FAST=$(VIEWS)/ff_n40C_1v95.spef \
+	    MODE_SDC=$(VIEWS)/ais_detector_$$mode.sdc \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mode_sdc.tcl RUN_LOG_NAME_STEM=mode_sdc_$$mode || exit 1; \
 	done
 
 # NET NAMES

@@ -407,9 +407,11 @@ SPEF.
      - ``make views`` (copy)
      - ``6_final.odb``
    * - constraints
-     - ``6_final.sdc``
-     - ``make views`` (copy)
-     - the flow's constraints as the final stage wrote them
+     - ``ais_detector_func.sdc``, ``ais_detector_shift.sdc``
+     - ``make signoff`` (``make mode-sdc``, ``flow/mode_sdc.tcl``), one mode a session
+     - ``6_final.odb`` with ``constraints/func.sdc`` or ``constraints/shift.sdc`` as sign-off reads them, resolved
+       with sign-off's slow and fast SPEF (the port budgets count from the register nearest the mean clock arrival
+       at both corners)
    * - parasitics
      - ``ss_100C_1v60.spef``, ``ff_n40C_1v95.spef``, ``tt_025C_1v80.spef``
      - ``make signoff``
