@@ -229,8 +229,7 @@ append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
 
 # A route that stops, or that ends with more violations than it started from, is not written,
-# and the Makefile passes the input on. Run 52's first round stopped on an unchanged dummy clock
-# load whose pin the router found no access to (DRT-1231, clkload288/A).
+# and the Makefile passes the input on.
 proc eco_route_rejected { text } {
   if { [info exists ::env(ECO_ROUTE_REJECTED)] } {
     set stream [open $::env(ECO_ROUTE_REJECTED) w]
@@ -238,10 +237,41 @@ proc eco_route_rejected { text } {
     close $stream
   }
 }
-if { [catch { log_cmd detailed_route {*}$route_args } message] } {
-  utl::warn FLW 989 "ECO: the route stopped ($message); the round is not kept."
-  eco_route_rejected "route stopped: $message"
-  exit
+
+# The router can stop on a pin of an unchanged net that it finds no access point for (DRT-1231;
+# run 52 stopped on the dummy clock load clkload288/A). That net loses its wires as well and the
+# route is run again, up to three times.
+set attempt 1
+while { [catch { log_cmd detailed_route {*}$route_args } message] } {
+  set net "NULL"
+  if { [regexp {No access point for (\S+)/([^/\s]+) } $message -> inst_name pin_name] } {
+    set inst [$block findInst $inst_name]
+    if { $inst ne "NULL" } {
+      set iterm [$inst findITerm $pin_name]
+      if { $iterm ne "NULL" } {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  if { $net eq "NULL" || $attempt >= 3 } {
+    utl::warn FLW 989 "ECO: the route stopped ($message); the round is not kept."
+    eco_route_rejected "route stopped: $message"
+    exit
+  }
+  utl::warn FLW 986 "ECO: the route stopped on $inst_name/$pin_name; net [$net getName] loses its wires and the route runs again."
+  if { [catch {
+    global_route -start_incremental
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    global_route -end_incremental -allow_congestion
+  } retry_message] } {
+    utl::warn FLW 989 "ECO: the route stopped ($message) and could not be set up again ($retry_message); the round is not kept."
+    eco_route_rejected "route stopped: $message"
+    exit
+  }
+  incr attempt
 }
 if { ![design_is_routed] } {
   utl::error FLW 993 "ECO: the design has unrouted nets after the ECO's route."
