@@ -142,6 +142,10 @@ consecutive edges. It then stays low until the coarse lane takes a beat from the
 once every 20 cycles. The channelizer brings one beat per 130.2 cycles on average, so the port keeps up with it
 with a wide margin. A stalled descriptor port never lowers ``in_ready``.
 
+Every stream delivers its beats without pause. A candidate whose flag offsets need later samples of its stream
+keeps its entry in the flag search until those samples come, and four such entries hold off the array for every
+stream.
+
 ``in_ready`` is low while ``rst_core_n`` is asserted and until the coarse sweep after it has ended, about 515
 cycles after the release.
 
