@@ -239,26 +239,43 @@ proc eco_route_rejected { text } {
 }
 
 # The router can stop on a pin of an unchanged net that it finds no access point for (DRT-1231;
-# run 52 stopped on the dummy clock load clkload288/A). That net loses its wires as well and the
-# route is run again, up to three times.
-set attempt 1
-while { [catch { log_cmd detailed_route {*}$route_args } message] } {
-  set net "NULL"
-  if { [regexp {No access point for (\S+)/([^/\s]+) } $message -> inst_name pin_name] } {
-    set inst [$block findInst $inst_name]
-    if { $inst ne "NULL" } {
-      set iterm [$inst findITerm $pin_name]
-      if { $iterm ne "NULL" } {
-        set net [$iterm getNet]
-      }
-    }
+# run 52 stopped on the dummy clock load clkload288/A, run 53 on a ring register's RESET_B). That
+# net loses its wires as well and the route is run again, up to three times. The error names the
+# pin only in the log, so the route's output is captured.
+proc eco_unreachable_net { text } {
+  if { ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $text -> inst_name pin_name]
+       && ![regexp {No access point for (\S+)/([^/\s]+) } $text -> inst_name pin_name] } {
+    return "NULL"
   }
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  if { $inst eq "NULL" } {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if { $inst eq "NULL" } {
+    return "NULL"
+  }
+  set iterm [$inst findITerm $pin_name]
+  if { $iterm eq "NULL" } {
+    return "NULL"
+  }
+  return [$iterm getNet]
+}
+set attempt 1
+while { 1 } {
+  utl::teeStringBegin
+  set failed [catch { log_cmd detailed_route {*}$route_args } message]
+  set route_output [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
+  set net [eco_unreachable_net $route_output]
   if { $net eq "NULL" || $attempt >= 3 } {
     utl::warn FLW 989 "ECO: the route stopped ($message); the round is not kept."
     eco_route_rejected "route stopped: $message"
     exit
   }
-  utl::warn FLW 986 "ECO: the route stopped on $inst_name/$pin_name; net [$net getName] loses its wires and the route runs again."
+  utl::warn FLW 986 "ECO: the route stopped ($message); net [$net getName] loses its wires and the route runs again."
   if { [catch {
     global_route -start_incremental
     set wire [$net getWire]
