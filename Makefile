@@ -53,6 +53,11 @@ ROUTE_ECO1 = $(RESULTS)/5_2_route_eco1.odb
 ECO_STAMP = $(RESULTS)/5_2_route_eco.$(if $(filter 0,$(ECO)),skipped,done)
 ECO_SCRIPTS = flow/eco.tcl flow/padding.tcl flow/detail_place_pre.tcl flow/config.mk
 ECO1_REJECTED = $(RESULTS)/5_2_route_eco1.rejected
+ECO2_REJECTED = $(RESULTS)/5_2_route_eco2.rejected
+ECO2_UNREACHABLE = $(RESULTS)/5_2_route_eco2.unreachable
+# A round whose route stops on a pin without access (DRT-1231) runs again with that pin's net
+# among those that lose their wires, up to three attempts.
+ECO_ATTEMPTS = 1 2 3
 
 route: cts
 	$(ORFS_ROUTE) $(RESULTS)/5_1_grt.odb
@@ -71,12 +76,16 @@ $(RESULTS)/5_2_route_dr_%.spef: $(ROUTE_DR) flow/eco_extract.tcl flow/config.mk
 	  $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_route_eco_extract_$*
 
 $(ROUTE_ECO1): $(ROUTE_DR) $(RESULTS)/5_2_route_dr_slow.spef $(RESULTS)/5_2_route_dr_fast.spef $(ECO_SCRIPTS)
-	rm -f $@ $(ECO1_REJECTED)
-	ECO_IN=5_2_route_dr.odb ECO_IN_DRC=5_route_drc.rpt ECO_FIGURES=$(RESULTS)/5_2_route_dr.figures \
-	  ECO_ROUTE_REJECTED=$(ECO1_REJECTED) \
+	rm -f $@ $(ECO1_REJECTED) $(RESULTS)/5_2_route_eco1.unreachable
+	for attempt in $(ECO_ATTEMPTS); do \
+	  rm -f $(ECO1_REJECTED); \
+	  ECO_IN=5_2_route_dr.odb ECO_IN_DRC=5_route_drc.rpt ECO_FIGURES=$(RESULTS)/5_2_route_dr.figures \
+	  ECO_ROUTE_REJECTED=$(ECO1_REJECTED) ECO_UNREACHABLE=$(RESULTS)/5_2_route_eco1.unreachable \
 	  ECO_SPEF_SLOW=$(RESULTS)/5_2_route_dr_slow.spef ECO_SPEF_FAST=$(RESULTS)/5_2_route_dr_fast.spef \
 	  ECO_REPAIR=timing ECO_NAME=eco1 ECO_OUT=5_2_route_eco1.odb \
-	  $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco1
+	  $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco1_$$attempt || exit 1; \
+	  grep -qs '^unreachable' $(ECO1_REJECTED) || break; \
+	done
 	test -f $@ || cp $(ROUTE_DR) $@
 
 $(RESULTS)/5_2_route_eco1_%.spef: $(ROUTE_ECO1) flow/eco_extract.tcl flow/config.mk
@@ -84,19 +93,30 @@ $(RESULTS)/5_2_route_eco1_%.spef: $(ROUTE_ECO1) flow/eco_extract.tcl flow/config
 	  $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_route_eco1_extract_$*
 
 $(RESULTS)/5_2_route_eco.done: $(ROUTE_ECO1) $(RESULTS)/5_2_route_eco1_slow.spef $(RESULTS)/5_2_route_eco1_fast.spef $(ECO_SCRIPTS)
-	rm -f $(RESULTS)/5_2_route_eco.skipped $(RESULTS)/5_2_route.odb
+	rm -f $(RESULTS)/5_2_route_eco.skipped $(RESULTS)/5_2_route.odb $(ECO2_UNREACHABLE)
 	if [ ! -f $(ECO1_REJECTED) ]; then \
-	  ECO_IN=5_2_route_eco1.odb ECO_IN_DRC=5_route_drc_eco1.rpt ECO_FIGURES=$(RESULTS)/5_2_route_eco1.figures \
-	  ECO_BASELINE=$(RESULTS)/5_2_route_dr.figures ECO_REJECTED=$(ECO1_REJECTED) \
-	  ECO_SPEF_SLOW=$(RESULTS)/5_2_route_eco1_slow.spef ECO_SPEF_FAST=$(RESULTS)/5_2_route_eco1_fast.spef \
-	  ECO_REPAIR=hold ECO_NAME=eco2 ECO_OUT=5_2_route.odb \
-	  $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco2; \
+	  for attempt in $(ECO_ATTEMPTS); do \
+	    rm -f $(ECO2_REJECTED); \
+	    ECO_IN=5_2_route_eco1.odb ECO_IN_DRC=5_route_drc_eco1.rpt ECO_FIGURES=$(RESULTS)/5_2_route_eco1.figures \
+	    ECO_BASELINE=$(RESULTS)/5_2_route_dr.figures ECO_REJECTED=$(ECO1_REJECTED) \
+	    ECO_ROUTE_REJECTED=$(ECO2_REJECTED) ECO_UNREACHABLE=$(ECO2_UNREACHABLE) \
+	    ECO_SPEF_SLOW=$(RESULTS)/5_2_route_eco1_slow.spef ECO_SPEF_FAST=$(RESULTS)/5_2_route_eco1_fast.spef \
+	    ECO_REPAIR=hold ECO_NAME=eco2 ECO_OUT=5_2_route.odb \
+	    $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco2_$$attempt || exit 1; \
+	    grep -qs '^unreachable' $(ECO2_REJECTED) || break; \
+	  done; \
 	fi
 	if [ -f $(ECO1_REJECTED) ]; then \
-	  ECO_IN=5_2_route_dr.odb ECO_IN_DRC=5_route_drc.rpt \
-	  ECO_SPEF_SLOW=$(RESULTS)/5_2_route_dr_slow.spef ECO_SPEF_FAST=$(RESULTS)/5_2_route_dr_fast.spef \
-	  ECO_REPAIR=hold ECO_NAME=eco2 ECO_OUT=5_2_route.odb \
-	  $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco2_dr; \
+	  rm -f $(ECO2_UNREACHABLE); \
+	  for attempt in $(ECO_ATTEMPTS); do \
+	    rm -f $(ECO2_REJECTED); \
+	    ECO_IN=5_2_route_dr.odb ECO_IN_DRC=5_route_drc.rpt \
+	    ECO_ROUTE_REJECTED=$(ECO2_REJECTED) ECO_UNREACHABLE=$(ECO2_UNREACHABLE) \
+	    ECO_SPEF_SLOW=$(RESULTS)/5_2_route_dr_slow.spef ECO_SPEF_FAST=$(RESULTS)/5_2_route_dr_fast.spef \
+	    ECO_REPAIR=hold ECO_NAME=eco2 ECO_OUT=5_2_route.odb \
+	    $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco2_dr_$$attempt || exit 1; \
+	    grep -qs '^unreachable' $(ECO2_REJECTED) || break; \
+	  done; \
 	  test -f $(RESULTS)/5_2_route.odb || cp $(ROUTE_DR) $(RESULTS)/5_2_route.odb; \
 	else \
 	  test -f $(RESULTS)/5_2_route.odb || cp $(ROUTE_ECO1) $(RESULTS)/5_2_route.odb; \

@@ -202,6 +202,17 @@ foreach net [$block getNets] {
     dict set changed $name $net
   }
 }
+# Nets whose pins stopped an earlier attempt of this round (DRT-1231) lose their wires too
+if { [info exists ::env(ECO_UNREACHABLE)] && [file exists $::env(ECO_UNREACHABLE)] } {
+  set stream [open $::env(ECO_UNREACHABLE)]
+  foreach name [split [string trim [read $stream]] \n] {
+    set net [$block findNet $name]
+    if { $net ne "NULL" } {
+      dict set changed $name $net
+    }
+  }
+  close $stream
+}
 set destroyed 0
 dict for {name net} $changed {
   set wire [$net getWire]
@@ -239,9 +250,10 @@ proc eco_route_rejected { text } {
 }
 
 # The router can stop on a pin of an unchanged net that it finds no access point for (DRT-1231;
-# run 52 stopped on the dummy clock load clkload288/A, run 53 on a ring register's RESET_B). That
-# net loses its wires as well and the route is run again, up to three times. The error names the
-# pin only in the log, so the route's output is captured.
+# run 52 stopped on the dummy clock load clkload288/A, run 53 on a ring register's RESET_B). The
+# error names the pin only in the log, so the route's output is captured. The pin's net is added
+# to ECO_UNREACHABLE and the Makefile runs the round again, which then takes that net's wires off
+# as well. Routing again in the same session rerouted the whole block (trial 75).
 proc eco_unreachable_net { text } {
   if { ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $text -> inst_name pin_name]
        && ![regexp {No access point for (\S+)/([^/\s]+) } $text -> inst_name pin_name] } {
@@ -261,34 +273,22 @@ proc eco_unreachable_net { text } {
   }
   return [$iterm getNet]
 }
-set attempt 1
-while { 1 } {
-  utl::teeStringBegin
-  set failed [catch { log_cmd detailed_route {*}$route_args } message]
-  set route_output [utl::teeStringEnd]
-  if { !$failed } {
-    break
-  }
+utl::teeStringBegin
+set failed [catch { log_cmd detailed_route {*}$route_args } message]
+set route_output [utl::teeStringEnd]
+if { $failed } {
   set net [eco_unreachable_net $route_output]
-  if { $net eq "NULL" || $attempt >= 3 } {
+  if { $net ne "NULL" && [info exists ::env(ECO_UNREACHABLE)] } {
+    set stream [open $::env(ECO_UNREACHABLE) a]
+    puts $stream [$net getName]
+    close $stream
+    utl::warn FLW 986 "ECO: the route stopped ($message); net [$net getName] is listed to lose its wires when the round runs again."
+    eco_route_rejected "unreachable [$net getName]"
+  } else {
     utl::warn FLW 989 "ECO: the route stopped ($message); the round is not kept."
     eco_route_rejected "route stopped: $message"
-    exit
   }
-  utl::warn FLW 986 "ECO: the route stopped ($message); net [$net getName] loses its wires and the route runs again."
-  if { [catch {
-    global_route -start_incremental
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-    global_route -end_incremental -allow_congestion
-  } retry_message] } {
-    utl::warn FLW 989 "ECO: the route stopped ($message) and could not be set up again ($retry_message); the round is not kept."
-    eco_route_rejected "route stopped: $message"
-    exit
-  }
-  incr attempt
+  exit
 }
 if { ![design_is_routed] } {
   utl::error FLW 993 "ECO: the design has unrouted nets after the ECO's route."
