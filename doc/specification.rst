@@ -702,6 +702,27 @@ division takes place. Otherwise, with ``den = 2^20 - rr``::
 
 Both quotients are of non-negative values, and ``den`` is at least 1 whenever a division takes place.
 
+A pair is also a duplicate if ``amp2 < (amp1 >> 1)``, that is if the new burst is less than half as strong as the
+first. The rule rests on the length of a burst. After its start flag an AIS burst carries at least 72 data bits and
+a 16-bit CRC, far more than the 32 symbols over which two patterns can overlap, so the first burst's data always
+runs under the second burst's flag. The flag search confirms a flag there only when the second burst is about as
+strong as the first or stronger. In the reference model, 8 in 4,678 second bursts 0 to 10 dB weaker than a first
+burst whose data went on had their flag confirmed, and every pair resolved there had ``amp2`` above 0.53 ``amp1``.
+
+A weaker match is a window of the first burst alone. The levels of the training sequence repeat every four
+symbols, so the coarse lane also passes windows a few symbols later that lay the training sequence over the first
+burst's own data, and the flag search, demodulating that data at the window's frequency, now and then decodes a
+flag. The joint solve removes the overlap of the two patterns but not the first burst's data, so the window's
+``amp2`` is that data's share of it, roughly ``D/128`` of ``amp1``. We measured the following on the model:
+
+* Of 18,000 strong single bursts (amplitude 95, noise sigma 3, Doppler within +/-3.8 kHz), 91 gave such a pair
+  without the rule and 18 with it. Half of those left have a first burst whose amplitude was estimated 1.5 to 4
+  times too low, at a frequency point 7 to 10 units from the burst. In the others the first burst's data gave
+  the window more than half of ``amp1``.
+* A pair whose first burst has ended before the second burst's flag, which a real burst cannot do but the short
+  bursts of the test cases can, is dropped when the second burst is more than about 6 dB weaker. The joint
+  estimate follows the power ratio only roughly, so a few such pairs at 0 to 4 dB are dropped as well.
+
 The estimator captures the stream's table entry one cycle after it accepts the result, because the flag search
 reads the table from a registered index. The next result cannot come sooner than one array time later (about 550
 cycles), which leaves room to time-share the datapath:
@@ -722,7 +743,8 @@ cycles), which leaves room to time-share the datapath:
 
 For a pair, counted from the accept, the terms are issued in cycles 4 to 67, and ``rho_re`` and ``rho_im`` are
 ready in cycles 76 and 77. The duplicate test is decided and ``den`` is ready in cycle 80. The divider steps run in
-cycles 87 to 110.
+cycles 87 to 110. The test of a weaker new burst is decided in cycle 110 from ``amp2`` and ``amp1 >> 1``, which
+the divider holds by then, so it does not wait for the last quotient bit.
 
 The answer (single, pair or duplicate, the amplitude of the new burst, the joint amplitude of the first burst for a
 pair, and the table fields it used) comes a fixed number of cycles after the accept:
@@ -735,8 +757,10 @@ pair, and the table fields it used) comes a fixed number of cycles after the acc
      - cycles
    * - single
      - 4
-   * - duplicate
+   * - duplicate, ``|rho|^2`` above the bound
      - 81
+   * - duplicate, weaker new burst
+     - 111
    * - pair
      - 111
 
@@ -783,7 +807,8 @@ Each candidate that reaches the flag search ends in exactly one of these outcome
 
 #. Stale: drop with ``stale_event``.
 #. No match at any offset: drop with ``flag_drop_event``.
-#. Match, and the joint result is duplicate: drop with ``duplicate_event``.
+#. Match, and the joint result is duplicate (``|rho|^2`` above the pair bound, or a new burst less than half as
+   strong as the first, as the joint estimator specifies): drop with ``duplicate_event``.
 #. Match, and the stream's table entry is valid with ``|a7 - (e1 + 4*o1)| <= 8``, the difference taken modulo
    2^24 as a 24-bit signed value: drop with ``duplicate_event``.
 #. Otherwise a burst descriptor is sent with sample count ``a7`` and ``descriptor_event``. For a pair the pair

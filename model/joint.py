@@ -76,7 +76,9 @@ def estimate(result, entry, pair_bound):
     num2_im = c2im * 1024 - (rho_re * c1im + rho_im * c1re)
     num1_re = c1re * 1024 - (rho_re * c2re + rho_im * c2im)
     num1_im = c1im * 1024 - (rho_re * c2im - rho_im * c2re)
-    return JointResult("pair",
-                       amplitude=divide_amplitude(num2_re, num2_im, denominator),
-                       amplitude_first=divide_amplitude(num1_re, num1_im, denominator),
-                       first=entry, rho_re=rho_re, rho_im=rho_im, rr=rr)
+    amplitude = divide_amplitude(num2_re, num2_im, denominator)
+    amplitude_first = divide_amplitude(num1_re, num1_im, denominator)
+    # A much weaker burst's flag cannot be confirmed under the first burst's data, so this is the first burst itself
+    kind = "duplicate" if amplitude < (amplitude_first >> 1) else "pair"
+    return JointResult(kind, amplitude=amplitude, amplitude_first=amplitude_first, first=entry, rho_re=rho_re,
+                       rho_im=rho_im, rr=rr)
