@@ -1,4 +1,4 @@
-"""Detection rates and noise triggers of the model: python3 -m model.montecarlo [--runs N] [--jobs N]."""
+"""Detection rates and noise triggers of the model: python3 -m model.montecarlo [--runs N] [--jobs N] [--overlap N]."""
 import argparse
 import os
 import sys
@@ -72,6 +72,77 @@ def burst_job(arguments):
     return peak, [burst_outcome(burst, i, q, total, flag) for total, flag in thresholds]
 
 
+# LONG BURSTS AND OVERLAPPING PAIRS
+DATA_SYMBOLS = 60
+POWER_STEPS_DB = tuple(range(-10, 12, 2))
+
+
+def stuffed_bits(rng, count):
+    """Random HDLC data with a 0 after five 1s, so that it holds no flag."""
+    bits = []
+    ones = 0
+    while len(bits) < count:
+        bit = 0 if ones == 5 else int(rng.integers(0, 2))
+        ones = ones + 1 if bit else 0
+        bits.append(bit)
+    return tuple(bits)
+
+
+def long_burst(rng, flag_end, amplitude, data_symbols=DATA_SYMBOLS):
+    return Burst(0, flag_end=flag_end, doppler_hz=float(rng.uniform(-3800, 3800)), amplitude=amplitude,
+                 polarity=int(rng.integers(0, 2)), carrier_phase=float(rng.uniform(0, 2 * np.pi)), ramp_symbols=8,
+                 data_symbols=data_symbols, data_bits=stuffed_bits(rng, data_symbols),
+                 delay=float(rng.uniform(0, 1)))
+
+
+def stream_report(bursts, rng, noise_sigma):
+    count = max(burst.last_sample for burst in bursts) + 80
+    i, q = build_stream(bursts, count + (count & 1), noise_sigma=noise_sigma, seed=int(rng.integers(0, 1 << 30)))
+    return Detector().run([(199, 0, int(w)) for w in beats_of(i, q)])
+
+
+def single_job(arguments):
+    """(phantom pair sent, other extra burst descriptor sent, burst found) for one strong single burst."""
+    index, base_seed = arguments
+    rng = np.random.default_rng([base_seed, 1, index])
+    burst = long_burst(rng, 420 + int(rng.integers(0, 16)), 95.0)
+    sent = [item.descriptor for item in stream_report([burst], rng, 3.0).descriptors if item.descriptor.kind == 0]
+    extra = [d for d in sent if abs(d.sample_count - burst.flag_end) > 2]
+    found = len(extra) < len(sent)
+    phantom = any(d.pair and d.sample_count > burst.flag_end for d in extra)
+    return phantom, bool(extra) and not phantom, found
+
+
+def pair_job(arguments):
+    """(dB by which the second burst is weaker, D, resolved); a first burst that runs on may also be the weaker."""
+    index, base_seed, runs_on = arguments
+    rng = np.random.default_rng([base_seed, 2 + runs_on, index])
+    distance = int(rng.integers(1, 128))
+    ratio_db = float(rng.uniform(-10 if runs_on else 0, 10))
+    amplitude = float(rng.uniform(40, 90))
+    first = long_burst(rng, 420 + int(rng.integers(0, 16)), amplitude, DATA_SYMBOLS if runs_on else 2)
+    second = long_burst(rng, first.flag_end + distance, amplitude * 10 ** (-ratio_db / 20))
+    sent = [item.descriptor for item in stream_report([first, second], rng, 3.0).descriptors]
+    resolved = (len(sent) == 3 and abs(sent[0].sample_count - first.flag_end) <= 2 and not sent[0].pair
+                and abs(sent[1].sample_count - second.flag_end) <= 2 and sent[1].pair and sent[2].kind == 1)
+    return ratio_db, distance, resolved
+
+
+def overlap(pool, runs, seed):
+    results = list(pool.map(single_job, [(k, seed) for k in range(runs)], chunksize=8))
+    phantoms, others, found = (sum(column) for column in zip(*results))
+    print(f"{runs} strong single bursts: {phantoms} phantom pairs, {others} other extra descriptors, {found} found")
+    for runs_on in (1, 0):
+        results = list(pool.map(pair_job, [(k, seed, runs_on) for k in range(runs)], chunksize=8))
+        print(f"{runs} pairs, first burst {'running on' if runs_on else 'ending two symbols after its flag'}, "
+              "resolved by the second burst's power below the first:")
+        for low, high in zip(POWER_STEPS_DB, POWER_STEPS_DB[1:]):
+            mine = [(distance, resolved) for ratio, distance, resolved in results if low <= ratio < high]
+            if mine:
+                    print(f"  {low}..{high} dB: {sum(resolved for _, resolved in mine)} of {len(mine)}, of D >= 65: "
+                      f"{sum(resolved for distance, resolved in mine if distance >= 65)}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--runs", type=int, default=400, help="bursts a point")
@@ -81,9 +152,16 @@ def main():
     parser.add_argument("--thresholds", nargs="*", default=["176/40"], help="pairs TOTAL/FLAG")
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--overlap", type=int, default=0, help="single bursts and pairs of each kind, instead")
     args = parser.parse_args()
     thresholds = [tuple(int(v) for v in item.split("/")) for item in args.thresholds]
     started = time.time()
+
+    if args.overlap:
+        with ProcessPoolExecutor(args.jobs) as pool:
+            overlap(pool, args.overlap, args.seed)
+        print(f"{time.time() - started:.0f} s")
+        return 0
 
     with ProcessPoolExecutor(args.jobs) as pool:
         seeds = [args.seed * 100000 + k for k in range(args.noise_streams)]
