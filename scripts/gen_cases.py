@@ -102,12 +102,12 @@ def outcome(report):
     return sorted(report.words), report.counts.as_dict()
 
 
-def check_timing(name, beats, config, stalls_for=None):
+def check_timing(name, beats, config, stalls_for=None, make=Detector):
     """Run the case under every timing variant; return the variants whose outcome differs from the first."""
     reference = None
     differing = []
     for index, timing in enumerate(TIMING_VARIANTS):
-        detector = Detector(config, timing)
+        detector = make(config, timing)
         stalls = stalls_for(detector, beats) if stalls_for else ()
         result = outcome(detector.run(beats, stalls))
         if reference is None:
@@ -115,6 +115,11 @@ def check_timing(name, beats, config, stalls_for=None):
         elif result != reference:
             differing.append((index, result[1]))
     return differing
+
+
+def last_sample(burst):
+    """The flag's last sample: the first sample at or after the end of the flag's last symbol."""
+    return burst.flag_end + (1 if burst.delay > 0 else 0)
 
 
 def describe(report, bursts, beats):
@@ -127,14 +132,15 @@ def describe(report, bursts, beats):
     for burst in bursts:
         sent = [d for d in by_key.get(burst.stream, []) if d.kind == 0 and abs(d.sample_count - burst.flag_end) <= 8]
         updates = [d for d in by_key.get(burst.stream, []) if d.kind == 1 and abs(d.sample_count - burst.flag_end) <= 8]
-        row = dict(stream=burst.stream, flag_end=burst.flag_end, doppler_hz=round(burst.doppler_hz),
+        row = dict(stream=burst.stream, flag_end=burst.flag_end, last_sample=last_sample(burst),
+                   doppler_hz=round(burst.doppler_hz),
                    truth_f=round(burst.doppler_hz / 25.0, 1), polarity=burst.polarity,
                    esn0_db=round(20 * np.log10(burst.amplitude / np.sqrt(2 * NOISE_SIGMA ** 2 / 4)), 1),
                    flag_bits="".join(str(b) for b in burst.flag_bits), label=burst.label,
-                   flag_beat=beat_of_sample(beats, burst.stream, burst.flag_end))
+                   flag_beat=beat_of_sample(beats, burst.stream, last_sample(burst)))
         if sent:
             d = sent[0]
-            row.update(detected=True, sample_count=d.sample_count, count_error=d.sample_count - burst.flag_end,
+            row.update(detected=True, sample_count=d.sample_count, count_error=d.sample_count - last_sample(burst),
                        frequency=d.frequency, frequency_error=round(d.frequency - burst.doppler_hz / 25.0, 1),
                        desc_polarity=d.polarity, pair=d.pair, amplitude=d.amplitude, offset=d.offset)
         else:
@@ -158,17 +164,30 @@ def stray_candidates(report, bursts):
     return [c for c in report.candidates if not any(abs(c.n0 - end) <= 40 for end in ends.get(c.stream, []))]
 
 
-def latencies(report, beats_transfer):
+def truth_of(descriptor, bursts):
+    """The burst with a right flag whose last sample lies within COUNT_TOLERANCE of a burst descriptor's count."""
+    for burst in bursts:
+        if (burst.stream == descriptor.stream and burst.flag_bits == FLAG_BITS
+                and abs(descriptor.sample_count - last_sample(burst)) <= COUNT_TOLERANCE):
+            return burst
+    return None
+
+
+def latencies(report, beats, bursts):
+    """Cycles from the transfer of the beat that holds the flag's last sample to desc_valid, per burst descriptor."""
     out = []
     for item in report.descriptors:
-        if item.descriptor.kind == 0 and item.flag_beat is not None and item.valid_time is not None:
-            out.append(int(item.valid_time - beats_transfer[item.flag_beat]))
+        burst = truth_of(item.descriptor, bursts) if item.descriptor.kind == 0 else None
+        if burst is not None and item.valid_time is not None:
+            beat = beat_of_sample(beats, burst.stream, last_sample(burst))
+            out.append(int(item.valid_time - report.beat_transfer[beat]))
     return out
 
 
-def finish(name, beats, bursts, config, notes, stalls_for=None, first_flag_beat=None, check=True):
+def finish(name, beats, bursts, config, notes, stalls_for=None, first_flag_beat=None, check=True, make=Detector,
+           extra=None):
     started = time.time()
-    detector = Detector(config)
+    detector = make(config)
     stalls = stalls_for(detector, beats) if stalls_for else ()
     report = detector.run(beats, stalls)
     elapsed = time.time() - started
@@ -176,14 +195,14 @@ def finish(name, beats, bursts, config, notes, stalls_for=None, first_flag_beat=
     if first_flag_beat is None:
         flagged = [row["flag_beat"] for row in rows if row.get("detected")]
         first_flag_beat = min(flagged) if flagged else 0
-    differing = check_timing(name, beats, config, stalls_for) if check else None
+    differing = check_timing(name, beats, config, stalls_for, make) if check else None
     stray = len(stray_candidates(report, bursts))
     summary = dict(name=name, generator="scripts/gen_cases.py", beats=len(beats), end_cycle=int(report.end_time),
                    last_transfer=int(report.beat_transfer[-1]), counts=report.counts.as_dict(),
                    descriptors=len(report.descriptors), stuck=len(report.stuck), stalls=[list(s) for s in stalls],
-                   latency=latencies(report, report.beat_transfer), model_seconds=round(elapsed, 2),
+                   latency=latencies(report, beats, bursts), model_seconds=round(elapsed, 2),
                    candidates_away_from_bursts=stray,
-                   timing_variants_differing=differing, notes=notes, bursts=rows,
+                   timing_variants_differing=differing, notes=notes, **(extra or {}), bursts=rows,
                    candidates=candidate_list(report),
                    descriptor_fields=[dict(Descriptor.unpack(w).__dict__) for w in report.words])
     write_case(name, beats, report, config, first_flag_beat, summary)
@@ -303,32 +322,127 @@ def overlap_pair(stream, first_end, start_seed, draws=OVERLAP_DRAWS):
     raise RuntimeError("latency: no overlapping pair at -4 and +4 kHz")
 
 
+# LATENCY
+# All 32 streams round robin, one beat every 130 cycles around the flags (the channelizer's rate) and back to back
+# elsewhere. Singles: (stream, flag end, timing lag, first seed). Flag ends 161 put the flag's last sample on the
+# second sample of beat 80.
+LATENCY_SINGLES = ((0, 161, 0.0, 368), (8, 161, 0.0, 550), (16, 161, 0.0, 862), (24, 161, 0.0, 128),
+                   (4, 160, 0.0, 107), (12, 160, 0.5, 100), (20, 161, 0.5, 100), (28, 160, 0.0, 111))
+LATENCY_FIRST_ROUND = 82              # round of the first group's last flag samples
+LATENCY_NOISE = 3.0
+LATENCY_BURST_NOISE = 2.0
+LATENCY_RATE_GAP = 129
+LATENCY_ROUNDS = 126
+
+
+def latency_single(stream, flag_end, delay, first_seed):
+    """Clean single burst (amplitude 60 to 100 LSB, within 3 kHz) with one candidate window that gives exactly
+    one descriptor within COUNT_TOLERANCE of its last sample, alone on its stream."""
+    for seed in range(first_seed, first_seed + 200):
+        rng = np.random.default_rng(seed)
+        burst = Burst(stream, flag_end=flag_end, doppler_hz=float(rng.uniform(-3000, 3000)),
+                      amplitude=float(rng.uniform(60, 100)), polarity=int(rng.integers(0, 2)),
+                      carrier_phase=float(rng.uniform(0, 6.283)), seed=seed, delay=delay, label="single")
+        words = stream_beats([burst], flag_end + 72, seed=seed + 7, noise=LATENCY_BURST_NOISE)
+        report = Detector(DEFAULT_CONFIG).run([(LATENCY_RATE_GAP, stream, int(w)) for w in words])
+        sent = [item.descriptor for item in report.descriptors]
+        if len(sent) == 1 and sent[0].kind == 0 and abs(sent[0].sample_count - last_sample(burst)) <= COUNT_TOLERANCE:
+            return [burst], words
+    raise RuntimeError(f"latency: no single burst for stream {stream}")
+
+
+NEVER_ENDS = 1 << 62
+
+
+def contention(report, bursts):
+    """Burst descriptors whose candidate shares its time from push to desc_valid with a candidate of another
+    stream, as (stream, sample count, other stream)."""
+    ended = {}
+    for time_now, candidate, what in report.events:
+        if what not in ("accepted", "array_done", "waiting"):
+            ended[id(candidate)] = time_now
+    found = []
+    for item in report.descriptors:
+        if item.descriptor.kind or truth_of(item.descriptor, bursts) is None:
+            continue
+        mine = item.result.candidate
+        for other in report.candidates:
+            if (other.stream != mine.stream and other.push_time <= item.valid_time
+                    and ended.get(id(other), NEVER_ENDS) >= mine.push_time):
+                found.append((mine.stream, item.descriptor.sample_count, other.stream))
+    return found
+
+
+def each_burst_once(report, bursts):
+    """Every burst with a right flag gives one burst descriptor within COUNT_TOLERANCE of its last sample, the second
+    of a pair with the pair flag and an update, and nothing else is sent."""
+    sent = [item.descriptor for item in report.descriptors]
+    found = [truth_of(d, bursts) for d in sent if d.kind == 0]
+    expected = [b for b in bursts if b.flag_bits == FLAG_BITS]
+    seconds = [b for b in expected if b.label.startswith(("pair second", "overlap second"))]
+    return (all(burst is not None for burst in found) and sorted(map(id, found)) == sorted(map(id, expected))
+            and len(sent) == len(expected) + len(seconds)
+            and all(d.pair == int(truth_of(d, bursts) in seconds) for d in sent if d.kind == 0))
+
+
 def case_latency(check):
-    gap = 160
-    found = {
-        0: find_single(0, 160, 300, 20.0, 1200.0, 0),
-        1: find_pair(1, 170, 10, 400, rng_seed=3),
-        2: find_single(2, 184, 500, 20.0, -2300.0, 1),
-        3: ((), (232, 3003)),
-    }
-    overlap, noise, failed = overlap_pair(4, 174, 60000)
-    found[4] = (overlap, noise)
-    streams = {s: stream_beats(list(mine), length, seed=seed) for s, (mine, (length, seed)) in found.items()}
-    beats = interleave(streams, gap=gap)
-    every = [b for s in sorted(found) for b in found[s][0]]
-    pushes = sorted(c.push_time for c in Detector(DEFAULT_CONFIG).run(beats).candidates)
-    timing = Timing()
-    if any(later - earlier < timing.queue_latency + timing.array_cycles for earlier, later in zip(pushes, pushes[1:])):
-        raise RuntimeError("latency: a candidate is pushed while the array is busy")
+    placed = {}
+    for stream, flag_end, delay, seed in LATENCY_SINGLES:
+        placed[stream] = latency_single(stream, flag_end, delay, seed)
+    pair, (length, noise_seed) = find_pair(2, 170, 10, 400, rng_seed=3)
+    placed[2] = (list(pair), stream_beats(list(pair), length, seed=noise_seed))
+    overlap, (length, noise_seed), failed = overlap_pair(18, 174, 60000)
+    placed[18] = (list(overlap), stream_beats(list(overlap), length, seed=noise_seed))
+
+    # rounds of the first last sample: the second group 3 rounds after the first, the pairs 6 rounds after it
+    target = {stream: LATENCY_FIRST_ROUND + (3 if stream % 8 == 4 else 0) for stream, _, _, _ in LATENCY_SINGLES}
+    target[2] = target[18] = LATENCY_FIRST_ROUND + 6
+    streams = {}
+    bursts = []
+    rate_rounds = set()
+    for stream in range(32):
+        mine, words = placed.get(stream, ([], np.zeros(0, dtype=np.int64)))
+        prefix = 0
+        noise = LATENCY_BURST_NOISE if stream in target and stream not in (2, 18) else NOISE_SIGMA
+        if mine:
+            prefix = target[stream] - (last_sample(mine[0]) >> 1)
+            if prefix < 0:
+                raise RuntimeError(f"latency: stream {stream} cannot reach round {target[stream]}")
+            for burst in mine:
+                flag_round = prefix + (last_sample(burst) >> 1)
+                rate_rounds.update(range(flag_round - 3, flag_round + 5))
+        else:
+            noise = LATENCY_NOISE
+        head = stream_beats([], 2 * prefix, seed=30000 + stream, noise=noise)
+        tail = stream_beats([], 2 * (LATENCY_ROUNDS - prefix - len(words)), seed=31000 + stream, noise=noise)
+        streams[stream] = np.concatenate((head, words, tail))
+        bursts += moved(mine, 2 * prefix)
+    beats = []
+    for round_index in range(LATENCY_ROUNDS):
+        gap = LATENCY_RATE_GAP if round_index in rate_rounds else 0
+        beats += [(gap, stream, int(streams[stream][round_index])) for stream in range(32)]
+
+    report = Detector(DEFAULT_CONFIG).run(beats)
+    if not each_burst_once(report, bursts):
+        raise RuntimeError(f"latency: bursts without their descriptors, counts {report.counts.as_dict()}")
+    shared = contention(report, bursts)
+    if shared:
+        raise RuntimeError(f"latency: contended bursts (stream, count, other stream): {shared}")
+    odd = sum(1 for burst in bursts if last_sample(burst) & 1)
     distance = overlap[1].flag_end - overlap[0].flag_end
-    notes = (f"Streams 0..4 round robin with {gap} idle cycles before every beat. Stream 1 holds a pair 10 symbols "
-             "apart; stream 3 is noise only. Stream 4 holds the most overlapped pair at the widest frequency "
-             f"difference: bursts at {overlap[0].doppler_hz:+.0f} and {overlap[1].doppler_hz:+.0f} Hz with flag ends "
-             f"{distance} samples apart, the closest that the model resolves into both bursts and the update with one "
-             f"candidate each in {OVERLAP_DRAWS} draws a distance. Distances from {OVERLAP_CLOSEST} samples that gave "
-             f"no such pair: {failed}. Closer than {OVERLAP_CLOSEST} samples the flag search drops the second burst as "
-             "a duplicate of the first.")
-    return finish("latency", beats, every, DEFAULT_CONFIG, notes, check=check)
+    notes = (f"All 32 streams round robin, one beat every {LATENCY_RATE_GAP + 1} cycles from three rounds before "
+             "to four rounds after each flag's last sample and back to back elsewhere. Single bursts of 60 to 100 "
+             f"LSB within 3 kHz on streams {sorted(s for s, _, _, _ in LATENCY_SINGLES)}, four a round and at least "
+             "eight streams apart; on streams 12 and 20 the symbol timing lags the sample grid by half a sample. "
+             f"{odd} of {len(bursts)} flags have their last sample on a beat's second sample. Stream 2 holds a pair "
+             "10 symbols apart. Stream 18 holds the most overlapped pair at the widest frequency difference: bursts at "
+             f"{overlap[0].doppler_hz:+.0f} and {overlap[1].doppler_hz:+.0f} Hz with flag ends {distance} samples "
+             "apart, the closest that the model resolves into both bursts and the update with one candidate each in "
+             f"{OVERLAP_DRAWS} draws a distance. Distances from {OVERLAP_CLOSEST} samples that gave no such pair: "
+             f"{failed}. Closer than {OVERLAP_CLOSEST} samples the flag search drops the second burst as a duplicate "
+             "of the first. No candidate of another stream is in flight between a measured burst's push and its "
+             f"descriptor. Other streams carry noise of sigma {LATENCY_NOISE} LSB.")
+    return finish("latency", beats, bursts, DEFAULT_CONFIG, notes, check=check)
 
 
 def case_doppler(check):
@@ -424,6 +538,161 @@ def case_strong(check):
              f"leave the outcome unchanged in the model" + (f"; stalls of up to {failing} cycles change it." if failing
                                                               else "."))
     return finish("strong", beats, bursts, DEFAULT_CONFIG, notes, check=check)
+
+
+# LONG BURSTS
+# Clean single bursts with 8 ramp symbols and 60 data symbols. For these draws a coarse window that lays the
+# training sequence over the burst's own data passes both thresholds, with the first or the second sample of each
+# beat evaluated, and the flag search can decode a flag in the data at that window's frequency.
+LONG_SEEDS = (120, 353, 602, 981, 50, 865, 1053, 1305)
+LONG_FLAG_END = 428
+LONG_SAMPLES = 720
+LONG_STAGGER = 10                     # beats between the bursts of consecutive streams
+LONG_GAP = 24
+
+
+def stuffed_bits(rng, count):
+    """Random HDLC data: a 0 follows every five 1s, so the data holds no flag."""
+    bits = []
+    ones = 0
+    while len(bits) < count:
+        if ones == 5:
+            bits.append(0)
+            ones = 0
+            continue
+        bit = int(rng.integers(0, 2))
+        bits.append(bit)
+        ones = ones + 1 if bit else 0
+    return tuple(bits)
+
+
+def long_burst(stream, seed):
+    rng = np.random.default_rng(seed)
+    doppler = float(rng.uniform(-3800, 3800))
+    delay = float(rng.uniform(0, 1))
+    burst = Burst(stream, flag_end=LONG_FLAG_END, doppler_hz=doppler, amplitude=95.0, polarity=0,
+                  carrier_phase=float(rng.uniform(0, 6.283)), ramp_symbols=8, data_symbols=60,
+                  data_bits=stuffed_bits(rng, 60), seed=seed, delay=delay, label="long single")
+    return burst, stream_beats([burst], LONG_SAMPLES, seed=seed + 1, noise=3.0)
+
+
+def case_long_bursts(check):
+    streams = {}
+    bursts = []
+    length = LONG_SAMPLES // 2 + LONG_STAGGER * len(LONG_SEEDS)
+    for stream, seed in enumerate(LONG_SEEDS):
+        burst, words = long_burst(stream, seed)
+        prefix = LONG_STAGGER * stream
+        head = stream_beats([], 2 * prefix, seed=40000 + stream, noise=3.0)
+        tail = stream_beats([], 2 * (length - prefix - len(words)), seed=41000 + stream, noise=3.0)
+        streams[stream] = np.concatenate((head, words, tail))
+        bursts += moved([burst], 2 * prefix)
+    beats = interleave(streams, gap=LONG_GAP)
+    report = Detector(DEFAULT_CONFIG).run(beats)
+    found = [truth_of(item.descriptor, bursts) for item in report.descriptors if item.descriptor.kind == 0]
+    missing = [b.stream for b in bursts if not any(f is b for f in found)]
+    if missing:
+        raise RuntimeError(f"long bursts: no descriptor at the flag on streams {missing}")
+    extra = [item.descriptor.pack() for item in report.descriptors
+             if item.descriptor.kind or truth_of(item.descriptor, bursts) is None]
+    notes = (f"Single bursts on streams 0..{len(LONG_SEEDS) - 1}, one a stream, GMSK at 95 LSB within 3.8 kHz, normal "
+             "polarity, 8 ramp symbols, the training sequence and flag, then 60 random data symbols with HDLC bit "
+             f"stuffing, noise of sigma 3 LSB. Each stream's burst starts {LONG_STAGGER} beats after the previous "
+             f"stream's, and every stream takes a beat every {(LONG_GAP + 1) * len(LONG_SEEDS)} cycles. No two bursts "
+             "overlap, so each must give exactly one burst descriptor and no update.")
+    return finish("long_bursts", beats, bursts, DEFAULT_CONFIG, notes, check=check,
+                  extra=dict(descriptors_beside_the_flags=[f"{word:016x}" for word in extra]))
+
+
+# WAITING CANDIDATES
+# At zero thresholds almost every noise beat of sigma 40 pushes a candidate, and most of them fail offsets 0 and -1
+# and wait for the stream's next beats. The noise seed holds candidates whose offset +2 gives the flag when its
+# missing samples are read as zero, so a search that decides before they arrive sends a descriptor.
+WAIT_CONFIG = Config(0, 0, PAIR_BOUND)
+WAIT_STREAM = 25
+WAIT_SEED = 116
+WAIT_GAP = 249
+WAIT_SIGMA = 40.0
+
+
+def waiting_candidates(report):
+    """Candidates that waited in the flag search for samples of a later offset."""
+    return sorted({candidate.beat for _, candidate, what in report.events if what == "waiting"})
+
+
+def case_noise_wait(check):
+    words = stream_beats([], 460, seed=WAIT_SEED, noise=WAIT_SIGMA)
+    beats = None
+    for length in range(160, len(words)):
+        trial = [(WAIT_GAP, WAIT_STREAM, int(w)) for w in words[:length]]
+        if not Detector(WAIT_CONFIG).run(trial).stuck:
+            beats = trial
+            break
+    if beats is None:
+        raise RuntimeError("noise wait: every cut leaves a candidate waiting")
+    report = Detector(WAIT_CONFIG).run(beats)
+    waited = waiting_candidates(report)
+    if len(waited) < 10:
+        raise RuntimeError(f"noise wait: only {len(waited)} candidates wait for later samples")
+    notes = (f"THRESHOLD 0. Stream {WAIT_STREAM} alone, complex noise of sigma {WAIT_SIGMA:.0f} LSB, one beat every "
+             f"{WAIT_GAP + 1} cycles, cut where no candidate is left waiting. Candidates of beats {waited} wait in the "
+             "flag search for samples of a later offset.")
+    return finish("noise_wait", beats, [], WAIT_CONFIG, notes, check=check)
+
+
+# HELD STREAM
+# Stream A sends noise at zero thresholds until its last two candidates are undecided: the older waits for samples
+# of a later offset that never come, the newer is behind it. THRESHOLD then goes back to its reset value and
+# stream B sends a clean burst, which must not wait for A.
+HELD_A = 3
+HELD_B = 9
+HELD_GAP_A = 255
+HELD_GAP_B = 119
+
+
+class LaterThresholds(Detector):
+    """The coarse lane runs at later_config's thresholds on the later streams, as when THRESHOLD is written
+    between the last beat of the other streams and the first beat of these."""
+
+    def __init__(self, config, timing=None, later_config=DEFAULT_CONFIG, later_streams=(HELD_B,)):
+        super().__init__(config, timing)
+        self.later = Detector(later_config, timing)
+        self.later_streams = set(later_streams)
+
+    def _candidates(self, beats, take, rings, stream_beat):
+        early = [c for c in super()._candidates(beats, take, rings, stream_beat) if c.stream not in self.later_streams]
+        late = [c for c in self.later._candidates(beats, take, rings, stream_beat) if c.stream in self.later_streams]
+        return sorted(early + late, key=lambda c: c.push_time)
+
+
+def held_noise(first_seed):
+    """Noise beats of stream A, cut where exactly the last two candidates are left undecided, the older of them
+    waiting in the flag search."""
+    for seed in range(first_seed, first_seed + 200):
+        words = stream_beats([], 64, seed=seed, noise=WAIT_SIGMA)
+        for length in range(12, 30):
+            beats = [(HELD_GAP_A, HELD_A, int(w)) for w in words[:length]]
+            report = Detector(WAIT_CONFIG).run(beats)
+            order = sorted(report.candidates, key=lambda c: c.beat)
+            waiting = {id(c) for _, c, what in report.events if what == "waiting"}
+            if (len(report.stuck) == 2 and {id(c) for c in report.stuck} == {id(c) for c in order[-2:]}
+                    and id(order[-2]) in waiting):
+                return beats, seed, order[-2].beat, order[-1].beat
+    raise RuntimeError("held: no noise cut leaves two candidates undecided")
+
+
+def case_held(check):
+    a_beats, a_seed, waiting_beat, behind_beat = held_noise(50000)
+    (burst,), words = latency_single(HELD_B, 161, 0.0, 51000)
+    beats = a_beats + [(HELD_GAP_B, HELD_B, int(w)) for w in words]
+    switch = len(a_beats)
+    notes = (f"THRESHOLD 0 for stream {HELD_A}: noise of sigma {WAIT_SIGMA:.0f} LSB, one beat every "
+             f"{HELD_GAP_A + 1} cycles, {switch} beats. Its candidate of beat {waiting_beat} waits in the flag search "
+             f"for samples of a later offset, which never come, and its candidate of beat {behind_beat} follows it. "
+             f"THRESHOLD then returns to its reset value before beat {switch}, and stream {HELD_B} sends a clean "
+             f"single burst, one beat every {HELD_GAP_B + 1} cycles. Stream {HELD_A} sends nothing more.")
+    return finish("held", beats, [burst], WAIT_CONFIG, notes, check=check, make=LaterThresholds,
+                  extra=dict(threshold_beat=switch, threshold_value=DEFAULT_CONFIG.threshold_word))
 
 
 def case_pairs(check):
@@ -765,7 +1034,7 @@ def settled(report, bursts):
         if burst.flag_bits != FLAG_BITS:
             continue
         mine = [d for d in sent if d.kind == 0 and d.stream == burst.stream
-                and abs(d.sample_count - burst.flag_end) <= COUNT_TOLERANCE]
+                and abs(d.sample_count - last_sample(burst)) <= COUNT_TOLERANCE]
         if len(mine) != 1 or (burst.label.startswith("pair second") and not mine[0].pair):
             return False
         expected += 2 if burst.label.startswith("pair second") else 1
@@ -774,7 +1043,7 @@ def settled(report, bursts):
 
 def settled_one(report, burst):
     return sum(1 for item in report.descriptors if item.descriptor.kind == 0 and item.descriptor.stream == burst.stream
-               and abs(item.descriptor.sample_count - burst.flag_end) <= COUNT_TOLERANCE) == 1
+               and abs(item.descriptor.sample_count - last_sample(burst)) <= COUNT_TOLERANCE) == 1
 
 
 def corner_pair(rng, stream, first_end, seed):
@@ -809,13 +1078,13 @@ def search_slot(stream, end, placed, noise_seed, make, wanted, rng, seed, tries)
 def first_offset_moved(report, new):
     """The first burst of the pair matched away from offset 0, so its update count takes the offset."""
     first = [item.descriptor for item in report.descriptors
-             if item.descriptor.kind == 0 and abs(item.descriptor.sample_count - new[0].flag_end) <= COUNT_TOLERANCE]
+             if item.descriptor.kind == 0 and abs(item.descriptor.sample_count - last_sample(new[0])) <= COUNT_TOLERANCE]
     return bool(first) and first[0].offset != 0
 
 
 def late_timing(report, new):
     mine = [item.descriptor for item in report.descriptors
-            if item.descriptor.kind == 0 and abs(item.descriptor.sample_count - new[0].flag_end) <= COUNT_TOLERANCE]
+            if item.descriptor.kind == 0 and abs(item.descriptor.sample_count - last_sample(new[0])) <= COUNT_TOLERANCE]
     return bool(mine) and mine[0].timing_phase == 1
 
 
@@ -977,7 +1246,7 @@ def long_pair(seed):
 def first_window_end(report, first):
     """Window end and offset of the first burst of a segment's pair, as sent."""
     sent = [item.descriptor for item in report.descriptors
-            if item.descriptor.kind == 0 and abs(item.descriptor.sample_count - first.flag_end) <= COUNT_TOLERANCE]
+            if item.descriptor.kind == 0 and abs(item.descriptor.sample_count - last_sample(first)) <= COUNT_TOLERANCE]
     if not sent:
         return None, None
     return (sent[0].sample_count - 4 * sent[0].offset) & COUNT_MASK, sent[0].offset
@@ -1198,6 +1467,9 @@ def case_corners(check):
 CASES = {
     "workload": case_workload,
     "latency": case_latency,
+    "long_bursts": case_long_bursts,
+    "noise_wait": case_noise_wait,
+    "held": case_held,
     "doppler": case_doppler,
     "strong": case_strong,
     "pairs": case_pairs,

@@ -253,15 +253,22 @@ module ais_detector_tb;
 
   // LATENCY BOOKKEEPING
   bit measure_latency = 1'b0;
+  bit latency_deadline = 1'b0;                    // fail as soon as a burst misses LATENCY_LIMIT
   int accept_cycle_of [int];
   int worst_latency = -1;
   int latency_count = 0;
   int pair_latency_count = 0;
+  int early_count = 0;
+
+  function automatic int beat_key(input int stream, input int sample);
+    return int'({5'(stream), 23'(sample >> 1)});
+  endfunction
 
   task automatic take_descriptor(input logic [63:0] word, input int present_cycle);
     int key;
     int index;
-    int beat_key;
+    int burst;
+    int flag_beat;
     int latency;
     last_progress_cycle = core_cycle;
     if (word[63]) updates_seen++;
@@ -287,20 +294,22 @@ module ais_detector_tb;
     end
     expect_seen[index] = 1'b1;
     seen_count++;
-    if (!word[63]) check_truth(word);
+    burst = -1;
+    if (!word[63] && truth_enabled) check_truth(word, burst);
 
-    // latency from the beat holding the flag's last sample
-    if (measure_latency && !word[63]) begin
-      beat_key = int'({word[62:58], word[57:35]});
-      if (!accept_cycle_of.exists(beat_key)) begin
-        fail({"latency: the beat holding the last flag sample was never accepted for ", describe(word)});
-        return;
-      end
-      latency = present_cycle - accept_cycle_of[beat_key];
-      $display("latency %0d cycles for %s", latency, describe(word));
-      if (latency > worst_latency) worst_latency = latency;
+    // latency from the beat that holds the burst's last flag sample
+    if (measure_latency && !word[63] && burst >= 0) begin
+      flag_beat = beat_key(truth_stream[burst], truth_last[burst]);
       latency_count++;
       if (word[7]) pair_latency_count++;
+      if (!accept_cycle_of.exists(flag_beat)) begin
+        $display("latency: %s left before the beat that holds sample %0d", describe(word), truth_last[burst]);
+        early_count++;
+        return;
+      end
+      latency = present_cycle - accept_cycle_of[flag_beat];
+      $display("latency %0d cycles for %s", latency, describe(word));
+      if (latency > worst_latency) worst_latency = latency;
     end
   endtask
 
@@ -360,6 +369,7 @@ module ais_detector_tb;
   bit          intake_enable = 1'b0;
   bit          intake_offering = 1'b0;
   int          intake_next = 0;
+  int          intake_limit = 0;                  // beats offered before the driver pauses
   int          intake_idle = 0;
   int          intake_offer_cycle = 0;
   int          accepted_total = 0;
@@ -375,7 +385,7 @@ module ais_detector_tb;
     stream = beat_words[intake_next][36:32];
     beat = stream_beats[stream] % (1 << 23);
     accept_cycle = core_cycle + 1;
-    if (measure_latency) accept_cycle_of[int'({stream, beat[22:0]})] = accept_cycle;
+    if (measure_latency) accept_cycle_of[beat_key(int'(stream), 2 * beat)] = accept_cycle;
     if (accepted_total > 0 && beat_words[intake_next][47:40] == 8'd0) begin
       back_to_back_cycles += accept_cycle - last_accept_cycle;
       back_to_back_beats++;
@@ -396,7 +406,7 @@ module ais_detector_tb;
     end else if (!intake_offering) begin
       if (intake_idle > 0) begin
         intake_idle--;
-      end else if (intake_next < beat_total) begin
+      end else if (intake_next < intake_limit) begin
         intake_offering = 1'b1;
         intake_offer_cycle = core_cycle;
       end
@@ -423,6 +433,7 @@ module ais_detector_tb;
 
   task automatic start_intake();
     intake_next = 0;
+    intake_limit = beat_total;
     accepted_total = 0;
     back_to_back_cycles = 0;
     back_to_back_beats = 0;
@@ -432,8 +443,8 @@ module ais_detector_tb;
   endtask
 
   task automatic wait_intake_done();
-    while (intake_next < beat_total) @(negedge clk_core);
-    intake_enable = 1'b0;
+    while (intake_next < intake_limit) @(negedge clk_core);
+    if (intake_limit == beat_total) intake_enable = 1'b0;
   endtask
 
   // DESCRIPTOR PORT
@@ -796,10 +807,12 @@ module ais_detector_tb;
   endtask
 
   // BURST TRUTH
-  // The sample count of a burst descriptor must lie within two samples of the flag end of a burst with the right
-  // flag on its stream, taken from the "bursts" list of NAME.summary.json.
+  // The sample count of a burst descriptor must lie within two samples of the flag's last sample of a burst with the
+  // right flag on its stream, taken from the "bursts" list of NAME.summary.json.
+  bit truth_enabled = 1'b1;
   int truth_stream [$];
   int truth_end [$];
+  int truth_last [$];
   bit truth_good [$];
   int truth_hits [$];
 
@@ -812,8 +825,10 @@ module ais_detector_tb;
     int    bits;
     truth_stream.delete();
     truth_end.delete();
+    truth_last.delete();
     truth_good.delete();
     truth_hits.delete();
+    truth_enabled = 1'b1;
     read_text({"tests/cases/", name, ".summary.json"}, text);
     start = find_text(text, "\"bursts\"", 0, text.len());
     stop = start < 0 ? -1 : find_text(text, "]", start, text.len());
@@ -830,9 +845,10 @@ module ais_detector_tb;
       bits = find_text(text, "\"flag_bits\"", position, next);
       truth_stream.push_back(json_count(text, "stream", position, next));
       truth_end.push_back(json_count(text, "flag_end", position, next));
+      truth_last.push_back(json_count(text, "last_sample", position, next));
       truth_good.push_back(bits >= 0 && find_text(text, "\"01111110\"", bits, bits + 32 < next ? bits + 32 : next) >= 0);
       truth_hits.push_back(0);
-      if (truth_stream[$] < 0 || truth_end[$] < 0 || bits < 0) begin
+      if (truth_stream[$] < 0 || truth_end[$] < 0 || truth_last[$] < 0 || bits < 0) begin
         fail({"malformed burst entry in ", name, ".summary.json"});
         return;
       end
@@ -841,27 +857,42 @@ module ais_detector_tb;
     if (truth_stream.size() == 0) fail({"empty bursts list in ", name, ".summary.json"});
   endtask
 
-  task automatic check_truth(input logic [63:0] word);
+  task automatic check_truth(input logic [63:0] word, output int found);
     logic [23:0] difference;
-    int          found;
     found = -1;
     for (int i = 0; i < truth_stream.size(); i++) begin
-      difference = word[57:34] - 24'(truth_end[i]);
+      difference = word[57:34] - 24'(truth_last[i]);
       if (truth_good[i] && truth_stream[i] == int'(word[62:58]) && ($signed(difference) >= -2 && $signed(difference) <= 2)) found = i;
     end
     if (found < 0) begin
-      fail({"burst descriptor more than two samples from the flag end of every burst with a right flag: ", describe(word)});
+      fail({"burst descriptor more than two samples from the last flag sample of every burst with a right flag: ", describe(word)});
       return;
     end
     truth_hits[found]++;
-    if (truth_hits[found] > 1) fail($sformatf("a second burst descriptor for the burst of stream %0d ending at %0d: %s", truth_stream[found], truth_end[found], describe(word)));
+    if (truth_hits[found] > 1) fail($sformatf("a second burst descriptor for the burst of stream %0d with its last flag sample at %0d: %s", truth_stream[found], truth_last[found], describe(word)));
   endtask
 
   task automatic check_every_burst_found();
     for (int i = 0; i < truth_stream.size(); i++) begin
-      if (truth_good[i] && truth_hits[i] != 1) fail($sformatf("burst of stream %0d ending at sample %0d gave %0d descriptors", truth_stream[i], truth_end[i], truth_hits[i]));
+      if (truth_good[i] && truth_hits[i] != 1) fail($sformatf("burst of stream %0d with its last flag sample at %0d gave %0d descriptors", truth_stream[i], truth_last[i], truth_hits[i]));
     end
   endtask
+
+  // A burst whose flag's last sample has come must leave within LATENCY_LIMIT cycles.
+  always @(negedge clk_core) begin : latency_watch
+    int flag_beat;
+    if (latency_deadline) begin
+      for (int i = 0; i < truth_stream.size(); i++) begin
+        flag_beat = beat_key(truth_stream[i], truth_last[i]);
+        if (truth_good[i] && truth_hits[i] == 0 && accept_cycle_of.exists(flag_beat)
+            && core_cycle - accept_cycle_of[flag_beat] > LATENCY_LIMIT) begin
+          latency_deadline = 1'b0;
+          fail($sformatf("no descriptor for the burst of stream %0d within %0d cycles of the beat that holds its last flag sample %0d",
+                         truth_stream[i], LATENCY_LIMIT, truth_last[i]));
+        end
+      end
+    end
+  end
 
   // END OF A CASE
   task automatic drain_descriptors();
@@ -991,30 +1022,71 @@ module ais_detector_tb;
 
   // RUN: LATENCY
   task automatic run_latency();
-    int first_burst;
+    int first;
     int marked;
+    int stream;
+    int beat;
     measure_latency = 1'b1;
     accept_cycle_of.delete();
     run_case("latency");
 
-    // the meta's beat index must hold the first burst's last flag sample
-    first_burst = -1;
-    for (int i = 0; i < desc_total && first_burst < 0; i++) if (!desc_words[i][63]) first_burst = i;
+    // the meta's beat index must hold the last flag sample of the case's first burst
     marked = int'(meta_words[4]);
-    if (first_burst >= 0) begin
-      int beat;
-      beat = 0;
-      for (int i = 0; i < marked; i++) if (beat_words[i][36:32] == desc_words[first_burst][62:58]) beat++;
-      if (marked >= beat_total || beat_words[marked][36:32] != desc_words[first_burst][62:58] || beat != int'(desc_words[first_burst][57:35])) begin
-        fail($sformatf("latency case: beat %0d is not beat %0d of stream %0d", marked, desc_words[first_burst][57:35], desc_words[first_burst][62:58]));
-      end
+    stream = int'(beat_words[marked][36:32]);
+    beat = 0;
+    for (int i = 0; i < marked; i++) if (int'(beat_words[i][36:32]) == stream) beat++;
+    first = -1;
+    for (int i = 0; i < truth_stream.size(); i++) begin
+      if (truth_good[i] && (first < 0 || truth_last[i] / 2 * 32 + truth_stream[i] < truth_last[first] / 2 * 32 + truth_stream[first])) first = i;
+    end
+    if (first < 0 || stream != truth_stream[first] || beat != truth_last[first] / 2) begin
+      fail($sformatf("latency case: beat %0d is beat %0d of stream %0d, not the one that holds the first burst's last flag sample", marked, beat, stream));
     end
 
+    check_every_burst_found();
     if (latency_count == 0) fail("latency run measured no burst descriptor");
     if (pair_latency_count == 0) fail("latency run holds no second burst of an overlapping pair");
+    $display("latency: %0d bursts measured, %0d left before the beat that holds their last flag sample", latency_count, early_count);
     $display("FIGURE desc_latency %0d", worst_latency);
     if (worst_latency > LATENCY_LIMIT) fail($sformatf("descriptor latency %0d exceeds %0d cycles", worst_latency, LATENCY_LIMIT));
     if (array_cycles_max > ARRAY_LIMIT) fail("array cycles over the limit in the latency run");
+
+    pulse_core_reset(3);
+    wait_sweep_done();
+    shadow_reset();
+    run_held();
+  endtask
+
+  // A stream whose candidate waits for samples that never come must hold up no other stream: the held case's burst
+  // leaves within LATENCY_LIMIT, and no result waits in the array beyond ARRAY_LIMIT.
+  task automatic run_held();
+    string text;
+    int    switch_beat;
+    int    switch_value;
+    load_case("held");
+    expect_case_descriptors();
+    expect_counts("held");
+    load_truth("held");
+    read_text("tests/cases/held.summary.json", text);
+    switch_beat = json_count(text, "threshold_beat", 0, text.len());
+    switch_value = json_count(text, "threshold_value", 0, text.len());
+    if (switch_beat <= 0 || switch_beat >= beat_total || switch_value < 0) fail("held.summary.json gives no THRESHOLD write");
+    configure_case();
+    raise_watchdog_for_case(0);
+    accept_cycle_of.delete();
+    latency_deadline = 1'b1;
+
+    start_intake();
+    intake_limit = switch_beat;
+    wait_intake_done();
+    repeat (200) @(negedge clk_core);
+    reg_write(ADDR_THRESHOLD, 32'(switch_value));
+    shadow[1] = 32'(switch_value);
+    intake_limit = beat_total;
+
+    finish_case();
+    latency_deadline = 1'b0;
+    check_every_burst_found();
   endtask
 
   // RUN: PAIRS
@@ -1039,6 +1111,40 @@ module ais_detector_tb;
     wait_sweep_done();
     shadow_reset();
     run_case("duplicate_timing");
+  endtask
+
+  // RUN: STRONG
+  // Long bursts carry 60 data symbols. None of them overlaps another, so none may give a pair or an update.
+  task automatic run_strong();
+    run_case("strong");
+    check_every_burst_found();
+
+    pulse_core_reset(3);
+    wait_sweep_done();
+    shadow_reset();
+    array_uncontended = 1'b0;
+    run_case("long_bursts");
+    check_every_burst_found();
+    if (updates_seen != 0) fail($sformatf("long bursts: %0d update descriptors from single bursts", updates_seen));
+  endtask
+
+  // RUN: WRONG FLAG
+  // Noise at zero thresholds: candidates that wait for later samples are decided on them, as the model decides.
+  task automatic run_wrong_flag();
+    run_case("wrong_flag");
+
+    pulse_core_reset(3);
+    wait_sweep_done();
+    shadow_reset();
+    array_uncontended = 1'b0;
+    load_case("noise_wait");
+    expect_case_descriptors();
+    expect_counts("noise_wait");
+    truth_enabled = 1'b0;
+    configure_case();
+    raise_watchdog_for_case(0);
+    start_intake();
+    finish_case();
   endtask
 
   // RUN: STALLS
@@ -1574,12 +1680,9 @@ module ais_detector_tb;
       "workload": run_workload();
       "latency": run_latency();
       "doppler": run_case("doppler");
-      "strong": begin
-        run_case("strong");
-        check_every_burst_found();
-      end
+      "strong": run_strong();
       "pairs": run_pairs();
-      "wrong_flag": run_case("wrong_flag");
+      "wrong_flag": run_wrong_flag();
       "corners": begin
         // Two candidates of one stream in flight hold a finished result in the array, so 576 does not apply.
         array_uncontended = 1'b0;
