@@ -921,18 +921,27 @@ testbench measures on the RTL are:
      -
    * - total
      - 732
-     - 692, worst descriptor
+     - 4,794, worst descriptor (miss); 692 where the flag is found with its own beat
      - ``test=latency``
 
-The testbench measures the total (``FIGURE desc_latency``) in the uncontended run, including the second burst of
-an overlapping pair, and the array's worst candidate (``FIGURE array_cycles``) in the workload run. At 12 cells
-the total would have to fall to 467 and the array to 384.
+The testbench measures the total (``FIGURE desc_latency``) in the latency run, from the transfer of the beat that
+holds a burst's last flag sample, which it takes from the burst's true timing, to the first cycle of
+``desc_valid``. In that run all 32 streams send round robin, one beat every 130 cycles around the flags, and no
+two measured bursts are in flight together. The run holds flags whose last sample is the second sample of a
+beat, the second burst of an overlapping pair, and bursts whose symbol timing lags the sample grid. A descriptor
+that leaves before that beat meets the budget. The run then sends a stream whose candidate waits for samples
+that never come, and a clean burst on another stream must still leave within 700 cycles of its beat. The
+array's worst candidate (``FIGURE array_cycles``) is measured in the workload run. At 12 cells the total would
+have to fall to 467 and the array to 384.
 
 The joint estimator is time-shared (two complex lanes for 64 cycles and one divider for both quotients), so a
 pair's answer comes 111 cycles after the accept and the flag search pushes the second burst in the cycle after
 it. The stage budgets above add up to more than 700, but the array's budget of 576 is a bound that the array
-does not use in full: the measured worst descriptor leaves after 692 cycles, with the ring's read latency of
-10 (the read chain) included. The margin is 8 cycles.
+does not use in full: a descriptor whose candidate is pushed with the beat that holds the flag's last sample
+leaves after at most 692 cycles, with the ring's read latency of 10 (the read chain) included. The margin is 8
+cycles. A flag that ends on a beat's second sample is found only with the stream's next beat, 4,160 cycles later
+at the channelizer's rate, because the coarse lane evaluates the first sample of each beat, and its descriptor
+leaves 4,794 cycles after the beat that holds its last sample.
 
 The intake has a budget as well. With beats offered back to back, the workload run takes a beat every 16 cycles
 on average (``FIGURE beat_cycles``), against the 130 cycles a beat at which the channelizer delivers them.

@@ -355,20 +355,27 @@ NEVER_ENDS = 1 << 62
 
 
 def contention(report, bursts):
-    """Burst descriptors whose candidate shares its time from push to desc_valid with a candidate of another
-    stream, as (stream, sample count, other stream)."""
-    ended = {}
+    """Burst descriptors whose candidate had a candidate of another stream ahead of it in the queue or the array,
+    or beside it in the flag search from its push to desc_valid, as (stream, sample count, other stream). A
+    candidate that waits in the flag search for samples holds nothing while it waits."""
+    done = {}
+    acting = {}
     for time_now, candidate, what in report.events:
-        if what not in ("accepted", "array_done", "waiting"):
-            ended[id(candidate)] = time_now
+        if what == "array_done":
+            done[id(candidate)] = time_now
+        elif what != "waiting":
+            acting.setdefault(id(candidate), []).append(time_now)
     found = []
     for item in report.descriptors:
         if item.descriptor.kind or truth_of(item.descriptor, bursts) is None:
             continue
         mine = item.result.candidate
         for other in report.candidates:
-            if (other.stream != mine.stream and other.push_time <= item.valid_time
-                    and ended.get(id(other), NEVER_ENDS) >= mine.push_time):
+            if other.stream == mine.stream:
+                continue
+            ahead = other.push_time <= mine.push_time <= done.get(id(other), NEVER_ENDS)
+            beside = any(mine.push_time <= when <= item.valid_time for when in acting.get(id(other), []))
+            if ahead or beside:
                 found.append((mine.stream, item.descriptor.sample_count, other.stream))
     return found
 
@@ -440,8 +447,9 @@ def case_latency(check):
              "apart, the closest that the model resolves into both bursts and the update with one candidate each in "
              f"{OVERLAP_DRAWS} draws a distance. Distances from {OVERLAP_CLOSEST} samples that gave no such pair: "
              f"{failed}. Closer than {OVERLAP_CLOSEST} samples the flag search drops the second burst as a duplicate "
-             "of the first. No candidate of another stream is in flight between a measured burst's push and its "
-             f"descriptor. Other streams carry noise of sigma {LATENCY_NOISE} LSB.")
+             "of the first. No candidate of another stream is ahead of a measured burst's candidate in the queue or the "
+             "array, or decided in the flag search between its push and its descriptor. Other streams carry noise of "
+             f"sigma {LATENCY_NOISE} LSB.")
     return finish("latency", beats, bursts, DEFAULT_CONFIG, notes, check=check)
 
 
@@ -607,10 +615,11 @@ def case_long_bursts(check):
 # WAITING CANDIDATES
 # At zero thresholds almost every noise beat of sigma 40 pushes a candidate, and most of them fail offsets 0 and -1
 # and wait for the stream's next beats. The noise seed holds candidates whose offset +2 gives the flag when its
-# missing samples are read as zero, so a search that decides before they arrive sends a descriptor.
+# missing samples are read as zero, so a search that decides before they arrive sends a descriptor. It does so
+# with the first and with the second sample of each beat evaluated by the coarse lane.
 WAIT_CONFIG = Config(0, 0, PAIR_BOUND)
 WAIT_STREAM = 25
-WAIT_SEED = 116
+WAIT_SEED = 256
 WAIT_GAP = 249
 WAIT_SIGMA = 40.0
 

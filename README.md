@@ -32,12 +32,12 @@ mode, 137 router violations, one port register 0.682 ns late.
 | yield rules (reserved tracks, trunks, padding) | 0 violations | 4, 3,161, 0; reserved-track occupancy 0.000% (0.3 um) | run 52b, make yield-report |
 | static IR drop, SRAMs at 5 mW | 3% a rail | VSS 0.53%, VDD 0.32% (estimate: typical-only SRAM model) | run 52b, sign-off |
 | power on the bench's workload | reported | 104.5 mW (estimate: typical-only SRAM model) | run 52b, sign-off |
-| bench runs | all pass | 12 of 12 pass on RTL; gate-level runs pass on the final netlist | CI at `aee61c9`; run 52b |
+| bench runs | all pass | 9 of 12 pass on the RTL of `9d7ef1b`: `test=latency` (latency case and held case), `test=strong` (long bursts) and `test=wrong_flag` (noise_wait) fail on the detector faults that they test; gate-level runs passed on the final netlist with the earlier cases | bench on RTL; run 52b |
 | coverage (lines, branches) | 90% | 99.8%, 99.1% | run 52b's sign-off |
 | mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | 93% (28 of 30); 100% (20 of 20) | run 52b's sign-off |
 | beats accepted, mean cycles | at most 130 | 16 | bench `test=workload` |
 | cycles per candidate x array cells | at most 4,608 | 557 x 8 = 4,456 | bench `test=workload` |
-| descriptor latency x array cells | at most 5,600 | 692 x 8 = 5,536 | bench `test=latency` |
+| descriptor latency x array cells | at most 5,600 | 4,794 x 8 = 38,352 (miss: a flag ending on a beat's second sample is found with the stream's next beat); 692 x 8 = 5,536 for the other bursts | bench `test=latency`, RTL of `9d7ef1b` |
 | synthesized cells | about 38,000 (estimate); size check at most 114,000 | 60,842 (60,484 at the RTL freeze with the stock synthesis; 79,151 before the revision) | run 52b, sign-off's size figures; `make cell-count` at `2ef7cf9` |
 | starting utilization | 44% | 44.0% (634,051 um2 of cells over 1,441,024 um2 of free core) | run 52, FLW-0910 |
 | outline | 1.6:1 rectangle, die at most 4,265,600 um2 | core 2501.02 x 1564.00 um, die 2512.06 x 1575.04 um (3.957 mm2) | run 52 |
@@ -49,7 +49,7 @@ mode, 137 router violations, one port register 0.682 ns late.
 
 Closed: the specification, interface and integration documents, the design-review table (DR1 to DR12, R1 to
 R9, RV1 to RV4), the bit-exact reference model and its cases, the RTL of the size revision, the self-checking
-testbench with all twelve runs passing (including an access in the first cycle after a cfg reset with
+testbench with twelve runs (including an access in the first cycle after a cfg reset with
 `clk_core` running and held still, and a latency pair at -4 and +4 kHz), coverage, the mutation check, the
 region plan derived from the synthesized netlist with one rectangular fence a unit, and the hand-off scripts:
 an abstract LEF that leaves the reserved met4 tracks open, the pin order file, both with checks that fail on
