@@ -657,13 +657,15 @@ HELD_A = 3
 HELD_B = 9
 HELD_GAP_A = 255
 HELD_GAP_B = 119
+HELD_RATE_BEATS = 8                   # B's beats that come at the channelizer's rate
 
 
 class LaterThresholds(Detector):
     """The coarse lane runs at later_config's thresholds on the later streams, as when THRESHOLD is written
     between the last beat of the other streams and the first beat of these."""
 
-    def __init__(self, config, timing=None, later_config=DEFAULT_CONFIG, later_streams=(HELD_B,)):
+    def __init__(self, config, timing=None, later_config=DEFAULT_CONFIG,
+                 later_streams=tuple(stream for stream in range(32) if stream != HELD_A)):
         super().__init__(config, timing)
         self.later = Detector(later_config, timing)
         self.later_streams = set(later_streams)
@@ -693,13 +695,29 @@ def held_noise(first_seed):
 def case_held(check):
     a_beats, a_seed, waiting_beat, behind_beat = held_noise(50000)
     (burst,), words = latency_single(HELD_B, 161, 0.0, 51000)
-    beats = a_beats + [(HELD_GAP_B, HELD_B, int(w)) for w in words]
     switch = len(a_beats)
+
+    # B's beats around its flag come at the channelizer's rate, between quiet beats of the other 30 streams
+    fillers = [stream for stream in range(32) if stream not in (HELD_A, HELD_B)]
+    quiet = {stream: stream_beats([], 2 * HELD_RATE_BEATS, seed=52000 + stream, noise=LATENCY_NOISE)
+             for stream in fillers}
+    flag_beat = last_sample(burst) >> 1
+    beats = list(a_beats)
+    used = 0
+    for index, word in enumerate(words):
+        if flag_beat - 3 <= index <= flag_beat + 4:
+            beats += [(LATENCY_RATE_GAP, stream, int(quiet[stream][used])) for stream in fillers]
+            beats.append((LATENCY_RATE_GAP, HELD_B, int(word)))
+            used += 1
+        else:
+            beats.append((HELD_GAP_B, HELD_B, int(word)))
     notes = (f"THRESHOLD 0 for stream {HELD_A}: noise of sigma {WAIT_SIGMA:.0f} LSB, one beat every "
              f"{HELD_GAP_A + 1} cycles, {switch} beats. Its candidate of beat {waiting_beat} waits in the flag search "
              f"for samples of a later offset, which never come, and its candidate of beat {behind_beat} follows it. "
              f"THRESHOLD then returns to its reset value before beat {switch}, and stream {HELD_B} sends a clean "
-             f"single burst, one beat every {HELD_GAP_B + 1} cycles. Stream {HELD_A} sends nothing more.")
+             f"single burst, one beat every {HELD_GAP_B + 1} cycles except for its {HELD_RATE_BEATS} beats round the "
+             "flag's last sample, which come at the channelizer's rate between quiet beats of the other streams. "
+             f"Stream {HELD_A} sends nothing more.")
     return finish("held", beats, [burst], WAIT_CONFIG, notes, check=check, make=LaterThresholds,
                   extra=dict(threshold_beat=switch, threshold_value=DEFAULT_CONFIG.threshold_word))
 
