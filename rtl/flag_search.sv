@@ -375,6 +375,9 @@ module flag_search (
   assign matched[3] = flag_at(change, 1);
   assign matched[4] = flag_at(change, 5);
 
+  // The first offset from the entry's order on that matched or still lacks samples. An offset that lacks samples
+  // is waited for and never taken, because the ring reads zeros for a beat it does not hold yet and zeros can
+  // give the flag pattern.
   always_comb begin
     for (int i = 0; i < 5; i++)
       candidates[i] = (3'(i) >= order) && (!arrived_q[i] || matched[i]);
@@ -454,7 +457,7 @@ module flag_search (
             state <= DROP_STALE;
           else if (!chosen_found)
             state <= DROP_FLAG;
-          else if (matched[chosen])
+          else if (arrived_q[chosen])
             state <= MATCH;
           else
             state <= IDLE;
