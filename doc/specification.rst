@@ -631,6 +631,11 @@ The array passes on: stream, ``e`` and ``(f, pol)`` of the best point (``f`` 9-b
 candidate record. For the ``ARRAY_CYCLES`` register it reports the cycles each candidate spent in the array, from
 acceptance to result or drop, saturating at 1,023.
 
+The result waits in the array's output register until the joint estimator and the flag search take it together,
+which they do as soon as the flag search has a free entry and the joint estimator is idle. The array goes on with
+the next candidate meanwhile and keeps that one's result until the register is free. The cycles that a candidate
+waits there count in ``ARRAY_CYCLES``.
+
 Array mapping
 -------------
 
@@ -702,9 +707,11 @@ division takes place. Otherwise, with ``den = 2^20 - rr``::
 
 Both quotients are of non-negative values, and ``den`` is at least 1 whenever a division takes place.
 
-The estimator captures the stream's table entry one cycle after it accepts the result, because the flag search
-reads the table from a registered index. The next result cannot come sooner than one array time later (about 550
-cycles), which leaves room to time-share the datapath:
+The estimator accepts either the array's result or, for a result that entered the flag search behind an older
+entry of its stream, that entry's stored fields once the older entry has left (see Flag search). It captures
+the stream's table entry one cycle after the accept, because the flag search reads the table from a registered
+index. It takes nothing new until it has answered, and the array's result waits meanwhile, so the datapath can
+be time-shared:
 
 * Two complex lanes form the cross-correlation, one term each a cycle. Each lane has its own pair of reference
   generators and is fed ``ref1[n]`` and ``ref2[n-D]`` in the same cycle. In issue ``k`` (0 .. 63) lane ``l``
@@ -758,15 +765,29 @@ For offset ``o`` the flag ends at sample ``a7 = e + 4*o``, and the symbol ends a
 ``bit_0 .. bit_7`` is 0, 1, 1, 1, 1, 1, 1, 0. The decoding compares levels only, so the search does not depend on
 the polarity.
 
-Offset ``o`` needs samples up to ``a7``. It is evaluated once ``(count - 1 - a7) mod 2^24 < 2^23``. The search
-holds a four-entry table of candidates and takes the entries in turn. A candidate waits at the first offset, in
-the order above, whose samples have not yet arrived, and the search serves the other entries meanwhile. A
-matched candidate holds the search until its descriptors have entered the descriptor FIFO, so a stalled port
-stops the search with the other entries unevaluated. A full table holds off the array. A new result is accepted
-only while no earlier result of the same stream is in the table, so the candidates of one stream are decided in
-order and every decision sees all descriptors sent before it. No result is accepted in the cycle in which the
-search loads the table index for its own lookup either, because the joint estimator reads the table through
-the same index.
+Offset ``o`` needs samples up to ``a7``. It is evaluated once ``(count - 1 - a7) mod 2^24 < 2^23``, with the
+count that the search looks up before its ring reads. A candidate waits at the first offset, in the order above,
+whose samples have not yet arrived, and the search serves the other entries meanwhile. Such an offset is never
+taken as a match, even though the zeros that the ring returns for the missing beats may match.
+
+The search holds a four-entry table of candidates and takes the entries in turn. An entry is served only while
+no older entry of its stream is in the table, so the candidates of one stream are decided in order and every
+decision sees all descriptors sent before it. A new result takes any free entry, whatever its stream, so a
+stream whose candidate waits for samples holds up no other stream. A matched candidate holds the search until
+its descriptors have entered the descriptor FIFO, so a stalled port stops the search with the other entries
+unevaluated.
+
+A full table holds off the array. Four entries that all wait for samples of streams that have stopped therefore
+hold the array and the queue of every stream until one of those streams delivers again. The search does not
+evict an entry to avoid this.
+
+The joint estimate of an entry starts when the entry is the oldest of its stream: at its acceptance, or else
+when the older entry of its stream leaves the table. For such a deferred start the search offers the entry's
+stored stream, ``e``, ``f``, ``pol`` and ``c`` (sign-extended from 22 bits) to the joint estimator in place of
+the array's result, and loads the table index for the entry's stream. A deferred start takes the joint estimator
+ahead of the next result, so no result is accepted while one waits. No result is accepted and no deferred start
+is made in the cycle in which the search loads the table index for its own lookup, because the joint estimator
+reads the table through the same index.
 
 For a candidate the search looks up the stream's count, registers it and then subtracts the window end, checks
 for staleness and arrival, and reads the 14 beats that hold ``x[e - 44 + 4j]`` (``j = 0 .. 13``), at least two
