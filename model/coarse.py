@@ -13,6 +13,7 @@ PATTERN_LEVELS = np.array(tables.PATTERN_LEVELS, dtype=np.int64)
 FLAG_START = 24
 SUPPRESS_BEATS = 8
 LAST_BEAT_MASK = (1 << 21) - 1
+EVALUATED_SAMPLE = 1   # of the two samples of a beat, the one the lane evaluates
 
 
 @dataclass
@@ -24,7 +25,7 @@ class Candidate:
     polarity: int
     metric: int        # |M|
     flag_metric: int   # s*F of the chosen hypothesis
-    n0: int            # 2b mod 2^24
+    n0: int            # 2b mod 2^24, the beat's first sample
 
     @property
     def words(self):
@@ -51,16 +52,16 @@ def rotate(qi, qq):
     return np.outer(ROTATION_COS, qq) - np.outer(ROTATION_SIN, qi)
 
 
-def parity_scores(first_i, first_q):
+def parity_scores(second_i, second_q):
     """Metric of one (stream, parity) sequence of evaluated samples.
 
-    first_i, first_q: the first samples of beats p, p+2, p+4, ... of one stream. Returns (M, F), each [9, N],
+    second_i, second_q: the second samples of beats p, p+2, p+4, ... of one stream. Returns (M, F), each [9, N],
     for the symbols t = 0..N-1. The reset state of the lane (history of code 0 and running sums of six code-0
     entries) equals a virtual prehistory of 32 symbols with q = (+1, +1), so the running sums reduce to a plain
     correlation over that extended sequence.
     """
-    xi = np.asarray(first_i, dtype=np.int64)
-    xq = np.asarray(first_q, dtype=np.int64)
+    xi = np.asarray(second_i, dtype=np.int64)
+    xq = np.asarray(second_q, dtype=np.int64)
     yi = np.concatenate(([0], xi[:-1]))
     yq = np.concatenate(([0], xq[:-1]))
     d_re = xi * yi + xq * yq
@@ -78,11 +79,14 @@ def parity_scores(first_i, first_q):
     return total, flag
 
 
-def stream_scores(first_i, first_q):
-    """Best hypothesis per beat of one stream: (h_idx, |M|, s*F, pol) arrays over beats b = 0..N-1."""
-    first_i = np.asarray(first_i, dtype=np.int64)
-    first_q = np.asarray(first_q, dtype=np.int64)
-    beats = len(first_i)
+def stream_scores(second_i, second_q):
+    """Best hypothesis per beat of one stream: (h_idx, |M|, s*F, pol) arrays over beats b = 0..N-1.
+
+    second_i, second_q: the evaluated (second) sample of every beat, for example i[EVALUATED_SAMPLE::2].
+    """
+    second_i = np.asarray(second_i, dtype=np.int64)
+    second_q = np.asarray(second_q, dtype=np.int64)
+    beats = len(second_i)
     h_best = np.zeros(beats, dtype=np.int64)
     metric = np.zeros(beats, dtype=np.int64)
     flag_metric = np.zeros(beats, dtype=np.int64)
@@ -90,7 +94,7 @@ def stream_scores(first_i, first_q):
     for p in (0, 1):
         if beats <= p:
             continue
-        total, flag = parity_scores(first_i[p::2], first_q[p::2])
+        total, flag = parity_scores(second_i[p::2], second_q[p::2])
         best = np.argmax(np.abs(total), axis=0)
         columns = np.arange(total.shape[1])
         chosen = total[best, columns]
@@ -102,9 +106,9 @@ def stream_scores(first_i, first_q):
     return h_best, metric, flag_metric, polarity
 
 
-def stream_candidates(stream, first_i, first_q, threshold_total, threshold_flag, detect_enable=True):
+def stream_candidates(stream, second_i, second_q, threshold_total, threshold_flag, detect_enable=True):
     """Candidates pushed for one stream, in beat order, with the suppression rule."""
-    h_best, metric, flag_metric, polarity = stream_scores(first_i, first_q)
+    h_best, metric, flag_metric, polarity = stream_scores(second_i, second_q)
     candidates = []
     if not detect_enable:
         return candidates
@@ -156,7 +160,8 @@ class CoarseLaneLiteral:
         history = self.history.setdefault(key, [0] * 32)
         running = self.running.setdefault(key, [[6 * self.v0[h]] * 4 for h in range(HYPOTHESES)])
         previous = self.beat_history.get(key, 0)
-        xi, xq = signed(word, 8), signed(word >> 8, 8)
+        sample = (word >> 16) & 0xFFFF
+        xi, xq = signed(sample, 8), signed(sample >> 8, 8)
         yi, yq = signed(previous, 8), signed(previous >> 8, 8)
         d_re = xi * yi + xq * yq
         d_im = xq * yi - xi * yq
@@ -189,5 +194,5 @@ class CoarseLaneLiteral:
                 candidate = Candidate(stream, b, h, p, int(metric < 0), abs(metric), sign * flag, (2 * b) & 0xFFFFFF)
         history.insert(0, code)
         history.pop()
-        self.beat_history[key] = word & 0xFFFFFFFF
+        self.beat_history[key] = sample
         return candidate

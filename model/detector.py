@@ -196,8 +196,10 @@ class Detector:
         for stream, ring in enumerate(rings):
             if not len(ring.i):
                 continue
-            for candidate in coarse.stream_candidates(stream, ring.i[0::2], ring.q[0::2], config.threshold_total,
-                                                      config.threshold_flag, config.detect_enable):
+            evaluated = coarse.EVALUATED_SAMPLE
+            for candidate in coarse.stream_candidates(stream, ring.i[evaluated::2], ring.q[evaluated::2],
+                                                      config.threshold_total, config.threshold_flag,
+                                                      config.detect_enable):
                 index = global_index[(stream, candidate.beat)]
                 candidate.push_time = int(take[index]) + self.timing.coarse_latency
                 candidate.beat_index = index

@@ -11,7 +11,7 @@ for variable in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
 import numpy as np  # noqa: E402
 
 from .burst import Burst, beats_of, build_stream
-from .coarse import stream_candidates, stream_scores
+from .coarse import EVALUATED_SAMPLE, stream_candidates, stream_scores
 from .detector import Config, Detector
 
 METRIC_RANGE = 1024
@@ -25,10 +25,10 @@ def noise_job(seeds, beats, thresholds):
     pushes = np.zeros(len(thresholds), dtype=np.int64)
     for seed in seeds:
         i, q = build_stream([], 2 * beats, seed=seed)
-        _, metric, flag_metric, _ = stream_scores(i[0::2], q[0::2])
+        _, metric, flag_metric, _ = stream_scores(i[EVALUATED_SAMPLE::2], q[EVALUATED_SAMPLE::2])
         np.add.at(histogram, (metric, np.clip(flag_metric + FLAG_OFFSET, 0, METRIC_RANGE - 1)), 1)
         for k, (total, flag) in enumerate(thresholds):
-            pushes[k] += len(stream_candidates(0, i[0::2], q[0::2], total, flag))
+            pushes[k] += len(stream_candidates(0, i[EVALUATED_SAMPLE::2], q[EVALUATED_SAMPLE::2], total, flag))
     return histogram, pushes
 
 
@@ -52,7 +52,7 @@ def burst_outcome(burst, i, q, total, flag):
     """(pushed, one descriptor within 2 samples, ... exact, ... and f within 10, ... and polarity)."""
     words = beats_of(i, q)
     config = Config(total, flag)
-    candidates = stream_candidates(0, i[0::2], q[0::2], total, flag)
+    candidates = stream_candidates(0, i[EVALUATED_SAMPLE::2], q[EVALUATED_SAMPLE::2], total, flag)
     pushed = any(abs(c.n0 - burst.flag_end) <= 16 for c in candidates)
     report = Detector(config).run([(40, 0, int(w)) for w in words])
     sent = [item.descriptor for item in report.descriptors if item.descriptor.kind == 0]
@@ -66,7 +66,7 @@ def burst_outcome(burst, i, q, total, flag):
 def burst_job(arguments):
     esn0_db, index, base_seed, thresholds = arguments
     burst, i, q = burst_setup(esn0_db, index, base_seed)
-    _, metric, flag_metric, _ = stream_scores(i[0::2], q[0::2])
+    _, metric, flag_metric, _ = stream_scores(i[EVALUATED_SAMPLE::2], q[EVALUATED_SAMPLE::2])
     near = slice(max(0, burst.flag_end // 2 - 8), burst.flag_end // 2 + 9)
     peak = (int(metric[near].max()), int(flag_metric[near].max()))
     return peak, [burst_outcome(burst, i, q, total, flag) for total, flag in thresholds]

@@ -5,7 +5,7 @@ import numpy as np
 
 from . import tables
 from .burst import Burst, beats_of, build_stream
-from .coarse import Candidate, CoarseLaneLiteral, stream_candidates
+from .coarse import Candidate, CoarseLaneLiteral, EVALUATED_SAMPLE, stream_candidates
 from .descriptor import Descriptor
 from .fine import correlate
 
@@ -16,7 +16,7 @@ def coarse_matches(seed, threshold_total, threshold_flag):
                     esn0_db=float(rng.uniform(5, 30)), polarity=int(rng.integers(0, 2)), seed=seed)]
     i, q = build_stream(bursts, 400, seed=seed + 1)
     words = beats_of(i, q)
-    fast = stream_candidates(3, i[0::2], q[0::2], threshold_total, threshold_flag)
+    fast = stream_candidates(3, i[EVALUATED_SAMPLE::2], q[EVALUATED_SAMPLE::2], threshold_total, threshold_flag)
     lane = CoarseLaneLiteral(threshold_total, threshold_flag)
     slow = [c for c in (lane.beat(3, b, int(w)) for b, w in enumerate(words)) if c]
     key = [(c.beat, c.h_idx, c.polarity, c.metric, c.flag_metric, c.words) for c in fast]

@@ -129,7 +129,7 @@ module coarse_detector (
   // BEAT REGISTERS
   logic [4:0]  stream_q;
   logic [22:0] index_q;
-  logic [15:0] sample_q;       // first sample of the beat
+  logic [15:0] sample_q;       // second sample of the beat, the evaluated one
   logic [1:0]  symbol_phase;   // t mod 4
   logic [1:0]  phase_next;
   logic [1:0]  phase_after;
@@ -139,7 +139,7 @@ module coarse_detector (
     if (handshake) begin
       stream_q <= beat_stream;
       index_q <= beat_index;
-      sample_q <= beat_data[15:0];
+      sample_q <= beat_data[31:16];
     end
   end
 
