@@ -182,8 +182,9 @@ have not yet been run. A run that has not yet been made on the design is marked 
      - ``test=doppler``
      - done in the model, passed on RTL
    * - R7
-     - A burst whose flag ends on an even sample often passes both thresholds one beat early, when the window
-       cannot reach the true end, so the count came out one sample off for 11 of 12 strong bursts.
+     - A burst often passes both thresholds one beat before the beat that holds its flag's last sample. The
+       window then cannot reach that sample, so the count comes out one or two samples early (one sample early
+       for 10 of the 12 bursts of ``test=strong`` in the model).
      - medium
      - The specification states the count to within two samples of the flag's last sample. Reaching the exact
        sample would need the stream's next beat and break the 700-cycle latency.

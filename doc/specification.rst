@@ -266,8 +266,10 @@ Coarse detector
 ===============
 
 The coarse lane handles one beat at a time and takes at most 20 cycles a beat, against 130.2 available. It
-evaluates two sample phases per symbol (the first sample of each beat) and leaves the full timing resolution to
-the fine correlator. The nine hypotheses ``h_idx = 0 .. 8`` stand for a Doppler shift of ``(h_idx - 4)`` kHz.
+evaluates two sample phases per symbol, the second sample of each beat, and leaves the full timing resolution to
+the fine correlator. Because the second sample is the later one, a flag is evaluated at its last sample, or
+one sample after it, in the beat that holds that sample, and the candidate needs no later beat of the stream.
+The nine hypotheses ``h_idx = 0 .. 8`` stand for a Doppler shift of ``(h_idx - 4)`` kHz.
 Derotating by ``h`` kHz and then forming the one-symbol differential product equals forming the plain product and
 rotating it by a constant of 37.5 degrees per kHz, so the lane forms the product once and rotates it nine times.
 
@@ -275,9 +277,9 @@ Arithmetic
 ----------
 
 For a beat of stream ``s`` with beat index ``b`` we define the phase ``p = b mod 2`` and the symbol index
-``t = b >> 1``. The evaluated sample ``x`` is the first sample of the beat (bits [15:0]), and ``y`` is the first
-sample of beat ``b-2`` of the same stream, taken from the beat history. The lane then does the following, in
-order:
+``t = b >> 1``. The evaluated sample ``x`` is the second sample of the beat (bits [31:16], sample ``2b+1``), and
+``y`` is the second sample of beat ``b-2`` of the same stream, taken from the beat history. The lane then does
+the following, in order:
 
 #. Differential product ``d = x * conj(y)``::
 
@@ -370,7 +372,7 @@ The state takes 896 words, plus 32 last-push words, in the 1,024 words of ``coar
        its high two bits
    * - beat history, per stream and phase
      - 64
-     - the first sample of the last beat of phase ``p`` in bits [15:0] (I in [7:0]), zero in [31:16]
+     - the second sample of the last beat of phase ``p`` in bits [15:0] (I in [7:0]), zero in [31:16]
    * - last push, per stream
      - 32
      - bit 31 valid, [30:21] ``|M_last|``, [20:0] ``b_last`` (beat index mod 2^21)
@@ -490,7 +492,7 @@ holds one more.
      - zero
    * - 1
      - [23:0]
-     - ``n0 = 2b mod 2^24``, the index of the evaluated sample
+     - ``n0 = 2b mod 2^24``, the index of the beat's first sample (the evaluated sample is ``n0 + 1``)
 
 The queue is a FIFO. A push into a full queue drops the new record and pulses ``queue_drop_event``.
 
@@ -529,7 +531,8 @@ Fine correlator
 Frequencies in the fine correlator are in units of 25 Hz. A candidate brings ``(h_idx, pol_c, n0)`` and is
 evaluated on a grid of 32 points ``q = 0 .. 31``, eight frequencies by four timings. The frequency point is
 ``fp = q >> 2`` and the timing index ``ti = q & 3``. The window of point ``q`` ends at sample
-``e = n0 - 2 + ti``, so the grid covers window ends ``n0 - 2 .. n0 + 1``.
+``e = n0 - 2 + ti``, so the grid covers window ends ``n0 - 2 .. n0 + 1``. The last of them is the evaluated
+sample, the newest sample of the candidate's beat, so the grid needs no later beat.
 
 Fine grid
 ---------
