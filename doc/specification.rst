@@ -266,8 +266,10 @@ Coarse detector
 ===============
 
 The coarse lane handles one beat at a time and takes at most 20 cycles a beat, against 130.2 available. It
-evaluates two sample phases per symbol (the first sample of each beat) and leaves the full timing resolution to
-the fine correlator. The nine hypotheses ``h_idx = 0 .. 8`` stand for a Doppler shift of ``(h_idx - 4)`` kHz.
+evaluates two sample phases per symbol, the second sample of each beat, and leaves the full timing resolution to
+the fine correlator. Because the second sample is the later one, a flag is evaluated at its last sample, or
+one sample after it, in the beat that holds that sample, and the candidate needs no later beat of the stream.
+The nine hypotheses ``h_idx = 0 .. 8`` stand for a Doppler shift of ``(h_idx - 4)`` kHz.
 Derotating by ``h`` kHz and then forming the one-symbol differential product equals forming the plain product and
 rotating it by a constant of 37.5 degrees per kHz, so the lane forms the product once and rotates it nine times.
 
@@ -275,9 +277,9 @@ Arithmetic
 ----------
 
 For a beat of stream ``s`` with beat index ``b`` we define the phase ``p = b mod 2`` and the symbol index
-``t = b >> 1``. The evaluated sample ``x`` is the first sample of the beat (bits [15:0]), and ``y`` is the first
-sample of beat ``b-2`` of the same stream, taken from the beat history. The lane then does the following, in
-order:
+``t = b >> 1``. The evaluated sample ``x`` is the second sample of the beat (bits [31:16], sample ``2b+1``), and
+``y`` is the second sample of beat ``b-2`` of the same stream, taken from the beat history. The lane then does
+the following, in order:
 
 #. Differential product ``d = x * conj(y)``::
 
@@ -370,7 +372,7 @@ The state takes 896 words, plus 32 last-push words, in the 1,024 words of ``coar
        its high two bits
    * - beat history, per stream and phase
      - 64
-     - the first sample of the last beat of phase ``p`` in bits [15:0] (I in [7:0]), zero in [31:16]
+     - the second sample of the last beat of phase ``p`` in bits [15:0] (I in [7:0]), zero in [31:16]
    * - last push, per stream
      - 32
      - bit 31 valid, [30:21] ``|M_last|``, [20:0] ``b_last`` (beat index mod 2^21)
@@ -490,7 +492,7 @@ holds one more.
      - zero
    * - 1
      - [23:0]
-     - ``n0 = 2b mod 2^24``, the index of the evaluated sample
+     - ``n0 = 2b mod 2^24``, the index of the beat's first sample (the evaluated sample is ``n0 + 1``)
 
 The queue is a FIFO. A push into a full queue drops the new record and pulses ``queue_drop_event``.
 
@@ -529,7 +531,8 @@ Fine correlator
 Frequencies in the fine correlator are in units of 25 Hz. A candidate brings ``(h_idx, pol_c, n0)`` and is
 evaluated on a grid of 32 points ``q = 0 .. 31``, eight frequencies by four timings. The frequency point is
 ``fp = q >> 2`` and the timing index ``ti = q & 3``. The window of point ``q`` ends at sample
-``e = n0 - 2 + ti``, so the grid covers window ends ``n0 - 2 .. n0 + 1``.
+``e = n0 - 2 + ti``, so the grid covers window ends ``n0 - 2 .. n0 + 1``. The last of them is the evaluated
+sample, the newest sample of the candidate's beat, so the grid needs no later beat.
 
 Fine grid
 ---------
@@ -631,6 +634,11 @@ The array passes on: stream, ``e`` and ``(f, pol)`` of the best point (``f`` 9-b
 candidate record. For the ``ARRAY_CYCLES`` register it reports the cycles each candidate spent in the array, as
 the interface specification defines them.
 
+The result waits in the array's output register until the joint estimator and the flag search take it together,
+which they do as soon as the flag search has a free entry and the joint estimator is idle. The array goes on with
+the next candidate meanwhile and keeps that one's result until the register is free. The cycles that a candidate
+waits there count in ``ARRAY_CYCLES``.
+
 Array mapping
 -------------
 
@@ -705,29 +713,23 @@ division takes place. Otherwise, with ``den = 2^20 - rr``::
 Both quotients are of non-negative values, and ``den`` is at least 1 whenever a division takes place.
 
 A pair is also a duplicate if ``amp2 < (amp1 >> 1)``, that is if the new burst is less than half as strong as the
-first. The rule rests on the length of a burst. After its start flag an AIS burst carries at least 72 data bits and
-a 16-bit CRC, far more than the 32 symbols over which two patterns can overlap, so the first burst's data always
-runs under the second burst's flag. The flag search confirms a flag there only when the second burst is about as
-strong as the first or stronger. In the reference model, 8 in 4,678 second bursts 0 to 10 dB weaker than a first
-burst whose data went on had their flag confirmed, and every pair resolved there had ``amp2`` above 0.53 ``amp1``.
+first. After its start flag an AIS burst carries at least 72 data bits and a 16-bit CRC, far more than the 32
+symbols over which two patterns can overlap, so the first burst's data always runs under the second burst's flag,
+and the flag search confirms a flag there only when the second burst is about as strong as the first or
+stronger. A weaker match is a window of the first burst alone: the training levels repeat every four symbols, so
+the coarse lane also passes windows a few symbols later that lay the training sequence over the first burst's
+data, and the flag search now and then decodes a flag in that data. The joint solve removes the overlap of the
+two patterns but not the data, so such a window's ``amp2`` is the data's share of it, roughly ``D/128`` of
+``amp1``. In the reference model the rule cut these phantom pairs from 91 to 18 in 18,000 strong single bursts
+and dropped no pair whose first burst's data ran on under the second (every such pair had ``amp2`` above 0.53
+``amp1``). It does drop a second burst more than about 6 dB weaker than a first burst that ends right after its
+flag, which the short bursts of the test cases can do and a real burst cannot.
 
-A weaker match is a window of the first burst alone. The levels of the training sequence repeat every four
-symbols, so the coarse lane also passes windows a few symbols later that lay the training sequence over the first
-burst's own data, and the flag search, demodulating that data at the window's frequency, now and then decodes a
-flag. The joint solve removes the overlap of the two patterns but not the first burst's data, so the window's
-``amp2`` is that data's share of it, roughly ``D/128`` of ``amp1``. We measured the following on the model:
-
-* Of 18,000 strong single bursts (amplitude 95, noise sigma 3, Doppler within +/-3.8 kHz), 91 gave such a pair
-  without the rule and 18 with it. Half of those left have a first burst whose amplitude was estimated 1.5 to 4
-  times too low, at a frequency point 7 to 10 units from the burst. In the others the first burst's data gave
-  the window more than half of ``amp1``.
-* A pair whose first burst has ended before the second burst's flag, which a real burst cannot do but the short
-  bursts of the test cases can, is dropped when the second burst is more than about 6 dB weaker. The joint
-  estimate follows the power ratio only roughly, so a few such pairs at 0 to 4 dB are dropped as well.
-
-The estimator captures the stream's table entry one cycle after it accepts the result, because the flag search
-reads the table from a registered index. The next result cannot come sooner than one array time later (about 550
-cycles), which leaves room to time-share the datapath:
+The estimator accepts either the array's result or, for a result that entered the flag search behind an older
+entry of its stream, that entry's stored fields once the older entry has left (see Flag search). It captures
+the stream's table entry one cycle after the accept, because the flag search reads the table from a registered
+index. It takes nothing new until it has answered, and the array's result waits meanwhile, so the datapath can
+be time-shared:
 
 * Two complex lanes form the cross-correlation, one term each a cycle. Each lane has its own pair of reference
   generators and is fed ``ref1[n]`` and ``ref2[n-D]`` in the same cycle. In issue ``k`` (0 .. 63) lane ``l``
@@ -784,15 +786,29 @@ For offset ``o`` the flag ends at sample ``a7 = e + 4*o``, and the symbol ends a
 ``bit_0 .. bit_7`` is 0, 1, 1, 1, 1, 1, 1, 0. The decoding compares levels only, so the search does not depend on
 the polarity.
 
-Offset ``o`` needs samples up to ``a7``. It is evaluated once ``(count - 1 - a7) mod 2^24 < 2^23``. The search
-holds a four-entry table of candidates and takes the entries in turn. A candidate waits at the first offset, in
-the order above, whose samples have not yet arrived, and the search serves the other entries meanwhile. A
-matched candidate holds the search until its descriptors have entered the descriptor FIFO, so a stalled port
-stops the search with the other entries unevaluated. A full table holds off the array. A new result is accepted
-only while no earlier result of the same stream is in the table, so the candidates of one stream are decided in
-order and every decision sees all descriptors sent before it. No result is accepted in the cycle in which the
-search loads the table index for its own lookup either, because the joint estimator reads the table through
-the same index.
+Offset ``o`` needs samples up to ``a7``. It is evaluated once ``(count - 1 - a7) mod 2^24 < 2^23``, with the
+count that the search looks up before its ring reads. A candidate waits at the first offset, in the order above,
+whose samples have not yet arrived, and the search serves the other entries meanwhile. Such an offset is never
+taken as a match, even though the zeros that the ring returns for the missing beats may match.
+
+The search holds a four-entry table of candidates and takes the entries in turn. An entry is served only while
+no older entry of its stream is in the table, so the candidates of one stream are decided in order and every
+decision sees all descriptors sent before it. A new result takes any free entry, whatever its stream, so a
+stream whose candidate waits for samples holds up no other stream. A matched candidate holds the search until
+its descriptors have entered the descriptor FIFO, so a stalled port stops the search with the other entries
+unevaluated.
+
+A full table holds off the array. Four entries that all wait for samples of streams that have stopped therefore
+hold the array and the queue of every stream until one of those streams delivers again. The search does not
+evict an entry to avoid this.
+
+The joint estimate of an entry starts when the entry is the oldest of its stream: at its acceptance, or else
+when the older entry of its stream leaves the table. For such a deferred start the search offers the entry's
+stored stream, ``e``, ``f``, ``pol`` and ``c`` (sign-extended from 22 bits) to the joint estimator in place of
+the array's result, and loads the table index for the entry's stream. A deferred start takes the joint estimator
+ahead of the next result, so no result is accepted while one waits. No result is accepted and no deferred start
+is made in the cycle in which the search loads the table index for its own lookup, because the joint estimator
+reads the table through the same index.
 
 For a candidate the search looks up the stream's count, registers it and then subtracts the window end, checks
 for staleness and arrival, and reads the 14 beats that hold ``x[e - 44 + 4j]`` (``j = 0 .. 13``), at least two
