@@ -1124,6 +1124,8 @@ EDGE_STREAMS = (24, 25, 26, 27, 28, 29, 30, 31)
 EDGE_STAGGER = 48                                     # samples between the pairs of consecutive edge streams
 EDGE_SAMPLES = TAIL_SAMPLES + EDGE_STAGGER * len(EDGE_STREAMS)
 EDGE_SEEDS = (600309, 703019, 800194, 902892, 1000433, 1100213, 1200033, 1313002)   # where the searches start
+OFFSET_POINTS = (-125, -77, -35, 37, 67, 115)        # fine points with step bit 1 that a polarity-0 burst lands on
+OFFSET_SPACINGS = (8, 16)                            # symbols, upper bound excluded
 WAITING_STREAMS = (21, 20)                            # 21 first, so that 20's candidate is not in the first entry
 SENDING_STREAM = 4                                    # its result comes while they wait
 SENDING_SAMPLES = TAIL_LEAD + 232                     # the stream runs 116 beats past its flag
@@ -1211,16 +1213,24 @@ def sent_pairs(report, stream=None):
 def edge_pair(stream, index, want):
     """Pair of an edge segment: drawn until the model sends it and its estimate sits on the wanted edge.
 
-    For the offset edge the second flag ends an odd number of samples after the first, and the second Doppler is
-    near a fine frequency point f = 30k + 25 (f = 1 mod 3), whose NCO step has bit 1 set.
+    For the offset edge the second flag ends an odd number of samples after the first. Every fine point whose NCO
+    step has bit 1 set has step = 43 mod 256, so a phase two higher moves its reference's angle only at sample 61
+    (polarity 0) and sample 122. The second burst therefore has polarity 0, lies within 50 Hz of a point in
+    OFFSET_POINTS and follows the first by 8 to 15 symbols, which keeps its sample 61 inside the overlap. Most
+    window ends are odd (an even flag end is usually found from the beat before, whose grid ends one sample short),
+    so D still comes out even for about two pairs in three.
     """
     for seed in range(EDGE_SEEDS[index], EDGE_SEEDS[index] + 20000):
         rng = np.random.default_rng(seed)
-        spacing = int(rng.integers(8, 32))
-        doppler = (float(rng.uniform(-3500, 3500)), float(rng.uniform(-3500, 3500)))
         if want == 1:
-            doppler = (doppler[0], 25.0 * (30 * int(rng.integers(-4, 4)) + 25) + float(rng.uniform(-50, 50)))
-        polarity = (int(rng.integers(0, 2)), int(rng.integers(0, 2)))
+            spacing = int(rng.integers(*OFFSET_SPACINGS))
+            doppler = (float(rng.uniform(-3500, 3500)),
+                       25.0 * int(rng.choice(OFFSET_POINTS)) + float(rng.uniform(-50, 50)))
+            polarity = (int(rng.integers(0, 2)), 0)
+        else:
+            spacing = int(rng.integers(8, 32))
+            doppler = (float(rng.uniform(-3500, 3500)), float(rng.uniform(-3500, 3500)))
+            polarity = (int(rng.integers(0, 2)), int(rng.integers(0, 2)))
         esn0 = (float(rng.uniform(16, 26)), float(rng.uniform(16, 26)))
         end = TAIL_LEAD + EDGE_STAGGER * index + int(rng.integers(0, 2))
         new = list(pair_bursts(stream, end, spacing, seed, esn0, doppler, polarity))
