@@ -1132,6 +1132,7 @@ SENDING_SAMPLES = TAIL_LEAD + 232                     # the stream runs 116 beat
 LONG_STREAM = 1
 LONG_FIRST_END = 4096                                 # the first burst's window end lies just above a multiple of 4096
 LONG_SEED = 405443
+LONG_EXTRA = (0,)                                     # symbol between the first burst's training sequence and flag
 LATE_FLAGS = ((8, (0, 0), 2, 70000), (9, (1, 1), -2, 70002))   # stream, extra symbols, offset, first seed
 DIVIDER_STREAM = 10
 DIVIDER_SEED = 3114136                                # where the search starts
@@ -1268,7 +1269,12 @@ def sending_burst(first_seed):
 
 
 def long_pair(seed):
-    """Pair of the long stream's segment, drawn from one seed (the generator searches from LONG_SEED)."""
+    """Pair of the long stream's segment, drawn from one seed (the generator searches from LONG_SEED), as sent and
+    as described for the case's summary.
+
+    The first burst carries LONG_EXTRA between its training sequence and its flag, so its flag ends a symbol after
+    the pattern end and the fine window that fits best ends a symbol after the flag.
+    """
     rng = np.random.default_rng(seed)
     spacing = int(rng.integers(8, 32))
     doppler = (float(rng.uniform(-3500, 3500)), float(rng.uniform(-3500, 3500)))
@@ -1277,7 +1283,12 @@ def long_pair(seed):
     first, second = pair_bursts(LONG_STREAM, TAIL_LEAD + int(rng.integers(0, 2)), spacing, seed, esn0, doppler,
                                 polarity)
     first.delay = second.delay = float(rng.uniform(0, 1))
-    return [first, second]
+    extra = len(LONG_EXTRA)
+    sent = dataclasses.replace(first, flag_bits=LONG_EXTRA + FLAG_BITS[:8 - extra],
+                               data_bits=FLAG_BITS[8 - extra:] + first.data_bits)
+    truth = dataclasses.replace(first, flag_end=first.flag_end + 4 * extra,
+                                label="pair first, one extra symbol " + "".join(map(str, LONG_EXTRA)) + " before the flag")
+    return [sent, second], [truth, second]
 
 
 def first_window_end(report, first):
@@ -1290,16 +1301,16 @@ def first_window_end(report, first):
 
 
 def long_episode():
-    """The long stream's pair: the first burst matches at a negative offset (rare, about 1 pair in 5,000), so the
-    update descriptor's count e1 + 4*o1 borrows across bit 12 once the segment is placed near sample 4,096."""
+    """The long stream's pair, drawn until the first burst matches at a negative offset, so that the update
+    descriptor's count e1 + 4*o1 borrows across bit 12 once the segment is placed near sample 4,096."""
     for seed in range(LONG_SEED, LONG_SEED + 40000):
-        new = long_pair(seed)
+        new, truth = long_pair(seed)
         report = segment_outcome(new, LONG_STREAM, seed + 7)
-        if not settled(report, new):
+        if not settled(report, truth):
             continue
-        end, offset = first_window_end(report, new[0])
+        end, offset = first_window_end(report, truth[0])
         if offset is not None and offset < 0:
-            return new, seed + 7, end
+            return new, truth, seed + 7, end
     raise RuntimeError("corners: no pair with a negative first offset")
 
 
@@ -1396,12 +1407,12 @@ def corner_tail():
     bursts += moved([sending], position[SENDING_STREAM])
 
     # Long stream: noise up to the segment, placed so that the first window end is 4096 or 4097
-    new, noise_seed, end = long_episode()
+    new, truth, noise_seed, end = long_episode()
     start = LONG_FIRST_END - end + (end & 1)
     filler = segment_words([], start - position[LONG_STREAM], 800000)
     beats += [(0, LONG_STREAM, int(w)) for w in filler]
     beats += [(30, LONG_STREAM, int(w)) for w in segment_words(new, TAIL_SAMPLES, noise_seed)]
-    bursts += moved(new, start)
+    bursts += moved(truth, start)
 
     # Late flags on streams 8 and 9, then the divider pair on stream 10, one stream after the other
     for stream, extra, offset, first_seed in LATE_FLAGS:
@@ -1418,8 +1429,9 @@ TAIL_NOTES = ("The tail then plays four episodes. Streams 24..31 hold pairs whos
               "on the even ones R_re is less than 8 above a rounding step of rho_re, on the odd ones D * step two "
               "lower changes the estimate. Streams 21 and 20 send wrong-flag bursts and pause after their "
               "candidates' beats, so the candidates wait in the flag search while stream 4 sends a burst and runs "
-              "116 beats on. Stream 1 runs on to sample 4,096, where a pair's first burst matches at a negative "
-              "offset with its window end at 4096 or 4097. Last, streams 8 and 9 each send a burst with two extra "
+              "116 beats on. Stream 1 runs on to sample 4,096, where a pair's first burst, with one extra symbol 0 "
+              "between its training sequence and flag, matches at a negative offset with its window end at 4096 or "
+              "4097. Last, streams 8 and 9 each send a burst with two extra "
               "symbols (00 and 11) between the training sequence and the flag, found at offsets +2 and -2, and "
               "stream 10 a pair whose update amplitude divides through a partial remainder that equals the divisor "
               "above bit 5 while lying below it.")
