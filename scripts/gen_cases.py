@@ -783,10 +783,11 @@ def overflow_stalls(detector, beats):
 def case_overflow(check):
     beats = []
 
-    # Block: six clean bursts, one stream after the other, fill the descriptor FIFO and hold the flag search
+    # Block: six clean bursts, one stream after the other, fill the descriptor FIFO and hold the flag search.
+    # The flags end on odd samples, the ones the coarse lane evaluates, so that each is found with its own beat.
     block = []
     for s, (doppler, polarity) in enumerate(BLOCK_BURSTS):
-        burst = Burst(s, flag_end=120 + 8 * s, doppler_hz=doppler, esn0_db=26.0, polarity=polarity,
+        burst = Burst(s, flag_end=121 + 8 * s, doppler_hz=doppler, esn0_db=26.0, polarity=polarity,
                       carrier_phase=0.9 * s, seed=9000 + s, ramp_symbols=0, label="block")
         block.append(burst)
         words = stream_beats([burst], burst.flag_end + 24, seed=9100 + s, noise=0.0)
