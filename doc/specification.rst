@@ -1362,16 +1362,21 @@ to order (key: kind, stream and sample count), and every field must be equal. It
      - all 32 streams, beats offered back to back, every expected descriptor, ``FIGURE beat_cycles``,
        ``FIGURE array_cycles``, ``FIGURE array_cells``
    * - ``test=latency``
-     - latency
-     - paced beats with the array idle at each push, ``FIGURE desc_latency`` (the worst, including the second
-       burst of an overlapping pair and of the most overlapped pair at the widest frequency difference, -4 and
-       +4 kHz with flag ends 12 samples apart, the nearest that the model resolves into both bursts)
+     - latency, then held
+     - all 32 streams at the channelizer's rate around the flags, with no two measured bursts in flight together,
+       and ``FIGURE desc_latency`` (the worst, including flags that end on a beat's second sample, symbol timing
+       that lags the sample grid by half a sample, the second burst of a pair 10 symbols apart and of the most
+       overlapped pair at the widest frequency difference, -4 and +4 kHz with flag ends 15 samples apart, the
+       nearest that the model resolves into both bursts); then a stream whose candidate waits at zero thresholds
+       for samples that never come, after which ``THRESHOLD`` is written back and another stream's burst must
+       leave within 700 cycles, with ``ARRAY_CYCLES`` within 576
    * - ``test=doppler``
      - doppler
      - both polarities across +/-4 kHz, including +1.4 and +2.6 kHz at Es/N0 10 dB
    * - ``test=strong``
-     - strong
-     - single bursts 2 to 10 times the threshold, exactly one descriptor each at the right sample count
+     - strong, then long_bursts
+     - single bursts 2 to 10 times the threshold, exactly one descriptor each at the right sample count; then eight
+       single bursts with 60 symbols of bit-stuffed data, exactly one descriptor each and no update
    * - ``test=pairs``
      - pairs
      - overlapping pairs about 10 symbols apart and their update descriptors, then the duplicates case twice (a
@@ -1380,14 +1385,17 @@ to order (key: kind, stream and sample count), and every field must be equal. It
        the duplicate_timing case, 32 duplicate pairs whose flag search is held by another stream's reads for
        one cycle longer in each episode, so that it reaches the pair in every cycle around the joint answer
    * - ``test=wrong_flag``
-     - wrong_flag
-     - bursts with a wrong flag and noise-only streams give no descriptor
+     - wrong_flag, then noise_wait
+     - bursts with a wrong flag and noise-only streams give no descriptor; then one stream of noise (sigma 40 LSB)
+       at zero thresholds, whose candidates wait in the flag search for the samples of offsets +1 and +2 and must
+       be decided on them, which gives no descriptor
    * - ``test=corners``
      - corners
      - 80 overlapping pairs 8 to 31 symbols apart on all streams, bursts with timing phase 01 on streams 16 to
        31, and symbol timing that lags the sample grid by a quarter to three quarters of a sample; then pairs
-       whose joint estimate lies next to a rounding step, a pair matched at a negative flag offset beyond
-       sample 4,096, two candidates of streams 20 and 21 waiting in the flag search while a third stream's
+       whose joint estimate lies next to a rounding step of ``rho_re``, or changes when the NCO phase of ``ref2``
+       is two higher (odd ``D``, ``step(f2)`` with bit 1 set), a pair whose first burst has one extra symbol
+       before its flag and is matched at offset -1 beyond sample 4,096, two candidates of streams 20 and 21 waiting in the flag search while a third stream's
        burst completes, bursts with two extra symbols before the flag (found at offsets +2 and -2), and a
        pair whose update amplitude divides through a partial remainder equal to the divisor above bit 5
        and below it there
