@@ -14,8 +14,9 @@ later samples behave as the RTL does in the normal case:
   the last burst of the stream settled. The joint estimator takes one estimate at a time, and an estimate that
   waits goes ahead of the next hand-over.
 - The flag search serves its entries round robin, each only while it is the oldest of its stream. An entry whose
-  next offset still lacks samples waits in the table without holding the search. A matched candidate holds the
-  search until the descriptor FIFO has taken its descriptors.
+  next offset still lacks samples waits in the table without holding the search. A result accepted while an
+  older entry of its stream waits supersedes that entry, which is dropped as a duplicate at its next visit. A
+  matched candidate holds the search until the descriptor FIFO has taken its descriptors.
 - The descriptor FIFO has four entries in front of the output register, which loads when it is empty or its
   descriptor is taken.
 
@@ -101,8 +102,9 @@ class Report:
     descriptors: list
     counts: Counts
     candidates: list
-    events: list = field(default_factory=list)   # (time, candidate, what): drops, "descriptor", "array_done",
-                                                 # "accepted" by the flag search, "waiting" for later samples
+    events: list = field(default_factory=list)   # (time, candidate, what): drops ("superseded" among them),
+                                                 # "descriptor", "array_done", "accepted" by the flag search,
+                                                 # "waiting" for later samples
     stuck: list = field(default_factory=list)    # candidates still waiting at the end
     beat_transfer: np.ndarray = None
     beat_take: np.ndarray = None
@@ -280,8 +282,14 @@ class Detector:
             nonlocal handed_over
             events.append((time, result.candidate, "accepted"))
             entry = {"result": result, "offset": 0, "state": "search", "ready": time, "age": handed_over,
-                     "joint": None, "joint_done": NEVER, "sends": None}
+                     "joint": None, "joint_done": NEVER, "sends": None, "waiting": False, "superseded": False}
             handed_over += 1
+
+            # An older entry that waits for samples gives way, and the engine drops it at its next visit.
+            for other in occupied():
+                if other["result"].stream == result.stream and other["waiting"]:
+                    other["superseded"] = True
+                    other["ready"] = time
             slots[slots.index(None)] = entry
             if oldest(entry):
                 start_joint(entry, time)
@@ -320,12 +328,19 @@ class Detector:
                         events.append((time, result.candidate, "stale_flag"))
                         release(entry)
                         engine = None
+                    elif entry["superseded"]:
+                        counts.duplicate_drops += 1
+                        events.append((time, result.candidate, "superseded"))
+                        release(entry)
+                        engine = None
                     elif not flag.arrived(count, a7):
                         events.append((time, result.candidate, "waiting"))
                         arrival = ring.arrival_of_count_above(a7)
                         entry["ready"] = arrival if arrival is not None else NEVER
+                        entry["waiting"] = True
                         engine = None
                     else:
+                        entry["waiting"] = False
                         points = flag.sample_points(result.end, offset)
                         values = [ring.read(point, 1, time) for point in points]
                         samples = [(int(v[0][0]), int(v[1][0])) for v in values]
