@@ -154,6 +154,8 @@ module flag_search (
   logic [1:0]  entry_predecessor [ENTRIES];  // older entry of the same stream, while entry_behind is set
   logic [ENTRIES-1:0] entry_behind;
   logic [ENTRIES-1:0] entry_deferred;        // joint estimate not started yet
+  logic [ENTRIES-1:0] entry_waiting;         // went back for samples, not read since
+  logic [ENTRIES-1:0] entry_superseded;      // a newer result of its stream came while it waited
   logic [ENTRIES-1:0] entry_joint_done;
   logic [ENTRIES-1:0] entry_pair;
   logic [ENTRIES-1:0] entry_duplicate;
@@ -497,6 +499,8 @@ module flag_search (
         EVALUATE:
           if (stale)
             state <= DROP_STALE;
+          else if (entry_superseded[current])
+            state <= DROP_DUPLICATE;
           else if (arrived[order])
             state <= READ;
           else
@@ -511,6 +515,8 @@ module flag_search (
         DECIDE:
           if (stale)
             state <= DROP_STALE;
+          else if (entry_superseded[current])
+            state <= DROP_DUPLICATE;
           else if (!chosen_found)
             state <= DROP_FLAG;
           else if (arrived_q[chosen])
@@ -557,7 +563,7 @@ module flag_search (
 
       // every grant drops the request for a cycle
       if (state == EVALUATE)
-        read_request <= !stale && arrived[order];
+        read_request <= !stale && !entry_superseded[current] && arrived[order];
       else if (read_request && read_grant)
         read_request <= 1'b0;
       else if ((state == READ) && (issued != 4'(SAMPLES)))
@@ -585,6 +591,19 @@ module flag_search (
     if (joint_start)
       entry_deferred[start_index] <= 1'b0;
 
+    // SUPERSEDED ENTRIES
+    // An entry that waits for samples gives way to a newer result of its stream, which covers the same flag. The
+    // mark is also tested at DECIDE, because a result accepted in the EVALUATE cycle still sees the entry waiting.
+    if (state == EVALUATE)
+      entry_waiting[current] <= !arrived[order];
+    if (state == DECIDE)
+      entry_waiting[current] <= !arrived_q[chosen];
+
+    if (result_accept)
+      for (int i = 0; i < ENTRIES; i++)
+        if (entry_valid[i] && entry_waiting[i] && (entry_stream[i] == result_stream))
+          entry_superseded[i] <= 1'b1;
+
     if (result_accept) begin
       entry_stream[free_index] <= result_stream;
       entry_end[free_index] <= result_end;
@@ -598,6 +617,8 @@ module flag_search (
       entry_joint_done[free_index] <= 1'b0;
       entry_behind[free_index] <= stream_busy;
       entry_deferred[free_index] <= stream_busy;
+      entry_waiting[free_index] <= 1'b0;
+      entry_superseded[free_index] <= 1'b0;
       entry_predecessor[free_index] <= tail_index;
     end
 
