@@ -278,7 +278,7 @@ No read has a side effect.
      - ``DUPLICATE_DROPS``
      - counter
      - 0
-     - candidates dropped as duplicates of a sent burst
+     - candidates dropped as duplicates of a sent burst, or superseded by a newer candidate of their stream
    * - 0x0D
      - ``DESCRIPTORS``
      - counter

@@ -782,9 +782,10 @@ stream whose candidate waits for samples holds up no other stream. A matched can
 its descriptors have entered the descriptor FIFO, so a stalled port stops the search with the other entries
 unevaluated.
 
-A full table holds off the array. Four entries that all wait for samples of streams that have stopped therefore
-hold the array and the queue of every stream until one of those streams delivers again. The search does not
-evict an entry to avoid this.
+A full table holds off the array. Entries that wait for samples of streams that have stopped still fill the
+table, because a stopped stream brings no newer result to supersede them, and four of them hold the array and
+the queue of every stream until one of those streams delivers again. The search does not evict an entry to
+avoid this.
 
 The joint estimate of an entry starts when the entry is the oldest of its stream: at its acceptance, or else
 when the older entry of its stream leaves the table. For such a deferred start the search offers the entry's
@@ -808,6 +809,11 @@ cover these reads.
 Each candidate that reaches the flag search ends in exactly one of these outcomes, in this order of precedence:
 
 #. Stale: drop with ``stale_event``.
+#. Superseded: drop with ``duplicate_event``. A candidate is superseded when a newer result of its stream is
+   accepted while the candidate waits for samples, that is after it went back to the table for an offset whose
+   samples had not arrived and before its next ring reads. The search drops it at its next visit, even if the
+   samples have arrived by then, and the newer entry becomes the oldest of its stream. A candidate that is being
+   read, decided or sent is not superseded, and the newer entry then waits behind it.
 #. No match at any offset: drop with ``flag_drop_event``.
 #. Match, and the joint result is duplicate: drop with ``duplicate_event``.
 #. Match, and the stream's table entry is valid with ``|a7 - (e1 + 4*o1)| <= 8``, the difference taken modulo
@@ -816,6 +822,17 @@ Each candidate that reaches the flag search ends in exactly one of these outcome
    flag is set and the amplitude is the joint ``amp2``, and an update descriptor for the first burst follows it.
    The stream's table entry is then replaced with this burst (``e``, ``o``, ``f``, ``pol``, ``tp``, ``c``,
    ``quality``) and marked valid.
+
+A waiting candidate is superseded because it would otherwise hold the newer one of its stream for at least a stream
+beat (4,166 cycles at the channelizer's rate). This happens when a burst passes the coarse thresholds in the beat
+before the one that holds the flag's last sample, so that the early candidate's window ends short of the flag and
+only offsets +1 or +2 can match. The newer result has the stronger metric, because the coarse lane pushes no weaker
+one within its suppression window of eight beats. The older candidate still waits, so the newer result's beat holds
+no sample at or beyond the older one's pending ``a7``, and the newer window end lies from one sample before to
+seven samples after the older one's. The newer entry's offsets therefore reach the flag that the older one was
+waiting for. Note that the mark depends on the visits and not on the count. An entry whose samples arrived while a
+descriptor stall held the search still counts as waiting, and a result of a later burst of its stream can then
+supersede it.
 
 A core reset clears the table.
 
