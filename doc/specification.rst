@@ -266,8 +266,10 @@ Coarse detector
 ===============
 
 The coarse lane handles one beat at a time and takes at most 20 cycles a beat, against 130.2 available. It
-evaluates two sample phases per symbol (the first sample of each beat) and leaves the full timing resolution to
-the fine correlator. The nine hypotheses ``h_idx = 0 .. 8`` stand for a Doppler shift of ``(h_idx - 4)`` kHz.
+evaluates two sample phases per symbol, the second sample of each beat, and leaves the full timing resolution to
+the fine correlator. Because the second sample is the later one, a flag is evaluated at its last sample, or
+one sample after it, in the beat that holds that sample, and the candidate needs no later beat of the stream.
+The nine hypotheses ``h_idx = 0 .. 8`` stand for a Doppler shift of ``(h_idx - 4)`` kHz.
 Derotating by ``h`` kHz and then forming the one-symbol differential product equals forming the plain product and
 rotating it by a constant of 37.5 degrees per kHz, so the lane forms the product once and rotates it nine times.
 
@@ -275,9 +277,9 @@ Arithmetic
 ----------
 
 For a beat of stream ``s`` with beat index ``b`` we define the phase ``p = b mod 2`` and the symbol index
-``t = b >> 1``. The evaluated sample ``x`` is the first sample of the beat (bits [15:0]), and ``y`` is the first
-sample of beat ``b-2`` of the same stream, taken from the beat history. The lane then does the following, in
-order:
+``t = b >> 1``. The evaluated sample ``x`` is the second sample of the beat (bits [31:16], sample ``2b+1``), and
+``y`` is the second sample of beat ``b-2`` of the same stream, taken from the beat history. The lane then does
+the following, in order:
 
 #. Differential product ``d = x * conj(y)``::
 
@@ -370,7 +372,7 @@ The state takes 896 words, plus 32 last-push words, in the 1,024 words of ``coar
        its high two bits
    * - beat history, per stream and phase
      - 64
-     - the first sample of the last beat of phase ``p`` in bits [15:0] (I in [7:0]), zero in [31:16]
+     - the second sample of the last beat of phase ``p`` in bits [15:0] (I in [7:0]), zero in [31:16]
    * - last push, per stream
      - 32
      - bit 31 valid, [30:21] ``|M_last|``, [20:0] ``b_last`` (beat index mod 2^21)
@@ -490,7 +492,7 @@ holds one more.
      - zero
    * - 1
      - [23:0]
-     - ``n0 = 2b mod 2^24``, the index of the evaluated sample
+     - ``n0 = 2b mod 2^24``, the index of the beat's first sample (the evaluated sample is ``n0 + 1``)
 
 The queue is a FIFO. A push into a full queue drops the new record and pulses ``queue_drop_event``.
 
@@ -529,7 +531,8 @@ Fine correlator
 Frequencies in the fine correlator are in units of 25 Hz. A candidate brings ``(h_idx, pol_c, n0)`` and is
 evaluated on a grid of 32 points ``q = 0 .. 31``, eight frequencies by four timings. The frequency point is
 ``fp = q >> 2`` and the timing index ``ti = q & 3``. The window of point ``q`` ends at sample
-``e = n0 - 2 + ti``, so the grid covers window ends ``n0 - 2 .. n0 + 1``.
+``e = n0 - 2 + ti``, so the grid covers window ends ``n0 - 2 .. n0 + 1``. The last of them is the evaluated
+sample, the newest sample of the candidate's beat, so the grid needs no later beat.
 
 Fine grid
 ---------
@@ -631,6 +634,11 @@ The array passes on: stream, ``e`` and ``(f, pol)`` of the best point (``f`` 9-b
 candidate record. For the ``ARRAY_CYCLES`` register it reports the cycles each candidate spent in the array, as
 the interface specification defines them.
 
+The result waits in the array's output register until the joint estimator and the flag search take it together,
+which they do as soon as the flag search has a free entry and the joint estimator is idle. The array goes on with
+the next candidate meanwhile and keeps that one's result until the register is free. The cycles that a candidate
+waits there count in ``ARRAY_CYCLES``.
+
 Array mapping
 -------------
 
@@ -704,9 +712,24 @@ division takes place. Otherwise, with ``den = 2^20 - rr``::
 
 Both quotients are of non-negative values, and ``den`` is at least 1 whenever a division takes place.
 
-The estimator captures the stream's table entry one cycle after it accepts the result, because the flag search
-reads the table from a registered index. The next result cannot come sooner than one array time later (about 550
-cycles), which leaves room to time-share the datapath:
+A pair is also a duplicate if ``amp2 < (amp1 >> 1)``, that is if the new burst is less than half as strong as the
+first. After its start flag an AIS burst carries at least 72 data bits and a 16-bit CRC, far more than the 32
+symbols over which two patterns can overlap, so the first burst's data always runs under the second burst's flag,
+and the flag search confirms a flag there only when the second burst is about as strong as the first or
+stronger. A weaker match is a window of the first burst alone: the training levels repeat every four symbols, so
+the coarse lane also passes windows a few symbols later that lay the training sequence over the first burst's
+data, and the flag search now and then decodes a flag in that data. The joint solve removes the overlap of the
+two patterns but not the data, so such a window's ``amp2`` is the data's share of it, roughly ``D/128`` of
+``amp1``. In the reference model the rule cut these phantom pairs from 91 to 18 in 18,000 strong single bursts
+and dropped no pair whose first burst's data ran on under the second (every such pair had ``amp2`` above 0.53
+``amp1``). It does drop a second burst more than about 6 dB weaker than a first burst that ends right after its
+flag, which the short bursts of the test cases can do and a real burst cannot.
+
+The estimator accepts either the array's result or, for a result that entered the flag search behind an older
+entry of its stream, that entry's stored fields once the older entry has left (see Flag search). It captures
+the stream's table entry one cycle after the accept, because the flag search reads the table from a registered
+index. It takes nothing new until it has answered, and the array's result waits meanwhile, so the datapath can
+be time-shared:
 
 * Two complex lanes form the cross-correlation, one term each a cycle. Each lane has its own pair of reference
   generators and is fed ``ref1[n]`` and ``ref2[n-D]`` in the same cycle. In issue ``k`` (0 .. 63) lane ``l``
@@ -724,7 +747,8 @@ cycles), which leaves room to time-share the datapath:
 
 For a pair, counted from the accept, the terms are issued in cycles 4 to 67, and ``rho_re`` and ``rho_im`` are
 ready in cycles 76 and 77. The duplicate test is decided and ``den`` is ready in cycle 80. The divider steps run in
-cycles 87 to 110.
+cycles 87 to 110. The test of a weaker new burst is decided in cycle 110 from ``amp2`` and ``amp1 >> 1``, which
+the divider holds by then, so it does not wait for the last quotient bit.
 
 The answer (single, pair or duplicate, the amplitude of the new burst, the joint amplitude of the first burst for a
 pair, and the table fields it used) comes a fixed number of cycles after the accept:
@@ -737,8 +761,10 @@ pair, and the table fields it used) comes a fixed number of cycles after the acc
      - cycles
    * - single
      - 4
-   * - duplicate
+   * - duplicate, ``|rho|^2`` above the bound
      - 81
+   * - duplicate, weaker new burst
+     - 111
    * - pair
      - 111
 
@@ -760,15 +786,30 @@ For offset ``o`` the flag ends at sample ``a7 = e + 4*o``, and the symbol ends a
 ``bit_0 .. bit_7`` is 0, 1, 1, 1, 1, 1, 1, 0. The decoding compares levels only, so the search does not depend on
 the polarity.
 
-Offset ``o`` needs samples up to ``a7``. It is evaluated once ``(count - 1 - a7) mod 2^24 < 2^23``. The search
-holds a four-entry table of candidates and takes the entries in turn. A candidate waits at the first offset, in
-the order above, whose samples have not yet arrived, and the search serves the other entries meanwhile. A
-matched candidate holds the search until its descriptors have entered the descriptor FIFO, so a stalled port
-stops the search with the other entries unevaluated. A full table holds off the array. A new result is accepted
-only while no earlier result of the same stream is in the table, so the candidates of one stream are decided in
-order and every decision sees all descriptors sent before it. No result is accepted in the cycle in which the
-search loads the table index for its own lookup either, because the joint estimator reads the table through
-the same index.
+Offset ``o`` needs samples up to ``a7``. It is evaluated once ``(count - 1 - a7) mod 2^24 < 2^23``, with the
+count that the search looks up before its ring reads. A candidate waits at the first offset, in the order above,
+whose samples have not yet arrived, and the search serves the other entries meanwhile. Such an offset is never
+taken as a match, even though the zeros that the ring returns for the missing beats may match.
+
+The search holds a four-entry table of candidates and takes the entries in turn. An entry is served only while
+no older entry of its stream is in the table, so the candidates of one stream are decided in order and every
+decision sees all descriptors sent before it. A new result takes any free entry, whatever its stream, so a
+stream whose candidate waits for samples holds up no other stream. A matched candidate holds the search until
+its descriptors have entered the descriptor FIFO, so a stalled port stops the search with the other entries
+unevaluated.
+
+A full table holds off the array. Entries that wait for samples of streams that have stopped still fill the
+table, because a stopped stream brings no newer result to supersede them, and four of them hold the array and
+the queue of every stream until one of those streams delivers again. The search does not evict an entry to
+avoid this.
+
+The joint estimate of an entry starts when the entry is the oldest of its stream: at its acceptance, or else
+when the older entry of its stream leaves the table. For such a deferred start the search offers the entry's
+stored stream, ``e``, ``f``, ``pol`` and ``c`` (sign-extended from 22 bits) to the joint estimator in place of
+the array's result, and loads the table index for the entry's stream. A deferred start takes the joint estimator
+ahead of the next result, so no result is accepted while one waits. No result is accepted and no deferred start
+is made in the cycle in which the search loads the table index for its own lookup, because the joint estimator
+reads the table through the same index.
 
 For a candidate the search looks up the stream's count, registers it and then subtracts the window end, checks
 for staleness and arrival, and reads the 14 beats that hold ``x[e - 44 + 4j]`` (``j = 0 .. 13``), at least two
@@ -784,14 +825,31 @@ cover these reads.
 Each candidate that reaches the flag search ends in exactly one of these outcomes, in this order of precedence:
 
 #. Stale: drop with ``stale_event``.
+#. Superseded: drop with ``duplicate_event``. A candidate is superseded when a newer result of its stream is
+   accepted while the candidate waits for samples, that is after it went back to the table for an offset whose
+   samples had not arrived and before its next ring reads. The search drops it at its next visit, even if the
+   samples have arrived by then, and the newer entry becomes the oldest of its stream. A candidate that is being
+   read, decided or sent is not superseded, and the newer entry then waits behind it.
 #. No match at any offset: drop with ``flag_drop_event``.
-#. Match, and the joint result is duplicate: drop with ``duplicate_event``.
+#. Match, and the joint result is duplicate (``|rho|^2`` above the pair bound, or a new burst less than half as
+   strong as the first, as the joint estimator specifies): drop with ``duplicate_event``.
 #. Match, and the stream's table entry is valid with ``|a7 - (e1 + 4*o1)| <= 8``, the difference taken modulo
    2^24 as a 24-bit signed value: drop with ``duplicate_event``.
 #. Otherwise a burst descriptor is sent with sample count ``a7`` and ``descriptor_event``. For a pair the pair
    flag is set and the amplitude is the joint ``amp2``, and an update descriptor for the first burst follows it.
    The stream's table entry is then replaced with this burst (``e``, ``o``, ``f``, ``pol``, ``tp``, ``c``,
    ``quality``) and marked valid.
+
+A waiting candidate is superseded because it would otherwise hold the newer one of its stream for at least a stream
+beat (4,166 cycles at the channelizer's rate). This happens when a burst passes the coarse thresholds in the beat
+before the one that holds the flag's last sample, so that the early candidate's window ends short of the flag and
+only offsets +1 or +2 can match. The newer result has the stronger metric, because the coarse lane pushes no weaker
+one within its suppression window of eight beats. The older candidate still waits, so the newer result's beat holds
+no sample at or beyond the older one's pending ``a7``, and the newer window end lies from one sample before to
+seven samples after the older one's. The newer entry's offsets therefore reach the flag that the older one was
+waiting for. Note that the mark depends on the visits and not on the count. An entry whose samples arrived while a
+descriptor stall held the search still counts as waiting, and a result of a later burst of its stream can then
+supersede it.
 
 A core reset clears the table.
 
@@ -921,18 +979,27 @@ testbench measures on the RTL are:
      -
    * - total
      - 732
-     - 692, worst descriptor
+     - 4,794, worst descriptor (miss); 692 where the flag is found with its own beat
      - ``test=latency``
 
-The testbench measures the total (``FIGURE desc_latency``) in the uncontended run, including the second burst of
-an overlapping pair, and the array's worst candidate (``FIGURE array_cycles``) in the workload run. At 12 cells
-the total would have to fall to 467 and the array to 384.
+The testbench measures the total (``FIGURE desc_latency``) in the latency run, from the transfer of the beat that
+holds a burst's last flag sample, which it takes from the burst's true timing, to the first cycle of
+``desc_valid``. In that run all 32 streams send round robin, one beat every 130 cycles around the flags, and no
+two measured bursts are in flight together. The run holds flags whose last sample is the second sample of a
+beat, the second burst of an overlapping pair, and bursts whose symbol timing lags the sample grid. A descriptor
+that leaves before that beat meets the budget. The run then sends a stream whose candidate waits for samples
+that never come, and a clean burst on another stream must still leave within 700 cycles of its beat. The
+array's worst candidate (``FIGURE array_cycles``) is measured in the workload run. At 12 cells the total would
+have to fall to 467 and the array to 384.
 
 The joint estimator is time-shared (two complex lanes for 64 cycles and one divider for both quotients), so a
 pair's answer comes 111 cycles after the accept and the flag search pushes the second burst in the cycle after
 it. The stage budgets above add up to more than 700, but the array's budget of 576 is a bound that the array
-does not use in full: the measured worst descriptor leaves after 692 cycles, with the ring's read latency of
-10 (the read chain) included. The margin is 8 cycles.
+does not use in full: a descriptor whose candidate is pushed with the beat that holds the flag's last sample
+leaves after at most 692 cycles, with the ring's read latency of 10 (the read chain) included. The margin is 8
+cycles. A flag that ends on a beat's second sample is found only with the stream's next beat, 4,160 cycles later
+at the channelizer's rate, because the coarse lane evaluates the first sample of each beat, and its descriptor
+leaves 4,794 cycles after the beat that holds its last sample.
 
 The intake has a budget as well. With beats offered back to back, the workload run takes a beat every 16 cycles
 on average (``FIGURE beat_cycles``), against the 130 cycles a beat at which the channelizer delivers them.
@@ -1312,16 +1379,21 @@ to order (key: kind, stream and sample count), and every field must be equal. It
      - all 32 streams, beats offered back to back, every expected descriptor, ``FIGURE beat_cycles``,
        ``FIGURE array_cycles``, ``FIGURE array_cells``
    * - ``test=latency``
-     - latency
-     - paced beats with the array idle at each push, ``FIGURE desc_latency`` (the worst, including the second
-       burst of an overlapping pair and of the most overlapped pair at the widest frequency difference, -4 and
-       +4 kHz with flag ends 12 samples apart, the nearest that the model resolves into both bursts)
+     - latency, then held
+     - all 32 streams at the channelizer's rate around the flags, with no two measured bursts in flight together,
+       and ``FIGURE desc_latency`` (the worst, including flags that end on a beat's second sample, symbol timing
+       that lags the sample grid by half a sample, the second burst of a pair 10 symbols apart and of the most
+       overlapped pair at the widest frequency difference, -4 and +4 kHz with flag ends 15 samples apart, the
+       nearest that the model resolves into both bursts); then a stream whose candidate waits at zero thresholds
+       for samples that never come, after which ``THRESHOLD`` is written back and another stream's burst must
+       leave within 700 cycles, with ``ARRAY_CYCLES`` within 576
    * - ``test=doppler``
      - doppler
      - both polarities across +/-4 kHz, including +1.4 and +2.6 kHz at Es/N0 10 dB
    * - ``test=strong``
-     - strong
-     - single bursts 2 to 10 times the threshold, exactly one descriptor each at the right sample count
+     - strong, then long_bursts
+     - single bursts 2 to 10 times the threshold, exactly one descriptor each at the right sample count; then eight
+       single bursts with 60 symbols of bit-stuffed data, exactly one descriptor each and no update
    * - ``test=pairs``
      - pairs
      - overlapping pairs about 10 symbols apart and their update descriptors, then the duplicates case twice (a
@@ -1330,14 +1402,17 @@ to order (key: kind, stream and sample count), and every field must be equal. It
        the duplicate_timing case, 32 duplicate pairs whose flag search is held by another stream's reads for
        one cycle longer in each episode, so that it reaches the pair in every cycle around the joint answer
    * - ``test=wrong_flag``
-     - wrong_flag
-     - bursts with a wrong flag and noise-only streams give no descriptor
+     - wrong_flag, then noise_wait
+     - bursts with a wrong flag and noise-only streams give no descriptor; then one stream of noise (sigma 40 LSB)
+       at zero thresholds, whose candidates wait in the flag search for the samples of offsets +1 and +2 and must
+       be decided on them, which gives no descriptor
    * - ``test=corners``
      - corners
      - 80 overlapping pairs 8 to 31 symbols apart on all streams, bursts with timing phase 01 on streams 16 to
        31, and symbol timing that lags the sample grid by a quarter to three quarters of a sample; then pairs
-       whose joint estimate lies next to a rounding step, a pair matched at a negative flag offset beyond
-       sample 4,096, two candidates of streams 20 and 21 waiting in the flag search while a third stream's
+       whose joint estimate lies next to a rounding step of ``rho_re``, or changes when the NCO phase of ``ref2``
+       is two higher (odd ``D``, ``step(f2)`` with bit 1 set), a pair whose first burst has one extra symbol
+       before its flag and is matched at offset -1 beyond sample 4,096, two candidates of streams 20 and 21 waiting in the flag search while a third stream's
        burst completes, bursts with two extra symbols before the flag (found at offsets +2 and -2), and a
        pair whose update amplitude divides through a partial remainder equal to the divisor above bit 5
        and below it there
