@@ -232,29 +232,6 @@ module ais_detector #(
   assign result_ready = joint_ready & flag_ready;
   assign result_accept = result_valid & result_ready;
 
-  // The flag search starts the joint estimator, either on the new result or on an entry that it holds.
-  logic        joint_accept;
-  logic        joint_deferred;
-  logic [4:0]  deferred_stream;
-  logic [23:0] deferred_end;
-  logic [8:0]  deferred_frequency;
-  logic        deferred_polarity;
-  logic [23:0] deferred_c_re;
-  logic [23:0] deferred_c_im;
-  logic [4:0]  joint_stream;
-  logic [23:0] joint_end;
-  logic [8:0]  joint_frequency;
-  logic        joint_polarity;
-  logic [23:0] joint_c_re;
-  logic [23:0] joint_c_im;
-
-  assign joint_stream = joint_deferred ? deferred_stream : result_stream;
-  assign joint_end = joint_deferred ? deferred_end : result_end;
-  assign joint_frequency = joint_deferred ? deferred_frequency : result_frequency;
-  assign joint_polarity = joint_deferred ? deferred_polarity : result_polarity;
-  assign joint_c_re = joint_deferred ? deferred_c_re : result_c_re;
-  assign joint_c_im = joint_deferred ? deferred_c_im : result_c_im;
-
   // JOINT ESTIMATOR
   logic [4:0]  table_stream;
   logic        table_valid;
@@ -273,14 +250,14 @@ module ais_detector #(
     .clk              (clk_core),
     .rst_n            (core_rst_n),
     .test_enable      (scan_en),
-    .result_accept    (joint_accept),
+    .result_accept    (result_accept),
     .result_ready     (joint_ready),
-    .result_stream    (joint_stream),
-    .result_end       (joint_end),
-    .result_frequency (joint_frequency),
-    .result_polarity  (joint_polarity),
-    .result_c_re      (joint_c_re),
-    .result_c_im      (joint_c_im),
+    .result_stream    (result_stream),
+    .result_end       (result_end),
+    .result_frequency (result_frequency),
+    .result_polarity  (result_polarity),
+    .result_c_re      (result_c_re),
+    .result_c_im      (result_c_im),
     .pair_bound       (pair_bound),
     .table_stream     (table_stream),
     .table_valid      (table_valid),
@@ -320,15 +297,6 @@ module ais_detector #(
     .joint_duplicate     (joint_duplicate),
     .joint_amp           (joint_amp),
     .joint_amp_first     (joint_amp_first),
-    .joint_idle          (joint_ready),
-    .joint_accept        (joint_accept),
-    .joint_deferred      (joint_deferred),
-    .deferred_stream     (deferred_stream),
-    .deferred_end        (deferred_end),
-    .deferred_frequency  (deferred_frequency),
-    .deferred_polarity   (deferred_polarity),
-    .deferred_c_re       (deferred_c_re),
-    .deferred_c_im       (deferred_c_im),
     .table_stream        (table_stream),
     .table_valid         (table_valid),
     .table_end           (table_end),

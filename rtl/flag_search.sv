@@ -18,15 +18,6 @@ module flag_search (
   input  logic        joint_duplicate,
   input  logic [11:0] joint_amp,
   input  logic [11:0] joint_amp_first,
-  input  logic        joint_idle,
-  output logic        joint_accept,
-  output logic        joint_deferred,
-  output logic [4:0]  deferred_stream,
-  output logic [23:0] deferred_end,
-  output logic [8:0]  deferred_frequency,
-  output logic        deferred_polarity,
-  output logic [23:0] deferred_c_re,
-  output logic [23:0] deferred_c_im,
   input  logic [4:0]  table_stream,
   output logic        table_valid,
   output logic [23:0] table_end,
@@ -151,9 +142,6 @@ module flag_search (
   logic [21:0] entry_c_im      [ENTRIES];
   logic [5:0]  entry_quality   [ENTRIES];
   logic [2:0]  entry_order     [ENTRIES];  // next offset to try, index into the search order
-  logic [1:0]  entry_predecessor [ENTRIES];  // older entry of the same stream, while entry_behind is set
-  logic [ENTRIES-1:0] entry_behind;
-  logic [ENTRIES-1:0] entry_deferred;        // joint estimate not started yet
   logic [ENTRIES-1:0] entry_waiting;         // went back for samples, not read since
   logic [ENTRIES-1:0] entry_superseded;      // a newer result of its stream came while it waited
   logic [ENTRIES-1:0] entry_joint_done;
@@ -164,14 +152,10 @@ module flag_search (
 
   logic [1:0]  free_index;
   logic        free_found;
-  logic        stream_busy;  // the new result goes behind tail_index
-  logic [1:0]  tail_index;
-  logic        leaving;      // current leaves the table at the end of this cycle
+  logic        stream_busy;
   logic [1:0]  joint_index;
   logic [1:0]  current;
   logic [1:0]  last_served;
-
-  assign leaving = (state == FINISH) || (state == DROP_STALE) || (state == DROP_FLAG) || (state == DROP_DUPLICATE);
 
   always_comb begin
     free_found = 1'b0;
@@ -182,57 +166,19 @@ module flag_search (
         free_index = 2'(i);
       end
     end
-
-    // youngest entry of the result's stream
     stream_busy = 1'b0;
-    tail_index = '0;
-    for (int k = 0; k < ENTRIES; k++) begin
-      logic followed;
-      followed = 1'b0;
-      for (int j = 0; j < ENTRIES; j++)
-        if (entry_valid[j] && entry_behind[j] && (entry_predecessor[j] == 2'(k)))
-          followed = 1'b1;
-      if (entry_valid[k] && (entry_stream[k] == result_stream) && !(leaving && (current == 2'(k))) && !followed) begin
+    for (int i = 0; i < ENTRIES; i++)
+      if (entry_valid[i] && !entry_waiting[i] && (entry_stream[i] == result_stream))
         stream_busy = 1'b1;
-        tail_index = 2'(k);
-      end
-    end
   end
 
   logic [1:0] pick;
   logic       pick_found;
 
-  // DEFERRED JOINT START
-  // A result that enters behind an older entry of its stream starts the joint estimator only once that entry has
-  // left, so the estimate reads the table with every earlier burst of the stream settled. The table index is
-  // shared with the engine's lookup, so no start is made in a cycle in which the engine picks an entry.
-  logic [1:0] start_index;
-  logic       start_found;
-  logic       joint_start;
-
-  always_comb begin
-    start_found = 1'b0;
-    start_index = '0;
-    for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (entry_valid[i] && entry_deferred[i] && !entry_behind[i]) begin
-        start_found = 1'b1;
-        start_index = 2'(i);
-      end
-    end
-  end
-
-  assign joint_start = start_found && joint_idle && !((state == IDLE) && pick_found);
-  assign joint_accept = (result_accept && !stream_busy) || joint_start;
-  assign joint_deferred = joint_start;
-  assign deferred_stream = entry_stream[start_index];
-  assign deferred_end = entry_end[start_index];
-  assign deferred_frequency = entry_frequency[start_index];
-  assign deferred_polarity = entry_polarity[start_index];
-  assign deferred_c_re = 24'($signed(entry_c_re[start_index]));
-  assign deferred_c_im = 24'($signed(entry_c_im[start_index]));
-
-  // A waiting deferred start takes the joint estimator ahead of a new result.
-  assign result_ready = free_found && !((state == IDLE) && pick_found) && !start_found;
+  // A result is held while its stream has an entry that is not waiting for samples. Entries of its stream that wait
+  // are superseded by it and never write the table, so the joint estimator reads the stream's last burst settled.
+  // The table index register is loaded for the engine when it picks an entry, so no result is taken in that cycle.
+  assign result_ready = free_found && !stream_busy && !((state == IDLE) && pick_found);
 
   // LAST-BURST TABLE
   // The correlation sums stay below 2^21 in magnitude (128 x 128 x 90 at most, because |cos| + |sin| <= 90
@@ -251,12 +197,10 @@ module flag_search (
   logic [21:0]            table_c_im_stored;
 
   // One read port for the joint estimator and the engine, as a plain multiplexer tree from a register. The joint
-  // estimator takes its fields in the cycle after its start.
+  // estimator takes its fields in the cycle after the accept.
   always_ff @(posedge gated_clk) begin
     if (result_accept)
       table_index <= table_stream;
-    else if (joint_start)
-      table_index <= deferred_stream;
     else if ((state == IDLE) && pick_found)
       table_index <= entry_stream[pick];
   end
@@ -303,7 +247,7 @@ module flag_search (
     pick_found = 1'b0;
     pick = '0;
     for (int step = ENTRIES; step >= 1; step--) begin
-      if (entry_valid[2'(last_served + 2'(step))] && !entry_behind[2'(last_served + 2'(step))]) begin
+      if (entry_valid[2'(last_served + 2'(step))]) begin
         pick_found = 1'b1;
         pick = 2'(last_served + 2'(step));
       end
@@ -556,7 +500,7 @@ module flag_search (
     end else begin
       if (result_accept)
         entry_valid[free_index] <= 1'b1;
-      if (leaving)
+      if ((state == FINISH) || (state == DROP_STALE) || (state == DROP_FLAG) || (state == DROP_DUPLICATE))
         entry_valid[current] <= 1'b0;
       if (state == FINISH)
         last_valid[count_stream] <= 1'b1;
@@ -583,14 +527,6 @@ module flag_search (
     // Loaded in every cycle and read only in the cycle after MARGIN and RECHECK_MARGIN, so no enable is needed.
     count_margin <= add(count_sampled, ~window_end, 1'b0);
 
-    if (leaving)
-      for (int i = 0; i < ENTRIES; i++)
-        if (entry_predecessor[i] == current)
-          entry_behind[i] <= 1'b0;
-
-    if (joint_start)
-      entry_deferred[start_index] <= 1'b0;
-
     // SUPERSEDED ENTRIES
     // An entry that waits for samples gives way to a newer result of its stream, which covers the same flag. The
     // mark is also tested at DECIDE, because a result accepted in the EVALUATE cycle still sees the entry waiting.
@@ -615,17 +551,10 @@ module flag_search (
       entry_quality[free_index] <= result_quality;
       entry_order[free_index] <= '0;
       entry_joint_done[free_index] <= 1'b0;
-      entry_behind[free_index] <= stream_busy;
-      entry_deferred[free_index] <= stream_busy;
       entry_waiting[free_index] <= 1'b0;
       entry_superseded[free_index] <= 1'b0;
-      entry_predecessor[free_index] <= tail_index;
-    end
-
-    if (result_accept && !stream_busy)
       joint_index <= free_index;
-    else if (joint_start)
-      joint_index <= start_index;
+    end
 
     if (joint_valid) begin
       entry_joint_done[joint_index] <= 1'b1;
