@@ -8,15 +8,13 @@ later samples behave as the RTL does in the normal case:
   skid buffer and is taken by the lane at most once every `coarse_cycles_per_beat` cycles. The ring write and
   the count update happen when the lane takes the beat; the candidate is pushed `coarse_latency` cycles later.
 - The array takes one candidate at a time from the queue (stale check on taking it and after its last read) and
-  holds its result until the flag search's four-entry table has a free entry and the joint estimator is idle.
-- The joint estimate of an entry is formed when the entry is the oldest of its stream in the table: at the
-  hand-over, or when the older entry of its stream leaves. It reads the per-stream table then, so it always sees
-  the last burst of the stream settled. The joint estimator takes one estimate at a time, and an estimate that
-  waits goes ahead of the next hand-over.
-- The flag search serves its entries round robin, each only while it is the oldest of its stream. An entry whose
-  next offset still lacks samples waits in the table without holding the search. A result accepted while an
-  older entry of its stream waits supersedes that entry, which is dropped as a duplicate at its next visit. A
-  matched candidate holds the search until the descriptor FIFO has taken its descriptors.
+  holds its result until the flag search's four-entry table has a free entry and every entry of the same stream
+  in it waits for samples. The hand-over supersedes those waiting entries, which are dropped as duplicates at
+  their next visit and never write the per-stream table. The joint estimator reads that table at the hand-over,
+  so it always sees the last burst of the stream settled.
+- The flag search serves its entries round robin. An entry whose next offset still lacks samples waits in the
+  table without holding the search. A matched candidate holds the search until the descriptor FIFO has taken
+  its descriptors.
 - The descriptor FIFO has four entries in front of the output register, which loads when it is empty or its
   descriptor is taken.
 
@@ -65,8 +63,6 @@ class Timing:
     array_last_read: int = 560
     array_stale_cycles: int = 4
     joint_cycles: int = 111
-    joint_single_cycles: int = 4
-    joint_duplicate_cycles: int = 81
     flag_read_cycles: int = 16
     flag_table_entries: int = 4
     descriptor_fifo_entries: int = 4
@@ -247,8 +243,6 @@ class Detector:
         slots = [None] * timing.flag_table_entries
         last_served = timing.flag_table_entries - 1
         engine = None
-        joint_free = 0
-        handed_over = 0
         fifo = deque()
         out_valid = None
         time = 0
@@ -256,34 +250,15 @@ class Detector:
         def occupied():
             return [entry for entry in slots if entry is not None]
 
-        def oldest(entry):
-            stream = entry["result"].stream
-            return not any(other["result"].stream == stream and other["age"] < entry["age"] for other in occupied())
-
-        def waiting_joint():
-            return sorted((entry for entry in occupied() if entry["joint"] is None and oldest(entry)),
-                          key=lambda entry: entry["age"])
-
-        def start_joint(entry, time):
-            nonlocal joint_free
-            result = entry["result"]
-            estimate = joint.estimate(result, table[result.stream], config.pair_bound)
-            busy = {"single": timing.joint_single_cycles, "duplicate": timing.joint_duplicate_cycles}
-            entry["joint"] = estimate
-            entry["joint_done"] = time + timing.joint_cycles
-            joint_free = time + busy.get(estimate.kind, timing.joint_cycles) + 1
-            if entry["state"] == "decide":
-                entry["ready"] = entry["joint_done"]
-
         def accepts(result):
-            return (None in slots) and joint_free <= time and not waiting_joint()
+            return (None in slots) and not any(entry["result"].stream == result.stream and not entry["waiting"]
+                                               for entry in occupied())
 
         def hand_over(result, time):
-            nonlocal handed_over
             events.append((time, result.candidate, "accepted"))
-            entry = {"result": result, "offset": 0, "state": "search", "ready": time, "age": handed_over,
-                     "joint": None, "joint_done": NEVER, "sends": None, "waiting": False, "superseded": False}
-            handed_over += 1
+            entry = {"result": result, "offset": 0, "state": "search", "ready": time,
+                     "joint": joint.estimate(result, table[result.stream], config.pair_bound),
+                     "joint_done": time + timing.joint_cycles, "sends": None, "waiting": False, "superseded": False}
 
             # An older entry that waits for samples gives way, and the engine drops it at its next visit.
             for other in occupied():
@@ -291,8 +266,6 @@ class Detector:
                     other["superseded"] = True
                     other["ready"] = time
             slots[slots.index(None)] = entry
-            if oldest(entry):
-                start_joint(entry, time)
 
         def release(entry):
             slots[slots.index(entry)] = None
@@ -310,7 +283,7 @@ class Detector:
                 for step in range(1, timing.flag_table_entries + 1):
                     index = (last_served + step) % timing.flag_table_entries
                     entry = slots[index]
-                    if entry is not None and entry["ready"] <= time and oldest(entry):
+                    if entry is not None and entry["ready"] <= time:
                         engine = entry
                         last_served = index
                         break
@@ -416,11 +389,6 @@ class Detector:
                             entry["ready"] = time + 1
                     break
 
-            # JOINT ESTIMATOR
-            waiting = waiting_joint()
-            if waiting and joint_free <= time:
-                start_joint(waiting[0], time)
-
             # ARRAY
             if array_busy_until is not None and time >= array_busy_until:
                 array_busy_until = None
@@ -472,10 +440,6 @@ class Detector:
                 timers.append(array_busy_until)
             if array_result is not None and accepts(array_result):
                 timers.append(time + 1)
-            if array_result is not None and None in slots:
-                timers.append(joint_free)
-            if waiting_joint():
-                timers.append(joint_free)
             if engine is not None:
                 if engine["state"] == "send":
                     if len(fifo) < timing.descriptor_fifo_entries:
@@ -483,7 +447,7 @@ class Detector:
                 else:
                     timers.append(engine["ready"])
             else:
-                timers += [entry["ready"] for entry in occupied() if oldest(entry)]
+                timers += [entry["ready"] for entry in occupied()]
             if fifo and out_valid is None:
                 timers.append(time + 1)
             if out_valid is not None:
