@@ -635,9 +635,9 @@ candidate record. For the ``ARRAY_CYCLES`` register it reports the cycles each c
 the interface specification defines them.
 
 The result waits in the array's output register until the joint estimator and the flag search take it together,
-which they do as soon as the flag search has a free entry and the joint estimator is idle. The array goes on with
-the next candidate meanwhile and keeps that one's result until the register is free. The cycles that a candidate
-waits there count in ``ARRAY_CYCLES``.
+which they do as soon as the joint estimator is idle and the flag search can accept it (see Flag search). The array
+goes on with the next candidate meanwhile and keeps that one's result until the register is free. The cycles that a
+candidate waits there count in ``ARRAY_CYCLES``.
 
 Array mapping
 -------------
@@ -712,11 +712,10 @@ division takes place. Otherwise, with ``den = 2^20 - rr``::
 
 Both quotients are of non-negative values, and ``den`` is at least 1 whenever a division takes place.
 
-The estimator accepts either the array's result or, for a result that entered the flag search behind an older
-entry of its stream, that entry's stored fields once the older entry has left (see Flag search). It captures
-the stream's table entry one cycle after the accept, because the flag search reads the table from a registered
-index. It takes nothing new until it has answered, and the array's result waits meanwhile, so the datapath can
-be time-shared:
+The estimator takes only the array's result, in the cycle in which the flag search takes it. It captures the
+stream's table entry one cycle after the accept, because the flag search reads the table from a registered index.
+It takes nothing new until it has answered, and the array's result waits meanwhile, so the datapath can be
+time-shared:
 
 * Two complex lanes form the cross-correlation, one term each a cycle. Each lane has its own pair of reference
   generators and is fed ``ref1[n]`` and ``ref2[n-D]`` in the same cycle. In issue ``k`` (0 .. 63) lane ``l``
@@ -775,25 +774,22 @@ count that the search looks up before its ring reads. A candidate waits at the f
 whose samples have not yet arrived, and the search serves the other entries meanwhile. Such an offset is never
 taken as a match, even though the zeros that the ring returns for the missing beats may match.
 
-The search holds a four-entry table of candidates and takes the entries in turn. An entry is served only while
-no older entry of its stream is in the table, so the candidates of one stream are decided in order and every
-decision sees all descriptors sent before it. A new result takes any free entry, whatever its stream, so a
-stream whose candidate waits for samples holds up no other stream. A matched candidate holds the search until
-its descriptors have entered the descriptor FIFO, so a stalled port stops the search with the other entries
-unevaluated.
+The search holds a four-entry table of candidates and takes the entries in turn. It accepts a new result when the
+table has a free entry and every entry of the result's stream in it waits for samples. Those entries are superseded
+by the result (see below) and never send, so the table word that the joint estimator reads for the result is final
+and every decision sees all descriptors sent before it. While an entry of the stream is being read, decided or sent,
+the result waits in the array's output register until that entry leaves the table or goes back to wait, which it
+does by the end of its current or next visit, unless a low ``desc_ready`` holds the search. A stream whose candidate
+waits for samples therefore holds up no other stream. No result is accepted in the cycle in which the search loads
+the table index for its own lookup either, because the joint estimator reads the table through the same index.
+
+A matched candidate holds the search until its descriptors have entered the descriptor FIFO, so a stalled port
+stops the search with the other entries unevaluated.
 
 A full table holds off the array. Entries that wait for samples of streams that have stopped still fill the
 table, because a stopped stream brings no newer result to supersede them, and four of them hold the array and
 the queue of every stream until one of those streams delivers again. The search does not evict an entry to
 avoid this.
-
-The joint estimate of an entry starts when the entry is the oldest of its stream: at its acceptance, or else
-when the older entry of its stream leaves the table. For such a deferred start the search offers the entry's
-stored stream, ``e``, ``f``, ``pol`` and ``c`` (sign-extended from 22 bits) to the joint estimator in place of
-the array's result, and loads the table index for the entry's stream. A deferred start takes the joint estimator
-ahead of the next result, so no result is accepted while one waits. No result is accepted and no deferred start
-is made in the cycle in which the search loads the table index for its own lookup, because the joint estimator
-reads the table through the same index.
 
 For a candidate the search looks up the stream's count, registers it and then subtracts the window end, checks
 for staleness and arrival, and reads the 14 beats that hold ``x[e - 44 + 4j]`` (``j = 0 .. 13``), at least two
@@ -811,9 +807,8 @@ Each candidate that reaches the flag search ends in exactly one of these outcome
 #. Stale: drop with ``stale_event``.
 #. Superseded: drop with ``duplicate_event``. A candidate is superseded when a newer result of its stream is
    accepted while the candidate waits for samples, that is after it went back to the table for an offset whose
-   samples had not arrived and before its next ring reads. The search drops it at its next visit, even if the
-   samples have arrived by then, and the newer entry becomes the oldest of its stream. A candidate that is being
-   read, decided or sent is not superseded, and the newer entry then waits behind it.
+   samples had not arrived and before its next ring reads. The search drops it when it next tests the entry, even
+   if the samples have arrived by then.
 #. No match at any offset: drop with ``flag_drop_event``.
 #. Match, and the joint result is duplicate: drop with ``duplicate_event``.
 #. Match, and the stream's table entry is valid with ``|a7 - (e1 + 4*o1)| <= 8``, the difference taken modulo
