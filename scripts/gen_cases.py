@@ -650,9 +650,9 @@ def case_noise_wait(check):
 
 
 # HELD STREAM
-# Stream A sends noise at zero thresholds until its last two candidates are undecided: the older waits for samples
-# of a later offset that never come, the newer is behind it. THRESHOLD then goes back to its reset value and
-# stream B sends a clean burst, which must not wait for A.
+# Stream A sends noise at zero thresholds until its newest candidate waits in the flag search for samples of a later
+# offset that never come. THRESHOLD then goes back to its reset value and stream B sends a clean burst, which must
+# not wait for A.
 HELD_A = 3
 HELD_B = 9
 HELD_GAP_A = 255
@@ -677,8 +677,8 @@ class LaterThresholds(Detector):
 
 
 def held_noise(first_seed):
-    """Noise beats of stream A, cut where exactly the last two candidates are left undecided, the older of them
-    waiting in the flag search."""
+    """Noise beats of stream A, cut where its newest candidate is left waiting in the flag search and no candidate
+    but the last two is left undecided. Returns the beats, the seed and the beats of the undecided candidates."""
     for seed in range(first_seed, first_seed + 200):
         words = stream_beats([], 64, seed=seed, noise=WAIT_SIGMA)
         for length in range(12, 30):
@@ -686,14 +686,14 @@ def held_noise(first_seed):
             report = Detector(WAIT_CONFIG).run(beats)
             order = sorted(report.candidates, key=lambda c: c.beat)
             waiting = {id(c) for _, c, what in report.events if what == "waiting"}
-            if (len(report.stuck) == 2 and {id(c) for c in report.stuck} == {id(c) for c in order[-2:]}
-                    and id(order[-2]) in waiting):
-                return beats, seed, order[-2].beat, order[-1].beat
-    raise RuntimeError("held: no noise cut leaves two candidates undecided")
+            stuck = {id(c) for c in report.stuck}
+            if order and id(order[-1]) in stuck & waiting and stuck <= {id(c) for c in order[-2:]}:
+                return beats, seed, sorted(c.beat for c in report.stuck)
+    raise RuntimeError("held: no noise cut leaves the newest candidate waiting")
 
 
 def case_held(check):
-    a_beats, a_seed, waiting_beat, behind_beat = held_noise(50000)
+    a_beats, a_seed, undecided = held_noise(50000)
     (burst,), words = latency_single(HELD_B, 161, 0.0, 51000)
     switch = len(a_beats)
 
@@ -712,8 +712,8 @@ def case_held(check):
         else:
             beats.append((HELD_GAP_B, HELD_B, int(word)))
     notes = (f"THRESHOLD 0 for stream {HELD_A}: noise of sigma {WAIT_SIGMA:.0f} LSB, one beat every "
-             f"{HELD_GAP_A + 1} cycles, {switch} beats. Its candidate of beat {waiting_beat} waits in the flag search "
-             f"for samples of a later offset, which never come, and its candidate of beat {behind_beat} follows it. "
+             f"{HELD_GAP_A + 1} cycles, {switch} beats. Its candidates of beats {undecided} are left undecided, the "
+             f"newest waiting in the flag search for samples of a later offset, which never come. "
              f"THRESHOLD then returns to its reset value before beat {switch}, and stream {HELD_B} sends a clean "
              f"single burst, one beat every {HELD_GAP_B + 1} cycles except for its {HELD_RATE_BEATS} beats round the "
              "flag's last sample, which come at the channelizer's rate between quiet beats of the other streams. "
