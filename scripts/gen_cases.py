@@ -1502,16 +1502,19 @@ def case_corners(check):
     tail_beats, tail_bursts = corner_tail()
     beats += tail_beats
     bursts += tail_bursts
+    # Every burst settled on its own stream. One that the model loses among the other streams stays in the case,
+    # so that the bench, which wants a descriptor for every burst, reports it.
     report = Detector(DEFAULT_CONFIG).run(beats)
-    if not settled(report, bursts):
-        missing = [(b.stream, b.flag_end) for b in bursts if b.flag_bits == FLAG_BITS and not settled_one(report, b)]
-        raise RuntimeError(f"corners: bursts without their descriptors in the full case: {missing}, counts {report.counts.as_dict()}")
+    lost = [(b.stream, b.flag_end) for b in bursts if b.flag_bits == FLAG_BITS and not settled_one(report, b)]
+    if lost:
+        print(f"corners: the model sends no descriptor for bursts (stream, flag end) {lost} in the full case")
     check_tail(report, tail_bursts)
     notes = ("All 32 streams back to back. Each stream holds three slots 300 samples apart: pairs 8 to 31 symbols "
              "apart at 16 to 26 dB, and on streams 16..31 a single burst in the last slot drawn until its timing "
              "phase is 01. On streams 0..11 the first pair is drawn until its first burst matches away from offset 0. "
              "Symbol timing lags the sample grid by 0, 1/4, 1/2 or 3/4 sample. " + TAIL_NOTES)
-    return finish("corners", beats, bursts, DEFAULT_CONFIG, notes, check=check)
+    return finish("corners", beats, bursts, DEFAULT_CONFIG, notes, check=check,
+                  extra=dict(lost_in_full_case=[list(item) for item in lost]))
 
 
 CASES = {

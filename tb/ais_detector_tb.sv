@@ -1687,6 +1687,7 @@ module ais_detector_tb;
         // Two candidates of one stream in flight hold a finished result in the array, so 576 does not apply.
         array_uncontended = 1'b0;
         run_case("corners");
+        check_every_burst_found();
       end
       "stalls": run_stalls();
       "core_reset": run_core_reset();
