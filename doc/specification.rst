@@ -1412,10 +1412,11 @@ to order (key: kind, stream and sample count), and every field must be equal. It
        31, and symbol timing that lags the sample grid by a quarter to three quarters of a sample; then pairs
        whose joint estimate lies next to a rounding step of ``rho_re``, or changes when the NCO phase of ``ref2``
        is two higher (odd ``D``, ``step(f2)`` with bit 1 set), a pair whose first burst has one extra symbol
-       before its flag and is matched at offset -1 beyond sample 4,096, two candidates of streams 20 and 21 waiting in the flag search while a third stream's
-       burst completes, bursts with two extra symbols before the flag (found at offsets +2 and -2), and a
-       pair whose update amplitude divides through a partial remainder equal to the divisor above bit 5
-       and below it there
+       before its flag and is matched at offset -1 beyond sample 4,096, two candidates of streams 20 and 21
+       waiting in the flag search while a third stream's burst completes, bursts with two extra symbols before
+       the flag (found at offsets +2 and -2), and a pair whose update amplitude divides through a partial
+       remainder equal to the divisor above bit 5 and below it there. Every burst with a right flag must give
+       exactly one burst descriptor.
    * - ``test=stalls``
      - strong
      - random and long ``desc_ready`` stalls, every descriptor exactly once and stable while valid waits
