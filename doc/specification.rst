@@ -267,9 +267,11 @@ Coarse detector
 
 The coarse lane handles one beat at a time and takes at most 20 cycles a beat, against 130.2 available. It
 evaluates two sample phases per symbol, the second sample of each beat, and leaves the full timing resolution to
-the fine correlator. Because the second sample is the later one, a flag is evaluated at its last sample, or
-one sample after it, in the beat that holds that sample, and the candidate needs no later beat of the stream.
-The nine hypotheses ``h_idx = 0 .. 8`` stand for a Doppler shift of ``(h_idx - 4)`` kHz.
+the fine correlator. Because the second sample is the later one, the flag's last sample, or the sample after
+it, is evaluated in the beat that holds the last sample, so that candidate needs no later beat of the stream.
+The beat before often passes as well. When the flag's last sample is the first of its beat, that earlier
+candidate usually gives the descriptor, with a count one sample early. The nine hypotheses ``h_idx = 0 .. 8``
+stand for a Doppler shift of ``(h_idx - 4)`` kHz.
 Derotating by ``h`` kHz and then forming the one-symbol differential product equals forming the plain product and
 rotating it by a constant of 37.5 degrees per kHz, so the lane forms the product once and rotates it nine times.
 
@@ -962,7 +964,7 @@ testbench measures on the RTL are:
      -
    * - array
      - 576
-     - 557, worst candidate
+     - 556, worst candidate
      - ``test=workload``
    * - joint estimator, beside the flag search
      - 112
@@ -974,7 +976,7 @@ testbench measures on the RTL are:
      -
    * - total
      - 732
-     - 4,794, worst descriptor (miss); 692 where the flag is found with its own beat
+     - 692, worst descriptor
      - ``test=latency``
 
 The testbench measures the total (``FIGURE desc_latency``) in the latency run, from the transfer of the beat that
@@ -992,9 +994,9 @@ pair's answer comes 111 cycles after the accept and the flag search pushes the s
 it. The stage budgets above add up to more than 700, but the array's budget of 576 is a bound that the array
 does not use in full: a descriptor whose candidate is pushed with the beat that holds the flag's last sample
 leaves after at most 692 cycles, with the ring's read latency of 10 (the read chain) included. The margin is 8
-cycles. A flag that ends on a beat's second sample is found only with the stream's next beat, 4,160 cycles later
-at the channelizer's rate, because the coarse lane evaluates the first sample of each beat, and its descriptor
-leaves 4,794 cycles after the beat that holds its last sample.
+cycles. A candidate whose own best window end lies three or more samples before the flag's end waits for offset
++1, that is for the stream's next beats, and its descriptor then leaves a stream beat late; in the reference model
+that was 8 of 400 bursts with the flag's last sample on a beat's second sample.
 
 The intake has a budget as well. With beats offered back to back, the workload run takes a beat every 16 cycles
 on average (``FIGURE beat_cycles``), against the 130 cycles a beat at which the channelizer delivers them.
