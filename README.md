@@ -9,110 +9,109 @@ the candidate queue.
 
 ![placement](runs/placement.png)
 
-The design is **not signed off**. The figures below come from run 52b unless a row names another run: the
-routed database of run 52 (`make signoff` from a clean checkout of commit `80d4a51` with an empty build folder,
-16 passes of the detailed router) taken to the end with `ECO=0` and `--record` (`runs/45_retimed_registers_gated_port_registers.rst`).
-Run 52's own ECO stage stopped on a router error; from commit `aee61c9` on, such a round is dropped, and run
-52, taken on from its routed database at `aee61c9`, passed that same database on (its sign-off was still
-running when these figures were written). The pictures are
-run 52b's final database and global route. Run 52b ends with 21 checks passed, port-register skew and rtl among
-them for the first time, hold at the fast corner missed by 0.084 ps on one input path, and routing, antenna,
-DRC, LVS, clock slew and electrical open. `runs/signoff.csv` holds run 51's figures, the last clean `make
-signoff` to finish (commit `4c4bff5`, with its ECO): 21 checks passed, setup and hold met at every corner and
-mode, 137 router violations, one port register 0.682 ns late.
+The design is **not signed off**. The layout figures below come from run 53: `make signoff` from a clean
+checkout of commit `9d7ef1b` with an empty build folder, 16 passes of the detailed router and `--record`
+(`runs/46_detector_mends_handoff_sdc_eco.rst`). That is the RTL before the detector mends of this revision
+(coarse lane on the second sample of each beat, flag search waiting for arrival and superseding a waiting
+candidate, phantom-pair rule in the joint estimator). The mended RTL (commit `2008e62` and later, whose RTL is
+unchanged since) has been laid out to the global route in run 55, which overflows by 1,623 in the flag search's
+corner; its detailed route was running when these figures were written. Bench figures come from the mended RTL
+at this commit. The picture is run 53's final database, and `runs/signoff.csv` holds run 53's figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup at ss 1.60 V 100 C, 5% OCV, 375 ps uncertainty | slack at least 0 | +0.264 ns; shift mode +2.777 ns; routed with overflow | run 52b, sign-off |
-| hold at ss, tt and ff | slack at least 0 (flow margin 0.1 ns) | +0.389 ns ss, +0.098 ns tt, -0.000084 ns ff (one input path, `in_data[3]`); run 51: +0.286, +0.116, +0.098 ns | run 52b and run 51, sign-off |
-| port-register skew, clk_core | 3% of the period or 500 ps | 0.245 ns at ss, 0.084 ns at ff; run 51: 0.682 ns at ss (1 of 164 over) | run 52b, sign-off and make port-skew |
-| clock slew at the registers | 150 ps at tt | 187.5 ps (937 of 11,848 pins over) | run 52b, sign-off |
-| global route on met1 to met4 | no overflow | overflow 839, 55.9% of capacity, most at the flag search's corner, the gap between ring4 and ring5 and the west passage | run 52 |
-| detailed route, antenna, DRC, LVS | clean | 116 route violations and 22 shorts (65 of the router's 120 in the joint estimator's tile east of ring5); 737 antenna nets; 16 DRC; 7 shorts and 10 SRAM-edge faults | run 52b, sign-off |
-| yield rules (reserved tracks, trunks, padding) | 0 violations | 4, 3,161, 0; reserved-track occupancy 0.000% (0.3 um) | run 52b, make yield-report |
-| static IR drop, SRAMs at 5 mW | 3% a rail | VSS 0.53%, VDD 0.32% (estimate: typical-only SRAM model) | run 52b, sign-off |
-| power on the bench's workload | reported | 104.5 mW (estimate: typical-only SRAM model) | run 52b, sign-off |
-| bench runs | all pass | 9 of 12 pass on the RTL of `9d7ef1b`: `test=latency` (latency case and held case), `test=strong` (long bursts) and `test=wrong_flag` (noise_wait) fail on the detector faults that they test; gate-level runs passed on the final netlist with the earlier cases | bench on RTL; run 52b |
-| coverage (lines, branches) | 90% | 99.8%, 99.1% | run 52b's sign-off |
-| mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | 93% (28 of 30); 100% (20 of 20) | run 52b's sign-off |
+| clk_core setup at ss 1.60 V 100 C, 5% OCV, 375 ps uncertainty | slack at least 0 | +0.302 ns; shift mode +2.813 ns; routed with overflow | run 53, sign-off |
+| hold at ss, tt and ff | slack at least 0 (flow margin 0.1 ns) | +0.383 ns ss, +0.093 ns tt, -0.0018 ns ff (one input path, `in_data[3]`; both ECO rounds dropped) | run 53, sign-off |
+| port-register skew, clk_core | 3% of the period or 500 ps | 0.244 ns at ss | run 53, sign-off |
+| clock slew at the registers | 150 ps at tt | 189.3 ps (969 of 11,848 pins over) | run 53, sign-off |
+| global route on met1 to met4 | no overflow | 839 (run 53, RTL before the mends); 1,623 on the mended RTL, in the flag search's corner (run 55) | runs 53 and 55 |
+| detailed route, antenna, DRC, LVS | clean | 181 route violations and 34 shorts; 624 antenna nets; 55 DRC; 13 shorts and 3 SRAM-edge faults | run 53, sign-off |
+| yield rules (reserved tracks, trunks, padding) | 0 violations | 6, 3,099, 0; reserved-track occupancy 0.000% (0.5 um) | run 53, make yield-report |
+| static IR drop, SRAMs at 5 mW | 3% a rail | VSS 0.53%, VDD 0.32% (estimate: typical-only SRAM model) | run 53, sign-off |
+| power on the bench's workload | reported | 104.5 mW (estimate: typical-only SRAM model) | run 53, sign-off |
+| bench runs | all pass | 9 of 12 pass on the mended RTL; `test=strong`, `test=wrong_flag` and `test=corners` fail (listed below) | bench on RTL at this commit |
+| coverage (lines, branches) | 90% | 99.8%, 99.1% (RTL before the mends) | run 53's sign-off |
+| mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | 93% (28 of 30); 100% (20 of 20) (RTL before the mends) | run 53's sign-off |
 | beats accepted, mean cycles | at most 130 | 16 | bench `test=workload` |
-| cycles per candidate x array cells | at most 4,608 | 557 x 8 = 4,456 | bench `test=workload` |
-| descriptor latency x array cells | at most 5,600 | 4,794 x 8 = 38,352 (miss: a flag ending on a beat's second sample is found with the stream's next beat); 692 x 8 = 5,536 for the other bursts | bench `test=latency`, RTL of `9d7ef1b` |
-| synthesized cells | about 38,000 (estimate); size check at most 114,000 | 60,842 (60,484 at the RTL freeze with the stock synthesis; 79,151 before the revision) | run 52b, sign-off's size figures; `make cell-count` at `2ef7cf9` |
-| starting utilization | 44% | 44.0% (634,051 um2 of cells over 1,441,024 um2 of free core) | run 52, FLW-0910 |
-| outline | 1.6:1 rectangle, die at most 4,265,600 um2 | core 2501.02 x 1564.00 um, die 2512.06 x 1575.04 um (3.957 mm2) | run 52 |
-| region density | 60% at most, padded | east column 65.3%, pocket 63.2%, channel A 59.0%, channel B 54.3% (missed in the east column and pocket; the floorplan check bounds it at 80%) | run 52b, floorplan check |
-| intake, descriptor, register pins; macro grid | west, east, south; 3 x 3, south row MX | as planned, middle row set back by the west passage (floorplan check passes) | run 52b, floorplan check |
-| scan | nine chains, none changing clock | 8 chains of 1,470 or 1,471 flops on clk_core, one of 79 on clk_cfg; shift simulation passes on the final netlist | run 52b, floorplan check and make scan-shift |
+| cycles per candidate x array cells | at most 4,608 | 556 x 8 = 4,448 | bench `test=workload` |
+| descriptor latency x array cells, from the beat that holds the flag's last sample | at most 5,600 | 692 x 8 = 5,536 (at the channelizer's rate, flags on either sample of a beat) | bench `test=latency` |
+| synthesized cells | about 38,000 (estimate); size check at most 114,000 | 60,842 (run 53); 60,653 on the mended RTL (run 55), the flag search 9,179 against 9,076 | `make cell-count` |
+| starting utilization | 44% | 44.0% (634,051 um2 of cells over 1,441,024 um2 of free core) | run 53, FLW-0910 |
+| outline | 1.6:1 rectangle, die at most 4,265,600 um2 | core 2501.02 x 1564.00 um, die 2512.06 x 1575.04 um (3.957 mm2) | run 53 |
+| region density | 60% at most, padded | east column 65.3%, pocket 63.2% (missed; the floorplan check bounds it at 80%) | run 52b, floorplan check |
+| intake, descriptor, register pins; macro grid | west, east, south; 3 x 3, south row MX | as planned, middle row set back by the west passage (floorplan check passes) | run 53, floorplan check |
+| scan | nine chains, none changing clock | 8 chains of 1,470 or 1,471 flops on clk_core, one of 79 on clk_cfg; shift simulation passes on the final netlist | run 53, floorplan check and make scan-shift |
 
 ## Status
 
-Closed: the specification, interface and integration documents, the design-review table (DR1 to DR12, R1 to
-R9, RV1 to RV4), the bit-exact reference model and its cases, the RTL of the size revision, the self-checking
-testbench with twelve runs (including an access in the first cycle after a cfg reset with
-`clk_core` running and held still, and a latency pair at -4 and +4 kHz), coverage, the mutation check, the
-region plan derived from the synthesized netlist with one rectangular fence a unit, and the hand-off scripts:
-an abstract LEF that leaves the reserved met4 tracks open, the pin order file, both with checks that fail on
-planted faults, Liberty models written from sign-off's extraction of each corner (`make timing-models`) and
-their comparison with the block's own timing, and an ECO stage after the detailed route that repairs on each
+Closed: the specification, interface and integration documents, the design-review table, the bit-exact
+reference model and its cases, the RTL with the detector mends below, the self-checking testbench (latency
+measured from the beat that holds each burst's flag's last sample, taken from the burst's true timing),
+coverage, the mutation check, the region plan with one rectangular fence a unit, and the hand-off scripts: an
+abstract LEF that leaves the reserved met4 tracks open, the pin order file, both with checks that fail on planted
+faults, Liberty models written from sign-off's extraction of each corner, one resolved SDC for each sign-off mode
+(`make mode-sdc`, first written by run 53), and an ECO stage after the detailed route that repairs on each
 corner's extraction, moves no routed cell, routes only the changed nets and keeps a round only if it leaves no
-class worse. On run 52b's final database, sign-off's design, size, structure, crossings, placement, equiv, rtl,
-grid, parasitics, corners, macros, bench, coverage, exceptions, constrained, SDC, gatesim, mutants, power, IR
-drop and goals checks pass, and so do the project's floorplan and scan check, scan shift through all nine
-chains, the four-state reset simulation and the port-skew script. Sign-off's rtl check passes with the 52
-RTL register bits that synthesis merges, ties or removes listed as retimed, each group with its reason in
-`signoff/ais_detector.toml`; 124 of its 36,435 compare points rest on random runs.
+class worse. A round whose route stops on a pin without access (DRT-1231) runs again with that pin's net
+rerouted too (trial 75). On run 53's final database, sign-off's design, size, structure, crossings, placement,
+equiv, rtl, grid, parasitics, corners, macros, bench, coverage, exceptions, constrained, SDC, gatesim, mutants,
+power, IR drop and goals checks pass (21), it ends SIGNOFF OPEN with every failure on the pending list, and so do the
+project's floorplan and scan check, scan shift through all nine chains, the four-state reset simulation and the
+port-skew script. `signoff/pending` keys the slack row to the hold items at the fast corner and the clocks row to
+the clock-slew items only.
 
-Open, each listed in `signoff/pending` with its figure (run 52b unless named):
+Detector mends in this revision, each with a bench case that fails on the RTL of `9d7ef1b`:
 
-- Routability. The global route overflows by 839. The east column (65.3%) and the pocket (63.2%) run over the
-  plan's 60% once the tree and repairs are in: the flag search and the joint estimator kept their function
-  over their cell budgets.
-- Routing, DRC, LVS, antenna. 116 route violations and 22 shorts remain in sign-off's count; 65 of the
-  router's 120 lie in one 100 um tile of the joint estimator east of ring5, and one net of the fine correlator
-  runs into ring5's west edge. DRC on the GDS has 16 faults and LVS 7 shorts and 10 SRAM-edge faults; 737 nets
-  break an antenna rule. Antenna repair is skipped while the route overflows: diodes put on after the route
-  made it far worse (trial 60), diodes at the global route stopped the legalizer (trial 62), and jumpers alone
-  at the global route (trial 74) are not yet routed.
-- Hold at the fast corner misses by 0.084 ps on one input path (`in_data[3]` to `u_intake/data_q[1][3]`). The
-  ECO's hold round would repair it, but on run 52's route both ECO rounds stopped on a router error
-  (DRT-1231, no access point for the tree's dummy load `clkload288/A`, not traced) and were dropped. Run 51,
-  whose ECO routed, meets hold everywhere.
-- Clocks. 937 clock pins are over the 150 ps allowed at the typical corner (worst 187.5 ps), mostly on the
-  leaves of the flag search's 32 table clocks. Splitting the large leaf nets cured the estimate but cost
-  routing the block does not have (trials 61 and 64). The port-register skew passes.
-- Electrical. 286 pins over the slew limit and 1 over the capacitance limit at ss; a 20% slew margin at the
-  global route's repair cost 30% more overflow (trial 71).
-- Yield rules. The padding is clean; the reserved tracks carry 4 shapes (SRAM pin stubs, 0.3 um); 3,161 trunk
-  shapes lie off met3 and met4 on 348 of 390 trunk nets, most within 5 um of a pin: the detailed router takes
-  no layer range for a net, and routing the trunks again on met3 and met4 alone left 8,572 violations
-  (trial 63).
-- The ECO's acceptance rule is strict: on run 49 it dropped a first round that had mended setup at the
-  estimate (-0.201 to +0.115 ns) because its route ended with 575 violations against 527.
-- Budgets. The joint estimator has 10,600 cells against 10,000 and the flag search 9,076 against 6,500, each
-  with its function kept.
-- Mutation survivors (run 52b's sign-off: 28 of 30 and 20 of 20 caught): 23 (the ring's held test at a beat
-  index above 2^20, out of reach of any bench run) and 3 (the joint estimator's amplitude saturation at 4095,
-  which no burst can drive: the largest single amplitude is about 3,212, and the model's pairs reach 2,202).
+- The flag search takes an offset only once its samples had arrived (case `noise_wait`).
+- A pair whose new burst has less than half the first burst's joint amplitude is a duplicate, which cut phantom
+  pairs from strong single bursts by 80% in the model (case `long_bursts`).
+- The coarse lane evaluates the second sample of each beat, so a flag is no longer found a stream beat late
+  (case `latency`, at the channelizer's rate).
+- A candidate that waits for samples is superseded by a newer result of its stream, and a result waits in the
+  array only behind an entry that is being read, decided or sent (case `held`).
+
+Open, each listed in `signoff/pending` with its figure:
+
+- Layout of the mended RTL. Run 55 overflows the global route by 1,623 (run 53: 839), in the flag search's
+  corner of the east column; the cause of the increase is not traced. Run 54, with a deferred joint start that
+  was then taken out, overflowed by 4,403 there.
+- Routability of the last signed-off layout (run 53). The global route overflows by 839, the east column
+  (65.3%) and the pocket (63.2%) run over the plan's 60%, and 181 route violations and 34 shorts remain, 89 of
+  the router's 190 in the joint estimator's tile east of ring5 and others where one net of the fine correlator
+  runs into ring5's west edge. DRC has 55 faults, LVS 13 shorts and 3 SRAM-edge faults, 624 nets break an antenna
+  rule. One pass of jumpers at the global route cut antenna nets from 737 to 624 but left 70 more router
+  violations than run 52b; one run each decides nothing yet.
+- Hold at the fast corner misses by 1.8 ps on one input path (`in_data[3]`). Run 53's ECO rounds both stopped on
+  DRT-1231; on its route the rerun now routes through (trial 75): the first round ended with 254 router
+  violations against 190 and was dropped, and the hold round was kept with 56 hold buffers and 143 violations
+  (hold +0.100 ns at the ECO's estimate), not yet taken to sign-off.
+- Clocks: 969 clock pins over 150 ps at the typical corner (worst 189.3 ps), mostly on the flag search's table
+  clocks. Electrical: 377 pins over the slew limit and 1 over the capacitance limit at ss.
+- Yield rules: 6 reserved-track shapes (SRAM pin stubs) and 3,099 trunk shapes off met3 and met4.
+- Bench misses on the mended RTL: `test=strong` (the `long_bursts` case still gives two phantom pairs with their
+  updates), `test=wrong_flag` (FLAG_DROPS 15 and DUPLICATE_DROPS 2 against the model's 12 and 5) and
+  `test=corners` (the RTL sends a burst the model loses). The last two come from the superseding decision, which
+  turns on a few cycles when a stream's beats come fast, and which the transaction-level model does not follow.
+- Descriptor latency: in the model, 8 of 400 bursts whose flag's last sample is a beat's second sample still
+  leave a stream beat late, because their own best window end lies three samples short and they wait for
+  offset +1. No bench case holds such a burst.
+- Budgets: the joint estimator and the flag search are over their cell budgets with their function kept.
+- Mutation survivors 23 and 3 (out of reach of any burst).
 
 Weaknesses of the project's own checks and views:
 
-- The floorplan check bounds each region's density at 80%, not at the plan's 60%, so it passes the east
-  column at 65.3% and the pocket at 63.2%; the table above reports the miss.
-- Until the port-skew script read its extraction back into the timer, it timed the clock tree without wire
-  delay and passed run 43 (0.288 ns) where sign-off failed it. It now extracts each corner with the kit's
-  rules and reads sign-off's figures on that database.
-- The Liberty models lack the block's derates (`write_timing_model` leaves them out), so their clk_core hold
-  requirements read 0.53 to 0.58 ns low at the slow corner (run 48); the integration notes say what the chip must
-  add.
+- The floorplan check bounds each region's density at 80%, not at the plan's 60%.
+- The Liberty models lack the block's derates (`write_timing_model` leaves them out); the integration notes say
+  what the chip must add.
 - Each SRAM pin's route is judged only against the router's view of the reserved tracks; the yield report
-  counts shapes on a track, not spacing to it. The 2 um clearance at SRAM edges is outside the reserved
-  stretches, so shapes there are not counted; the floorplan check tests that every reserved stretch is
-  obstructed, not that an obstruction stops at the clearance.
+  counts shapes on a track, not spacing to it.
 
-Known weaknesses of the detector itself, from the reference model (design review R5 to R8): at Es/N0 10 dB
-about half the bursts give a descriptor, and the count is specified to within two samples of the flag's last
-sample rather than exactly.
+Known weaknesses of the detector itself, from the reference model: at Es/N0 10 dB about half the bursts give a
+descriptor; the count is specified to within two samples of the flag's last sample, and with the second-sample
+evaluation it is most often one sample early (353 of 1,000 exact at 20 dB, against 620 before); about 0.1% of
+strong single bursts still give a phantom pair, and a phantom before the burst (the ramp and the first training
+symbol decoding as a flag) is not treated; and bursts whose flag's last sample is the first of its beat are found
+less often than before (355 against 388 of 400 clean single bursts in the model).
 
 ## Running
 
@@ -145,7 +144,10 @@ database, and a round whose route ends worse than it began, or stops, passes its
 Liberty models (each in a session of its own), the abstract LEF from `flow/abstract.tcl`, which leaves the
 reserved met4 tracks open, and the pin order file (`scripts/handoff_pins.py`), and checks the last two
 (`make check-abstract check-pin-order`, each with a `-bad` twin that must fail on a planted fault).
-`make liberty-compare` sets the models' port arcs beside the routed block's own timing.
+`make signoff` then writes the Liberty models again from sign-off's extraction (`make timing-models`) and one
+resolved SDC for each sign-off mode, `ais_detector_func.sdc` and `ais_detector_shift.sdc`, from the final database
+with the constraints that sign-off reads (`make mode-sdc`). `make liberty-compare` sets the models' port arcs
+beside the routed block's own timing.
 Unchanged inputs keep the dates that the build last saw (`flow/restamp.py`), so a fresh checkout over an
 existing build reruns only the stages whose inputs' content changed.
 Placement and the tree run on four threads and routing on eight (`PLACE_CORES` and `ROUTE_CORES` in the
