@@ -148,7 +148,7 @@ Runs 54 and 55: the mended RTL
 
 Run 54 (deferred joint start) overflowed the global route by 4,403 against 839, nearly all in the flag
 search's corner of the east column (``make congestion-picture``); it was stopped before the detailed route.
-The flag search had 9,305 cells against 8,926, and the top level 110 against 13. Run 55 (commit ``2008e62``,
+The flag search had 9,305 cells against 8,926, and the top level 110 against 13. Run 55 (commit ``a053060``,
 superseding without the deferral) overflowed by 1,623, again in that corner (``congestion.png``,
 ``excerpts/55_congestion.txt``):
 

@@ -106,4 +106,4 @@ trial74_jumpers_at_grt,global route (jumper-only antenna repair); detailed route
 run53_9d7ef1b,final (jumpers at the global route; both ECO rounds stopped on DRT-1231 and were dropped),0.30,0.00,-0.00,839,181,634051
 run54_3f83164,global route (deferred joint start; stopped before the detailed route),,,,4403,,636504
 trial75_run53_eco,ECO rerun with the unreachable net rerouted: round 1 routed to 254 against 190 and was dropped; the hold round kept (56 hold buffers),,,0.10,839,143,634051
-run55_2008e62,detailed route (running at landing),,,,1623,,632842
+run55_a053060,detailed route (running at landing),,,,1623,,632842

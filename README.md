@@ -13,7 +13,7 @@ The design is **not signed off**. The layout figures below come from run 53: `ma
 checkout of commit `9d7ef1b` with an empty build folder, 16 passes of the detailed router and `--record`
 (`runs/46_detector_mends_handoff_sdc_eco.rst`). That is the RTL before the detector mends of this revision
 (coarse lane on the second sample of each beat, flag search waiting for arrival and superseding a waiting
-candidate, phantom-pair rule in the joint estimator). The mended RTL (commit `2008e62` and later, whose RTL is
+candidate, phantom-pair rule in the joint estimator). The mended RTL (commit `a053060` and later, whose RTL is
 unchanged since) has been laid out to the global route in run 55, which overflows by 1,623 in the flag search's
 corner; its detailed route was running when these figures were written. Bench figures come from the mended RTL
 at this commit. The picture is run 53's final database, and `runs/signoff.csv` holds run 53's figures.
