@@ -30,8 +30,8 @@ at this commit. The picture is run 53's final database, and `runs/signoff.csv` h
 | static IR drop, SRAMs at 5 mW | 3% a rail | VSS 0.53%, VDD 0.32% (estimate: typical-only SRAM model) | run 53, sign-off |
 | power on the bench's workload | reported | 104.5 mW (estimate: typical-only SRAM model) | run 53, sign-off |
 | bench runs | all pass | 9 of 12 pass on the mended RTL; `test=strong`, `test=wrong_flag` and `test=corners` fail (listed below) | bench on RTL at this commit |
-| coverage (lines, branches) | 90% | 99.8%, 99.1% (RTL before the mends) | run 53's sign-off |
-| mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | 93% (28 of 30); 100% (20 of 20) (RTL before the mends) | run 53's sign-off |
+| coverage (lines, branches) | 90% | not measured on the mended RTL while three bench runs fail; 99.8%, 99.1% on the RTL before the mends | run 53's sign-off |
+| mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | not run on the mended RTL while three bench runs fail; 93% (28 of 30) and 100% (20 of 20) on the RTL before the mends | run 53's sign-off |
 | beats accepted, mean cycles | at most 130 | 16 | bench `test=workload` |
 | cycles per candidate x array cells | at most 4,608 | 556 x 8 = 4,448 | bench `test=workload` |
 | descriptor latency x array cells, from the beat that holds the flag's last sample | at most 5,600 | 692 x 8 = 5,536 (at the channelizer's rate, flags on either sample of a beat) | bench `test=latency` |
@@ -95,6 +95,8 @@ Open, each listed in `signoff/pending` with its figure:
 - Descriptor latency: in the model, 8 of 400 bursts whose flag's last sample is a beat's second sample still
   leave a stream beat late, because their own best window end lies three samples short and they wait for
   offset +1. No bench case holds such a burst.
+- Coverage and the mutation check cannot run on the mended RTL while those three bench runs fail; run 53's
+  sign-off measured them on the RTL before the mends.
 - Budgets: the joint estimator and the flag search are over their cell budgets with their function kept.
 - Mutation survivors 23 and 3 (out of reach of any burst).
 
