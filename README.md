@@ -46,8 +46,8 @@ at this commit. The picture is run 53's final database, and `runs/signoff.csv` h
 
 Closed: the specification, interface and integration documents, the design-review table, the bit-exact
 reference model and its cases, the RTL with the detector mends below, the self-checking testbench (latency
-measured from the beat that holds each burst's flag's last sample, taken from the burst's true timing),
-coverage, the mutation check, the region plan with one rectangular fence a unit, and the hand-off scripts: an
+measured from the beat that holds each burst's flag's last sample, taken from the burst's true timing; three
+runs are listed misses), the region plan with one rectangular fence a unit, and the hand-off scripts: an
 abstract LEF that leaves the reserved met4 tracks open, the pin order file, both with checks that fail on planted
 faults, Liberty models written from sign-off's extraction of each corner, one resolved SDC for each sign-off mode
 (`make mode-sdc`, first written by run 53), and an ECO stage after the detailed route that repairs on each
