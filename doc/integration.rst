@@ -61,7 +61,7 @@ Signal pins are on the west, east and south edges, on met3 (west and east) and m
    * - east
      - ``desc_valid``, ``desc_ready``, ``desc_data[63:0]``
      - 66
-     - centred on the east column
+     - in the upper half of the joint estimator's region, below the flag search
    * - south
      - ``clk_core``
      - 1

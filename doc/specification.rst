@@ -1178,7 +1178,7 @@ their own units and nets, run far below it.
      - channel B and the east column
    * - descriptor output and pins, register bridge and pins
      - 66, 76
-     - the east edge beside the flag fence, the south edge under the register fence
+     - the east edge beside the joint fence's upper half, the south edge under the register fence
 
 The floorplan script (``flow/floorplan_plan.tcl``) derives the regions from the synthesized netlist, and the
 plan it works out is kept on the block so that pins, macros, fences and checks agree. At the frozen size
@@ -1231,10 +1231,10 @@ overflowed by 67,027; with the trees built from the placement it overflowed by 1
      - ``u_ring`` (counts, access stage, grants, held test)
    * - flag
      - the pocket, channel B's east end and the column, from the middle row's top to the north edge
-     - ``u_flag``, ``u_desc``
+     - ``u_flag``
    * - joint
      - the column below the flag fence, down to where it and the fine correlator have one density
-     - ``u_joint``
+     - ``u_joint``, ``u_desc``
    * - regs
      - south end of the column, by the register-port pins
      - ``u_regs``, ``u_bridge``, the reset synchronizers

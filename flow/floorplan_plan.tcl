@@ -147,10 +147,10 @@ proc plan_macro_x { block master low } {
   return [list $best_x $best_count]
 }
 
-# The flag search, its last-burst table and the output hold the pocket, channel B's east end
-# and the column beside them, from the north edge down to the middle row's top. The joint
-# estimator takes the column below, and the fine correlator the column between the joint
-# estimator and the ring's block as well as channel A. The two are arithmetic of the same kind,
+# The flag search and its last-burst table hold the pocket, channel B's east end and the column
+# beside them, from the north edge down to the middle row's top. The joint estimator and the
+# descriptor output take the column below, and the fine correlator the column between them and
+# the ring's block as well as channel A. The two are arithmetic of the same kind,
 # so the split between them gives both one density (at most the plan's): with the joint
 # estimator sized alone at 60%, its fence ran at 57% against the fine correlator's 50%, and 969
 # of trial 54's 2,886 detailed-route violations lay in it, nearly all on its own nets.
@@ -289,10 +289,10 @@ proc plan_make { block } {
   set regs_height [expr { int(ceil($regs_height / $row_height)) * $row_height }]
   set regs_height [expr { max($regs_height, 14 * $dbu / $row_height * $row_height + $row_height) }]
 
-  # Flag search and output across the pocket and the column at the north row's height, the
-  # joint estimator in the column below them
-  set area_flag [plan_area $block {u_flag/* u_desc/*} $padded]
-  set area_joint [plan_area $block {u_joint/*} $padded]
+  # Flag search across the pocket and the column at the north row's height, the joint
+  # estimator and the descriptor output in the column below it
+  set area_flag [plan_area $block {u_flag/*} $padded]
+  set area_joint [plan_area $block {u_joint/* u_desc/*} $padded]
   set area_fine [plan_area $block {u_fine/*} $padded]
   foreach name [dict keys $place] {
     plan_property $block plan_x_$name [dict get $place $name]
@@ -326,7 +326,7 @@ proc plan_make { block } {
   utl::info FLW 923 [format "Channel B %.0f um2 padded at %.0f%%. Ring %.0f um2 in %.2f um of the east column, pin strips %.2f um." \
     $area_b [expr { 100.0 * $area_b / (($column_west - $x0) / $um * $height_b / $um) }] $area_ring \
     [expr { double($ring_length) * ($height_a - 2 * $strip) / $east_width / $um }] [expr { $strip / $um }]]
-  utl::info FLW 927 [format "Flag search and output %.0f um2 padded (%.0f%%), joint estimator %.0f um2 from y %.2f um, fine correlator %.0f um2 in %.0f um2 (%.0f%%), registers %.2f um." \
+  utl::info FLW 927 [format "Flag search %.0f um2 padded (%.0f%%), joint estimator and output %.0f um2 from y %.2f um, fine correlator %.0f um2 in %.0f um2 (%.0f%%), registers %.2f um." \
     $area_flag [expr { 100.0 * $area_flag / $room_flag }] $area_joint [expr { $split / $um }] \
     $area_fine $room_fine [expr { 100.0 * $area_fine / $room_fine }] [expr { $regs_height / $um }]]
 }

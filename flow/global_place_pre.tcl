@@ -49,8 +49,8 @@ set patterns {
   ring {u_ring/*}
   coarse {u_coarse/* u_queue/*}
   regs {u_regs/* u_bridge/* u_cfg_reset/* u_core_reset/*}
-  joint {u_joint/*}
-  flag {u_flag/* u_desc/*}
+  joint {u_joint/* u_desc/*}
+  flag {u_flag/*}
 }
 set members {}
 foreach {name unit_patterns} $patterns {

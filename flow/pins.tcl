@@ -68,9 +68,9 @@ for { set bit 31 } { $bit >= 16 } { incr bit -1 } {
 place_edge $block $pins_a west met3 $y1 $y2 4
 
 # EAST EDGE: DESCRIPTORS
-# Beside the descriptor output, which shares the flag search's region at the north edge
-lassign [dict get $regions flag] x1 y1 x2 y2
-place_edge $block [concat desc_valid desc_ready [bus desc_data 63]] east met3 $y1 $y2 4
+# Beside the descriptor output in the upper half of the joint estimator's region, below the flag search
+lassign [dict get $regions joint] x1 y1 x2 y2
+place_edge $block [concat desc_valid desc_ready [bus desc_data 63]] east met3 [expr { ($y1 + $y2) / 2 }] $y2 4
 
 # SOUTH EDGE: REGISTER PORT, RESETS, CLOCKS AND TEST
 # clk_core enters in the gap between ring1 and ring2, under the trunk up that gap
