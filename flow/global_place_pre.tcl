@@ -176,46 +176,6 @@ foreach name {intake ring coarse regs joint flag} {
   fence $block $name [dict get $members $name] [list [dict get $regions $name]]
 }
 
-# NORTH ROW KEEP-OUT
-# Only channel B's units and the flag search sit north of the middle row. The queue is 19 um
-# shorter than the 512x32 macros, and in run 56 the placer filled the strip under it and the gap
-# beside it with 198 of the fine correlator's cells (prefetch registers and their selects), whose
-# nets then crossed ring4 and ring5 on met4: 667 of that route's overflow lay over those two
-# macros. Soft blockages over every part of the north row outside the macros and the flag fence
-# keep the fine correlator south of the middle row.
-set channel_b_top [lindex [dict get $regions channel_b] 3]
-set flag_west [lindex [dict get $regions flag] 0]
-set north_macros {}
-foreach name {coarse0 coarse1 queue} {
-  lappend north_macros [[dict get [plan_macros $block] $name] getBBox]
-}
-set north_boxes {}
-set previous_east ""
-foreach box [lsort -command { apply {{a b} { expr { [$a xMin] - [$b xMin] }}} } $north_macros] {
-  if { $previous_east ne "" && [$box xMin] > $previous_east } {
-    lappend north_boxes [list $previous_east $channel_b_top [$box xMin] [[$block getCoreArea] yMax]]
-  }
-  if { [$box yMin] > $channel_b_top } {
-    lappend north_boxes [list [$box xMin] $channel_b_top [expr { min([$box xMax], $flag_west) }] [$box yMin]]
-  }
-  set previous_east [$box xMax]
-}
-foreach north_box $north_boxes {
-  lassign $north_box x1 y1 x2 y2
-  set present 0
-  foreach blockage [$block getBlockages] {
-    set existing [$blockage getBBox]
-    if { [$existing xMin] == $x1 && [$existing yMin] == $y1 && [$existing xMax] == $x2 && [$existing yMax] == $y2 } {
-      set present 1
-    }
-  }
-  if { !$present } {
-    [odb::dbBlockage_create $block $x1 $y1 $x2 $y2] setSoft
-    utl::info FLW 935 [format "Soft placement blockage over the north row at (%.2f, %.2f) to (%.2f, %.2f) um." \
-      [expr { double($x1) / $dbu }] [expr { double($y1) / $dbu }] [expr { double($x2) / $dbu }] [expr { double($y2) / $dbu }]]
-  }
-}
-
 # RING5 CORNER KEEP-OUT
 # The nets between the east column and channel B all turn round ring5's north-east corner. Run 48
 # left 178 of its 300 router faults within 25 um of that corner, among cells at about 75% density.
