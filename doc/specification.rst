@@ -1224,8 +1224,11 @@ overflowed by 67,027; with the trees built from the placement it overflowed by 1
      - west 40 um of the core from channel A to channel B, over the passage
      - ``u_intake``
    * - coarse
-     - channel B from the intake to the queue's east edge
-     - ``u_coarse``, ``u_queue``
+     - channel B from the intake to the queue's west edge
+     - ``u_coarse``
+   * - queue
+     - channel B under the queue, up to the queue's lower edge
+     - ``u_queue``
    * - ring
      - south of the east column above the register fence, as tall as its area needs at 60%
      - ``u_ring`` (counts, access stage, grants, held test)
@@ -1238,6 +1241,14 @@ overflowed by 67,027; with the trees built from the placement it overflowed by 1
    * - regs
      - south end of the column, by the register-port pins
      - ``u_regs``, ``u_bridge``, the reset synchronizers
+
+The queue is 19 um shorter than the 512x32 macros, and a strip of free rows lies under it above channel B. With
+the queue in the coarse fence, the placer filled that strip with 198 of the fine correlator's cells (prefetch
+registers and their selects), whose nets then crossed ring4 and ring5 (667 of run 56's 1,365 global-route
+overflow lay over those two macros). The queue's own fence takes channel B under the queue and the strip, so
+the fine correlator stays south of the middle row. A soft placement blockage over the strip does not serve,
+because the global placer counts every blockage as fixed area inside every fence (the register fence then
+held 111%).
 
 The fine correlator and the SRAM wrappers are left free. The fences leave them all of channel A, the strips
 along the ring macros' port-0 edges and the column between the ring's block and the joint estimator, so the

@@ -416,7 +416,8 @@ proc plan_regions { block } {
     pocket [list $queue_east [expr { $y1 - $queue_height }] $column_west $y1] \
     intake [list $x0 [expr { $a_low + $strip }] [expr { $x0 + $intake_strip }] $b_high] \
     ring [list $column_west [expr { $y0 + $regs_height }] $x1 [expr { $y0 + $regs_height + $ring_height }]] \
-    coarse [list [expr { $x0 + $intake_strip }] $b_low $queue_east $b_high] \
+    coarse [list [expr { $x0 + $intake_strip }] $b_low [dict get $place queue] $b_high] \
+    queue [list [dict get $place queue] $b_low $queue_east [expr { $y1 - $queue_height }]] \
     regs [list $south_east $y0 $x1 [expr { $y0 + $regs_height }]] \
     joint [list $column_west $split $x1 $flag_low] \
     flag [list $queue_east $flag_low $x1 $y1] \

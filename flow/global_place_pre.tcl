@@ -47,7 +47,8 @@ set patterns {
   free {u_ring/ring[0-5]/* u_ring/stage_* u_fine/*}
   intake {u_intake/*}
   ring {u_ring/*}
-  coarse {u_coarse/* u_queue/*}
+  coarse {u_coarse/*}
+  queue {u_queue/*}
   regs {u_regs/* u_bridge/* u_cfg_reset/* u_core_reset/*}
   joint {u_joint/* u_desc/*}
   flag {u_flag/*}
@@ -172,7 +173,7 @@ foreach {name unit_patterns} $patterns {
 plan_resize $block $areas
 set regions [plan_regions $block]
 
-foreach name {intake ring coarse regs joint flag} {
+foreach name {intake ring coarse queue regs joint flag} {
   fence $block $name [dict get $members $name] [list [dict get $regions $name]]
 }
 
