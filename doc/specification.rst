@@ -1247,8 +1247,8 @@ the queue in the coarse fence, the placer filled that strip with 198 of the fine
 registers and their selects), whose nets then crossed ring4 and ring5 (667 of run 56's 1,365 global-route
 overflow lay over those two macros). The queue's own fence takes channel B under the queue and the strip, so
 the fine correlator stays south of the middle row. A soft placement blockage over the strip does not serve,
-because the global placer counts every blockage as fixed area inside every fence (the register fence then
-held 111%).
+because the global placer counts every blockage as fixed area inside every fence (in trial 76 the ring's fence
+then held 103%, GPL-0301).
 
 The fine correlator and the SRAM wrappers are left free. The fences leave them all of channel A, the strips
 along the ring macros' port-0 edges and the column between the ring's block and the joint estimator, so the
