@@ -54,16 +54,19 @@ class Config:
 
 @dataclass
 class Timing:
-    intake_latency: int = 2
-    coarse_cycles_per_beat: int = 20
-    coarse_latency: int = 24
-    queue_latency: int = 4
+    intake_latency: int = 1            # transfer to the coarse lane's take, lane idle
+    coarse_cycles_per_beat: int = 16
+    coarse_idle_gap: int = 20          # a beat that misses the take at 16 waits for the lane's idle state
+    coarse_latency: int = 20           # take to candidate push
+    queue_latency: int = 1
     queue_capacity: int = 129          # 128 in the macro and the output register
-    array_cycles: int = 576
-    array_last_read: int = 560
-    array_stale_cycles: int = 4
-    joint_cycles: int = 111
-    flag_read_cycles: int = 16
+    array_cycles: int = 557            # queue pop to result valid
+    array_last_read: int = 541
+    array_stale_cycles: int = 5        # queue pop to the next pop
+    joint_single_cycles: int = 4
+    joint_duplicate_cycles: int = 81
+    joint_cycles: int = 111            # pair, or a weaker new burst
+    flag_read_cycles: int = 47         # count test to decision, ring reads uncontended
     flag_table_entries: int = 4
     descriptor_fifo_entries: int = 4
 
@@ -181,6 +184,8 @@ class Detector:
             start = offer + timing.intake_latency
             if index >= 1:
                 start = max(start, take[index - 1] + timing.coarse_cycles_per_beat)
+                if take[index - 1] + timing.coarse_cycles_per_beat < start < take[index - 1] + timing.coarse_idle_gap:
+                    start = take[index - 1] + timing.coarse_idle_gap
             take[index] = start
             stream_beat[index] = len(rings[stream].visible)
             rings[stream].add(word, start + 1)
@@ -237,11 +242,15 @@ class Detector:
 
         queue = deque()
         pending = deque(candidates)
-        array_busy_until = None
         array_job = None
+        array_idle_from = 0
         array_result = None
+        array_result_from = 0
+        joint_idle_from = 0
         slots = [None] * timing.flag_table_entries
         last_served = timing.flag_table_entries - 1
+        engine_state = "idle"
+        engine_at = 0
         engine = None
         fifo = deque()
         out_valid = None
@@ -250,25 +259,43 @@ class Detector:
         def occupied():
             return [entry for entry in slots if entry is not None]
 
-        def accepts(result):
-            return (None in slots) and not any(entry["result"].stream == result.stream and not entry["waiting"]
-                                               for entry in occupied())
+        def flag_ready(result):
+            if None not in slots:
+                return False
+            if engine_state == "idle" and occupied():
+                return False
+            return not any(entry["result"].stream == result.stream and not entry["waiting"] for entry in occupied())
 
-        def hand_over(result, time):
-            events.append((time, result.candidate, "accepted"))
-            entry = {"result": result, "offset": 0, "state": "search", "ready": time,
-                     "joint": joint.estimate(result, table[result.stream], config.pair_bound),
-                     "joint_done": time + timing.joint_cycles, "sends": None, "waiting": False, "superseded": False}
-
-            # An older entry that waits for samples gives way, and the engine drops it at its next visit.
-            for other in occupied():
-                if other["result"].stream == result.stream and other["waiting"]:
-                    other["superseded"] = True
-                    other["ready"] = time
-            slots[slots.index(None)] = entry
+        def joint_cycles(estimate):
+            if estimate.kind == "single":
+                return timing.joint_single_cycles
+            if estimate.kind == "duplicate" and not estimate.amplitude_first:
+                return timing.joint_duplicate_cycles
+            return timing.joint_cycles
 
         def release(entry):
             slots[slots.index(entry)] = None
+
+        def drop(entry, what):
+            nonlocal engine_state, engine_at, engine
+            result = entry["result"]
+            if what in ("stale_flag",):
+                counts.stale_drops += 1
+            elif what == "flag_drop":
+                counts.flag_drops += 1
+            else:
+                counts.duplicate_drops += 1
+            events.append((time, result.candidate, what))
+            release(entry)
+            engine_state, engine_at, engine = "idle", time + 1, None
+
+        def go_waiting(entry, order, at):
+            nonlocal engine_state, engine_at, engine
+            if not entry["waiting"] or entry["order"] != order:
+                events.append((time, entry["result"].candidate, "waiting"))
+            entry["waiting"] = True
+            entry["order"] = order
+            engine_state, engine_at, engine = "idle", at, None
 
         while True:
             # OUTPUT REGISTER
@@ -278,83 +305,85 @@ class Detector:
                 out_valid = fifo.popleft()
                 out_valid.valid_time = time + 1
 
+            # RESULT HAND-OVER, judged on the state at the start of the cycle
+            accept = (array_result is not None and array_result_from <= time and joint_idle_from <= time
+                      and flag_ready(array_result))
+            if accept:
+                free_slot = slots.index(None)
+                superseded = [entry for entry in occupied()
+                              if entry["result"].stream == array_result.stream and entry["waiting"]]
+
             # FLAG SEARCH
-            if engine is None:
-                for step in range(1, timing.flag_table_entries + 1):
-                    index = (last_served + step) % timing.flag_table_entries
-                    entry = slots[index]
-                    if entry is not None and entry["ready"] <= time:
-                        engine = entry
-                        last_served = index
-                        break
-            while engine is not None and engine["ready"] <= time:
-                entry = engine
-                result = entry["result"]
-                ring = rings[result.stream]
-                state = entry["state"]
-                if state == "search":
-                    offset = flag.OFFSET_ORDER[entry["offset"]]
-                    a7 = flag.flag_end(result.end, offset)
-                    count = ring.count_at(time)
+            if engine_at <= time:
+                if engine_state == "idle":
+                    if occupied():
+                        for step in range(1, timing.flag_table_entries + 1):
+                            index = (last_served + step) % timing.flag_table_entries
+                            if slots[index] is not None:
+                                break
+                        engine = slots[index]
+                        engine["lookup"] = rings[engine["result"].stream].count_at(time + 1)
+                        engine["previous"] = table[engine["result"].stream]
+                        engine_state, engine_at = "evaluate", time + 3
+                elif engine_state == "evaluate":
+                    entry = engine
+                    result = entry["result"]
+                    ring = rings[result.stream]
+                    count = entry["lookup"]
+                    last_served = slots.index(entry)
                     if flag.is_stale(count, result.end):
-                        counts.stale_drops += 1
-                        events.append((time, result.candidate, "stale_flag"))
-                        release(entry)
-                        engine = None
+                        engine_state, engine_at = "stale_flag", time + 1
                     elif entry["superseded"]:
-                        counts.duplicate_drops += 1
-                        events.append((time, result.candidate, "superseded"))
-                        release(entry)
-                        engine = None
-                    elif not flag.arrived(count, a7):
-                        events.append((time, result.candidate, "waiting"))
-                        arrival = ring.arrival_of_count_above(a7)
-                        entry["ready"] = arrival if arrival is not None else NEVER
-                        entry["waiting"] = True
-                        engine = None
+                        engine_state, engine_at = "superseded", time + 1
+                    elif not flag.arrived(count, flag.flag_end(result.end, flag.OFFSET_ORDER[entry["order"]])):
+                        go_waiting(entry, entry["order"], time + 1)
                     else:
                         entry["waiting"] = False
-                        points = flag.sample_points(result.end, offset)
-                        values = [ring.read(point, 1, time) for point in points]
-                        samples = [(int(v[0][0]), int(v[1][0])) for v in values]
-                        entry["match"], entry["bits"] = flag.evaluate(result.frequency, samples)
-                        entry["a7"] = a7
-                        entry["state"] = "checked"
-                        entry["ready"] = time + timing.flag_read_cycles
-                elif state == "checked":
-                    if flag.is_stale(ring.count_at(time), result.end):
-                        counts.stale_drops += 1
-                        events.append((time, result.candidate, "stale_flag"))
-                        release(entry)
-                        engine = None
-                    elif entry["match"]:
-                        entry["state"] = "decide"
-                        entry["ready"] = max(time, entry["joint_done"])
-                    elif entry["offset"] + 1 >= len(flag.OFFSET_ORDER):
-                        counts.flag_drops += 1
-                        events.append((time, result.candidate, "flag_drop"))
-                        release(entry)
-                        engine = None
+                        entry["chosen"] = None
+                        for order in range(entry["order"], len(flag.OFFSET_ORDER)):
+                            offset = flag.OFFSET_ORDER[order]
+                            a7 = flag.flag_end(result.end, offset)
+                            if not flag.arrived(count, a7):
+                                entry["chosen"], entry["arrived"] = order, False
+                                break
+                            values = [ring.read(point, 1, time) for point in flag.sample_points(result.end, offset)]
+                            samples = [(int(v[0][0]), int(v[1][0])) for v in values]
+                            match, entry["bits"] = flag.evaluate(result.frequency, samples)
+                            if match:
+                                entry["chosen"], entry["arrived"], entry["a7"] = order, True, a7
+                                break
+                        engine_state, engine_at = "decide", time + timing.flag_read_cycles
+                elif engine_state == "decide":
+                    entry = engine
+                    result = entry["result"]
+                    if flag.is_stale(rings[result.stream].count_at(time - 2), result.end):
+                        engine_state, engine_at = "stale_flag", time + 1
+                    elif entry["superseded"]:
+                        engine_state, engine_at = "superseded", time + 1
+                    elif entry["chosen"] is None:
+                        engine_state, engine_at = "flag_drop", time + 1
+                    elif not entry["arrived"]:
+                        go_waiting(entry, entry["chosen"], time + 1)
                     else:
-                        entry["offset"] += 1
-                        entry["state"] = "search"
-                elif state == "decide":
-                    offset = flag.OFFSET_ORDER[entry["offset"]]
-                    current = table[result.stream]
+                        entry["order"] = entry["chosen"]
+                        current = entry["previous"]
+                        near = False
+                        if current is not None:
+                            difference = (entry["a7"] - current.flag_end) & COUNT_MASK
+                            if difference >= 1 << 23:
+                                difference -= 1 << 24
+                            near = abs(difference) <= 8
+                        entry["near"] = near
+                        engine_state, engine_at = "duplicate", time + 2
+                elif engine_state == "duplicate":
+                    entry = engine
+                    result = entry["result"]
                     estimate = entry["joint"]
-                    a7 = entry["a7"]
-                    duplicate = False
-                    if current is not None:
-                        difference = (a7 - current.flag_end) & COUNT_MASK
-                        if difference >= 1 << 23:
-                            difference -= 1 << 24
-                        duplicate = abs(difference) <= 8
-                    if duplicate or estimate.kind == "duplicate":
-                        counts.duplicate_drops += 1
-                        events.append((time, result.candidate, "duplicate"))
-                        release(entry)
-                        engine = None
-                    else:
+                    if entry["near"] or (entry["joint_done"] <= time and estimate.kind == "duplicate"):
+                        engine_state, engine_at = "duplicate_drop", time + 1
+                    elif entry["joint_done"] <= time:
+                        offset = flag.OFFSET_ORDER[entry["order"]]
+                        a7 = entry["a7"]
                         pair = estimate.kind == "pair"
                         sends = [Descriptor(0, result.stream, a7, result.frequency, result.timing_phase,
                                             estimate.amplitude, offset, int(pair), result.polarity, result.quality)]
@@ -367,8 +396,12 @@ class Detector:
                         entry["new_entry"] = joint.TableEntry(result.end, offset, result.frequency, result.polarity,
                                                               result.timing_phase, result.c_re, result.c_im,
                                                               result.quality)
-                        entry["state"] = "send"
-                elif state == "send":
+                        engine_state, engine_at = "send", time + 1
+                    else:
+                        engine_at = entry["joint_done"]
+                elif engine_state == "send":
+                    entry = engine
+                    result = entry["result"]
                     if len(fifo) < timing.descriptor_fifo_entries:
                         descriptor = entry["sends"].pop(0)
                         word = descriptor.pack()
@@ -381,45 +414,61 @@ class Detector:
                             events.append((time, result.candidate, "descriptor"))
                         else:
                             counts.updates += 1
-                        if not entry["sends"]:
-                            table[result.stream] = entry["new_entry"]
-                            release(entry)
-                            engine = None
-                        else:
-                            entry["ready"] = time + 1
-                    break
+                        engine_state = "send" if entry["sends"] else "finish"
+                    engine_at = time + 1
+                elif engine_state == "finish":
+                    entry = engine
+                    table[entry["result"].stream] = entry["new_entry"]
+                    release(entry)
+                    engine_state, engine_at, engine = "idle", time + 1, None
+                elif engine_state == "duplicate_drop":
+                    drop(engine, "duplicate")
+                else:
+                    drop(engine, engine_state)
+
+            # HAND-OVER TO THE FLAG SEARCH AND THE JOINT ESTIMATOR
+            if accept:
+                result = array_result
+                events.append((time, result.candidate, "accepted"))
+                estimate = joint.estimate(result, table[result.stream], config.pair_bound)
+                done = time + joint_cycles(estimate)
+                joint_idle_from = done + 1
+                for other in superseded:
+                    other["superseded"] = True
+                slots[free_slot] = {"result": result, "order": 0, "joint": estimate, "joint_done": done,
+                                    "waiting": False, "superseded": False}
+                array_result = None
 
             # ARRAY
-            if array_busy_until is not None and time >= array_busy_until:
-                array_busy_until = None
-                if array_job is not None:
-                    candidate, result = array_job
-                    ring = rings[candidate.stream]
-                    if fine.is_stale(ring.count_at(time - timing.array_cycles + timing.array_last_read),
-                                     candidate.n0):
-                        counts.stale_drops += 1
-                        events.append((time, candidate, "stale_array"))
-                    else:
-                        array_result = result
-                        events.append((time, candidate, "array_done"))
-                    array_job = None
-            if array_result is not None and accepts(array_result):
-                hand_over(array_result, time)
-                array_result = None
-            if array_busy_until is None and array_result is None and queue and queue[0].push_time + timing.queue_latency <= time:
-                candidate = queue.popleft()
-                ring = rings[candidate.stream]
-                if fine.is_stale(ring.count_at(time), candidate.n0):
+            if array_job is not None and array_job["load"] <= time:
+                candidate = array_job["candidate"]
+                if array_job["stale"]:
                     counts.stale_drops += 1
                     events.append((time, candidate, "stale_array"))
-                    array_busy_until = time + timing.array_stale_cycles
                     array_job = None
+                    array_idle_from = time + 1
+                elif array_result is None:
+                    array_result = array_job["result"]
+                    array_result_from = time + 1
+                    events.append((time + 1, candidate, "array_done"))
+                    array_job = None
+                    array_idle_from = time + 1
+            if (array_job is None and array_idle_from <= time and queue
+                    and queue[0].push_time + timing.queue_latency <= time):
+                candidate = queue.popleft()
+                ring = rings[candidate.stream]
+                if fine.is_stale(ring.count_at(time + 1), candidate.n0):
+                    counts.stale_drops += 1
+                    events.append((time, candidate, "stale_array"))
+                    array_idle_from = time + timing.array_stale_cycles
                 else:
                     def read_samples(first, length, ring=ring, at=time + timing.array_last_read):
                         return ring.read(first, length, at)
                     result = fine.correlate(candidate, read_samples)
-                    array_job = (candidate, result)
-                    array_busy_until = time + timing.array_cycles
+                    stale = fine.is_stale(ring.count_at(time + timing.array_last_read), candidate.n0)
+                    array_job = {"candidate": candidate, "result": result, "stale": stale,
+                                 "load": time + timing.array_cycles - 1}
+                    array_idle_from = NEVER
 
             # QUEUE PUSHES
             while pending and pending[0].push_time <= time:
@@ -434,20 +483,17 @@ class Detector:
             timers = []
             if pending:
                 timers.append(pending[0].push_time)
-            if queue and array_busy_until is None and array_result is None:
-                timers.append(queue[0].push_time + timing.queue_latency)
-            if array_busy_until is not None:
-                timers.append(array_busy_until)
-            if array_result is not None and accepts(array_result):
-                timers.append(time + 1)
-            if engine is not None:
-                if engine["state"] == "send":
-                    if len(fifo) < timing.descriptor_fifo_entries:
-                        timers.append(time + 1)
-                else:
-                    timers.append(engine["ready"])
-            else:
-                timers += [entry["ready"] for entry in occupied()]
+            if queue and array_job is None:
+                timers.append(max(queue[0].push_time + timing.queue_latency, array_idle_from))
+            if array_job is not None:
+                timers.append(array_job["load"] if array_result is None else time + 1)
+            if array_result is not None:
+                timers.append(max(time + 1, array_result_from, joint_idle_from))
+            if engine_state == "idle":
+                if occupied():
+                    timers.append(engine_at)
+            elif engine_state != "send" or len(fifo) < timing.descriptor_fifo_entries:
+                timers.append(engine_at)
             if fifo and out_valid is None:
                 timers.append(time + 1)
             if out_valid is not None:
@@ -459,6 +505,8 @@ class Detector:
         stuck = [entry["result"].candidate for entry in occupied()] + list(queue) + list(pending)
         if array_result is not None:
             stuck.append(array_result.candidate)
+        if array_job is not None:
+            stuck.append(array_job["candidate"])
         return Report(emitted, counts, candidates, events, stuck, transfer, take, time)
 
 
