@@ -1,29 +1,32 @@
 """Transaction-level model of the detector: intake beats in, burst descriptors out.
 
-The arithmetic (coarse lane, fine grid, joint estimator, flag search, descriptor fields) is exact. Time is
-modelled at the level of whole transactions so that the queue, the stale checks and the flag search's wait for
-later samples behave as the RTL does in the normal case:
+The arithmetic (coarse lane, fine grid, joint estimator, flag search, descriptor fields) is exact. Time is kept
+in clk_core cycles, with the RTL's cycle counts wherever the flag search's hand-over depends on them:
 
 - Intake and coarse lane: a beat is offered `gap` idle cycles after the previous transfer, enters a two-entry
-  skid buffer and is taken by the lane at most once every `coarse_cycles_per_beat` cycles. The ring write and
-  the count update happen when the lane takes the beat; the candidate is pushed `coarse_latency` cycles later.
-- The array takes one candidate at a time from the queue (stale check on taking it and after its last read) and
-  holds its result until the flag search's four-entry table has a free entry and every entry of the same stream
-  in it waits for samples. The hand-over supersedes those waiting entries, which are dropped as duplicates at
-  their next visit and never write the per-stream table. The joint estimator reads that table at the hand-over,
-  so it always sees the last burst of the stream settled.
-- The flag search serves its entries round robin. An entry whose next offset still lacks samples waits in the
-  table without holding the search. A matched candidate holds the search until the descriptor FIFO has taken
-  its descriptors.
+  skid buffer and is taken by the lane one cycle later, or 16 cycles after the lane's previous take (20 if it
+  missed that slot). The ring's count moves in the cycle after the take and the candidate is pushed 20 cycles
+  after it.
+- The array pops a candidate one cycle after its push, checks it for staleness on the count of the next cycle
+  and has its result valid 557 cycles after the pop. It goes on with the next candidate while the result waits
+  in its output register.
+- The result is accepted in a cycle in which the joint estimator is idle, the flag search's table has a free
+  entry, the search is not picking an entry, and no entry of the result's stream has its waiting flag clear.
+  Entries of that stream whose waiting flag is set are superseded and dropped as duplicates at their next count
+  test or decision. The joint estimator answers 4, 81 or 111 cycles after the accept.
+- The flag search visits its entries round robin. A visit picks an entry, looks up the count in the next cycle
+  and tests it two cycles later. An entry whose current offset lacks samples keeps its waiting flag and the
+  search moves on. Otherwise the flag is cleared, the search reads and decides, and the entry goes back to
+  wait if the first offset that matched or lacks samples still lacks them. A matched candidate holds the search
+  until the descriptor FIFO has taken its descriptors.
 - The descriptor FIFO has four entries in front of the output register, which loads when it is empty or its
   descriptor is taken.
 
-Approximate: cycle counts inside a unit (array passes, ring port conflicts, read latencies, the order of
-events inside one cycle, the polling order of the flag search) are fixed constants rather than the RTL's
-schedule, so event times can differ from the RTL by tens of cycles. Outcomes (descriptors and counts) match the
-RTL only where no decision depends on cycles at that scale, for example a stale check near its limit or a push
-into a queue that has only just filled. The case generator checks each case for that by running it under
-several timing settings.
+Approximate: the flag search takes a fixed `flag_read_cycles` from the count test to the decision, where the RTL
+waits for ring grants behind the array's reads and the ring writes (47 to 105 cycles). The poll phase of the
+search can therefore differ from the RTL's, and a result may be accepted a cycle earlier or later. A
+superseding decision whose margin is within that spread, and a stale check near its limit, can still go the
+other way. The case generator checks each case for that by running it under several timing settings.
 """
 from bisect import bisect_right
 from collections import deque
