@@ -792,14 +792,29 @@ count that the search looks up before its ring reads. A candidate waits at the f
 whose samples have not yet arrived, and the search serves the other entries meanwhile. Such an offset is never
 taken as a match, even though the zeros that the ring returns for the missing beats may match.
 
-The search holds a four-entry table of candidates and takes the entries in turn. It accepts a new result when the
-table has a free entry and every entry of the result's stream in it waits for samples. Those entries are superseded
-by the result (see below) and never send, so the table word that the joint estimator reads for the result is final
-and every decision sees all descriptors sent before it. While an entry of the stream is being read, decided or sent,
-the result waits in the array's output register until that entry leaves the table or goes back to wait, which it
-does by the end of its current or next visit, unless a low ``desc_ready`` holds the search. A stream whose candidate
-waits for samples therefore holds up no other stream. No result is accepted in the cycle in which the search loads
-the table index for its own lookup either, because the joint estimator reads the table through the same index.
+The search holds a four-entry table of candidates and visits the valid entries in turn, starting after the entry
+it tested last. A visit picks the entry in its first cycle, looks up the stream's count in the second and tests
+it in the fourth. Each entry has a waiting flag, which is clear when the entry is written. The test sets the flag
+when the entry's current offset lacks samples, and the visit ends there. Otherwise it clears the flag, and the
+search reads the ring and decides. The decision sets the flag again when the first offset from the current one
+on that matched or lacks samples lacks them, and the entry then waits at that offset.
+
+A result is accepted in a cycle in which the joint estimator is idle, the table has a free entry, the search is
+not in the first cycle of a visit, and every entry of the result's stream in the table has its waiting flag set.
+The flags are taken as they stand at the start of the cycle, so a result accepted in the cycle of the test that
+clears a flag still finds that entry waiting. No result is accepted in the first cycle of a visit, because the
+joint estimator reads the last-burst table through the index that the search loads then. The accepted result
+supersedes every entry of its stream in the table (see below), so the table word that the joint estimator reads
+for it is final and every decision sees all descriptors sent before it. An entry of the stream whose flag is
+clear holds the result in the array's output register until the entry leaves the table or its flag is set
+again. This happens by the end of its current or next visit, unless a low ``desc_ready`` holds the search. A
+stream whose candidate waits for samples therefore holds up no other stream.
+
+Whether a waiting entry is superseded or read depends on the cycle in which the newer result is offered. The
+entry is superseded if the result is accepted no later than the test of the first visit whose count shows the
+entry's samples. The newer result of the next beat is valid 578 cycles after that beat's take, uncontended, and
+with many streams back to back the beat that completes the older entry's offset comes a few hundred cycles after
+it, so either order occurs.
 
 A matched candidate holds the search until its descriptors have entered the descriptor FIFO, so a stalled port
 stops the search with the other entries unevaluated.
@@ -824,9 +839,8 @@ Each candidate that reaches the flag search ends in exactly one of these outcome
 
 #. Stale: drop with ``stale_event``.
 #. Superseded: drop with ``duplicate_event``. A candidate is superseded when a newer result of its stream is
-   accepted while the candidate waits for samples, that is after it went back to the table for an offset whose
-   samples had not arrived and before its next ring reads. The search drops it when it next tests the entry, even
-   if the samples have arrived by then.
+   accepted while the candidate's waiting flag is set. The search drops it at its next test, or at its decision
+   if the flag was cleared in the cycle of the accept, even if the samples have arrived by then.
 #. No match at any offset: drop with ``flag_drop_event``.
 #. Match, and the joint result is duplicate (``|rho|^2`` above the pair bound, or a new burst less than half as
    strong as the first, as the joint estimator specifies): drop with ``duplicate_event``.
