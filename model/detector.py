@@ -488,19 +488,37 @@ class Detector:
                 timers.append(pending[0].push_time)
             if queue and array_job is None:
                 timers.append(max(queue[0].push_time + timing.queue_latency, array_idle_from))
-            if array_job is not None:
-                timers.append(array_job["load"] if array_result is None else time + 1)
-            if array_result is not None:
+            if array_job is not None and array_result is None:
+                timers.append(array_job["load"])
+            if array_result is not None and None in slots:
                 timers.append(max(time + 1, array_result_from, joint_idle_from))
-            if engine_state == "idle":
-                if occupied():
-                    timers.append(engine_at)
-            elif engine_state != "send" or len(fifo) < timing.descriptor_fifo_entries:
-                timers.append(engine_at)
             if fifo and out_valid is None:
                 timers.append(time + 1)
             if out_valid is not None:
                 timers.append(next_ready(time + 1))
+            entries = occupied()
+            if engine_state == "idle" and entries and all(entry["waiting"] and not entry["superseded"]
+                                                          for entry in entries):
+                # Visits to entries that all wait repeat every 4 cycles an entry, so whole rounds are skipped up
+                # to the first cycle in which a count or a result can change the outcome.
+                arrivals = []
+                for entry in entries:
+                    result = entry["result"]
+                    a7 = flag.flag_end(result.end, flag.OFFSET_ORDER[entry["order"]])
+                    arrival = rings[result.stream].arrival_of_count_above(a7)
+                    arrivals.append(NEVER if arrival is None else arrival)
+                horizon = min(timers + arrivals)
+                if horizon >= NEVER:
+                    break
+                period = 4 * len(entries)
+                start = max(engine_at, time + 1)
+                rounds = max(0, (horizon - start - period) // period)
+                timers.append(start + rounds * period)
+            elif engine_state == "idle":
+                if entries:
+                    timers.append(engine_at)
+            elif engine_state != "send" or len(fifo) < timing.descriptor_fifo_entries:
+                timers.append(engine_at)
             if not timers or min(timers) >= NEVER:
                 break
             time = max(time + 1, min(timers))
