@@ -282,7 +282,7 @@ class Detector:
         def drop(entry, what):
             nonlocal engine_state, engine_at, engine
             result = entry["result"]
-            if what in ("stale_flag",):
+            if what == "stale_flag":
                 counts.stale_drops += 1
             elif what == "flag_drop":
                 counts.flag_drops += 1
