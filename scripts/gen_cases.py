@@ -37,8 +37,8 @@ TIMING_VARIANTS = [
     Timing(coarse_cycles_per_beat=12),
     Timing(coarse_cycles_per_beat=24, coarse_latency=30),
     Timing(array_cycles=520, array_last_read=500),
-    Timing(flag_read_cycles=40, joint_cycles=130),
-    Timing(coarse_cycles_per_beat=16, array_cycles=540, array_last_read=530, flag_read_cycles=30),
+    Timing(flag_read_cycles=105, joint_cycles=130),
+    Timing(coarse_cycles_per_beat=20, array_cycles=540, array_last_read=530, flag_read_cycles=76),
 ]
 
 
