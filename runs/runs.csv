@@ -106,4 +106,7 @@ trial74_jumpers_at_grt,global route (jumper-only antenna repair); detailed route
 run53_9d7ef1b,final (jumpers at the global route; both ECO rounds stopped on DRT-1231 and were dropped),0.30,0.00,-0.00,839,181,634051
 run54_3f83164,global route (deferred joint start; stopped before the detailed route),,,,4403,,636504
 trial75_run53_eco,ECO rerun with the unreachable net rerouted: round 1 routed to 254 against 190 and was dropped; the hold round kept (56 hold buffers),,,0.10,839,143,634051
-run55_a053060,detailed route (running at landing),,,,1623,,632842
+run55_a053060,detailed route (stopped after 9 passes at 7019 violations),,,,1623,,632842
+run56_69c9609,detailed route (descriptor output in the joint fence; stopped after 3 passes at 47679 violations),,,,1365,,632842
+trial76_north_row_blockages,global placement (GPL-0301: blockages counted in every fence),,,,,,632842
+run57_71f7a7b,final and sign-off (trial 77's build: queue fence; ECO round 1 dropped for setup -1.084 ns; the hold round kept: 24 hold buffers),-0.25,-0.40,0.10,969,258,632842

@@ -9,56 +9,57 @@ the candidate queue.
 
 ![placement](runs/placement.png)
 
-The design is **not signed off**. The layout figures below come from run 53: `make signoff` from a clean
-checkout of commit `9d7ef1b` with an empty build folder, 16 passes of the detailed router and `--record`
-(`runs/46_detector_mends_handoff_sdc_eco.rst`). That is the RTL before the detector mends of this revision
-(coarse lane on the second sample of each beat, flag search waiting for arrival and superseding a waiting
-candidate, phantom-pair rule in the joint estimator). The mended RTL (commit `a053060` and later, whose RTL is
-unchanged since) has been laid out to the global route in run 55, which overflows by 1,623 in the flag search's
-corner; its detailed route was running when these figures were written. Bench figures come from the mended RTL
-at this commit. The picture is run 53's final database, and `runs/signoff.csv` holds run 53's figures.
+The design is **not signed off**. The layout figures below come from run 57: the mended RTL with the
+descriptor output in the joint estimator's fence and the queue in a fence of its own, taken from the global
+route of trial 77 (commit `71f7a7b`, stages up to the global route on four threads) through 16 passes of the
+detailed router, the ECO stage, the GDS, the views and `make signoff` with `--record`
+(`runs/47_flag_corner_queue_fence.rst`). The RTL and the constraints are unchanged since `71f7a7b`; later
+commits change the reference model's timing, the bench cases' expected files and the documents. Run 57's own
+bench, gate simulation, coverage and mutation checks ran on `71f7a7b`'s cases; the function figures below are
+from CI's checks at this commit. The picture is run 57's final database, and `runs/signoff.csv` holds run 57's
+figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup at ss 1.60 V 100 C, 5% OCV, 375 ps uncertainty | slack at least 0 | +0.302 ns; shift mode +2.813 ns; routed with overflow | run 53, sign-off |
-| hold at ss, tt and ff | slack at least 0 (flow margin 0.1 ns) | +0.383 ns ss, +0.093 ns tt, -0.0018 ns ff (one input path, `in_data[3]`; both ECO rounds dropped) | run 53, sign-off |
-| port-register skew, clk_core | 3% of the period or 500 ps | 0.244 ns at ss | run 53, sign-off |
-| clock slew at the registers | 150 ps at tt | 189.3 ps (969 of 11,848 pins over) | run 53, sign-off |
-| global route on met1 to met4 | no overflow | 839 (run 53, RTL before the mends); 1,623 on the mended RTL, in the flag search's corner (run 55) | runs 53 and 55 |
-| detailed route, antenna, DRC, LVS | clean | 181 route violations and 34 shorts; 624 antenna nets; 55 DRC; 13 shorts and 3 SRAM-edge faults | run 53, sign-off |
-| yield rules (reserved tracks, trunks, padding) | 0 violations | 6, 3,099, 0; reserved-track occupancy 0.000% (0.5 um) | run 53, make yield-report |
-| static IR drop, SRAMs at 5 mW | 3% a rail | VSS 0.53%, VDD 0.32% (estimate: typical-only SRAM model) | run 53, sign-off |
-| power on the bench's workload | reported | 104.5 mW (estimate: typical-only SRAM model) | run 53, sign-off |
-| bench runs | all pass | 9 of 12 pass on the mended RTL; `test=strong`, `test=wrong_flag` and `test=corners` fail (listed below) | bench on RTL at this commit |
-| coverage (lines, branches) | 90% | not measured on the mended RTL while three bench runs fail; 99.8%, 99.1% on the RTL before the mends | run 53's sign-off |
-| mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | not run on the mended RTL while three bench runs fail; 93% (28 of 30) and 100% (20 of 20) on the RTL before the mends | run 53's sign-off |
+| clk_core setup at ss 1.60 V 100 C, 5% OCV, 375 ps uncertainty | slack at least 0 | -0.252 ns on 2 of 27,958 endpoints (`u_intake/stream_q` to `u_coarse/index_q[7]`); shift mode +3.221 ns; routed with overflow | run 57, sign-off |
+| hold at ss, tt and ff | slack at least 0 (flow margin 0.1 ns) | +0.353 ns ss, +0.125 ns tt, +0.099 ns ff | run 57, sign-off |
+| port-register skew, clk_core | 3% of the period or 500 ps | 0.315 ns at ss | run 57, sign-off |
+| clock slew at the registers | 150 ps at tt | 218.2 ps (481 of 11,856 pins over) | run 57, sign-off |
+| global route on met1 to met4 | no overflow | 969 (run 53 on the RTL before the mends: 839; run 55: 1,623) | trial 77 |
+| detailed route, antenna, DRC, LVS | clean | 258 route violations and 16 shorts; 586 antenna nets; 85 DRC; 828 faults at the 512x32 macros' edges and 1 short | run 57, sign-off |
+| yield rules (reserved tracks, trunks, padding) | 0 violations | 4, 2,963, 0; reserved-track occupancy 0.000% (0.3 um) | run 57, make yield-report |
+| static IR drop, SRAMs at 5 mW | 3% a rail | VSS 0.53%, VDD 0.32% (estimate: typical-only SRAM model) | run 57, sign-off |
+| power on the bench's workload | reported | 107.3 mW (estimate: typical-only SRAM model) | run 57, sign-off |
+| bench runs | all pass | 15 of 16 items pass; `test=strong` fails (listed below) | CI at this commit |
+| coverage (lines, branches) | 90% | not measured while `test=strong` fails; 99.8%, 99.1% on the RTL before the mends | run 53's sign-off |
+| mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | not run while `test=strong` fails; 93% (28 of 30) and 100% (20 of 20) on the RTL before the mends | run 53's sign-off |
 | beats accepted, mean cycles | at most 130 | 16 | bench `test=workload` |
 | cycles per candidate x array cells | at most 4,608 | 556 x 8 = 4,448 | bench `test=workload` |
 | descriptor latency x array cells, from the beat that holds the flag's last sample | at most 5,600 | 692 x 8 = 5,536 (at the channelizer's rate, flags on either sample of a beat) | bench `test=latency` |
-| synthesized cells | about 38,000 (estimate); size check at most 114,000 | 60,842 (run 53); 60,653 on the mended RTL (run 55), the flag search 9,179 against 9,076 | `make cell-count` |
-| starting utilization | 44% | 44.0% (634,051 um2 of cells over 1,441,024 um2 of free core) | run 53, FLW-0910 |
-| outline | 1.6:1 rectangle, die at most 4,265,600 um2 | core 2501.02 x 1564.00 um, die 2512.06 x 1575.04 um (3.957 mm2) | run 53 |
-| region density | 60% at most, padded | east column 65.3%, pocket 63.2% (missed; the floorplan check bounds it at 80%) | run 52b, floorplan check |
-| intake, descriptor, register pins; macro grid | west, east, south; 3 x 3, south row MX | as planned, middle row set back by the west passage (floorplan check passes) | run 53, floorplan check |
-| scan | nine chains, none changing clock | 8 chains of 1,470 or 1,471 flops on clk_core, one of 79 on clk_cfg; shift simulation passes on the final netlist | run 53, floorplan check and make scan-shift |
+| synthesized cells | about 38,000 (estimate); size check at most 114,000 | 60,653 (the flag search 9,179) | run 57, sign-off |
+| starting utilization | 44% | 44.0% (632,842 um2 of cells over 1,438,277 um2 of free core) | run 57, FLW-0910 |
+| outline | 1.6:1 rectangle, die at most 4,265,600 um2 | core 2500.10 x 1561.28 um, die 2511.14 x 1575.04 um (3.955 mm2) | run 57 |
+| region density | 60% at most, padded | channel A 62.0%, east column 64.3% (missed), pocket 57.5%, channel B 49.8% (the floorplan check bounds it at 80%) | run 57, floorplan check |
+| intake, descriptor, register pins; macro grid | west, east, south; 3 x 3, south row MX | as planned, middle row set back by the west passage (floorplan check passes) | run 57, floorplan check |
+| scan | nine chains, none changing clock | 8 chains of 1,471 or 1,472 flops on clk_core, one of 79 on clk_cfg; shift simulation passes on the final netlist | run 57, floorplan check and make scan-shift |
 
 ## Status
 
 Closed: the specification, interface and integration documents, the design-review table, the bit-exact
-reference model and its cases, the RTL with the detector mends below, the self-checking testbench (latency
-measured from the beat that holds each burst's flag's last sample, taken from the burst's true timing; three
-runs are listed misses), the region plan with one rectangular fence a unit, and the hand-off scripts: an
-abstract LEF that leaves the reserved met4 tracks open, the pin order file, both with checks that fail on planted
-faults, Liberty models written from sign-off's extraction of each corner, one resolved SDC for each sign-off mode
-(`make mode-sdc`, first written by run 53), and an ECO stage after the detailed route that repairs on each
-corner's extraction, moves no routed cell, routes only the changed nets and keeps a round only if it leaves no
-class worse. A round whose route stops on a pin without access (DRT-1231) runs again with that pin's net
-rerouted too (trial 75). On run 53's final database, sign-off's design, size, structure, crossings, placement,
-equiv, rtl, grid, parasitics, corners, macros, bench, coverage, exceptions, constrained, SDC, gatesim, mutants,
-power, IR drop and goals checks pass (21), it ends SIGNOFF OPEN with every failure on the pending list, and so do the
-project's floorplan and scan check, scan shift through all nine chains, the four-state reset simulation and the
-port-skew script. `signoff/pending` keys the slack row to the hold items at the fast corner and the clocks row to
-the clock-slew items only.
+reference model and its cases (its flag search follows the RTL's acceptance and superseding timing), the RTL
+with the detector mends below, the self-checking testbench (latency measured from the beat that holds each
+burst's flag's last sample, taken from the burst's true timing; one run is a listed miss), the region plan with
+one rectangular fence a unit, and the hand-off scripts: an abstract LEF that leaves the reserved met4 tracks
+open, the pin order file, both with checks that fail on planted faults, Liberty models written from sign-off's
+extraction of each corner, one resolved SDC for each sign-off mode (`make mode-sdc`), and an ECO stage after the
+detailed route that repairs on each corner's extraction, moves no routed cell, routes only the changed nets,
+reruns a round whose route stops on a pin without access (DRT-1231) with that pin's net rerouted, and keeps a
+round only if it leaves no class worse. On run 57's final database, sign-off's design, size, structure,
+crossings, placement, equiv, rtl, grid, parasitics, corners, macros, exceptions, constrained, SDC, power, IR drop
+and goals checks pass (17); hold is met at every corner; the project's floorplan and scan check, scan shift
+through all nine chains, the four-state reset simulation and the port-skew script pass. Run 57 ended SIGNOFF
+FAIL: its gate simulation and slack items were not on the pending list it ran with (the strong case on the gate
+netlists, and setup at ss); both are listed now.
 
 Detector mends in this revision, each with a bench case that fails on the RTL of `9d7ef1b`:
 
@@ -68,37 +69,33 @@ Detector mends in this revision, each with a bench case that fails on the RTL of
 - The coarse lane evaluates the second sample of each beat, so a flag is no longer found a stream beat late
   (case `latency`, at the channelizer's rate).
 - A candidate that waits for samples is superseded by a newer result of its stream, and a result waits in the
-  array only behind an entry that is being read, decided or sent (case `held`).
+  array only behind an entry that is being read, decided or sent (case `held`). Which of the two comes first is
+  decided by a cycle rule that the specification states and the interface lists with both outcomes.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Layout of the mended RTL. Run 55 overflows the global route by 1,623 (run 53: 839), in the flag search's
-  corner of the east column; the cause of the increase is not traced. Run 54, with a deferred joint start that
-  was then taken out, overflowed by 4,403 there.
-- Routability of the last signed-off layout (run 53). The global route overflows by 839, the east column
-  (65.3%) and the pocket (63.2%) run over the plan's 60%, and 181 route violations and 34 shorts remain, 89 of
-  the router's 190 in the joint estimator's tile east of ring5 and others where one net of the fine correlator
-  runs into ring5's west edge. DRC has 55 faults, LVS 13 shorts and 3 SRAM-edge faults, 624 nets break an antenna
-  rule. One pass of jumpers at the global route cut antenna nets from 737 to 624 but left 70 more router
-  violations than run 52b; one run each decides nothing yet.
-- Hold at the fast corner misses by 1.8 ps on one input path (`in_data[3]`). Run 53's ECO rounds both stopped on
-  DRT-1231; on its route the rerun now routes through (trial 75): the first round ended with 254 router
-  violations against 190 and was dropped, and the hold round was kept with 56 hold buffers and 143 violations
-  (hold +0.100 ns at the ECO's estimate), not yet taken to sign-off.
-- Clocks: 969 clock pins over 150 ps at the typical corner (worst 189.3 ps), mostly on the flag search's table
-  clocks. Electrical: 377 pins over the slew limit and 1 over the capacitance limit at ss.
-- Yield rules: 6 reserved-track shapes (SRAM pin stubs) and 3,099 trunk shapes off met3 and met4.
-- Bench misses on the mended RTL: `test=strong` (the `long_bursts` case still gives two phantom pairs with their
-  updates), `test=wrong_flag` (FLAG_DROPS 15 and DUPLICATE_DROPS 2 against the model's 12 and 5) and
-  `test=corners` (the RTL sends a burst the model loses). The last two come from the superseding decision, which
-  turns on a few cycles when a stream's beats come fast, and which the transaction-level model does not follow.
+- Routing. The global route overflows by 969. The router's 269 violations after 16 passes (258 in sign-off's
+  count after the ECO) lie mostly along ring5's edges, on nets that cross the middle row over ring5 on met4: the
+  array's results to the flag search's entry registers, scan links of the nearest-neighbour stitch, and the scan
+  enable's buffer trees. The same nets give the LVS faults at the macro's edge and most DRC faults. 586 nets
+  break an antenna rule after one pass of jumpers.
+- Setup at ss misses by 0.252 ns on two endpoints. The ECO's first round repaired it on the router's database,
+  but its reroute left -1.084 ns, so the round was dropped.
+- Clocks: 481 clock pins over 150 ps at the typical corner (worst 218.2 ps). Electrical: 376 pins over the
+  slew limit and 1 over the capacitance limit at ss.
+- Yield rules: 4 reserved-track shapes (SRAM pin stubs) and 2,963 trunk shapes off met3 and met4.
+- Region density over the plan's 60% in channel A (62.0%) and the east column (64.3%).
+- Bench miss `test=strong`: the `long_bursts` case still gives two phantom pairs with their updates. Coverage
+  and the mutation check cannot run on the mended RTL while it fails; run 53's sign-off measured them on the RTL
+  before the mends.
+- In the reference model a superseded waiting entry can be a real burst's (14 of 61 superseded entries at the
+  channelizer's rate, each burst then sent by the newer candidate; with beats 20 cycles apart the corners
+  stimulus loses 3 of 199 bursts this way, none at the RTL's 16).
 - Descriptor latency: in the model, 8 of 400 bursts whose flag's last sample is a beat's second sample still
   leave a stream beat late, because their own best window end lies three samples short and they wait for
   offset +1. No bench case holds such a burst.
-- Coverage and the mutation check cannot run on the mended RTL while those three bench runs fail; run 53's
-  sign-off measured them on the RTL before the mends.
 - Budgets: the joint estimator and the flag search are over their cell budgets with their function kept.
-- Mutation survivors 23 and 3 (out of reach of any burst).
+- Mutation survivors 23 and 3 (out of reach of any burst), from run 53's sign-off.
 
 Weaknesses of the project's own checks and views:
 
