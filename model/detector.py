@@ -68,7 +68,7 @@ class Timing:
     array_stale_cycles: int = 5        # queue pop to the next pop
     joint_single_cycles: int = 4
     joint_duplicate_cycles: int = 81
-    joint_cycles: int = 111            # pair, or a weaker new burst
+    joint_cycles: int = 111            # pair
     flag_read_cycles: int = 47         # count test to decision, ring reads uncontended
     flag_table_entries: int = 4
     descriptor_fifo_entries: int = 4
@@ -343,6 +343,8 @@ class Detector:
                     else:
                         entry["waiting"] = False
                         entry["chosen"] = None
+                        values = [ring.read(point, 1, time) for point in flag.envelope_points(result.end)]
+                        entry["envelope"] = flag.envelope([(int(v[0][0]), int(v[1][0])) for v in values])
                         for order in range(entry["order"], len(flag.OFFSET_ORDER)):
                             offset = flag.OFFSET_ORDER[order]
                             a7 = flag.flag_end(result.end, offset)
@@ -382,7 +384,10 @@ class Detector:
                     entry = engine
                     result = entry["result"]
                     estimate = entry["joint"]
-                    if entry["near"] or (entry["joint_done"] <= time and estimate.kind == "duplicate"):
+                    if entry["near"] or (entry["joint_done"] <= time and (
+                            estimate.kind == "duplicate" or (estimate.kind == "pair" and flag.first_burst_data(
+                                entry["envelope"], estimate.amplitude, estimate.amplitude_first,
+                                (result.end - estimate.first.flag_end) & COUNT_MASK)))):
                         engine_state, engine_at = "duplicate_drop", time + 1
                     elif entry["joint_done"] <= time:
                         offset = flag.OFFSET_ORDER[entry["order"]]

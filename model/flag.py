@@ -1,10 +1,12 @@
 """Flag search: differential demodulation of the start flag at offsets of -2..+2 symbols."""
-from .arith import COS, COUNT_MASK, PHASE_MASK, SIN, step
+from .arith import COS, COUNT_MASK, mag_int, PHASE_MASK, SIN, step
 
 OFFSET_ORDER = (0, -1, 1, -2, 2)
 FLAG_PATTERN = (0, 1, 1, 1, 1, 1, 1, 0)
 FLAG_STALE_LIMIT = 192
 FLAG_REACH = 44     # oldest sample read, e - 44
+ENVELOPE_SAMPLES = 10   # x[e - 44 + 4j] for j = 0..9, which every offset's evaluation finds arrived
+STEADY_REACH = 96       # a window further on lays no training over the first burst's training
 
 
 def flag_end(end, offset):
@@ -23,6 +25,28 @@ def arrived(count, a7):
 
 def is_stale(count, end):
     return ((count - (end - FLAG_REACH)) & COUNT_MASK) > FLAG_STALE_LIMIT
+
+
+def envelope_points(end):
+    return [(end - FLAG_REACH + 4 * j) & COUNT_MASK for j in range(ENVELOPE_SAMPLES)]
+
+
+def envelope(samples):
+    """(max - min, sum) of mag(x) over the envelope samples, each (i, q)."""
+    magnitudes = [mag_int(xi, xq) for xi, xq in samples]
+    return max(magnitudes) - min(magnitudes), sum(magnitudes)
+
+
+def first_burst_data(spread_and_sum, amplitude, amplitude_first, after_first_flag):
+    """True when the samples before a pair's flag are the first burst's own data, not a second burst.
+
+    after_first_flag is (e - (e1 + 4*o1)) mod 2^24, from the window end to the first burst's flag.
+    """
+    spread, total = spread_and_sum
+    strong = 2 * total >= amplitude_first
+    if amplitude < (amplitude_first >> 1):
+        return strong or total > 2 * amplitude
+    return strong and 32 * spread < total and total > amplitude and after_first_flag < STEADY_REACH
 
 
 def derotation_angle(frequency):

@@ -78,7 +78,5 @@ def estimate(result, entry, pair_bound):
     num1_im = c1im * 1024 - (rho_re * c2im - rho_im * c2re)
     amplitude = divide_amplitude(num2_re, num2_im, denominator)
     amplitude_first = divide_amplitude(num1_re, num1_im, denominator)
-    # A much weaker burst's flag cannot be confirmed under the first burst's data, so this is the first burst itself
-    kind = "duplicate" if amplitude < (amplitude_first >> 1) else "pair"
-    return JointResult(kind, amplitude=amplitude, amplitude_first=amplitude_first, first=entry, rho_re=rho_re,
+    return JointResult("pair", amplitude=amplitude, amplitude_first=amplitude_first, first=entry, rho_re=rho_re,
                        rho_im=rho_im, rr=rr)
