@@ -714,19 +714,6 @@ division takes place. Otherwise, with ``den = 2^20 - rr``::
 
 Both quotients are of non-negative values, and ``den`` is at least 1 whenever a division takes place.
 
-A pair is also a duplicate if ``amp2 < (amp1 >> 1)``, that is if the new burst is less than half as strong as the
-first. After its start flag an AIS burst carries at least 72 data bits and a 16-bit CRC, far more than the 32
-symbols over which two patterns can overlap, so the first burst's data always runs under the second burst's flag,
-and the flag search confirms a flag there only when the second burst is about as strong as the first or
-stronger. A weaker match is a window of the first burst alone: the training levels repeat every four symbols, so
-the coarse lane also passes windows a few symbols later that lay the training sequence over the first burst's
-data, and the flag search now and then decodes a flag in that data. The joint solve removes the overlap of the
-two patterns but not the data, so such a window's ``amp2`` is the data's share of it, roughly ``D/128`` of
-``amp1``. In the reference model the rule cut these phantom pairs from 91 to 18 in 18,000 strong single bursts
-and dropped no pair whose first burst's data ran on under the second (every such pair had ``amp2`` above 0.53
-``amp1``). It does drop a second burst more than about 6 dB weaker than a first burst that ends right after its
-flag, which the short bursts of the test cases can do and a real burst cannot.
-
 The estimator takes only the array's result, in the cycle in which the flag search takes it. It captures the
 stream's table entry one cycle after the accept, because the flag search reads the table from a registered index.
 It takes nothing new until it has answered, and the array's result waits meanwhile, so the datapath can be
@@ -748,8 +735,7 @@ time-shared:
 
 For a pair, counted from the accept, the terms are issued in cycles 4 to 67, and ``rho_re`` and ``rho_im`` are
 ready in cycles 76 and 77. The duplicate test is decided and ``den`` is ready in cycle 80. The divider steps run in
-cycles 87 to 110. The test of a weaker new burst is decided in cycle 110 from ``amp2`` and ``amp1 >> 1``, which
-the divider holds by then, so it does not wait for the last quotient bit.
+cycles 87 to 110.
 
 The answer (single, pair or duplicate, the amplitude of the new burst, the joint amplitude of the first burst for a
 pair, and the table fields it used) comes a fixed number of cycles after the accept:
@@ -764,8 +750,6 @@ pair, and the table fields it used) comes a fixed number of cycles after the acc
      - 4
    * - duplicate, ``|rho|^2`` above the bound
      - 81
-   * - duplicate, weaker new burst
-     - 111
    * - pair
      - 111
 
@@ -835,6 +819,39 @@ The samples of all offsets lie in ``e - 44 .. e + 8``. The search calls a candid
 hold a candidate in front of the flag search long after it left the array, so the array's own check does not
 cover these reads.
 
+The search also tests every matched pair for the first burst's own data. While it reads, it takes ``mag(x)`` of
+the first ten samples, ``x[e - 44 + 4j]`` for ``j = 0 .. 9``, which have arrived whenever any offset is decided.
+With ``spread`` the largest minus the smallest of the ten, ``sum`` their total and ``g = (e - (e1 + 4*o1)) mod
+2^24`` the distance from the first burst's flag, the pair is the first burst's data when::
+
+   if amp2 < (amp1 >> 1):   2*sum >= amp1  or  sum > 2*amp2
+   otherwise:              2*sum >= amp1  and  32*spread < sum  and  sum > amp2  and  g < 96
+
+The test is needed because the training levels repeat every four symbols, so the coarse lane also passes windows
+that lay the training sequence over a burst's own data a few symbols after its flag. The fine correlator's best
+point for such a window can lie at a frequency at which the flag search decodes a flag in that data, and the
+joint estimator then pairs it with the burst just sent. Such a window's ``amp2`` is only the share of the data
+that resembles the pattern, while its samples carry the whole first burst. For a steady signal ``sum`` is about
+0.68 times the amplitude in the units of ``amp``, so ``2*sum >= amp1`` asks for samples at least about 0.74 times
+as strong as the first burst:
+
+* A new burst less than half as strong as the first is taken for the first burst's data when its samples are as
+  strong as the first burst or carry about three times the new burst's amplitude. Its flag could not be confirmed
+  under the stronger data of a first burst that runs on. A weak second burst whose flag follows the end of a
+  short first burst is kept, because its samples carry the weak burst alone.
+* A new burst at least half as strong as the first is taken for the first burst's data when the samples have the
+  steady envelope of a single GMSK signal (a spread below 31% of the mean), are as strong as the first burst and
+  are about 1.5 times ``amp2`` or more. This covers a first burst whose ``amp1`` came out low because its own grid
+  point lay at a wrong frequency. A real second burst adds its own signal to the first burst's data, so the
+  envelope varies far more than that. The window must end less than 96 samples after the first burst's flag. A
+  window further on lays none of its training over the first burst's training, and in 18,000 strong single
+  bursts of the reference model no window of a burst's own data that gave a flag ended more than 75 samples
+  after the burst's flag. The limit keeps a real burst that follows a spurious descriptor on its own ramp, and a
+  second burst that follows the end of a short first burst, when their ``amp2`` comes out low.
+
+The spread and distance tests are registered in the cycle after the decision, and the rest is decided with the
+joint answer, so the test adds no cycle to a pair.
+
 Each candidate that reaches the flag search ends in exactly one of these outcomes, in this order of precedence:
 
 #. Stale: drop with ``stale_event``.
@@ -842,8 +859,8 @@ Each candidate that reaches the flag search ends in exactly one of these outcome
    accepted while the candidate's waiting flag is set. The search drops it at its next test, or at its decision
    if the flag was cleared in the cycle of the accept, even if the samples have arrived by then.
 #. No match at any offset: drop with ``flag_drop_event``.
-#. Match, and the joint result is duplicate (``|rho|^2`` above the pair bound, or a new burst less than half as
-   strong as the first, as the joint estimator specifies): drop with ``duplicate_event``.
+#. Match, and the joint result is duplicate (``|rho|^2`` above the pair bound), or it is a pair that the test
+   above finds to be the first burst's own data: drop with ``duplicate_event``.
 #. Match, and the stream's table entry is valid with ``|a7 - (e1 + 4*o1)| <= 8``, the difference taken modulo
    2^24 as a 24-bit signed value: drop with ``duplicate_event``.
 #. Otherwise a burst descriptor is sent with sample count ``a7`` and ``descriptor_event``. For a pair the pair
