@@ -351,6 +351,33 @@ module flag_search (
       levels <= {levels[11:0], !discriminant[24]};
   end
 
+  // ENVELOPE
+  // mag(x) over the first ten samples, x[e - 44 .. e - 8], which have arrived whenever any offset is decided. It
+  // is taken from the registered sample in the cycle after each read returns.
+  logic        envelope_load;
+  logic        envelope_first;
+  logic [7:0]  envelope_max;
+  logic [7:0]  envelope_min;
+  logic [10:0] envelope_sum;
+  logic        envelope_steady;
+
+  always_ff @(posedge gated_clk) begin
+    logic [7:0] abs_i;
+    logic [7:0] abs_q;
+    logic [7:0] magnitude;
+    abs_i = current_i[7] ? 8'(-current_i) : 8'(current_i);
+    abs_q = current_q[7] ? 8'(-current_q) : 8'(current_q);
+    magnitude = (abs_i > abs_q) ? abs_i + (abs_q >> 1) : abs_q + (abs_i >> 1);
+
+    envelope_load <= read_valid && (received < 4'd10);
+    envelope_first <= (received == '0);
+    if (envelope_load) begin
+      envelope_max <= (envelope_first || (magnitude > envelope_max)) ? magnitude : envelope_max;
+      envelope_min <= (envelope_first || (magnitude < envelope_min)) ? magnitude : envelope_min;
+      envelope_sum <= (envelope_first ? '0 : envelope_sum) + 11'(magnitude);
+    end
+  end
+
   // FLAG MATCH
   logic [13:1] level_at;
   logic [13:2] change;
@@ -406,12 +433,35 @@ module flag_search (
   logic        near_previous;
   logic        joint_here;
   logic        duplicate_result;
+  logic        pair_result;
+  logic [11:0] amp_result;
+  logic [11:0] amp_first_result;
+  logic        first_burst_data;
 
   assign offset_found = offset_of(order);
   assign flag_end = add(window_end, 24'($signed({offset_found, 2'b0})), 1'b0);
   assign distance = 9'(low_difference) + 9'($signed({offset_found, 2'b0})) + 9'd8;
   assign joint_here = joint_valid && (joint_index == current);
   assign duplicate_result = entry_joint_done[current] ? entry_duplicate[current] : joint_duplicate;
+  assign pair_result = entry_joint_done[current] ? entry_pair[current] : (joint_pair && !joint_duplicate);
+  assign amp_result = entry_joint_done[current] ? entry_amp[current] : joint_amp;
+  assign amp_first_result = entry_joint_done[current] ? entry_amp_first[current] : joint_amp_first;
+
+  // FIRST BURST'S DATA
+  // A pair is the first burst's own data when the samples before its flag carry more than the new burst: a new
+  // burst less than half as strong as the first, under samples as strong as the first or twice the new one, or a
+  // steady envelope as strong as the first and above the new burst's amplitude.
+  logic samples_strong;  // 2 * sum >= amp1
+  logic samples_double;  // sum > 2 * amp2
+  logic samples_above;   // sum > amp2
+  logic new_weaker;      // amp2 < amp1 >> 1
+
+  assign samples_strong = {envelope_sum, 1'b0} >= amp_first_result;
+  assign samples_double = 13'(envelope_sum) > {amp_result, 1'b0};
+  assign samples_above = {1'b0, envelope_sum} > amp_result;
+  assign new_weaker = amp_result < {1'b0, amp_first_result[11:1]};
+  assign first_burst_data = pair_result && (new_weaker ? (samples_strong || samples_double)
+                                                       : (samples_strong && envelope_steady && samples_above));
 
   always_comb begin
     if (state == PUSH_UPDATE)
@@ -473,7 +523,7 @@ module flag_search (
           if (near_previous)
             state <= DROP_DUPLICATE;
           else if (entry_joint_done[current] || joint_here)
-            state <= duplicate_result ? DROP_DUPLICATE : PUSH_BURST;
+            state <= (duplicate_result || first_burst_data) ? DROP_DUPLICATE : PUSH_BURST;
         PUSH_BURST:
           if (desc_push_ready)
             state <= entry_pair[current] ? PUSH_UPDATE : FINISH;
@@ -616,9 +666,13 @@ module flag_search (
       DECIDE:
         if (!stale && chosen_found)
           entry_order[current] <= chosen;
-      MATCH:
+      MATCH: begin
         near_previous <= previous_valid && ((high_zero && (distance <= 9'd16))
                                             || (high_ones && (distance >= 9'd128) && (distance <= 9'd144)));
+        // steady, in a window that ends less than 96 samples after the first burst's flag
+        envelope_steady <= ({envelope_max - envelope_min, 5'b0} < 13'(envelope_sum)) && high_zero
+                           && (low_difference < 7'd96);
+      end
       default: ;
     endcase
   end

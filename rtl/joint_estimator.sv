@@ -673,13 +673,6 @@ module joint_estimator (
       quotient_first <= (tick == 7'(TICK_LAST) && saturated) ? 12'hfff : {quotient_first[10:0], step_result[21]};
   end
 
-  // WEAKER TEST
-  // amp2 < amp1 >> 1 is decided in the last divider step, where quotient_first already holds amp1 >> 1 and the
-  // last quotient bit is not needed.
-  logic weaker;
-
-  assign weaker = quotient_second < {1'b0, saturated ? 11'h7ff : quotient_first[10:0]};
-
   // STATE
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -702,8 +695,6 @@ module joint_estimator (
             state <= DONE;
           if (schedule[9])
             joint_duplicate <= duplicate;
-          if (tick == 7'(TICK_LAST))
-            joint_duplicate <= weaker;
         end
         default:
           state <= IDLE;
