@@ -365,7 +365,7 @@ class Detector:
                         engine_state, engine_at = "stale_flag", time + 1
                     elif entry["superseded"]:
                         engine_state, engine_at = "superseded", time + 1
-                    elif entry["chosen"] is None:
+                    elif entry["chosen"] is None or (entry["arrived"] and flag.burst_onset(entry["envelope"])):
                         engine_state, engine_at = "flag_drop", time + 1
                     elif not entry["arrived"]:
                         go_waiting(entry, entry["chosen"], time + 1)

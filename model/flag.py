@@ -32,17 +32,23 @@ def envelope_points(end):
 
 
 def envelope(samples):
-    """(max - min, sum) of mag(x) over the envelope samples, each (i, q)."""
+    """(max - min, sum, sum of the first five) of mag(x) over the envelope samples, each (i, q)."""
     magnitudes = [mag_int(xi, xq) for xi, xq in samples]
-    return max(magnitudes) - min(magnitudes), sum(magnitudes)
+    return max(magnitudes) - min(magnitudes), sum(magnitudes), sum(magnitudes[:ENVELOPE_SAMPLES // 2])
 
 
-def first_burst_data(spread_and_sum, amplitude, amplitude_first, after_first_flag):
+def burst_onset(envelope_values):
+    """True when the samples before the flag rise from noise into a burst, whose ramp gave the flag."""
+    _, total, first_half = envelope_values
+    return 5 * first_half < total
+
+
+def first_burst_data(envelope_values, amplitude, amplitude_first, after_first_flag):
     """True when the samples before a pair's flag are the first burst's own data, not a second burst.
 
     after_first_flag is (e - (e1 + 4*o1)) mod 2^24, from the window end to the first burst's flag.
     """
-    spread, total = spread_and_sum
+    spread, total, _ = envelope_values
     strong = 2 * total >= amplitude_first
     if amplitude < (amplitude_first >> 1):
         return strong or total > 2 * amplitude
