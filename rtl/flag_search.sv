@@ -356,10 +356,13 @@ module flag_search (
   // is taken from the registered sample in the cycle after each read returns.
   logic        envelope_load;
   logic        envelope_first;
+  logic        envelope_fifth;
   logic [7:0]  envelope_max;
   logic [7:0]  envelope_min;
   logic [10:0] envelope_sum;
+  logic [9:0]  envelope_half;   // sum of the first five
   logic        envelope_steady;
+  logic        burst_onset;
 
   always_ff @(posedge gated_clk) begin
     logic [7:0] abs_i;
@@ -371,12 +374,18 @@ module flag_search (
 
     envelope_load <= read_valid && (received < 4'd10);
     envelope_first <= (received == '0);
+    envelope_fifth <= (received == 4'd4);
     if (envelope_load) begin
       envelope_max <= (envelope_first || (magnitude > envelope_max)) ? magnitude : envelope_max;
       envelope_min <= (envelope_first || (magnitude < envelope_min)) ? magnitude : envelope_min;
       envelope_sum <= (envelope_first ? '0 : envelope_sum) + 11'(magnitude);
+      if (envelope_fifth)
+        envelope_half <= 10'(envelope_sum + 11'(magnitude));
     end
   end
+
+  // A flag on a burst's ramp: the samples before it rise from noise, the last five over four times the first five.
+  assign burst_onset = ({1'b0, envelope_half, 2'b0} + 13'(envelope_half)) < 13'(envelope_sum);
 
   // FLAG MATCH
   logic [13:1] level_at;
@@ -514,7 +523,7 @@ module flag_search (
           else if (!chosen_found)
             state <= DROP_FLAG;
           else if (arrived_q[chosen])
-            state <= MATCH;
+            state <= burst_onset ? DROP_FLAG : MATCH;
           else
             state <= IDLE;
         MATCH:
