@@ -819,10 +819,17 @@ The samples of all offsets lie in ``e - 44 .. e + 8``. The search calls a candid
 hold a candidate in front of the flag search long after it left the array, so the array's own check does not
 cover these reads.
 
-The search also tests every matched pair for the first burst's own data. While it reads, it takes ``mag(x)`` of
-the first ten samples, ``x[e - 44 + 4j]`` for ``j = 0 .. 9``, which have arrived whenever any offset is decided.
-With ``spread`` the largest minus the smallest of the ten, ``sum`` their total and ``g = (e - (e1 + 4*o1)) mod
-2^24`` the distance from the first burst's flag, the pair is the first burst's data when::
+While it reads, the search takes ``mag(x)`` of the first ten samples, ``x[e - 44 + 4j]`` for ``j = 0 .. 9``, which
+have arrived whenever any offset is decided. We call ``sum`` their total, ``half`` the total of the first five and
+``spread`` the largest minus the smallest of the ten.
+
+A match is a burst's onset when ``5*half < sum``, that is when the last five samples carry more than four times
+the first five. A burst's ramp and first training symbol can decode as a flag about 125 samples before the real
+one, and the samples before such a flag rise from the noise into the ramp. The samples before a real flag hold
+the end of its own training sequence, whose envelope is steady.
+
+The search also tests every matched pair for the first burst's own data. With ``g = (e - (e1 + 4*o1)) mod 2^24``
+the distance from the first burst's flag, the pair is the first burst's data when::
 
    if amp2 < (amp1 >> 1):   2*sum >= amp1  or  sum > 2*amp2
    otherwise:              2*sum >= amp1  and  32*spread < sum  and  sum > amp2  and  g < 96
@@ -849,8 +856,8 @@ as strong as the first burst:
   after the burst's flag. The limit keeps a real burst that follows a spurious descriptor on its own ramp, and a
   second burst that follows the end of a short first burst, when their ``amp2`` comes out low.
 
-The spread and distance tests are registered in the cycle after the decision, and the rest is decided with the
-joint answer, so the test adds no cycle to a pair.
+The onset test is decided with the match. The spread and distance tests are registered in the cycle after the
+decision, and the rest is decided with the joint answer, so neither test adds a cycle.
 
 Each candidate that reaches the flag search ends in exactly one of these outcomes, in this order of precedence:
 
@@ -858,7 +865,7 @@ Each candidate that reaches the flag search ends in exactly one of these outcome
 #. Superseded: drop with ``duplicate_event``. A candidate is superseded when a newer result of its stream is
    accepted while the candidate's waiting flag is set. The search drops it at its next test, or at its decision
    if the flag was cleared in the cycle of the accept, even if the samples have arrived by then.
-#. No match at any offset: drop with ``flag_drop_event``.
+#. No match at any offset, or a match at a burst's onset: drop with ``flag_drop_event``.
 #. Match, and the joint result is duplicate (``|rho|^2`` above the pair bound), or it is a pair that the test
    above finds to be the first burst's own data: drop with ``duplicate_event``.
 #. Match, and the stream's table entry is valid with ``|a7 - (e1 + 4*o1)| <= 8``, the difference taken modulo
