@@ -282,7 +282,8 @@ No read has a side effect.
      - ``DUPLICATE_DROPS``
      - counter
      - 0
-     - candidates dropped as duplicates of a sent burst, or superseded by a newer candidate of their stream
+     - candidates dropped as duplicates of a sent burst, or superseded by another candidate of their stream that
+       sent one
    * - 0x0D
      - ``DESCRIPTORS``
      - counter
@@ -369,16 +370,15 @@ These are the places where two requests can meet on one address or resource, wit
      - Not taken, since ``in_ready`` is low.
    * - a descriptor waiting in the output register at a core reset
      - Lost. ``desc_valid`` drops with the reset.
-   * - a newer candidate of a stream and the flag search's visit to that stream's candidate that waits for
-       later samples, once those samples have come
-     - Either outcome occurs for legal input, decided by the cycle rule of the specification's Flag search section. If
-       the newer candidate reaches the flag search first, the waiting one is dropped and counted in
-       ``DUPLICATE_DROPS``, and only the newer one can give a descriptor. If the visit comes first, the waiting
-       candidate is decided first (a descriptor, or a count in ``FLAG_DROPS`` or ``DUPLICATE_DROPS``) and the
-       newer one after it, which the duplicate test drops if the older one gave a burst descriptor within eight
-       samples. The counters differ between the two outcomes, and so can the burst descriptor, which comes from
-       the candidate that matches first. A burst that only the waiting candidate matches gives no descriptor in
-       the first outcome.
+   * - a newer candidate of a stream while an older candidate of that stream waits in the flag search for later
+       samples
+     - Both stay in the flag search, and each is decided once its own samples have come, in the order of the
+       search's visits, which the cycle rule of the specification's Flag search section gives. The first to send a
+       burst descriptor makes the other a duplicate (``DUPLICATE_DROPS``). One that finds no flag is counted in
+       ``FLAG_DROPS`` and leaves the other to be decided on its own. Either order occurs for legal input, so the
+       counters can differ between them, and so can the burst descriptor's fields, which come from the candidate
+       that is decided first and matches. A burst that either candidate alone confirms gives a descriptor in both
+       orders.
    * - a candidate pushed while the queue is full
      - The new candidate is dropped and counted in ``QUEUE_DROPS``. The records already in the queue are kept in
        FIFO order.

@@ -757,7 +757,8 @@ Flag search
 ===========
 
 The flag search runs beside the joint estimator on every array result and reads the ring through read port 1.
-It tries the flag offsets ``o`` in symbols in the order 0, -1, +1, -2, +2, and the first match wins.
+It tries the flag offsets ``o`` in symbols in the order 0, -1, +1, -2, +2, and the first match wins. An even window
+end tries +1 twice, as described below.
 
 For offset ``o`` the flag ends at sample ``a7 = e + 4*o``, and the symbol ends are ``a_i = a7 - 4*(7 - i)`` for
 ``i = -1 .. 7``. For every ``a_i``::
@@ -771,10 +772,19 @@ For offset ``o`` the flag ends at sample ``a7 = e + 4*o``, and the symbol ends a
 ``bit_0 .. bit_7`` is 0, 1, 1, 1, 1, 1, 1, 0. The decoding compares levels only, so the search does not depend on
 the polarity.
 
-Offset ``o`` needs samples up to ``a7``. It is evaluated once ``(count - 1 - a7) mod 2^24 < 2^23``, with the
-count that the search looks up before its ring reads. A candidate waits at the first offset, in the order above,
-whose samples have not yet arrived, and the search serves the other entries meanwhile. Such an offset is never
-taken as a match, even though the zeros that the ring returns for the missing beats may match.
+Offset +1 of an even window end is tried twice. The first try takes ``a_6`` and ``a_7`` one sample early, at
+``e - 1`` and ``e + 3``, and the second is the plain one. Both give ``a7 = e + 4`` as the count. An even window
+end makes ``x[e + 4]`` the first sample of a beat and ``x[e + 3]`` the newest sample of the beat before. A candidate
+whose best point lies three samples short of a flag that ends on its beat's second sample (``e = n0 - 2``, flag at
+``n0 + 1``) matches only at offset +1, and the first try decodes its last two symbols on their own sample grid from
+the samples of the candidate's own beat, so the decision does not wait a stream beat for ``x[e + 4]``. When the
+flag ends in the next beat, the first try can fail, and the second then waits for that beat.
+
+Offset ``o`` needs samples up to ``a_7``, its newest sample. It is evaluated once
+``(count - 1 - a_7) mod 2^24 < 2^23``, with the count that the search looks up before its ring reads. A
+candidate waits at the first offset, in the order above, whose samples have not yet arrived, and the search
+serves the other entries meanwhile. Such an offset is never taken as a match, even though the zeros that the
+ring returns for the missing beats may match.
 
 The search holds a four-entry table of candidates and visits the valid entries in turn, starting after the entry
 it tested last. A visit picks the entry in its first cycle, looks up the stream's count in the second and tests
@@ -787,32 +797,31 @@ A result is accepted in a cycle in which the joint estimator is idle, the table 
 not in the first cycle of a visit, and every entry of the result's stream in the table has its waiting flag set.
 The flags are taken as they stand at the start of the cycle, so a result accepted in the cycle of the test that
 clears a flag still finds that entry waiting. No result is accepted in the first cycle of a visit, because the
-joint estimator reads the last-burst table through the index that the search loads then. The accepted result
-supersedes every entry of its stream in the table (see below), so the table word that the joint estimator reads
-for it is final and every decision sees all descriptors sent before it. An entry of the stream whose flag is
-clear holds the result in the array's output register until the entry leaves the table or its flag is set
-again. This happens by the end of its current or next visit, unless a low ``desc_ready`` holds the search. A
-stream whose candidate waits for samples therefore holds up no other stream.
+joint estimator reads the last-burst table through the index that the search loads then. An entry of the stream
+whose flag is clear holds the result in the array's output register until the entry leaves the table or its
+flag is set again. This happens by the end of its current or next visit, unless a low ``desc_ready`` holds the
+search. A stream whose candidate waits for samples therefore holds up no other stream.
 
-Whether a waiting entry is superseded or read depends on the cycle in which the newer result is offered. The
-entry is superseded if the result is accepted no later than the test of the first visit whose count shows the
-entry's samples. The newer result of the next beat is valid 578 cycles after that beat's take, uncontended, and
-with many streams back to back the beat that completes the older entry's offset comes a few hundred cycles after
-it, so either order occurs.
+A result accepted while an entry of its stream waits joins the table beside it, and each of the two is decided
+when its own samples have arrived, in the order of the visits. An entry that sends a burst descriptor supersedes
+every other entry of its stream in the table when it writes the last-burst table. Those entries were accepted
+while it waited, so their joint answers were formed without its burst, and they cover the same flag (see
+below). Every decision that is not dropped therefore sees all descriptors sent before it. An entry that ends
+without a descriptor leaves the table unchanged, and the others go on.
 
 A matched candidate holds the search until its descriptors have entered the descriptor FIFO, so a stalled port
 stops the search with the other entries unevaluated.
 
 A full table holds off the array. Entries that wait for samples of streams that have stopped still fill the
-table, because a stopped stream brings no newer result to supersede them, and four of them hold the array and
-the queue of every stream until one of those streams delivers again. The search does not evict an entry to
-avoid this.
+table, and four of them hold the array and the queue of every stream until one of those streams delivers
+again. The search does not evict an entry to avoid this.
 
-For a candidate the search looks up the stream's count, registers it and then subtracts the window end, checks
-for staleness and arrival, and reads the 14 beats that hold ``x[e - 44 + 4j]`` (``j = 0 .. 13``), at least two
-cycles apart. It looks up the count again before it decides. Uncontended, with the samples already in the ring,
-a single burst's descriptor is pushed as soon as the search has decided after its ring reads, and a pair's in the
-cycle after the joint result, 112 cycles after the result was accepted.
+For a candidate the search looks up the stream's count, registers it and then subtracts the window end, checks for
+staleness and arrival, and reads the 14 beats that hold ``x[e - 44 + 4j]`` (``j = 0 .. 13``), and for an even window
+end the three beats that hold ``x[e - 5]``, ``x[e - 1]`` and ``x[e + 3]`` after them, at least two cycles apart. It
+looks up the count again before it decides. Uncontended, with the samples already in the ring, a single burst's
+descriptor is pushed as soon as the search has decided after its ring reads, and a pair's in the cycle after the
+joint result, 112 cycles after the result was accepted.
 
 The samples of all offsets lie in ``e - 44 .. e + 8``. The search calls a candidate stale when
 ``(count - (e - 44)) mod 2^24 > 192``, and checks this before and after its ring reads. A descriptor stall can
@@ -862,9 +871,9 @@ decision, and the rest is decided with the joint answer, so neither test adds a 
 Each candidate that reaches the flag search ends in exactly one of these outcomes, in this order of precedence:
 
 #. Stale: drop with ``stale_event``.
-#. Superseded: drop with ``duplicate_event``. A candidate is superseded when a newer result of its stream is
-   accepted while the candidate's waiting flag is set. The search drops it at its next test, or at its decision
-   if the flag was cleared in the cycle of the accept, even if the samples have arrived by then.
+#. Superseded: drop with ``duplicate_event``. A candidate is superseded when another entry of its stream sends a
+   burst descriptor while the candidate is in the table. The search drops it at its next test or decision, even
+   if its samples have arrived by then.
 #. No match at any offset, or a match at a burst's onset: drop with ``flag_drop_event``.
 #. Match, and the joint result is duplicate (``|rho|^2`` above the pair bound), or it is a pair that the test
    above finds to be the first burst's own data: drop with ``duplicate_event``.
@@ -875,16 +884,18 @@ Each candidate that reaches the flag search ends in exactly one of these outcome
    The stream's table entry is then replaced with this burst (``e``, ``o``, ``f``, ``pol``, ``tp``, ``c``,
    ``quality``) and marked valid.
 
-A waiting candidate is superseded because it would otherwise hold the newer one of its stream for at least a stream
-beat (4,166 cycles at the channelizer's rate). This happens when a burst passes the coarse thresholds in the beat
-before the one that holds the flag's last sample, so that the early candidate's window ends short of the flag and
-only offsets +1 or +2 can match. The newer result has the stronger metric, because the coarse lane pushes no weaker
-one within its suppression window of eight beats. The older candidate still waits, so the newer result's beat holds
-no sample at or beyond the older one's pending ``a7``, and the newer window end lies from one sample before to
-seven samples after the older one's. The newer entry's offsets therefore reach the flag that the older one was
-waiting for. Note that the mark depends on the visits and not on the count. An entry whose samples arrived while a
-descriptor stall held the search still counts as waiting, and a result of a later burst of its stream can then
-supersede it.
+Two entries of one stream meet in the table when a burst passes the coarse thresholds in two beats close
+together, typically in the beat before the one that holds the flag's last sample and in that beat. The older
+window then ends short of the flag, only offsets +1 or +2 can match it, and it waits for the stream's next beat.
+The newer result's beat holds no sample at or beyond the older entry's pending ``a7``, so the newer window end
+lies from one sample before to seven samples after the older one's, and the offsets of both reach the same flag.
+Either of them can be the one that decodes it, because their estimates (``h``, ``f``, ``pol`` and ``e``) differ,
+so neither is dropped before the other has sent a burst. Whichever sends first gives the descriptor, and the
+other would only repeat it with a joint answer formed without it.
+
+Note that the waiting flag depends on the visits and not on the count. While a descriptor stall holds the
+search, a result of a later burst of the stream can join an entry whose samples have already arrived, and it is
+superseded if that entry then sends its burst.
 
 A core reset clears the table.
 

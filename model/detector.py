@@ -12,21 +12,21 @@ in clk_core cycles, with the RTL's cycle counts wherever the flag search's hand-
   in its output register.
 - The result is accepted in a cycle in which the joint estimator is idle, the flag search's table has a free
   entry, the search is not picking an entry, and no entry of the result's stream has its waiting flag clear.
-  Entries of that stream whose waiting flag is set are superseded and dropped as duplicates at their next count
-  test or decision. The joint estimator answers 4, 81 or 111 cycles after the accept.
+  The joint estimator answers 4, 81 or 111 cycles after the accept.
 - The flag search visits its entries round robin. A visit picks an entry, looks up the count in the next cycle
   and tests it two cycles later. An entry whose current offset lacks samples keeps its waiting flag and the
   search moves on. Otherwise the flag is cleared, the search reads and decides, and the entry goes back to
   wait if the first offset that matched or lacks samples still lacks them. A matched candidate holds the search
-  until the descriptor FIFO has taken its descriptors.
+  until the descriptor FIFO has taken its descriptors. When it writes the last-burst table, every other entry of
+  its stream is superseded and dropped as a duplicate at its next count test or decision.
 - The descriptor FIFO has four entries in front of the output register, which loads when it is empty or its
   descriptor is taken.
 
 Approximate: the flag search takes a fixed `flag_read_cycles` from the count test to the decision, where the RTL
 waits for ring grants behind the array's reads and the ring writes (47 to 105 cycles). The poll phase of the
 search can therefore differ from the RTL's, and a result may be accepted a cycle earlier or later. A
-superseding decision whose margin is within that spread, and a stale check near its limit, can still go the
-other way. The case generator checks each case for that by running it under several timing settings.
+decision order between two entries of one stream whose margin is within that spread, and a stale check near its
+limit, can still go the other way. The case generator checks each case for that by running it under several timing settings.
 """
 from bisect import bisect_right
 from collections import deque
@@ -313,8 +313,6 @@ class Detector:
                       and flag_ready(array_result))
             if accept:
                 free_slot = slots.index(None)
-                superseded = [entry for entry in occupied()
-                              if entry["result"].stream == array_result.stream and entry["waiting"]]
 
             # FLAG SEARCH
             if engine_at <= time:
@@ -338,7 +336,7 @@ class Detector:
                         engine_state, engine_at = "stale_flag", time + 1
                     elif entry["superseded"]:
                         engine_state, engine_at = "superseded", time + 1
-                    elif not flag.arrived(count, flag.flag_end(result.end, flag.OFFSET_ORDER[entry["order"]])):
+                    elif not flag.arrived(count, flag.last_needed(result.end, entry["order"])):
                         go_waiting(entry, entry["order"], time + 1)
                     else:
                         entry["waiting"] = False
@@ -348,12 +346,14 @@ class Detector:
                         for order in range(entry["order"], len(flag.OFFSET_ORDER)):
                             offset = flag.OFFSET_ORDER[order]
                             a7 = flag.flag_end(result.end, offset)
-                            if not flag.arrived(count, a7):
+                            if not flag.arrived(count, flag.last_needed(result.end, order)):
                                 entry["chosen"], entry["arrived"] = order, False
                                 break
-                            values = [ring.read(point, 1, time) for point in flag.sample_points(result.end, offset)]
-                            samples = [(int(v[0][0]), int(v[1][0])) for v in values]
-                            match, entry["bits"] = flag.evaluate(result.frequency, samples)
+                            def sample(point, ring=ring, at=time):
+                                value = ring.read(point, 1, at)
+                                return int(value[0][0]), int(value[1][0])
+                            pairs = [(sample(a), sample(b)) for a, b in flag.symbol_pairs(result.end, order)]
+                            match, entry["bits"] = flag.evaluate(result.frequency, pairs)
                             if match:
                                 entry["chosen"], entry["arrived"], entry["a7"] = order, True, a7
                                 break
@@ -427,6 +427,9 @@ class Detector:
                 elif engine_state == "finish":
                     entry = engine
                     table[entry["result"].stream] = entry["new_entry"]
+                    for other in occupied():
+                        if other is not entry and other["result"].stream == entry["result"].stream:
+                            other["superseded"] = True
                     release(entry)
                     engine_state, engine_at, engine = "idle", time + 1, None
                 elif engine_state == "duplicate_drop":
@@ -441,8 +444,6 @@ class Detector:
                 estimate = joint.estimate(result, table[result.stream], config.pair_bound)
                 done = time + joint_cycles(estimate)
                 joint_idle_from = done + 1
-                for other in superseded:
-                    other["superseded"] = True
                 slots[free_slot] = {"result": result, "order": 0, "joint": estimate, "joint_done": done,
                                     "waiting": False, "superseded": False}
                 array_result = None
@@ -509,8 +510,7 @@ class Detector:
                 arrivals = []
                 for entry in entries:
                     result = entry["result"]
-                    a7 = flag.flag_end(result.end, flag.OFFSET_ORDER[entry["order"]])
-                    arrival = rings[result.stream].arrival_of_count_above(a7)
+                    arrival = rings[result.stream].arrival_of_count_above(flag.last_needed(result.end, entry["order"]))
                     arrivals.append(NEVER if arrival is None else arrival)
                 horizon = min(timers + arrivals)
                 if horizon >= NEVER:

@@ -1,7 +1,8 @@
 """Flag search: differential demodulation of the start flag at offsets of -2..+2 symbols."""
 from .arith import COS, COUNT_MASK, mag_int, PHASE_MASK, SIN, step
 
-OFFSET_ORDER = (0, -1, 1, -2, 2)
+OFFSET_ORDER = (0, -1, 1, 1, -2, 2)
+SHORT_ORDER = 2         # offset +1 of an even window end, tried first with its last two symbols one sample early
 FLAG_PATTERN = (0, 1, 1, 1, 1, 1, 1, 0)
 FLAG_STALE_LIMIT = 192
 FLAG_REACH = 44     # oldest sample read, e - 44
@@ -9,14 +10,37 @@ ENVELOPE_SAMPLES = 10   # x[e - 44 + 4j] for j = 0..9, which every offset's eval
 STEADY_REACH = 96       # a window further on lays no training over the first burst's training
 
 
+def is_short(end, order):
+    return order == SHORT_ORDER and end % 2 == 0
+
+
 def flag_end(end, offset):
     return (end + 4 * offset) & COUNT_MASK
 
 
-def sample_points(end, offset):
-    """Samples read for one offset: a_i and a_i - 4, i = -1..7, oldest first."""
-    a7 = flag_end(end, offset)
-    return [(a7 - 4 * (9 - k)) & COUNT_MASK for k in range(10)]
+def symbol_ends(end, order):
+    """a_-1 - 4, a_-1, ..., a_7 at one place of the order, oldest first. The first try of offset +1 of an even
+    window end takes a_6 and a_7 one sample early, so that it reads nothing after x[e + 3], the newest sample of
+    the beat before the one that holds x[e + 4]."""
+    a7 = flag_end(end, OFFSET_ORDER[order])
+    points = [(a7 - 4 * (9 - k)) & COUNT_MASK for k in range(10)]
+    if is_short(end, order):
+        points[-2:] = [(a7 - 5) & COUNT_MASK, (a7 - 1) & COUNT_MASK]
+    return points
+
+
+def symbol_pairs(end, order):
+    """(a_i, a_i - 4) for i = -1..7."""
+    points = symbol_ends(end, order)
+    pairs = [(points[k], points[k - 1]) for k in range(1, 10)]
+    if is_short(end, order):
+        pairs[-2] = (points[-2], (points[-2] - 4) & COUNT_MASK)
+    return pairs
+
+
+def last_needed(end, order):
+    """The newest sample that the offset at this place of the order reads."""
+    return symbol_ends(end, order)[-1]
 
 
 def arrived(count, a7):
@@ -59,15 +83,13 @@ def derotation_angle(frequency):
     return ((4 * step(frequency)) & PHASE_MASK) >> 8
 
 
-def evaluate(frequency, samples):
-    """Flag bits from the ten samples a_-1 - 4, a_-1, ..., a_7 (each (i, q)); True on a match."""
+def evaluate(frequency, pairs):
+    """Flag bits from the nine sample pairs (x[a_i], x[a_i - 4]), i = -1..7, each sample (i, q); True on a match."""
     theta = derotation_angle(frequency)
     cos_theta = int(COS[theta])
     sin_theta = int(SIN[theta])
     levels = []
-    for k in range(1, 10):
-        xi, xq = samples[k]
-        yi, yq = samples[k - 1]
+    for (xi, xq), (yi, yq) in pairs:
         z_re = xi * yi + xq * yq
         z_im = xq * yi - xi * yq
         w = z_im * cos_theta - z_re * sin_theta

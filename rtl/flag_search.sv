@@ -44,6 +44,7 @@ module flag_search (
   localparam int ENTRIES = 4;
   localparam int STREAMS = 32;
   localparam int SAMPLES = 14;  // x[e - 44 + 4j], j = 0..13
+  localparam int EXTRA = 3;     // x[e - 5], x[e - 1] and x[e + 3] after them, for an even e
 
   typedef enum logic [3:0] {
     IDLE,
@@ -90,13 +91,14 @@ module flag_search (
     return {9'(third), fraction};
   endfunction
 
-  // offsets in search order 0, -1, +1, -2, +2
+  // offsets in search order 0, -1, +1, +1, -2, +2; the first +1 of an even e ends its last two symbols a sample early
   function automatic logic [2:0] offset_of(input logic [2:0] order);
     case (order)
       3'd1:    return 3'b111;
       3'd2:    return 3'b001;
-      3'd3:    return 3'b110;
-      3'd4:    return 3'b010;
+      3'd3:    return 3'b001;
+      3'd4:    return 3'b110;
+      3'd5:    return 3'b010;
       default: return 3'b000;
     endcase
   endfunction
@@ -143,7 +145,7 @@ module flag_search (
   logic [5:0]  entry_quality   [ENTRIES];
   logic [2:0]  entry_order     [ENTRIES];  // next offset to try, index into the search order
   logic [ENTRIES-1:0] entry_waiting;         // went back for samples, not read since
-  logic [ENTRIES-1:0] entry_superseded;      // a newer result of its stream came while it waited
+  logic [ENTRIES-1:0] entry_superseded;      // another entry of its stream has written the table
   logic [ENTRIES-1:0] entry_joint_done;
   logic [ENTRIES-1:0] entry_pair;
   logic [ENTRIES-1:0] entry_duplicate;
@@ -175,9 +177,9 @@ module flag_search (
   logic [1:0] pick;
   logic       pick_found;
 
-  // A result is held while its stream has an entry that is not waiting for samples. Entries of its stream that wait
-  // are superseded by it and never write the table, so the joint estimator reads the stream's last burst settled.
-  // The table index register is loaded for the engine when it picks an entry, so no result is taken in that cycle.
+  // A result is held while its stream has an entry that is not waiting for samples, so that the joint estimator never
+  // reads a table word that an entry under decision may still replace. The table index register is loaded for the
+  // engine when it picks an entry, so no result is taken in that cycle.
   assign result_ready = free_found && !stream_busy && !((state == IDLE) && pick_found);
 
   // LAST-BURST TABLE
@@ -260,23 +262,32 @@ module flag_search (
   logic [23:0] count_sampled;
   logic [23:0] count_margin;  // count - 1 - e = count + ~e
   logic        stale;
-  logic [4:0]  arrived;
-  logic [4:0]  arrived_q;
+  logic [5:0]  arrived;
+  logic [5:0]  arrived_q;
+  logic        short_end;  // even e: the first try of offset +1 reads up to x[e + 3], the newest before x[e + 4]'s beat
+
+  assign short_end = !window_end[0];
 
   assign stale = !(((count_margin[23:8] == '0) && (count_margin[7:0] <= 8'd147))
                    || ((&count_margin[23:6]) && (count_margin[5:0] >= 6'd19)));
 
   // Arrival is read only when the candidate is fresh, so the margin's low nine bits hold it exactly.
   always_comb
-    for (int i = 0; i < 5; i++)
-      arrived[i] = $signed(count_margin[8:0]) >= $signed({offset_of(3'(i)), 2'b0});
+    for (int i = 0; i < 6; i++) begin
+      logic signed [8:0] needed;
+      needed = 9'($signed({offset_of(3'(i)), 2'b0})) - (((i == 2) && short_end) ? 9'sd1 : 9'sd0);
+      arrived[i] = $signed(count_margin[8:0]) >= needed;
+    end
 
   // SAMPLE READS AND LEVELS
   // Reads are spaced at least two cycles apart, so each sample spends two cycles in every unit: z = x * conj(y)
   // as two dot products with y split into nibbles, then w = z_im*cos - z_re*sin with z split at bit 9.
   // -x_i is formed as ~x_i + 1, the extra y_q being added with the imaginary dot product.
-  logic [3:0]         issued;
-  logic [3:0]         received;
+  logic [4:0]         issued;
+  logic [4:0]         received;
+  logic [4:0]         sample_total;
+  logic [5:0]         extra_stage;  // the extra samples in the level pipeline
+  logic [1:0]         extra_levels; // levels at x[e - 1] and x[e + 3], after the unused one at x[e - 5]
   logic signed [7:0]  sample_i;
   logic signed [7:0]  sample_q;
   logic signed [7:0]  current_i;
@@ -305,7 +316,8 @@ module flag_search (
   logic [12:0]        levels;  // levels[13 - j] is the level at x[e - 44 + 4j]
   logic [7:0]         rotate_angle;
 
-  assign {sample_q, sample_i} = window_end[0] ? read_data[31:16] : read_data[15:0];
+  assign sample_total = short_end ? 5'(SAMPLES + EXTRA) : 5'(SAMPLES);
+  assign {sample_q, sample_i} = (window_end[0] || (received >= 5'(SAMPLES))) ? read_data[31:16] : read_data[15:0];
   assign discriminant = 25'($signed({weighted_high, 9'b0})) + 25'(weighted_low) - 25'(weighted_sin);
 
   sincos_rom rotation (
@@ -347,7 +359,9 @@ module flag_search (
     weighted_high <= $signed(z_value[16:9]) * rotate_factor;
     weighted_low <= $signed({1'b0, z_value[8:0]}) * rotate_factor;
     weighted_sin <= 24'($signed({weighted_high, 9'b0})) + 24'(weighted_low);
-    if (level_stage[5])
+    if (extra_stage[5])
+      extra_levels <= {extra_levels[0], !discriminant[24]};
+    else if (level_stage[5])
       levels <= {levels[11:0], !discriminant[24]};
   end
 
@@ -372,9 +386,9 @@ module flag_search (
     abs_q = current_q[7] ? 8'(-current_q) : 8'(current_q);
     magnitude = (abs_i > abs_q) ? abs_i + (abs_q >> 1) : abs_q + (abs_i >> 1);
 
-    envelope_load <= read_valid && (received < 4'd10);
+    envelope_load <= read_valid && (received < 5'd10);
     envelope_first <= (received == '0);
-    envelope_fifth <= (received == 4'd4);
+    envelope_fifth <= (received == 5'd4);
     if (envelope_load) begin
       envelope_max <= (envelope_first || (magnitude > envelope_max)) ? magnitude : envelope_max;
       envelope_min <= (envelope_first || (magnitude < envelope_min)) ? magnitude : envelope_min;
@@ -390,8 +404,8 @@ module flag_search (
   // FLAG MATCH
   logic [13:1] level_at;
   logic [13:2] change;
-  logic [4:0]  matched;
-  logic [4:0]  candidates;
+  logic [5:0]  matched;
+  logic [5:0]  candidates;
   logic [2:0]  chosen;
   logic        chosen_found;
 
@@ -409,19 +423,22 @@ module flag_search (
 
   assign matched[0] = flag_at(change, 3);
   assign matched[1] = flag_at(change, 2);
-  assign matched[2] = flag_at(change, 4);
-  assign matched[3] = flag_at(change, 1);
-  assign matched[4] = flag_at(change, 5);
+  assign matched[2] = short_end ? (change[5] && !(|change[10:6]) && (extra_levels[1] == level_at[10])
+                                    && (extra_levels[0] != extra_levels[1]))
+                                 : flag_at(change, 4);
+  assign matched[3] = flag_at(change, 4);
+  assign matched[4] = flag_at(change, 1);
+  assign matched[5] = flag_at(change, 5);
 
   // The first offset from the entry's order on that matched or still lacks samples. An offset that lacks samples
   // is waited for and never taken, because the ring reads zeros for a beat it does not hold yet and zeros can
   // give the flag pattern.
   always_comb begin
-    for (int i = 0; i < 5; i++)
+    for (int i = 0; i < 6; i++)
       candidates[i] = (3'(i) >= order) && (!arrived_q[i] || matched[i]);
     chosen_found = 1'b0;
     chosen = '0;
-    for (int i = 4; i >= 0; i--) begin
+    for (int i = 5; i >= 0; i--) begin
       if (candidates[i]) begin
         chosen_found = 1'b1;
         chosen = 3'(i);
@@ -509,7 +526,7 @@ module flag_search (
           else
             state <= IDLE;
         READ:
-          if ((received == 4'(SAMPLES)) && (level_stage == '0))
+          if ((received == sample_total) && (level_stage == '0))
             state <= RECHECK;
         RECHECK:
           state <= RECHECK_MARGIN;
@@ -552,6 +569,7 @@ module flag_search (
       last_valid <= '0;
       read_request <= 1'b0;
       level_stage <= '0;
+      extra_stage <= '0;
       stale_event <= 1'b0;
       flag_drop_event <= 1'b0;
       duplicate_event <= 1'b0;
@@ -569,10 +587,11 @@ module flag_search (
         read_request <= !stale && !entry_superseded[current] && arrived[order];
       else if (read_request && read_grant)
         read_request <= 1'b0;
-      else if ((state == READ) && (issued != 4'(SAMPLES)))
+      else if ((state == READ) && (issued != sample_total))
         read_request <= 1'b1;
 
       level_stage <= {level_stage[4:0], read_valid && (received != '0)};
+      extra_stage <= {extra_stage[4:0], read_valid && (received >= 5'(SAMPLES))};
 
       stale_event <= (state == DROP_STALE);
       flag_drop_event <= (state == DROP_FLAG);
@@ -587,16 +606,17 @@ module flag_search (
     count_margin <= add(count_sampled, ~window_end, 1'b0);
 
     // SUPERSEDED ENTRIES
-    // An entry that waits for samples gives way to a newer result of its stream, which covers the same flag. The
-    // mark is also tested at DECIDE, because a result accepted in the EVALUATE cycle still sees the entry waiting.
+    // Every entry of a stream that was accepted while another waited covers the same flag, and its joint answer
+    // was formed before that entry's burst entered the table. Whichever of them sends a burst first supersedes the
+    // others.
     if (state == EVALUATE)
       entry_waiting[current] <= !arrived[order];
     if (state == DECIDE)
       entry_waiting[current] <= !arrived_q[chosen];
 
-    if (result_accept)
+    if (state == FINISH)
       for (int i = 0; i < ENTRIES; i++)
-        if (entry_valid[i] && entry_waiting[i] && (entry_stream[i] == result_stream))
+        if (entry_valid[i] && (2'(i) != current) && (entry_stream[i] == count_stream))
           entry_superseded[i] <= 1'b1;
 
     if (result_accept) begin
@@ -664,11 +684,12 @@ module flag_search (
       end
       READ: begin
         if (read_request && read_grant) begin
-          read_beat <= read_beat + 23'd2;
-          issued <= issued + 4'd1;
+          // after x[e + 8], back to the beat of x[e - 5]
+          read_beat <= (issued == 5'd13) ? read_beat - 23'd7 : read_beat + 23'd2;
+          issued <= issued + 5'd1;
         end
         if (read_valid)
-          received <= received + 4'd1;
+          received <= received + 5'd1;
       end
       RECHECK:
         count_sampled <= count_value;
