@@ -1517,6 +1517,172 @@ def case_corners(check):
                   extra=dict(lost_in_full_case=[list(item) for item in lost]))
 
 
+# SPECIFICATION CHECKS
+# A case whose model outcome breaks a rule of the specification is still written, so that the bench reports the
+# same miss on the RTL, and the generator ends with a failing status.
+LATENCY_LIMIT = 700
+misses = []
+
+
+def require(name, holds, rule):
+    if not holds:
+        misses.append(f"{name}: {rule}")
+        print(f"{name}: MISS, {rule}")
+
+
+def pair_sent(report, first, second):
+    """The first burst's descriptor, the second's with the pair flag and then the first burst's update, with
+    nothing else on their stream."""
+    sent = [item.descriptor for item in report.descriptors if item.descriptor.stream == first.stream]
+    return (len(sent) == 3
+            and (sent[0].kind, sent[0].pair) == (0, 0)
+            and abs(sent[0].sample_count - last_sample(first)) <= COUNT_TOLERANCE
+            and (sent[1].kind, sent[1].pair) == (0, 1)
+            and abs(sent[1].sample_count - last_sample(second)) <= COUNT_TOLERANCE
+            and sent[2].kind == 1 and sent[2].sample_count == sent[0].sample_count)
+
+
+# HDLC BURSTS AT THE CHANNELIZER'S RATE
+RATE_NOISE_SEED = 90000
+
+
+def hdlc_burst(stream, flag_end, delay, doppler, amplitude, polarity, data_symbols, seed, ramp_symbols=8, label=""):
+    """GMSK burst with bit-stuffed data, its carrier phase and data drawn from the seed."""
+    rng = np.random.default_rng(seed)
+    return Burst(stream, flag_end=flag_end, doppler_hz=doppler, amplitude=amplitude, polarity=polarity,
+                 carrier_phase=float(rng.uniform(0, 6.283)), ramp_symbols=ramp_symbols, data_symbols=data_symbols,
+                 data_bits=stuffed_bits(rng, data_symbols), seed=seed, delay=delay, label=label)
+
+
+def rate_rounds(placed, rounds, noise_seed):
+    """All 32 streams round robin for the given rounds, each burst stream's words from its sample 0.
+
+    Streams without bursts carry noise of sigma LATENCY_NOISE. Rounds from three before to four after each flag's
+    last sample come at the channelizer's rate, the others back to back.
+    """
+    streams = {}
+    bursts = []
+    rate = set()
+    for stream in range(32):
+        mine, words = placed.get(stream, ([], np.zeros(0, dtype=np.int64)))
+        tail = stream_beats([], 2 * max(0, rounds - len(words)), seed=noise_seed + stream, noise=LATENCY_NOISE)
+        streams[stream] = np.concatenate((words[:rounds], tail))
+        for burst in mine:
+            flag_round = last_sample(burst) >> 1
+            rate.update(range(flag_round - 3, flag_round + 5))
+        bursts += mine
+    beats = []
+    for round_index in range(rounds):
+        gap = LATENCY_RATE_GAP if round_index in rate else 0
+        beats += [(gap, stream, int(streams[stream][round_index])) for stream in range(32)]
+    return beats, bursts
+
+
+RATE_NOTES = (f"All 32 streams round robin, one beat every {LATENCY_RATE_GAP + 1} cycles from three rounds before to "
+              "four rounds after each flag's last sample and back to back elsewhere. Other streams carry noise of "
+              f"sigma {LATENCY_NOISE:.0f} LSB.")
+
+
+# SUPERSEDED WAIT
+# The flag's last sample is the second sample of beat 214. The candidate of beat 213 ends its window three samples
+# short and matches only at offset +1, whose samples come with beat 215, while the candidate of beat 214 matches
+# nowhere. At the channelizer's rate the second result is accepted before beat 215, so it supersedes the waiting
+# candidate that alone gives the burst.
+SUPERSEDED_STREAM = 13
+SUPERSEDED_SEED = 1                   # data; the noise seed is the next one
+SUPERSEDED_ROUNDS = 248
+
+
+def case_superseded_wait(check):
+    burst = hdlc_burst(SUPERSEDED_STREAM, LONG_FLAG_END, 0.77, -2398.0, 89.0, 0, 60, SUPERSEDED_SEED,
+                       label="long single, earlier candidate waits for offset +1")
+    words = stream_beats([burst], LONG_SAMPLES, seed=SUPERSEDED_SEED + 1, noise=3.0)
+    beats, bursts = rate_rounds({SUPERSEDED_STREAM: ([burst], words)}, SUPERSEDED_ROUNDS, RATE_NOISE_SEED)
+    notes = (f"Stream {SUPERSEDED_STREAM} holds a single burst of 89 LSB at -2,398 Hz, normal polarity, 8 ramp "
+             "symbols and 60 data symbols with HDLC bit stuffing, the flag ending 0.77 samples after sample 428, in "
+             "noise of sigma 3 LSB. " + RATE_NOTES + " The burst must give exactly one burst descriptor.")
+    report, _ = finish("superseded_wait", beats, bursts, DEFAULT_CONFIG, notes, check=check)
+    require("superseded_wait", each_burst_once(report, bursts),
+            "the burst gives no burst descriptor within two samples of its flag's last sample")
+
+
+# STRONGER SECOND
+# An overlapping pair whose second burst, without ramp, is 1.8 times as strong as the first and follows its flag by
+# 117 samples, while the first runs on with 100 data symbols. The joint estimate of the second comes out below half
+# the first burst's, and the second burst must still be sent with the pair flag.
+STRONGER_STREAM = 6
+STRONGER_SEEDS = (1078, 1001078)      # data of the first and second burst; the noise seed is the first plus one
+STRONGER_POLARITY = (1, 0)
+STRONGER_SAMPLES = 706
+STRONGER_ROUNDS = 236
+
+
+def case_stronger_second(check):
+    first = hdlc_burst(STRONGER_STREAM, 328, 0.69, 169.0, 39.6, STRONGER_POLARITY[0], 100, STRONGER_SEEDS[0],
+                       label="pair first, runs on with 100 data symbols")
+    second = hdlc_burst(STRONGER_STREAM, 446, 0.20, -1163.0, 70.4, STRONGER_POLARITY[1], 60, STRONGER_SEEDS[1],
+                        ramp_symbols=0, label="pair second, stronger")
+    words = stream_beats([first, second], STRONGER_SAMPLES, seed=STRONGER_SEEDS[0] + 1, noise=LATENCY_BURST_NOISE)
+    beats, bursts = rate_rounds({STRONGER_STREAM: ([first, second], words)}, STRONGER_ROUNDS, RATE_NOISE_SEED + 100)
+    notes = (f"Stream {STRONGER_STREAM} holds an overlapping pair in noise of sigma {LATENCY_BURST_NOISE:.0f} LSB: "
+             "39.6 LSB at +169 Hz with 8 ramp symbols and 100 data symbols, the flag ending 0.69 samples after sample "
+             "328, then 70.4 LSB at -1,163 Hz without ramp, the flag ending 0.20 samples after sample 446. "
+             + RATE_NOTES + " The second burst must leave with the pair flag, followed by the first burst's update.")
+    report, _ = finish("stronger_second", beats, bursts, DEFAULT_CONFIG, notes, check=check)
+    require("stronger_second", pair_sent(report, first, second),
+            "the stronger second burst is not sent with the pair flag and the first burst's update")
+
+
+# STRONG PHANTOM
+# A strong single burst whose own data holds a window that decodes as a flag 58 samples after the real one, at the
+# burst's frequency, which the joint estimator pairs with the burst itself.
+PHANTOM_STREAM = 11
+PHANTOM_SEED = 174                    # data; the noise seed is the next one
+PHANTOM_GAP = 199
+
+
+def case_strong_phantom(check):
+    burst = hdlc_burst(PHANTOM_STREAM, LONG_FLAG_END, 0.99, 2976.0, 80.0, 0, 60, PHANTOM_SEED, label="long single")
+    words = stream_beats([burst], LONG_SAMPLES, seed=PHANTOM_SEED + 1, noise=3.0)
+    beats = [(PHANTOM_GAP, PHANTOM_STREAM, int(w)) for w in words]
+    notes = (f"Stream {PHANTOM_STREAM} alone, one beat every {PHANTOM_GAP + 1} cycles, a single burst of 80 LSB at "
+             "+2,976 Hz, normal polarity, 8 ramp symbols and 60 data symbols with HDLC bit stuffing, the flag ending "
+             "0.99 samples after sample 428, in noise of sigma 3 LSB. It must give exactly one burst descriptor, "
+             "without the pair flag, and no update.")
+    report, _ = finish("strong_phantom", beats, [burst], DEFAULT_CONFIG, notes, check=check)
+    require("strong_phantom", each_burst_once(report, [burst]),
+            "the single burst does not give exactly one burst descriptor without pair flag and update")
+
+
+# LATE OFFSET
+# The flag's last sample is the second sample of beat 164, and the burst's only candidate, pushed with that beat,
+# ends its window three samples short. It matches only at offset +1, whose last sample comes with beat 165, one
+# stream beat later.
+LATE_OFFSET_STREAM = 1
+LATE_OFFSET_SEED = 26                 # data; the noise seed is the next one
+LATE_OFFSET_END = 329
+LATE_OFFSET_ROUNDS = 176
+
+
+def case_late_offset(check):
+    burst = hdlc_burst(LATE_OFFSET_STREAM, LATE_OFFSET_END, 0.0, -1131.0, 92.3, 1, 60, LATE_OFFSET_SEED,
+                       label="single, flag ends on a beat's second sample")
+    words = stream_beats([burst], LONG_SAMPLES, seed=LATE_OFFSET_SEED + 1, noise=LATENCY_BURST_NOISE)
+    beats, bursts = rate_rounds({LATE_OFFSET_STREAM: ([burst], words)}, LATE_OFFSET_ROUNDS, RATE_NOISE_SEED + 200)
+    notes = (f"Stream {LATE_OFFSET_STREAM} holds a single burst of 92.3 LSB at -1,131 Hz, inverted polarity, 8 ramp "
+             f"symbols and 60 data symbols with HDLC bit stuffing, in noise of sigma {LATENCY_BURST_NOISE:.0f} LSB, "
+             f"with the flag's last sample at sample {LATE_OFFSET_END}, the second sample of beat "
+             f"{LATE_OFFSET_END >> 1}. The stream ends {LATE_OFFSET_ROUNDS} beats in, inside the burst's data. "
+             + RATE_NOTES + f" The burst descriptor must leave at most {LATENCY_LIMIT} cycles after the beat that "
+             "holds the flag's last sample.")
+    report, summary = finish("late_offset", beats, bursts, DEFAULT_CONFIG, notes, check=check)
+    require("late_offset", each_burst_once(report, bursts),
+            "the burst gives no burst descriptor within two samples of its flag's last sample")
+    require("late_offset", max(summary["latency"], default=0) <= LATENCY_LIMIT,
+            f"the burst descriptor leaves {summary['latency']} cycles after the beat that holds the flag's last "
+            f"sample, against {LATENCY_LIMIT}")
+
+
 CASES = {
     "workload": case_workload,
     "latency": case_latency,
@@ -1532,6 +1698,10 @@ CASES = {
     "duplicates": case_duplicates,
     "duplicate_timing": case_duplicate_timing,
     "corners": case_corners,
+    "superseded_wait": case_superseded_wait,
+    "stronger_second": case_stronger_second,
+    "strong_phantom": case_strong_phantom,
+    "late_offset": case_late_offset,
 }
 
 
@@ -1542,7 +1712,9 @@ def main():
     args = parser.parse_args()
     for name in args.cases:
         CASES[name](not args.no_check)
-    return 0
+    for miss in misses:
+        print(f"MISS {miss}")
+    return 1 if misses else 0
 
 
 if __name__ == "__main__":
