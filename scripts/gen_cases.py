@@ -1614,7 +1614,7 @@ STRONGER_STREAM = 6
 STRONGER_SEEDS = (1078, 1001078)      # data of the first and second burst; the noise seed is the first plus one
 STRONGER_POLARITY = (1, 0)
 STRONGER_SAMPLES = 706
-STRONGER_ROUNDS = 236
+STRONGER_ROUNDS = 240
 
 
 def case_stronger_second(check):
