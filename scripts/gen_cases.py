@@ -1589,7 +1589,7 @@ RATE_NOTES = (f"All 32 streams round robin, one beat every {LATENCY_RATE_GAP + 1
 # nowhere. At the channelizer's rate the second result is accepted before beat 215, so it supersedes the waiting
 # candidate that alone gives the burst.
 SUPERSEDED_STREAM = 13
-SUPERSEDED_SEED = 1                   # data; the noise seed is the next one
+SUPERSEDED_SEED = 9                   # data; the noise seed is the next one
 SUPERSEDED_ROUNDS = 248
 
 
