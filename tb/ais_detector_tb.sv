@@ -215,6 +215,7 @@ module ais_detector_tb;
   int seen_count = 0;
   int bursts_seen = 0;
   int updates_seen = 0;
+  int pair_flags_seen = 0;                        // burst descriptors with the pair flag
   int last_progress_cycle = 0;
 
   function automatic int descriptor_key(input logic [63:0] word);
@@ -240,6 +241,7 @@ module ais_detector_tb;
     seen_count = 0;
     bursts_seen = 0;
     updates_seen = 0;
+    pair_flags_seen = 0;
   endtask
 
   task automatic expect_nothing();
@@ -249,6 +251,7 @@ module ais_detector_tb;
     seen_count = 0;
     bursts_seen = 0;
     updates_seen = 0;
+    pair_flags_seen = 0;
   endtask
 
   // LATENCY BOOKKEEPING
@@ -273,6 +276,7 @@ module ais_detector_tb;
     last_progress_cycle = core_cycle;
     if (word[63]) updates_seen++;
     else bursts_seen++;
+    if (!word[63] && word[7]) pair_flags_seen++;
     if (accept_any) begin
       seen_count++;
       return;
@@ -1046,15 +1050,21 @@ module ais_detector_tb;
     check_every_burst_found();
     if (latency_count == 0) fail("latency run measured no burst descriptor");
     if (pair_latency_count == 0) fail("latency run holds no second burst of an overlapping pair");
-    $display("latency: %0d bursts measured, %0d left before the beat that holds their last flag sample", latency_count, early_count);
-    $display("FIGURE desc_latency %0d", worst_latency);
-    if (worst_latency > LATENCY_LIMIT) fail($sformatf("descriptor latency %0d exceeds %0d cycles", worst_latency, LATENCY_LIMIT));
     if (array_cycles_max > ARRAY_LIMIT) fail("array cycles over the limit in the latency run");
 
     pulse_core_reset(3);
     wait_sweep_done();
     shadow_reset();
     run_held();
+
+    pulse_core_reset(3);
+    wait_sweep_done();
+    shadow_reset();
+    run_late_offset();
+
+    $display("latency: %0d bursts measured, %0d left before the beat that holds their last flag sample", latency_count, early_count);
+    $display("FIGURE desc_latency %0d", worst_latency);
+    if (worst_latency > LATENCY_LIMIT) fail($sformatf("descriptor latency %0d exceeds %0d cycles", worst_latency, LATENCY_LIMIT));
   endtask
 
   // A stream whose candidate waits for samples that never come must hold up no other stream: the held case's burst
@@ -1089,6 +1099,19 @@ module ais_detector_tb;
     check_every_burst_found();
   endtask
 
+  // The burst's only candidate comes with the beat that holds its last flag sample and matches only at offset +1,
+  // whose samples come with the stream's next beat. Its descriptor must still leave within LATENCY_LIMIT.
+  task automatic run_late_offset();
+    int measured;
+    measured = latency_count;
+    accept_cycle_of.delete();
+    latency_deadline = 1'b1;
+    run_case("late_offset");
+    latency_deadline = 1'b0;
+    check_every_burst_found();
+    if (latency_count == measured) fail("late_offset: the burst's descriptor was not measured");
+  endtask
+
   // RUN: PAIRS
   // The duplicates case runs with desc_ready high and then blocked, so that its duplicate is decided once soon after
   // the joint estimate and once long after it, while the flag search waits for the port.
@@ -1111,10 +1134,21 @@ module ais_detector_tb;
     wait_sweep_done();
     shadow_reset();
     run_case("duplicate_timing");
+
+    // a second burst 1.8 times as strong as the first, whose joint amplitude still comes out below half the first's
+    pulse_core_reset(3);
+    wait_sweep_done();
+    shadow_reset();
+    run_case("stronger_second");
+    check_every_burst_found();
+    if (pair_flags_seen != 1 || updates_seen != 1) begin
+      fail($sformatf("stronger_second: %0d burst descriptors with the pair flag and %0d updates, expected one each", pair_flags_seen, updates_seen));
+    end
   endtask
 
   // RUN: STRONG
-  // Long bursts carry 60 data symbols. None of them overlaps another, so none may give a pair or an update.
+  // Long bursts carry 60 data symbols. None of them overlaps another, so none may give a pair or an update, and
+  // neither may the strong_phantom burst, alone on its stream.
   task automatic run_strong();
     run_case("strong");
     check_every_burst_found();
@@ -1126,6 +1160,31 @@ module ais_detector_tb;
     run_case("long_bursts");
     check_every_burst_found();
     if (updates_seen != 0) fail($sformatf("long bursts: %0d update descriptors from single bursts", updates_seen));
+
+    pulse_core_reset(3);
+    wait_sweep_done();
+    shadow_reset();
+    run_case("strong_phantom");
+    check_every_burst_found();
+    if (updates_seen != 0 || pair_flags_seen != 0) begin
+      fail($sformatf("strong_phantom: %0d burst descriptors with the pair flag and %0d updates from a single burst", pair_flags_seen, updates_seen));
+    end
+  endtask
+
+  // RUN: CORNERS
+  // Two candidates of one stream in flight hold a finished result in the array, so 576 does not apply. The
+  // superseded_wait burst's earlier candidate waits for offset +1 when its later one is accepted, and the burst must
+  // still give its descriptor.
+  task automatic run_corners();
+    array_uncontended = 1'b0;
+    run_case("corners");
+    check_every_burst_found();
+
+    pulse_core_reset(3);
+    wait_sweep_done();
+    shadow_reset();
+    run_case("superseded_wait");
+    check_every_burst_found();
   endtask
 
   // RUN: WRONG FLAG
@@ -1683,12 +1742,7 @@ module ais_detector_tb;
       "strong": run_strong();
       "pairs": run_pairs();
       "wrong_flag": run_wrong_flag();
-      "corners": begin
-        // Two candidates of one stream in flight hold a finished result in the array, so 576 does not apply.
-        array_uncontended = 1'b0;
-        run_case("corners");
-        check_every_burst_found();
-      end
+      "corners": run_corners();
       "stalls": run_stalls();
       "core_reset": run_core_reset();
       "cfg_reset": run_cfg_reset();
