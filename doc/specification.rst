@@ -1023,9 +1023,11 @@ holds a burst's last flag sample, which it takes from the burst's true timing, t
 two measured bursts are in flight together. The run holds flags whose last sample is the second sample of a
 beat, the second burst of an overlapping pair, and bursts whose symbol timing lags the sample grid. A descriptor
 that leaves before that beat meets the budget. The run then sends a stream whose candidate waits for samples
-that never come, and a clean burst on another stream must still leave within 700 cycles of its beat. The
-array's worst candidate (``FIGURE array_cycles``) is measured in the workload run. At 12 cells the total would
-have to fall to 467 and the array to 384.
+that never come, and a clean burst on another stream must still leave within 700 cycles of its beat. Last, it
+sends a burst whose only candidate matches at offset +1 alone, and that descriptor must also leave within 700
+cycles of the beat that holds the flag's last sample. ``FIGURE desc_latency`` is the worst of all three parts.
+The array's worst candidate (``FIGURE array_cycles``) is measured in the workload run. At 12 cells the total
+would have to fall to 467 and the array to 384.
 
 The joint estimator is time-shared (two complex lanes for 64 cycles and one divider for both quotients), so a
 pair's answer comes 111 cycles after the accept and the flag search pushes the second burst in the cycle after
@@ -1425,35 +1427,42 @@ to order (key: kind, stream and sample count), and every field must be equal. It
      - all 32 streams, beats offered back to back, every expected descriptor, ``FIGURE beat_cycles``,
        ``FIGURE array_cycles``, ``FIGURE array_cells``
    * - ``test=latency``
-     - latency, then held
+     - latency, held, then late_offset
      - all 32 streams at the channelizer's rate around the flags, with no two measured bursts in flight together,
        and ``FIGURE desc_latency`` (the worst, including flags that end on a beat's second sample, symbol timing
        that lags the sample grid by half a sample, the second burst of a pair 10 symbols apart and of the most
        overlapped pair at the widest frequency difference, -4 and +4 kHz with flag ends 15 samples apart, the
        nearest that the model resolves into both bursts); then a stream whose candidate waits at zero thresholds
        for samples that never come, after which ``THRESHOLD`` is written back and another stream's burst must
-       leave within 700 cycles, with ``ARRAY_CYCLES`` within 576
+       leave within 700 cycles, with ``ARRAY_CYCLES`` within 576; last, a burst whose flag ends on the second
+       sample of beat 164 and whose only candidate, pushed with that beat, matches at offset +1 alone, which must
+       also leave within 700 cycles of that beat
    * - ``test=doppler``
      - doppler
      - both polarities across +/-4 kHz, including +1.4 and +2.6 kHz at Es/N0 10 dB
    * - ``test=strong``
-     - strong, then long_bursts
+     - strong, long_bursts, then strong_phantom
      - single bursts 2 to 10 times the threshold, exactly one descriptor each at the right sample count; then eight
-       single bursts with 60 symbols of bit-stuffed data, exactly one descriptor each and no update
+       single bursts with 60 symbols of bit-stuffed data, exactly one descriptor each and no update; then one
+       stream alone at 200 cycles a beat with a burst of 80 LSB whose data decodes as a flag 58 samples after the
+       real one, which must give one burst descriptor, without the pair flag, and no update
    * - ``test=pairs``
-     - pairs
+     - pairs, duplicates, duplicate_timing, then stronger_second
      - overlapping pairs about 10 symbols apart and their update descriptors, then the duplicates case twice (a
        pair 12 symbols apart that a pair bound of 128 drops on the joint estimate alone), once with
        ``desc_ready`` high and once blocked, so that the duplicate is decided after a later joint estimate; then
        the duplicate_timing case, 32 duplicate pairs whose flag search is held by another stream's reads for
-       one cycle longer in each episode, so that it reaches the pair in every cycle around the joint answer
+       one cycle longer in each episode, so that it reaches the pair in every cycle around the joint answer; then
+       a pair 117 samples apart whose second burst is 1.8 times as strong as the first, while the first runs on
+       with 100 data symbols, which must give the second burst's descriptor with the pair flag and the first
+       burst's update
    * - ``test=wrong_flag``
      - wrong_flag, then noise_wait
      - bursts with a wrong flag and noise-only streams give no descriptor; then one stream of noise (sigma 40 LSB)
        at zero thresholds, whose candidates wait in the flag search for the samples of offsets +1 and +2 and must
        be decided on them, which gives no descriptor
    * - ``test=corners``
-     - corners
+     - corners, then superseded_wait
      - 80 overlapping pairs 8 to 31 symbols apart on all streams, bursts with timing phase 01 on streams 16 to
        31, and symbol timing that lags the sample grid by a quarter to three quarters of a sample; then pairs
        whose joint estimate lies next to a rounding step of ``rho_re``, or changes when the NCO phase of ``ref2``
@@ -1462,7 +1471,9 @@ to order (key: kind, stream and sample count), and every field must be equal. It
        waiting in the flag search while a third stream's burst completes, bursts with two extra symbols before
        the flag (found at offsets +2 and -2), and a pair whose update amplitude divides through a partial
        remainder equal to the divisor above bit 5 and below it there. Every burst with a right flag must give
-       exactly one burst descriptor.
+       exactly one burst descriptor. Then a single burst at the channelizer's rate whose flag ends on the second
+       sample of beat 214: the candidate of beat 213 waits for offset +1 when the result of beat 214, which
+       matches at no offset, is accepted, and the burst must still give exactly one burst descriptor.
    * - ``test=stalls``
      - strong
      - random and long ``desc_ready`` stalls, every descriptor exactly once and stable while valid waits

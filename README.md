@@ -90,10 +90,12 @@ Open, each listed in `signoff/pending` with its figure:
   before the mends.
 - In the reference model a superseded waiting entry can be a real burst's (14 of 61 superseded entries at the
   channelizer's rate, each burst then sent by the newer candidate; with beats 20 cycles apart the corners
-  stimulus loses 3 of 199 bursts this way, none at the RTL's 16).
+  stimulus loses 3 of 199 bursts this way, none at the RTL's 16). The `superseded_wait` case of `test=corners`
+  holds a burst that is lost this way at the channelizer's rate.
 - Descriptor latency: in the model, 8 of 400 bursts whose flag's last sample is a beat's second sample still
   leave a stream beat late, because their own best window end lies three samples short and they wait for
-  offset +1. No bench case holds such a burst.
+  offset +1. The `late_offset` case of `test=latency` holds such a burst (4,218 cycles in the model, 4,217
+  measured on the RTL).
 - Budgets: the joint estimator and the flag search are over their cell budgets with their function kept.
 - Mutation survivors 23 and 3 (out of reach of any burst), from run 53's sign-off.
 
