@@ -368,6 +368,20 @@ proc plan_resize { block areas } {
   plan_property $block plan_split $split
 }
 
+# The middle row's y extent and the openings across it, west to east: the west passage, the
+# gaps between its macros and the east column
+proc plan_middle_row { block } {
+  set core [$block getCoreArea]
+  set macro [plan_macros $block]
+  set boxes [lmap name {ring3 ring4 ring5} { [dict get $macro $name] getBBox }]
+  set openings [list [$core xMin] [[lindex $boxes 0] xMin]]
+  foreach west [lrange $boxes 0 end-1] east [lrange $boxes 1 end] {
+    lappend openings [$west xMax] [$east xMin]
+  }
+  lappend openings [[lindex $boxes end] xMax] [$core xMax]
+  return [dict create low [[lindex $boxes 0] yMin] high [[lindex $boxes 0] yMax] openings $openings]
+}
+
 # Region boxes in database units and macro places
 proc plan_regions { block } {
   set core [$block getCoreArea]

@@ -1,7 +1,8 @@
 # SCAN STITCH
 # Nine chains, ordered by location after global placement: eight share the clk_core
 # flops and one takes the clk_cfg flops. Each chain starts at the flop nearest its
-# scan_in pin and then always takes the nearest remaining flop.
+# scan_in pin and then always takes the nearest remaining flop, by the way round the
+# middle macro row (row_detour).
 set block [ord::get_db_block]
 
 # The clock port behind a clock pin, through clock gates and buffers
@@ -47,26 +48,60 @@ proc pin_location { bterm } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
+# Distance between a flop south of the middle row and one north of it. The SRAMs leave no
+# vertical track, so a link that the straight way would take over a macro goes round through
+# the nearest opening: the west passage, a gap between macros or the east column.
+proc row_detour { x1 y1 x2 y2 } {
+  set low [expr { min($x1, $x2) }]
+  set high [expr { max($x1, $x2) }]
+  set best inf
+  foreach {west east} [dict get $::middle_row openings] {
+    if { $west < $high && $east > $low } {
+      return [expr { abs($x1 - $x2) + abs($y1 - $y2) }]
+    }
+    set x [expr { $east <= $low ? $east : $west }]
+    set best [expr { min($best, abs($x1 - $x) + abs($x2 - $x)) }]
+  }
+  return [expr { $best + abs($y1 - $y2) }]
+}
+
+# -1 south of the middle row, 1 north of it, 0 level with it (passage, gaps, east column)
+proc row_side { y } {
+  if { $y < [dict get $::middle_row low] } {
+    return -1
+  }
+  if { $y > [dict get $::middle_row high] } {
+    return 1
+  }
+  return 0
+}
+
 proc nearest_order { flops start } {
   set order {}
   set points {}
   foreach inst $flops {
-    lappend points [list $inst {*}[location $inst]]
+    lassign [location $inst] px py
+    lappend points [list $inst $px $py [row_side $py]]
   }
   lassign $start x y
+  set side [row_side $y]
   while { [llength $points] > 0 } {
     set best 0
     set best_distance inf
     set index 0
     foreach point $points {
-      set distance [expr { abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y) }]
+      lassign $point inst px py pside
+      set distance [expr { abs($px - $x) + abs($py - $y) }]
+      if { $distance < $best_distance && $side * $pside < 0 } {
+        set distance [row_detour $x $y $px $py]
+      }
       if { $distance < $best_distance } {
         set best_distance $distance
         set best $index
       }
       incr index
     }
-    lassign [lindex $points $best] inst x y
+    lassign [lindex $points $best] inst x y side
     lappend order $inst
     set points [lreplace $points $best $best]
   }
@@ -141,6 +176,8 @@ proc add_port_buffer { block bterm inside_net outside_net name } {
   $buffer setPlacementStatus PLACED
   return $buffer
 }
+
+set ::middle_row [plan_middle_row $block]
 
 # Flops by clock
 set domains [dict create clk_core {} clk_cfg {}]
