@@ -1244,12 +1244,18 @@ The fences are sized from the padded area of the cells each holds, for 60%, and 
 legalization.
 
 Nets of more than 128 loads (the scan enable, the core reset, the flag search's table select and about 20
-others) get buffer trees built from the global placement. Each level splits its loads at the median of the
-wider side into groups of at most 24 and places a buffer at each group's centre, so that every subnet stays
+others) get buffer trees built from the global placement. Each level splits its loads along the wider side,
+where the groups fall evenly, into groups of at most 24 and places a buffer at each group's centre, so that every subnet stays
 local. repair_design buffers the other nets after placement, where it sees their locations. A tree built
 before placement splits its loads at random, and each of its subnets then spans the whole unit: in run 35
 such trees and the gain buffering of some 11,300 smaller nets carried half of the wire, and the global route
 overflowed by 67,027; with the trees built from the placement it overflowed by 11,922 (trial 41).
+
+A group with loads both south and north of the middle row's SRAMs is split at the row first, whatever its size, so
+that no tree buffer drives loads across an SRAM (loads in the west passage and the east column do not count).
+Only the net from the root to the top level of buffers spans the row. The scan chains are ordered after global placement as well (Scan and test), and the distance between two
+flops on either side of the middle row is taken round through the nearest opening (the west passage, a gap or
+the east column), so a chain does not step across an SRAM.
 
 .. list-table::
    :header-rows: 1
@@ -1275,7 +1281,8 @@ overflowed by 67,027; with the trees built from the placement it overflowed by 1
      - ``u_flag``
    * - joint
      - the column below the flag fence, down to where it and the fine correlator have one density
-     - ``u_joint``, ``u_desc``
+     - ``u_joint``, ``u_desc``, the flag search's read data select, the fine correlator's result and candidate
+       registers
    * - regs
      - south end of the column, by the register-port pins
      - ``u_regs``, ``u_bridge``, the reset synchronizers
@@ -1287,6 +1294,13 @@ overflow lay over those two macros). The queue's own fence takes channel B under
 the fine correlator stays south of the middle row. A soft placement blockage over the strip does not serve,
 because the global placer counts every blockage as fixed area inside every fence (in trial 76 the ring's fence
 then held 103%, GPL-0301).
+
+A bus between the channels has its narrow end in the joint fence, in the east column where such nets pass the
+middle row. The flag search's read data select (it reads the ring's 32-bit read data), the fine correlator's result
+registers (they feed the flag search's four entries) and its candidate registers (they read the queue) therefore
+join that fence. In the flag and queue fences or free, the placer put them straight above or below the cells at
+the bus's other end, over ring5, because it does not see the macros (run 57). The flag search's entry registers
+stay in the flag fence, because their four outputs are the wide end of their bus.
 
 The fine correlator and the SRAM wrappers are left free. The fences leave them all of channel A, the strips
 along the ring macros' port-0 edges and the column between the ring's block and the joint estimator, so the
@@ -1302,15 +1316,19 @@ macros' pins.
 
 The joint estimator and the fine correlator share the column between the ring's block and the flag fence, the
 joint estimator above. Both are arithmetic of the same kind, so the split between them gives both one density
-(56% padded at the frozen size, at most the plan's 60%). Sized on its own at 60%, the joint estimator's fence
+(58% padded, at most the plan's 60%). Sized on its own at 60%, the joint estimator's fence
 held 57% of its area in cells against the fine correlator's 50%, and 969 of trial 54's 2,886 detailed-route
 violations lay in it, on the joint estimator's own nets (three quarters of the wire there). With the shared
 density its fence holds 52%, and the global route's overflow fell from 965 to 694 (trial 56).
 
 The nets between channel A and the rows north of the middle row can cross it only through the west passage,
 the two gaps between the middle SRAMs and the east column, because the SRAMs block met1 to met3 and leave no
-met4 track free. About 220 nets cross after placement (the ring and its readers, the array and the queue and
-flag search, and the wire buffers that repair places over the SRAMs). The global router does not detour a net
+met4 track free. The macro abstract already obstructs met1, met2 and met4 over the whole macro (met4 apart from
+the supply rings at its west and east edges), so a routing obstruction of the flow's own over an SRAM would add
+nothing. A net over an SRAM is overflow that the global router accepts, and it is cured in placement. About 220 nets crossed after placement (the ring and its readers, the array and the queue and
+flag search, and the wire buffers that repair places over the SRAMs). With the narrow ends of the buses in the
+joint fence (above), 18 nets of the legalized placement cross the row away from an opening, 10 of them at ring5,
+against 121 and 103 without. The global router does not detour a net
 that far: it routes it over the SRAM and reports 40 to 60 cells of overflow for it, which was most of what was
 left of the overflow with the ring's block at the west end. A step that buffers each crossing net in the
 crossing that adds the least wire (``flow/gap_buffers.tcl``, ``GAP_BUFFERS = 1``) takes them off the SRAMs, but

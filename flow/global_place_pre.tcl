@@ -153,6 +153,52 @@ for { set pass 0 } { $pass < 12 } { incr pass } {
   }
 }
 
+# MIDDLE ROW CROSSINGS
+# Cells on the narrow side of a bus between the channels join the joint fence, in the east
+# column where those nets pass the middle row: the flag search's read data select (it reads the
+# ring's 32-bit read data), the fine correlator's result registers (they feed the flag search's
+# four entries) and its candidate registers (they read the queue). Left to the flag and queue
+# fences or free, they sat straight above or below the cells at the bus's other end, across
+# ring5, since the placer does not see the macros (run 57). The flag search's entry registers
+# stay in its fence: in the joint fence their four outputs crowded its top at ring5's corner.
+proc crossing_cell { inst unit direction sources } {
+  if { ![string match "$unit/*" [$inst getName]] } {
+    return 0
+  }
+  foreach term [$inst getITerms] {
+    if { [$term getNet] eq "NULL" } {
+      continue
+    }
+    if { $direction eq "reads" && ![$term isInputSignal] || $direction eq "drives" && ![$term isOutputSignal] } {
+      continue
+    }
+    foreach other [[$term getNet] getITerms] {
+      if { $direction eq "reads" && ![$other isOutputSignal] || $direction eq "drives" && ![$other isInputSignal] } {
+        continue
+      }
+      if { [lindex [split [[$other getInst] getName] /] 0] in $sources } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+foreach {group unit direction sources} {flag u_flag reads u_ring free u_fine drives u_flag free u_fine reads u_queue} {
+  set kept {}
+  set moved 0
+  foreach inst [dict get $members $group] {
+    if { [crossing_cell $inst $unit $direction $sources] } {
+      dict lappend members joint $inst
+      incr moved
+    } else {
+      lappend kept $inst
+    }
+  }
+  dict set members $group $kept
+  utl::info FLW 934 "$moved cells of $unit ($direction $sources) join the joint fence."
+}
+
 # FENCE SIZES
 # Again from the padded area of what each fence now holds
 set padded [plan_masters_padded]
