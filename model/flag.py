@@ -6,7 +6,7 @@ FLAG_PATTERN = (0, 1, 1, 1, 1, 1, 1, 0)
 FLAG_STALE_LIMIT = 192
 FLAG_REACH = 44     # oldest sample read, e - 44
 ENVELOPE_SAMPLES = 10   # x[e - 44 + 4j] for j = 0..9, which every offset's evaluation finds arrived
-STEADY_REACH = 96       # a window further on lays no training over the first burst's training
+DATA_REACH = 96         # a window further on lays no training over the first burst's training
 
 
 def flag_end(end, offset):
@@ -49,10 +49,12 @@ def first_burst_data(envelope_values, amplitude, amplitude_first, after_first_fl
     after_first_flag is (e - (e1 + 4*o1)) mod 2^24, from the window end to the first burst's flag.
     """
     spread, total, _ = envelope_values
+    if after_first_flag >= DATA_REACH:
+        return False
     strong = 2 * total >= amplitude_first
     if amplitude < (amplitude_first >> 1):
         return strong or total > 2 * amplitude
-    return strong and 32 * spread < total and total > amplitude and after_first_flag < STEADY_REACH
+    return strong and 32 * spread < total and total > amplitude
 
 
 def derotation_angle(frequency):
