@@ -829,10 +829,10 @@ one, and the samples before such a flag rise from the noise into the ramp. The s
 the end of its own training sequence, whose envelope is steady.
 
 The search also tests every matched pair for the first burst's own data. With ``g = (e - (e1 + 4*o1)) mod 2^24``
-the distance from the first burst's flag, the pair is the first burst's data when::
+the distance from the first burst's flag, the pair is the first burst's data when ``g < 96`` and::
 
    if amp2 < (amp1 >> 1):   2*sum >= amp1  or  sum > 2*amp2
-   otherwise:              2*sum >= amp1  and  32*spread < sum  and  sum > amp2  and  g < 96
+   otherwise:              2*sum >= amp1  and  32*spread < sum  and  sum > amp2
 
 The test is needed because the training levels repeat every four symbols, so the coarse lane also passes windows
 that lay the training sequence over a burst's own data a few symbols after its flag. The fine correlator's best
@@ -850,11 +850,16 @@ as strong as the first burst:
   steady envelope of a single GMSK signal (a spread below 31% of the mean), are as strong as the first burst and
   are about 1.5 times ``amp2`` or more. This covers a first burst whose ``amp1`` came out low because its own grid
   point lay at a wrong frequency. A real second burst adds its own signal to the first burst's data, so the
-  envelope varies far more than that. The window must end less than 96 samples after the first burst's flag. A
-  window further on lays none of its training over the first burst's training, and in 18,000 strong single
-  bursts of the reference model no window of a burst's own data that gave a flag ended more than 75 samples
-  after the burst's flag. The limit keeps a real burst that follows a spurious descriptor on its own ramp, and a
-  second burst that follows the end of a short first burst, when their ``amp2`` comes out low.
+  envelope varies far more than that.
+
+Both branches hold only for a window that ends less than 96 samples after the first burst's flag. A window
+further on lays none of its training over the first burst's training, and in 18,000 strong single bursts of the
+reference model no window of a burst's own data that gave a flag ended more than 75 samples after the burst's
+flag. A real burst beyond that reach can still have a low ``amp2``, because its best grid point may lie some
+samples or some hundreds of hertz from the burst. For example, a second burst 1.8 times as strong as the first,
+whose flag ends 118 samples after the first one's, can have an ``amp2`` below half of ``amp1`` under samples that
+carry both bursts. The limit keeps such a burst, a real burst that follows a spurious descriptor on its own ramp,
+and a second burst that follows the end of a short first burst.
 
 The onset test is decided with the match. The spread and distance tests are registered in the cycle after the
 decision, and the rest is decided with the joint answer, so neither test adds a cycle.
