@@ -362,6 +362,7 @@ module flag_search (
   logic [10:0] envelope_sum;
   logic [9:0]  envelope_half;   // sum of the first five
   logic        envelope_steady;
+  logic        data_reach;      // window ends less than 96 samples after the first burst's flag
   logic        burst_onset;
 
   always_ff @(posedge gated_clk) begin
@@ -457,9 +458,9 @@ module flag_search (
   assign amp_first_result = entry_joint_done[current] ? entry_amp_first[current] : joint_amp_first;
 
   // FIRST BURST'S DATA
-  // A pair is the first burst's own data when the samples before its flag carry more than the new burst: a new
-  // burst less than half as strong as the first, under samples as strong as the first or twice the new one, or a
-  // steady envelope as strong as the first and above the new burst's amplitude.
+  // A pair within reach of the first burst's flag is the first burst's own data when the samples before its flag
+  // carry more than the new burst: a new burst less than half as strong as the first, under samples as strong as
+  // the first or twice the new one, or a steady envelope as strong as the first and above the new burst's amplitude.
   logic samples_strong;  // 2 * sum >= amp1
   logic samples_double;  // sum > 2 * amp2
   logic samples_above;   // sum > amp2
@@ -469,8 +470,9 @@ module flag_search (
   assign samples_double = 13'(envelope_sum) > {amp_result, 1'b0};
   assign samples_above = {1'b0, envelope_sum} > amp_result;
   assign new_weaker = amp_result < {1'b0, amp_first_result[11:1]};
-  assign first_burst_data = pair_result && (new_weaker ? (samples_strong || samples_double)
-                                                       : (samples_strong && envelope_steady && samples_above));
+  assign first_burst_data = pair_result && data_reach
+                            && (new_weaker ? (samples_strong || samples_double)
+                                           : (samples_strong && envelope_steady && samples_above));
 
   always_comb begin
     if (state == PUSH_UPDATE)
@@ -678,9 +680,8 @@ module flag_search (
       MATCH: begin
         near_previous <= previous_valid && ((high_zero && (distance <= 9'd16))
                                             || (high_ones && (distance >= 9'd128) && (distance <= 9'd144)));
-        // steady, in a window that ends less than 96 samples after the first burst's flag
-        envelope_steady <= ({envelope_max - envelope_min, 5'b0} < 13'(envelope_sum)) && high_zero
-                           && (low_difference < 7'd96);
+        envelope_steady <= {envelope_max - envelope_min, 5'b0} < 13'(envelope_sum);
+        data_reach <= high_zero && (low_difference < 7'd96);
       end
       default: ;
     endcase
