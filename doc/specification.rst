@@ -631,10 +631,10 @@ there is dropped at the end of its run instead of giving a result.
 Result
 ------
 
-The array passes on: stream, ``e`` and ``(f, pol)`` of the best point (``f`` 9-bit signed), the timing phase,
-``c_re`` and ``c_im`` (24-bit signed), the magnitude (25 bits) and ``quality = min(63, |M| >> 3)`` from the
-candidate record. For the ``ARRAY_CYCLES`` register it reports the cycles each candidate spent in the array, as
-the interface specification defines them.
+The array passes on: stream, ``e`` and ``(f, pol)`` of the best point (``f`` 9-bit signed), whether ``e`` is the
+grid's first timing (``ti = 0``), the timing phase, ``c_re`` and ``c_im`` (24-bit signed), the magnitude (25 bits)
+and ``quality = min(63, |M| >> 3)`` from the candidate record. For the ``ARRAY_CYCLES`` register it reports the
+cycles each candidate spent in the array, as the interface specification defines them.
 
 The result waits in the array's output register until the joint estimator and the flag search take it together,
 which they do as soon as the joint estimator is idle and the flag search can accept it (see Flag search). The array
@@ -757,8 +757,8 @@ Flag search
 ===========
 
 The flag search runs beside the joint estimator on every array result and reads the ring through read port 1.
-It tries the flag offsets ``o`` in symbols in the order 0, -1, +1, -2, +2, and the first match wins. An even window
-end tries +1 twice, as described below.
+It tries the flag offsets ``o`` in symbols in the order 0, -1, +1, -2, +2, and the first match wins. A window at
+the grid's first timing tries +1 twice, as described below.
 
 For offset ``o`` the flag ends at sample ``a7 = e + 4*o``, and the symbol ends are ``a_i = a7 - 4*(7 - i)`` for
 ``i = -1 .. 7``. For every ``a_i``::
@@ -772,13 +772,15 @@ For offset ``o`` the flag ends at sample ``a7 = e + 4*o``, and the symbol ends a
 ``bit_0 .. bit_7`` is 0, 1, 1, 1, 1, 1, 1, 0. The decoding compares levels only, so the search does not depend on
 the polarity.
 
-Offset +1 of an even window end is tried twice. The first try takes ``a_6`` and ``a_7`` one sample early, at
-``e - 1`` and ``e + 3``, and the second is the plain one. Both give ``a7 = e + 4`` as the count. An even window
-end makes ``x[e + 4]`` the first sample of a beat and ``x[e + 3]`` the newest sample of the beat before. A candidate
-whose best point lies three samples short of a flag that ends on its beat's second sample (``e = n0 - 2``, flag at
-``n0 + 1``) matches only at offset +1, and the first try decodes its last two symbols on their own sample grid from
-the samples of the candidate's own beat, so the decision does not wait a stream beat for ``x[e + 4]``. When the
-flag ends in the next beat, the first try can fail, and the second then waits for that beat.
+Offset +1 of a window that ends at the grid's first timing (``e = n0 - 2``, which the array passes with the
+result) is tried twice. The first try takes ``a_6`` and ``a_7`` one sample early, at ``e - 1`` and ``e + 3``, and the
+second is the plain one. Both give ``a7 = e + 4`` as the count. ``x[e + 3]`` is the newest sample of the
+candidate's own beat and ``x[e + 4]`` the first of the stream's next beat. Such a candidate whose flag ends on its
+beat's second sample lies three samples short of it, matches only at offset +1, and the first try decodes its last
+two symbols on their own sample grid from the samples of its own beat, so the decision does not wait a stream beat
+for ``x[e + 4]``. When the flag ends in the next beat, the first try can fail, and the second then waits for that
+beat. The first try is kept to this timing: at other window ends it needs a later beat anyway, and there it added
+phantom pairs in a burst's own data (two in the reference model's 18,000 strong single bursts).
 
 Offset ``o`` needs samples up to ``a_7``, its newest sample. It is evaluated once
 ``(count - 1 - a_7) mod 2^24 < 2^23``, with the count that the search looks up before its ring reads. A
@@ -817,11 +819,11 @@ table, and four of them hold the array and the queue of every stream until one o
 again. The search does not evict an entry to avoid this.
 
 For a candidate the search looks up the stream's count, registers it and then subtracts the window end, checks for
-staleness and arrival, and reads the 14 beats that hold ``x[e - 44 + 4j]`` (``j = 0 .. 13``), and for an even window
-end the three beats that hold ``x[e - 5]``, ``x[e - 1]`` and ``x[e + 3]`` after them, at least two cycles apart. It
-looks up the count again before it decides. Uncontended, with the samples already in the ring, a single burst's
-descriptor is pushed as soon as the search has decided after its ring reads, and a pair's in the cycle after the
-joint result, 112 cycles after the result was accepted.
+staleness and arrival, and reads the 14 beats that hold ``x[e - 44 + 4j]`` (``j = 0 .. 13``), and for a window at
+the grid's first timing the three beats that hold ``x[e - 5]``, ``x[e - 1]`` and ``x[e + 3]`` after them, at least
+two cycles apart. It looks up the count again before it decides. Uncontended, with the samples already in the ring,
+a single burst's descriptor is pushed as soon as the search has decided after its ring reads, and a pair's in the
+cycle after the joint result, 112 cycles after the result was accepted.
 
 The samples of all offsets lie in ``e - 44 .. e + 8``. The search calls a candidate stale when
 ``(count - (e - 44)) mod 2^24 > 192``, and checks this before and after its ring reads. A descriptor stall can

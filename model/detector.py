@@ -26,7 +26,8 @@ Approximate: the flag search takes a fixed `flag_read_cycles` from the count tes
 waits for ring grants behind the array's reads and the ring writes (47 to 105 cycles). The poll phase of the
 search can therefore differ from the RTL's, and a result may be accepted a cycle earlier or later. A
 decision order between two entries of one stream whose margin is within that spread, and a stale check near its
-limit, can still go the other way. The case generator checks each case for that by running it under several timing settings.
+limit, can still go the other way. The case generator checks each case for that by running it under several timing
+settings.
 """
 from bisect import bisect_right
 from collections import deque
@@ -336,7 +337,7 @@ class Detector:
                         engine_state, engine_at = "stale_flag", time + 1
                     elif entry["superseded"]:
                         engine_state, engine_at = "superseded", time + 1
-                    elif not flag.arrived(count, flag.last_needed(result.end, entry["order"])):
+                    elif not flag.arrived(count, flag.last_needed(result.end, entry["order"], result.earliest)):
                         go_waiting(entry, entry["order"], time + 1)
                     else:
                         entry["waiting"] = False
@@ -346,13 +347,14 @@ class Detector:
                         for order in range(entry["order"], len(flag.OFFSET_ORDER)):
                             offset = flag.OFFSET_ORDER[order]
                             a7 = flag.flag_end(result.end, offset)
-                            if not flag.arrived(count, flag.last_needed(result.end, order)):
+                            if not flag.arrived(count, flag.last_needed(result.end, order, result.earliest)):
                                 entry["chosen"], entry["arrived"] = order, False
                                 break
                             def sample(point, ring=ring, at=time):
                                 value = ring.read(point, 1, at)
                                 return int(value[0][0]), int(value[1][0])
-                            pairs = [(sample(a), sample(b)) for a, b in flag.symbol_pairs(result.end, order)]
+                            ends = flag.symbol_pairs(result.end, order, result.earliest)
+                            pairs = [(sample(a), sample(b)) for a, b in ends]
                             match, entry["bits"] = flag.evaluate(result.frequency, pairs)
                             if match:
                                 entry["chosen"], entry["arrived"], entry["a7"] = order, True, a7
@@ -510,7 +512,8 @@ class Detector:
                 arrivals = []
                 for entry in entries:
                     result = entry["result"]
-                    arrival = rings[result.stream].arrival_of_count_above(flag.last_needed(result.end, entry["order"]))
+                    needed = flag.last_needed(result.end, entry["order"], result.earliest)
+                    arrival = rings[result.stream].arrival_of_count_above(needed)
                     arrivals.append(NEVER if arrival is None else arrival)
                 horizon = min(timers + arrivals)
                 if horizon >= NEVER:
