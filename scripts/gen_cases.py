@@ -1683,6 +1683,63 @@ def case_late_offset(check):
             f"sample, against {LATENCY_LIMIT}")
 
 
+
+# HELD PAIR
+# The backlog's order with a pair on the ninth stream. With desc_ready low, five descriptors fill the port, the
+# sixth burst holds the flag search and the seventh, the eighth and the pair's first burst fill the table. The
+# pair's second result then waits in the array while the first burst is undecided, and after the release it must
+# be held until the first burst has written the last-burst table, so that it is sent as a pair.
+HELD_PAIR_SINGLES = 8
+HELD_PAIR_STREAM = 8
+HELD_PAIR_SPACING = 12                # symbols between the flags
+
+
+def hand_over(report, first, second):
+    """Cycles of the first candidate's descriptor, the second result's array_done and its acceptance."""
+    times = {}
+    for time_now, candidate, what in report.events:
+        times.setdefault((id(candidate), what), time_now)
+    return (times.get((id(first), "descriptor")), times.get((id(second), "array_done")),
+            times.get((id(second), "accepted")))
+
+
+def case_held_pair(check):
+    beats = []
+    bursts = []
+    for stream in range(HELD_PAIR_SINGLES):
+        burst, words = backlog_burst(stream, 14000 + 100 * stream, 3 if stream % 2 == 0 else 0)
+        bursts.append(burst)
+        beats += [(BACKLOG_GAP, stream, int(word)) for word in words]
+    (first, second), (length, noise_seed) = find_pair(HELD_PAIR_STREAM, BACKLOG_FLAG_END, HELD_PAIR_SPACING, 14800,
+                                                      rng_seed=14800)
+    words = stream_beats([first, second], length, seed=noise_seed)
+    beats += [(BACKLOG_GAP, HELD_PAIR_STREAM, int(word)) for word in words]
+    bursts += [first, second]
+
+    detector = Detector(DEFAULT_CONFIG)
+    free = detector.run(beats)
+    blocked = detector.run(beats, overflow_stalls(detector, beats))
+    if outcome(free) != outcome(blocked):
+        raise RuntimeError("held pair: the blocked port changes the outcome")
+    candidates = sorted((c for c in blocked.candidates if c.stream == HELD_PAIR_STREAM), key=lambda c: c.push_time)
+    if len(candidates) != 2:
+        raise RuntimeError(f"held pair: {len(candidates)} candidates on stream {HELD_PAIR_STREAM}, expected 2")
+    sent, ready, accepted = hand_over(blocked, *candidates)
+    if None in (sent, ready, accepted) or not ready < sent < accepted:
+        raise RuntimeError(f"held pair: the second result is not held while the first burst is undecided "
+                           f"(descriptor {sent}, array_done {ready}, accepted {accepted})")
+    notes = (f"Single bursts on streams 0..{HELD_PAIR_SINGLES - 1} as in the backlog case, then a pair "
+             f"{HELD_PAIR_SPACING} symbols apart on stream {HELD_PAIR_STREAM}, one stream after the other. "
+             f"desc_ready is held low from the start until {OVERFLOW_RELEASE} cycles after the last beat's transfer, "
+             "so five descriptors fill the port, the sixth burst holds the flag search, and the seventh, the eighth "
+             "and the pair's first burst fill its table. The pair's second result is ready in the array at cycle "
+             f"{ready}, is held while the first burst is undecided (sent at {sent}) and is accepted at {accepted} in "
+             "the model. It must be sent with the pair flag, followed by the first burst's update.")
+    report, _ = finish("held_pair", beats, bursts, DEFAULT_CONFIG, notes, stalls_for=overflow_stalls, check=check)
+    require("held_pair", each_burst_once(report, bursts) and pair_sent(report, first, second),
+            "the pair's second burst is not sent with the pair flag and the first burst's update")
+
+
 CASES = {
     "workload": case_workload,
     "latency": case_latency,
@@ -1702,6 +1759,7 @@ CASES = {
     "stronger_second": case_stronger_second,
     "strong_phantom": case_strong_phantom,
     "late_offset": case_late_offset,
+    "held_pair": case_held_pair,
 }
 
 

@@ -1407,6 +1407,16 @@ module ais_detector_tb;
     shadow_reset();
     run_blocked_case("backlog");
     check_every_burst_found();
+
+    // the pair's second result must wait until its first burst, the last entry of a full table, has been sent
+    pulse_core_reset(3);
+    wait_sweep_done();
+    shadow_reset();
+    run_blocked_case("held_pair");
+    check_every_burst_found();
+    if (pair_flags_seen != 1 || updates_seen != 1) begin
+      fail($sformatf("held_pair: %0d burst descriptors with the pair flag and %0d updates, expected one each", pair_flags_seen, updates_seen));
+    end
   endtask
 
   // RUN: REGISTERS
