@@ -1684,6 +1684,77 @@ def case_late_offset(check):
 
 
 
+# DUPLICATE ANSWER
+# The duplicate timing episodes with W's held beats paced so that the flag search reads for W until A's duplicate
+# answer is near. From episode to episode the pacing grows by one cycle and moves A's match across the cycle of
+# the joint estimator's answer, so that one episode decides A from the stored answer in the cycle after it came.
+# The model's flag search is not cycle-exact, so the range is set from the RTL's timing.
+ANSWER_EPISODES = 28
+ANSWER_FIRST_DELAY = 770              # cycles from A's candidate beat to the first of W's held beats, episode 0
+
+
+def duplicate_episodes(delays):
+    """Beats and bursts of one duplicate timing episode per pacing delay."""
+    (first, second), pair_words = duplicate_pair(0, 12000)
+    pair_report = Detector(DUPLICATE_CONFIG).run([(SWEEP_GAP, 0, int(w)) for w in pair_words])
+    second_n0 = max(c.n0 for c in pair_report.candidates)
+    wrong, wrong_seed, wrong_beats = waiting_burst(1, 61000)
+    wrong_words = segment_words([wrong], TAIL_SAMPLES, wrong_seed)[:wrong_beats + 12]
+    filler = quiet_noise(SWEEP_FILLER, 62000, 2 * len(delays) * 8)
+    first_cut = (first.flag_end >> 1) + 4
+    second_cut = (second_n0 >> 1) + 1
+
+    beats = []
+    bursts = []
+    position = {}
+    filler_next = 0
+    for episode, delay in enumerate(delays):
+        a_stream = episode % 15
+        w_stream = 15 + episode % 15
+        a_start = position.get(a_stream, 0)
+        w_start = position.get(w_stream, 0)
+        a_beats = [(SWEEP_GAP, a_stream, int(w)) for w in pair_words]
+        w_beats = [(SWEEP_GAP, w_stream, int(w)) for w in wrong_words]
+        for i in range(SWEEP_DRAIN):
+            a_beats[i] = (255, a_stream, a_beats[i][2])
+
+        beats += a_beats[:first_cut]
+        beats += w_beats[:wrong_beats]
+        beats += a_beats[first_cut:second_cut]
+
+        remaining = delay - (SWEEP_GAP + 1)
+        while remaining > 256:
+            beats.append((255, SWEEP_FILLER, int(filler[filler_next])))
+            filler_next += 1
+            remaining -= 256
+        beats.append((remaining - 1, SWEEP_FILLER, int(filler[filler_next])))
+        filler_next += 1
+        beats += w_beats[wrong_beats:]
+        beats += a_beats[second_cut:]
+
+        bursts += [dataclasses.replace(b, stream=a_stream) for b in moved([first, second], a_start)]
+        bursts += [dataclasses.replace(b, stream=w_stream) for b in moved([wrong], w_start)]
+        position[a_stream] = a_start + 2 * len(pair_words)
+        position[w_stream] = w_start + 2 * len(wrong_words)
+    return beats, bursts
+
+
+def case_duplicate_answer(check):
+    delays = [ANSWER_FIRST_DELAY + episode for episode in range(ANSWER_EPISODES)]
+    beats, bursts = duplicate_episodes(delays)
+    report = Detector(DUPLICATE_CONFIG).run(beats)
+    counts = report.counts
+    sent_first = all(settled_one(report, burst) for burst in bursts if burst.label == "duplicate first")
+    if (counts.duplicate_drops != ANSWER_EPISODES or counts.flag_drops < ANSWER_EPISODES
+            or len(report.descriptors) != ANSWER_EPISODES or not sent_first):
+        raise RuntimeError(f"duplicate answer: the episodes do not end as planned, counts {counts.as_dict()}")
+    notes = (f"PAIR_BOUND {DUPLICATE_BOUND}. {ANSWER_EPISODES} duplicate timing episodes whose held beats of W "
+             f"follow A's second candidate beat after {delays[0]} to {delays[-1]} cycles of pacing, one cycle more "
+             "in each episode, so that the flag search matches A from before to after the cycle of its duplicate "
+             "answer. Every episode sends only the first burst of the pair.")
+    return finish("duplicate_answer", beats, bursts, DUPLICATE_CONFIG, notes, check=check)
+
+
 # HELD PAIR
 # The backlog's order with a pair on the ninth stream. With desc_ready low, five descriptors fill the port, the
 # sixth burst holds the flag search and the seventh, the eighth and the pair's first burst fill the table. The
@@ -1760,6 +1831,7 @@ CASES = {
     "strong_phantom": case_strong_phantom,
     "late_offset": case_late_offset,
     "held_pair": case_held_pair,
+    "duplicate_answer": case_duplicate_answer,
 }
 
 

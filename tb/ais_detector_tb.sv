@@ -1135,6 +1135,12 @@ module ais_detector_tb;
     shadow_reset();
     run_case("duplicate_timing");
 
+    // one of these duplicates is matched in the cycle of its joint answer and decided on the stored answer
+    pulse_core_reset(3);
+    wait_sweep_done();
+    shadow_reset();
+    run_case("duplicate_answer");
+
     // a second burst 1.8 times as strong as the first, whose joint amplitude still comes out below half the first's
     pulse_core_reset(3);
     wait_sweep_done();
