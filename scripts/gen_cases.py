@@ -1683,12 +1683,12 @@ def case_late_offset(check):
             f"sample, against {LATENCY_LIMIT}")
 
 
-
 # DUPLICATE ANSWER
 # The duplicate timing episodes with W's held beats paced so that the flag search reads for W until A's duplicate
 # answer is near. From episode to episode the pacing grows by one cycle and moves A's match across the cycle of
 # the joint estimator's answer, so that one episode decides A from the stored answer in the cycle after it came.
-# The model's flag search is not cycle-exact, so the range is set from the RTL's timing.
+# The model's flag search is not cycle-exact, so the range is set from the RTL's timing. A change to the search's
+# read schedule can move the range off the answer without any case failing, and the range must then be set again.
 ANSWER_EPISODES = 28
 ANSWER_FIRST_DELAY = 770              # cycles from A's candidate beat to the first of W's held beats, episode 0
 
@@ -1766,12 +1766,18 @@ HELD_PAIR_SPACING = 12                # symbols between the flags
 
 
 def hand_over(report, first, second):
-    """Cycles of the first candidate's descriptor, the second result's array_done and its acceptance."""
+    """Cycles of the first candidate's descriptor, the second result's array_done and its acceptance, and the
+    candidates in the flag search's table when the second result is ready."""
     times = {}
+    ends = {}
     for time_now, candidate, what in report.events:
         times.setdefault((id(candidate), what), time_now)
-    return (times.get((id(first), "descriptor")), times.get((id(second), "array_done")),
-            times.get((id(second), "accepted")))
+        if what in ("descriptor", "flag_drop", "duplicate", "superseded", "stale_flag"):
+            ends.setdefault(id(candidate), time_now)
+    ready = times.get((id(second), "array_done"))
+    held = sum(1 for c in report.candidates if ready is not None
+               and times.get((id(c), "accepted"), NEVER_ENDS) < ready < ends.get(id(c), NEVER_ENDS))
+    return times.get((id(first), "descriptor")), ready, times.get((id(second), "accepted")), held
 
 
 def case_held_pair(check):
@@ -1795,10 +1801,10 @@ def case_held_pair(check):
     candidates = sorted((c for c in blocked.candidates if c.stream == HELD_PAIR_STREAM), key=lambda c: c.push_time)
     if len(candidates) != 2:
         raise RuntimeError(f"held pair: {len(candidates)} candidates on stream {HELD_PAIR_STREAM}, expected 2")
-    sent, ready, accepted = hand_over(blocked, *candidates)
-    if None in (sent, ready, accepted) or not ready < sent < accepted:
-        raise RuntimeError(f"held pair: the second result is not held while the first burst is undecided "
-                           f"(descriptor {sent}, array_done {ready}, accepted {accepted})")
+    sent, ready, accepted, held = hand_over(blocked, *candidates)
+    if None in (sent, ready, accepted) or not ready < sent < accepted or held != Timing().flag_table_entries:
+        raise RuntimeError(f"held pair: the second result is not held by a full table while the first burst is "
+                           f"undecided (descriptor {sent}, array_done {ready}, accepted {accepted}, table {held})")
     notes = (f"Single bursts on streams 0..{HELD_PAIR_SINGLES - 1} as in the backlog case, then a pair "
              f"{HELD_PAIR_SPACING} symbols apart on stream {HELD_PAIR_STREAM}, one stream after the other. "
              f"desc_ready is held low from the start until {OVERFLOW_RELEASE} cycles after the last beat's transfer, "
