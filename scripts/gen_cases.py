@@ -1683,6 +1683,140 @@ def case_late_offset(check):
             f"sample, against {LATENCY_LIMIT}")
 
 
+# DUPLICATE ANSWER
+# The duplicate timing episodes with W's held beats paced so that the flag search reads for W until A's duplicate
+# answer is near. From episode to episode the pacing grows by one cycle and moves A's match across the cycle of
+# the joint estimator's answer, so that one episode decides A from the stored answer in the cycle after it came.
+# The model's flag search is not cycle-exact, so the range is set from the RTL's timing. A change to the search's
+# read schedule can move the range off the answer without any case failing, and the range must then be set again.
+ANSWER_EPISODES = 28
+ANSWER_FIRST_DELAY = 770              # cycles from A's candidate beat to the first of W's held beats, episode 0
+
+
+def duplicate_episodes(delays):
+    """Beats and bursts of one duplicate timing episode per pacing delay."""
+    (first, second), pair_words = duplicate_pair(0, 12000)
+    pair_report = Detector(DUPLICATE_CONFIG).run([(SWEEP_GAP, 0, int(w)) for w in pair_words])
+    second_n0 = max(c.n0 for c in pair_report.candidates)
+    wrong, wrong_seed, wrong_beats = waiting_burst(1, 61000)
+    wrong_words = segment_words([wrong], TAIL_SAMPLES, wrong_seed)[:wrong_beats + 12]
+    filler = quiet_noise(SWEEP_FILLER, 62000, 2 * len(delays) * 8)
+    first_cut = (first.flag_end >> 1) + 4
+    second_cut = (second_n0 >> 1) + 1
+
+    beats = []
+    bursts = []
+    position = {}
+    filler_next = 0
+    for episode, delay in enumerate(delays):
+        a_stream = episode % 15
+        w_stream = 15 + episode % 15
+        a_start = position.get(a_stream, 0)
+        w_start = position.get(w_stream, 0)
+        a_beats = [(SWEEP_GAP, a_stream, int(w)) for w in pair_words]
+        w_beats = [(SWEEP_GAP, w_stream, int(w)) for w in wrong_words]
+        for i in range(SWEEP_DRAIN):
+            a_beats[i] = (255, a_stream, a_beats[i][2])
+
+        beats += a_beats[:first_cut]
+        beats += w_beats[:wrong_beats]
+        beats += a_beats[first_cut:second_cut]
+
+        remaining = delay - (SWEEP_GAP + 1)
+        while remaining > 256:
+            beats.append((255, SWEEP_FILLER, int(filler[filler_next])))
+            filler_next += 1
+            remaining -= 256
+        beats.append((remaining - 1, SWEEP_FILLER, int(filler[filler_next])))
+        filler_next += 1
+        beats += w_beats[wrong_beats:]
+        beats += a_beats[second_cut:]
+
+        bursts += [dataclasses.replace(b, stream=a_stream) for b in moved([first, second], a_start)]
+        bursts += [dataclasses.replace(b, stream=w_stream) for b in moved([wrong], w_start)]
+        position[a_stream] = a_start + 2 * len(pair_words)
+        position[w_stream] = w_start + 2 * len(wrong_words)
+    return beats, bursts
+
+
+def case_duplicate_answer(check):
+    delays = [ANSWER_FIRST_DELAY + episode for episode in range(ANSWER_EPISODES)]
+    beats, bursts = duplicate_episodes(delays)
+    report = Detector(DUPLICATE_CONFIG).run(beats)
+    counts = report.counts
+    sent_first = all(settled_one(report, burst) for burst in bursts if burst.label == "duplicate first")
+    if (counts.duplicate_drops != ANSWER_EPISODES or counts.flag_drops < ANSWER_EPISODES
+            or len(report.descriptors) != ANSWER_EPISODES or not sent_first):
+        raise RuntimeError(f"duplicate answer: the episodes do not end as planned, counts {counts.as_dict()}")
+    notes = (f"PAIR_BOUND {DUPLICATE_BOUND}. {ANSWER_EPISODES} duplicate timing episodes whose held beats of W "
+             f"follow A's second candidate beat after {delays[0]} to {delays[-1]} cycles of pacing, one cycle more "
+             "in each episode, so that the flag search matches A from before to after the cycle of its duplicate "
+             "answer. Every episode sends only the first burst of the pair.")
+    return finish("duplicate_answer", beats, bursts, DUPLICATE_CONFIG, notes, check=check)
+
+
+# HELD PAIR
+# The backlog's order with a pair on the ninth stream. With desc_ready low, five descriptors fill the port, the
+# sixth burst holds the flag search and the seventh, the eighth and the pair's first burst fill the table. The
+# pair's second result then waits in the array while the first burst is undecided, and after the release it must
+# be held until the first burst has written the last-burst table, so that it is sent as a pair.
+HELD_PAIR_SINGLES = 8
+HELD_PAIR_STREAM = 8
+HELD_PAIR_SPACING = 12                # symbols between the flags
+
+
+def hand_over(report, first, second):
+    """Cycles of the first candidate's descriptor, the second result's array_done and its acceptance, and the
+    candidates in the flag search's table when the second result is ready."""
+    times = {}
+    ends = {}
+    for time_now, candidate, what in report.events:
+        times.setdefault((id(candidate), what), time_now)
+        if what in ("descriptor", "flag_drop", "duplicate", "superseded", "stale_flag"):
+            ends.setdefault(id(candidate), time_now)
+    ready = times.get((id(second), "array_done"))
+    held = sum(1 for c in report.candidates if ready is not None
+               and times.get((id(c), "accepted"), NEVER_ENDS) < ready < ends.get(id(c), NEVER_ENDS))
+    return times.get((id(first), "descriptor")), ready, times.get((id(second), "accepted")), held
+
+
+def case_held_pair(check):
+    beats = []
+    bursts = []
+    for stream in range(HELD_PAIR_SINGLES):
+        burst, words = backlog_burst(stream, 14000 + 100 * stream, 3 if stream % 2 == 0 else 0)
+        bursts.append(burst)
+        beats += [(BACKLOG_GAP, stream, int(word)) for word in words]
+    (first, second), (length, noise_seed) = find_pair(HELD_PAIR_STREAM, BACKLOG_FLAG_END, HELD_PAIR_SPACING, 14800,
+                                                      rng_seed=14800)
+    words = stream_beats([first, second], length, seed=noise_seed)
+    beats += [(BACKLOG_GAP, HELD_PAIR_STREAM, int(word)) for word in words]
+    bursts += [first, second]
+
+    detector = Detector(DEFAULT_CONFIG)
+    free = detector.run(beats)
+    blocked = detector.run(beats, overflow_stalls(detector, beats))
+    if outcome(free) != outcome(blocked):
+        raise RuntimeError("held pair: the blocked port changes the outcome")
+    candidates = sorted((c for c in blocked.candidates if c.stream == HELD_PAIR_STREAM), key=lambda c: c.push_time)
+    if len(candidates) != 2:
+        raise RuntimeError(f"held pair: {len(candidates)} candidates on stream {HELD_PAIR_STREAM}, expected 2")
+    sent, ready, accepted, held = hand_over(blocked, *candidates)
+    if None in (sent, ready, accepted) or not ready < sent < accepted or held != Timing().flag_table_entries:
+        raise RuntimeError(f"held pair: the second result is not held by a full table while the first burst is "
+                           f"undecided (descriptor {sent}, array_done {ready}, accepted {accepted}, table {held})")
+    notes = (f"Single bursts on streams 0..{HELD_PAIR_SINGLES - 1} as in the backlog case, then a pair "
+             f"{HELD_PAIR_SPACING} symbols apart on stream {HELD_PAIR_STREAM}, one stream after the other. "
+             f"desc_ready is held low from the start until {OVERFLOW_RELEASE} cycles after the last beat's transfer, "
+             "so five descriptors fill the port, the sixth burst holds the flag search, and the seventh, the eighth "
+             "and the pair's first burst fill its table. The pair's second result is ready in the array at cycle "
+             f"{ready}, is held while the first burst is undecided (sent at {sent}) and is accepted at {accepted} in "
+             "the model. It must be sent with the pair flag, followed by the first burst's update.")
+    report, _ = finish("held_pair", beats, bursts, DEFAULT_CONFIG, notes, stalls_for=overflow_stalls, check=check)
+    require("held_pair", each_burst_once(report, bursts) and pair_sent(report, first, second),
+            "the pair's second burst is not sent with the pair flag and the first burst's update")
+
+
 CASES = {
     "workload": case_workload,
     "latency": case_latency,
@@ -1702,6 +1836,8 @@ CASES = {
     "stronger_second": case_stronger_second,
     "strong_phantom": case_strong_phantom,
     "late_offset": case_late_offset,
+    "held_pair": case_held_pair,
+    "duplicate_answer": case_duplicate_answer,
 }
 
 

@@ -1135,6 +1135,12 @@ module ais_detector_tb;
     shadow_reset();
     run_case("duplicate_timing");
 
+    // one of these duplicates is matched in the cycle of its joint answer and decided on the stored answer
+    pulse_core_reset(3);
+    wait_sweep_done();
+    shadow_reset();
+    run_case("duplicate_answer");
+
     // a second burst 1.8 times as strong as the first, whose joint amplitude still comes out below half the first's
     pulse_core_reset(3);
     wait_sweep_done();
@@ -1407,6 +1413,16 @@ module ais_detector_tb;
     shadow_reset();
     run_blocked_case("backlog");
     check_every_burst_found();
+
+    // the pair's second result must wait until its first burst, the last entry of a full table, has been sent
+    pulse_core_reset(3);
+    wait_sweep_done();
+    shadow_reset();
+    run_blocked_case("held_pair");
+    check_every_burst_found();
+    if (pair_flags_seen != 1 || updates_seen != 1) begin
+      fail($sformatf("held_pair: %0d burst descriptors with the pair flag and %0d updates, expected one each", pair_flags_seen, updates_seen));
+    end
   endtask
 
   // RUN: REGISTERS
