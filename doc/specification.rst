@@ -1483,13 +1483,15 @@ to order (key: kind, stream and sample count), and every field must be equal. It
        stream alone at 200 cycles a beat with a burst of 80 LSB whose data decodes as a flag 58 samples after the
        real one, which must give one burst descriptor, without the pair flag, and no update
    * - ``test=pairs``
-     - pairs, duplicates, duplicate_timing, then stronger_second
+     - pairs, duplicates, duplicate_timing, duplicate_answer, then stronger_second
      - overlapping pairs about 10 symbols apart and their update descriptors, then the duplicates case twice (a
        pair 12 symbols apart that a pair bound of 128 drops on the joint estimate alone), once with
        ``desc_ready`` high and once blocked, so that the duplicate is decided after a later joint estimate; then
        the duplicate_timing case, 32 duplicate pairs whose flag search is held by another stream's reads for
-       one cycle longer in each episode, so that it reaches the pair in every cycle around the joint answer; then
-       a pair 117 samples apart whose second burst is 1.8 times as strong as the first, while the first runs on
+       one cycle longer in each episode (on the present RTL every match falls 24 to 30 cycles before the joint
+       answer); then the duplicate_answer case, 28 such episodes whose match moves in two-cycle steps from 16
+       cycles before to 12 after the joint answer, two of them in its cycle, each sending only the first burst;
+       then a pair 117 samples apart whose second burst is 1.8 times as strong as the first, while the first runs on
        with 100 data symbols, which must give the second burst's descriptor with the pair flag and the first
        burst's update
    * - ``test=wrong_flag``
@@ -1524,10 +1526,12 @@ to order (key: kind, stream and sample count), and every field must be equal. It
        to 32 core cycles into their handshake, each followed in the first cycle by a read or a write that must
        return its own register or land, with exactly one acknowledge
    * - ``test=drops``
-     - overflow, then backlog
+     - overflow, backlog, then held_pair
      - ``desc_ready`` low for long, queue overflow and stale drops counted as predicted, no descriptor from
        overwritten samples; after a core reset, twelve bursts with the port blocked, so that a finished
-       result waits in the array while the next candidate is computed, each descriptor as predicted
+       result waits in the array while the next candidate is computed, each descriptor as predicted; then a pair
+       whose second result waits in the array while its first burst, in the fourth entry of a full table, is
+       undecided behind the blocked port, which must give the pair flag and the update
    * - ``test=registers``
      - none
      - register map, reset values, counters, a write against a counter update, accesses against both resets,
