@@ -171,6 +171,18 @@ proc plan_north { block area_joint area_fine column_west height_a low room_fine 
   return [list $flag_low [expr { max($split, $low) }] $density]
 }
 
+# The last-burst table takes the flag fence's north part over its whole width, as many rows as its
+# padded area needs at the plan's density, and the rest of the flag search the south part, along the
+# joint estimator's fence, with which it shares most of its nets. Both stay single rectangles.
+proc plan_table { block flag area } {
+  set dbu [$block getDbUnitsPerMicron]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  lassign $flag x1 y1 x2 y2
+  set height [expr { $area / $::env(PLAN_DENSITY) * $dbu * $dbu / ($x2 - $x1) }]
+  set split [expr { $y2 - int(ceil($height / $row_height)) * $row_height }]
+  return [list [list $x1 $split $x2 $y2] [list $x1 $y1 $x2 $split]]
+}
+
 # Height of the ring's block in the east column and the fine correlator's room outside the column
 proc plan_ring_height { block ring_length height_a strip column_west } {
   set core [$block getCoreArea]

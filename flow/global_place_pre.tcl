@@ -199,12 +199,52 @@ foreach {group unit direction sources} {flag u_flag reads u_ring free u_fine dri
   utl::info FLW 934 "$moved cells of $unit ($direction $sources) join the joint fence."
 }
 
+# LAST-BURST TABLE
+# The table's word flops, their clock gates and its read select (the mux cells fed from the words,
+# level by level) get a fence of their own. Mixed with the rest of the search in the flag fence,
+# they packed its north-east corner, which then carried three quarters of the global route's
+# overflow on the table's word nets, gated clocks and select trees.
+set table {}
+set rest {}
+foreach inst [dict get $members flag] {
+  if { [string match u_flag/g_table* [$inst getName]] } {
+    lappend table $inst
+  } else {
+    dict set rest [$inst getName] $inst
+  }
+}
+set level $table
+while { [llength $level] > 0 } {
+  set next {}
+  foreach inst $level {
+    foreach term [$inst getITerms] {
+      if { ![$term isOutputSignal] || [$term getNet] eq "NULL" } {
+        continue
+      }
+      foreach load [[$term getNet] getITerms] {
+        set reader [$load getInst]
+        if {
+          [dict exists $rest [$reader getName]] && [string match *__mux* [[$reader getMaster] getName]] &&
+          [string match A* [[$load getMTerm] getName]]
+        } {
+          lappend next $reader
+          dict unset rest [$reader getName]
+        }
+      }
+    }
+  }
+  lappend table {*}$next
+  set level $next
+}
+dict set members flag [dict values $rest]
+dict set members table $table
+
 # FENCE SIZES
 # Again from the padded area of what each fence now holds
 set padded [plan_masters_padded]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set areas {}
-foreach {name unit_patterns} $patterns {
+foreach name [dict keys $members] {
   set area 0.0
   foreach inst [dict get $members $name] {
     set master [$inst getMaster]
@@ -219,7 +259,10 @@ foreach {name unit_patterns} $patterns {
 plan_resize $block $areas
 set regions [plan_regions $block]
 
-foreach name {intake ring coarse queue regs joint flag} {
+lassign [plan_table $block [dict get $regions flag] [dict get $areas table]] table_box flag_box
+dict set regions table $table_box
+dict set regions flag $flag_box
+foreach name {intake ring coarse queue regs joint table flag} {
   fence $block $name [dict get $members $name] [list [dict get $regions $name]]
 }
 
