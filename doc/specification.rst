@@ -1296,9 +1296,12 @@ the east column), so a chain does not step across an SRAM.
    * - ring
      - south of the east column above the register fence, as tall as its area needs at 60%
      - ``u_ring`` (counts, access stage, grants, held test)
+   * - table
+     - the pocket and the column from the north edge down, as tall as the table's area needs at 60%
+     - the flag search's last-burst table (word flops, their clock gates, the read select)
    * - flag
-     - the pocket, channel B's east end and the column, from the middle row's top to the north edge
-     - ``u_flag``
+     - the pocket, channel B's east end and the column, from the middle row's top to the table fence
+     - ``u_flag``, apart from the last-burst table
    * - joint
      - the column below the flag fence, down to where it and the fine correlator have one density
      - ``u_joint``, ``u_desc``, the flag search's read data select, the fine correlator's result and candidate
@@ -1314,6 +1317,17 @@ overflow lay over those two macros). The queue's own fence takes channel B under
 the fine correlator stays south of the middle row. A soft placement blockage over the strip does not serve,
 because the global placer counts every blockage as fixed area inside every fence (in trial 76 the ring's fence
 then held 103%, GPL-0301).
+
+The flag search's last-burst table has a fence of its own, so that it spreads evenly over the north of the flag
+search's area. In the flag fence, mixed with the rest of the search, it packed the fence's north-east corner (x
+2,250 to 2,510 um, y 1,300 to 1,572 um), and at commit ``0601200`` the first global route overflowed by 3,033,
+with 1,974 of the congestion report's 2,684 in that corner on the table's word nets, its gated clocks and the
+select's buffer trees. Its fence is sized from its padded area at 60% (3,860 cells, 601 x 296 um), and the rest of
+the search keeps the south part (601 x 198 um) along the joint fence, with which it shares most of its nets. In
+the placer's view the table fence holds 56% and the rest 70%. After detailed placement the corner's 50 um bins
+hold 41 to 61% of raw cell area, against 58 to 67% before. The first global route overflowed by 957, 50 of it in
+the flag search's area and none in the corner, and setup after the tree's repair was +0.051 ns (trial at commit
+``430e60e``).
 
 A bus between the channels has its narrow end in the joint fence, in the east column where such nets pass the
 middle row. The flag search's read data select (it reads the ring's 32-bit read data), the fine correlator's result
