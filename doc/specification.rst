@@ -1326,8 +1326,9 @@ select's buffer trees. Its fence is sized from its padded area at 60% (3,860 cel
 the search keeps the south part (601 x 198 um) along the joint fence, with which it shares most of its nets. In
 the placer's view the table fence holds 56% and the rest 70%. After detailed placement the corner's 50 um bins
 hold 41 to 61% of raw cell area, against 58 to 67% before. The first global route overflowed by 957, 50 of it in
-the flag search's area and none in the corner, and setup after the tree's repair was +0.051 ns (trial at commit
-``430e60e``).
+the flag search's area (along the middle row's top edge, 55 there before) and none in the corner. After the tree, setup at
+the slow corner (placement parasitics) was -0.05 ns on two paths in the joint estimator and the fine correlator,
+against 0.00 ns before (trial at commit ``430e60e``).
 
 A bus between the channels has its narrow end in the joint fence, in the east column where such nets pass the
 middle row. The flag search's read data select (it reads the ring's 32-bit read data), the fine correlator's result
