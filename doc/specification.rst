@@ -879,8 +879,9 @@ Each candidate that reaches the flag search ends in exactly one of these outcome
 
 #. Stale: drop with ``stale_event``.
 #. Superseded: drop with ``duplicate_event``. A candidate is superseded when another entry of its stream sends a
-   burst descriptor while the candidate is in the table. The search drops it at its next test or decision, even
-   if its samples have arrived by then.
+   burst descriptor while the candidate is in the table. The search drops it at its next test, even if its
+   samples have arrived by then. No entry is superseded during its own visit, so the decision needs no such
+   test.
 #. No match at any offset, or a match at a burst's onset: drop with ``flag_drop_event``.
 #. Match, and the joint result is duplicate (``|rho|^2`` above the pair bound), or it is a pair that the test
    above finds to be the first burst's own data: drop with ``duplicate_event``.

@@ -365,8 +365,6 @@ class Detector:
                     result = entry["result"]
                     if flag.is_stale(rings[result.stream].count_at(time - 2), result.end):
                         engine_state, engine_at = "stale_flag", time + 1
-                    elif entry["superseded"]:
-                        engine_state, engine_at = "superseded", time + 1
                     elif entry["chosen"] is None or (entry["arrived"] and flag.burst_onset(entry["envelope"])):
                         engine_state, engine_at = "flag_drop", time + 1
                     elif not entry["arrived"]:

@@ -539,8 +539,6 @@ module flag_search (
         DECIDE:
           if (stale)
             state <= DROP_STALE;
-          else if (entry_superseded[current])
-            state <= DROP_DUPLICATE;
           else if (!chosen_found)
             state <= DROP_FLAG;
           else if (arrived_q[chosen])
