@@ -110,3 +110,6 @@ run55_a053060,detailed route (stopped after 9 passes at 7019 violations),,,,1623
 run56_69c9609,detailed route (descriptor output in the joint fence; stopped after 3 passes at 47679 violations),,,,1365,,632842
 trial76_north_row_blockages,global placement (GPL-0301: blockages counted in every fence),,,,,,632842
 run57_71f7a7b,final and sign-off (trial 77's build: queue fence; ECO round 1 dropped for setup -1.084 ns; the hold round kept: 24 hold buffers),-0.25,-0.40,0.10,969,258,632842
+run58_77df82b,first global route (flag-search mends with the middle-row crossing fixes; stopped before the detailed route),0.00,,,3033,,
+trial78_058980d,first global route (a second site of padding on the last-burst table's flops; reverted),,,,5774,,
+trial79_430e60e,first global route (the last-burst table in a fence of its own; setup at the tree from the timing script),-0.05,-0.09,,957,,

@@ -9,15 +9,15 @@ the candidate queue.
 
 ![placement](runs/placement.png)
 
-The design is **not signed off**. The layout figures below come from run 57: the mended RTL with the
-descriptor output in the joint estimator's fence and the queue in a fence of its own, taken from the global
-route of trial 77 (commit `71f7a7b`, stages up to the global route on four threads) through 16 passes of the
-detailed router, the ECO stage, the GDS, the views and `make signoff` with `--record`
-(`runs/47_flag_corner_queue_fence.rst`). The RTL and the constraints are unchanged since `71f7a7b`; later
-commits change the reference model's timing, the bench cases' expected files and the documents. Run 57's own
-bench, gate simulation, coverage and mutation checks ran on `71f7a7b`'s cases; the function figures below are
-from CI's checks at this commit. The picture is run 57's final database, and `runs/signoff.csv` holds run 57's
-figures.
+The design is **not signed off**. The layout figures below come from run 57, the last layout taken through
+sign-off: the RTL of commit `71f7a7b`, taken from the global route of trial 77 through 16 passes of the detailed
+router, the ECO stage, the GDS, the views and `make signoff` with `--record`
+(`runs/47_flag_corner_queue_fence.rst`). The picture is run 57's final database, and `runs/signoff.csv` holds
+run 57's figures. The RTL has changed since: this revision mends the flag search (below), and its layout was
+taken only to the first global route (`runs/48_flag_mends_and_table_fence.rst`: 957 overflow with the last-burst
+table in a fence of its own). The function figures (bench, coverage, mutants) are from sign-off's function checks
+on this revision's RTL and cases (commit `25349e2`, whose RTL differs from this commit's only by one unreachable
+branch of the flag search's decision; CI repeats them at this commit).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -25,17 +25,17 @@ figures.
 | hold at ss, tt and ff | slack at least 0 (flow margin 0.1 ns) | +0.353 ns ss, +0.125 ns tt, +0.099 ns ff | run 57, sign-off |
 | port-register skew, clk_core | 3% of the period or 500 ps | 0.315 ns at ss | run 57, sign-off |
 | clock slew at the registers | 150 ps at tt | 218.2 ps (481 of 11,856 pins over) | run 57, sign-off |
-| global route on met1 to met4 | no overflow | 969 (run 53 on the RTL before the mends: 839; run 55: 1,623) | trial 77 |
+| global route on met1 to met4 | no overflow | 969 in run 57; 957 at the first global route of this revision's RTL (trial 79) | trial 77, trial 79 |
 | detailed route, antenna, DRC, LVS | clean | 258 route violations and 16 shorts; 586 antenna nets; 85 DRC; 828 faults at the 512x32 macros' edges and 1 short | run 57, sign-off |
 | yield rules (reserved tracks, trunks, padding) | 0 violations | 4, 2,963, 0; reserved-track occupancy 0.000% (0.3 um) | run 57, make yield-report |
 | static IR drop, SRAMs at 5 mW | 3% a rail | VSS 0.53%, VDD 0.32% (estimate: typical-only SRAM model) | run 57, sign-off |
 | power on the bench's workload | reported | 107.3 mW (estimate: typical-only SRAM model) | run 57, sign-off |
-| bench runs | all pass | 15 of 16 items pass; `test=strong` fails (listed below) | CI at this commit |
-| coverage (lines, branches) | 90% | not measured while `test=strong` fails; 99.8%, 99.1% on the RTL before the mends | run 53's sign-off |
-| mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | not run while `test=strong` fails; 93% (28 of 30) and 100% (20 of 20) on the RTL before the mends | run 53's sign-off |
+| bench runs | all pass | 16 of 16 items pass | function checks at `25349e2` |
+| coverage (lines, branches) | 90% | 99.8%, 99.0% | function checks at `25349e2` |
+| mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | 93% (28 of 30) and 100% (20 of 20); survivors listed below | function checks at `25349e2` |
 | beats accepted, mean cycles | at most 130 | 16 | bench `test=workload` |
 | cycles per candidate x array cells | at most 4,608 | 556 x 8 = 4,448 | bench `test=workload` |
-| descriptor latency x array cells, from the beat that holds the flag's last sample | at most 5,600 | 692 x 8 = 5,536 (at the channelizer's rate, flags on either sample of a beat) | bench `test=latency` |
+| descriptor latency x array cells, from the beat that holds the flag's last sample | at most 5,600 | 692 x 8 = 5,536 (at the channelizer's rate, flags on either sample of a beat, and the late-offset burst) | bench `test=latency` |
 | synthesized cells | about 38,000 (estimate); size check at most 114,000 | 60,653 (the flag search 9,179) | run 57, sign-off |
 | starting utilization | 44% | 44.0% (632,842 um2 of cells over 1,438,277 um2 of free core) | run 57, FLW-0910 |
 | outline | 1.6:1 rectangle, die at most 4,265,600 um2 | core 2500.10 x 1561.28 um, die 2511.14 x 1575.04 um (3.955 mm2) | run 57 |
@@ -46,58 +46,58 @@ figures.
 ## Status
 
 Closed: the specification, interface and integration documents, the design-review table, the bit-exact
-reference model and its cases (its flag search follows the RTL's acceptance and superseding timing), the RTL
-with the detector mends below, the self-checking testbench (latency measured from the beat that holds each
-burst's flag's last sample, taken from the burst's true timing; one run is a listed miss), the region plan with
-one rectangular fence a unit, and the hand-off scripts: an abstract LEF that leaves the reserved met4 tracks
-open, the pin order file, both with checks that fail on planted faults, Liberty models written from sign-off's
-extraction of each corner, one resolved SDC for each sign-off mode (`make mode-sdc`), and an ECO stage after the
-detailed route that repairs on each corner's extraction, moves no routed cell, routes only the changed nets,
-reruns a round whose route stops on a pin without access (DRT-1231) with that pin's net rerouted, and keeps a
-round only if it leaves no class worse. On run 57's final database, sign-off's design, size, structure,
-crossings, placement, equiv, rtl, grid, parasitics, corners, macros, exceptions, constrained, SDC, power, IR drop
-and goals checks pass (17); hold is met at every corner; the project's floorplan and scan check, scan shift
-through all nine chains, the four-state reset simulation and the port-skew script pass. Run 57 ended SIGNOFF
-FAIL: its gate simulation and slack items were not on the pending list it ran with (the strong case on the gate
-netlists, and setup at ss); both are listed now.
+reference model and its cases (its flag search follows the RTL's acceptance timing), the RTL with the detector
+mends below, the self-checking testbench (latency measured from the beat that holds each burst's flag's last
+sample, taken from the burst's true timing), the region plan with one rectangular fence a unit and one for the
+last-burst table, and the hand-off scripts: an abstract LEF that leaves the reserved met4 tracks open, the pin
+order file, both with checks that fail on planted faults, Liberty models written from sign-off's extraction of
+each corner, one resolved SDC for each sign-off mode (`make mode-sdc`), and an ECO stage after the detailed
+route that repairs on each corner's extraction, moves no routed cell, routes only the changed nets, reruns a
+round whose route stops on a pin without access (DRT-1231) with that pin's net rerouted, and keeps a round only
+if it leaves no class worse. On run 57's final database (the RTL of `71f7a7b`), sign-off's design, size,
+structure, crossings, placement, equiv, rtl, grid, parasitics, corners, macros, exceptions, constrained, SDC,
+power, IR drop and goals checks pass (17), and hold is met at every corner.
 
-Detector mends in this revision, each with a bench case that fails on the RTL of `9d7ef1b`:
+Detector mends, each with a bench case that fails on the RTL before it:
 
-- The flag search takes an offset only once its samples had arrived (case `noise_wait`).
-- A pair whose new burst has less than half the first burst's joint amplitude is a duplicate, which cut phantom
-  pairs from strong single bursts by 80% in the model (case `long_bursts`).
-- The coarse lane evaluates the second sample of each beat, so a flag is no longer found a stream beat late
-  (case `latency`, at the channelizer's rate).
-- A candidate that waits for samples is superseded by a newer result of its stream, and a result waits in the
-  array only behind an entry that is being read, decided or sent (case `held`). Which of the two comes first is
-  decided by a cycle rule that the specification states and the interface lists with both outcomes.
+- The flag search takes an offset only once its samples have arrived (`noise_wait`, in `test=wrong_flag`).
+- The coarse lane evaluates the second sample of each beat, so a flag is not found a stream beat late
+  (`latency`).
+- A result waits in the array only behind an entry of its stream that is being read, decided or sent, so a
+  stream that waits for samples holds up no other stream (`held`).
+- Phantom pairs: a pair is dropped as the first burst's own data when the ten samples before its flag say so
+  (steady envelope, strength against `amp1` and `amp2`), within 96 samples of the first burst's flag, and a match
+  whose samples rise from noise into a burst is a flag drop. In the reference model no phantom pair is left in
+  18,000 strong single bursts, and a real, stronger second burst under a first burst that runs on is kept
+  (`long_bursts` and `strong_phantom` in `test=strong`, `stronger_second` in `test=pairs`).
+- An entry that sends a burst supersedes the other entries of its stream; a newer result no longer drops a
+  waiting entry that alone decodes the flag (`superseded_wait` in `test=corners`).
+- A candidate whose window ends at the grid's first timing tries offset +1 first with its last two symbols one
+  sample early, from the samples of its own beat, so a flag that ends on the beat's second sample three samples
+  after the window end is decided without waiting for the next beat (`late_offset` in `test=latency`).
+- The hand-off SDC is one resolved file for each signed-off mode.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Routing. The global route overflows by 969. The router's 269 violations after 16 passes (258 in sign-off's
-  count after the ECO) lie mostly along ring5's edges, on nets that cross the middle row over ring5 on met4: the
-  array's results to the flag search's entry registers, scan links of the nearest-neighbour stitch, and the scan
-  enable's buffer trees. The same nets give the LVS faults at the macro's edge and most DRC faults. 586 nets
-  break an antenna rule after one pass of jumpers.
-- Setup at ss misses by 0.252 ns on two endpoints. The ECO's first round repaired it on the router's database,
-  but its reroute left -1.084 ns, so the round was dropped.
-- Clocks: 481 clock pins over 150 ps at the typical corner (worst 218.2 ps). Electrical: 376 pins over the
-  slew limit and 1 over the capacitance limit at ss.
-- Yield rules: 4 reserved-track shapes (SRAM pin stubs) and 2,963 trunk shapes off met3 and met4.
-- Region density over the plan's 60% in channel A (62.0%) and the east column (64.3%).
-- Bench miss `test=strong`: the `long_bursts` case still gives two phantom pairs with their updates. Coverage
-  and the mutation check cannot run on the mended RTL while it fails; run 53's sign-off measured them on the RTL
-  before the mends.
-- In the reference model a superseded waiting entry can be a real burst's (14 of 61 superseded entries at the
-  channelizer's rate, each burst then sent by the newer candidate; with beats 20 cycles apart the corners
-  stimulus loses 3 of 199 bursts this way, none at the RTL's 16). The `superseded_wait` case of `test=corners`
-  holds a burst that is lost this way at the channelizer's rate.
-- Descriptor latency: in the model, 8 of 400 bursts whose flag's last sample is a beat's second sample still
-  leave a stream beat late, because their own best window end lies three samples short and they wait for
-  offset +1. The `late_offset` case of `test=latency` holds such a burst (4,218 cycles in the model, 4,217
-  measured on the RTL).
+- Layout of this revision's RTL. Its first global route overflows by 957 with the last-burst table in a fence
+  of its own (trial 79; 3,033 without it, run 58). It was not taken through the detailed route, the ECO and
+  sign-off in this revision.
+- From run 57 (RTL of `71f7a7b`): 258 route violations and 16 shorts, 586 antenna nets, 85 DRC faults and 828
+  LVS faults at the 512x32 macros' edges, on nets that crossed the middle row over ring5 (the crossing fixes of
+  this revision took those nets off ring5 at the global route); setup at ss -0.252 ns on two endpoints; 481 clock
+  pins over 150 ps; 376 pins over the slew limit and 1 over the capacitance limit at ss; 4 reserved-track shapes
+  and 2,963 trunk shapes off met3 and met4; region density over the plan's 60% in channel A (62.0%) and the east
+  column (64.3%).
+- Descriptor latency: in the model, 6 of 4,000 clean bursts whose flag's last sample is a beat's second sample
+  still leave a stream beat late (noise 3, all near +/-2.4 kHz; 71 before the early first try), because their
+  deciding candidate's window ends at another timing of the grid, where the early try is not made.
+- Superseding under a descriptor stall: a result of a later burst can join an entry whose samples have arrived
+  but which the stall has not let the search visit, and it is dropped if that entry then sends its burst.
+- The pair test applies only within 96 samples of the first burst's flag; real weaker second bursts under a
+  first burst that runs on are dropped on purpose within that reach (26 of 3,000 at 6 to 20 dB in the model).
 - Budgets: the joint estimator and the flag search are over their cell budgets with their function kept.
-- Mutation survivors 23 and 3 (out of reach of any burst), from run 53's sign-off.
+- Mutation survivors 3 and 24, out of reach of any burst; the `duplicate_answer` case catches survivor 109
+  only while its matches land on the joint answer's cycle, which rests on the RTL's exact read timing.
 
 Weaknesses of the project's own checks and views:
 
@@ -108,11 +108,11 @@ Weaknesses of the project's own checks and views:
   counts shapes on a track, not spacing to it.
 
 Known weaknesses of the detector itself, from the reference model: at Es/N0 10 dB about half the bursts give a
-descriptor; the count is specified to within two samples of the flag's last sample, and with the second-sample
-evaluation it is most often one sample early (353 of 1,000 exact at 20 dB, against 620 before); about 0.1% of
-strong single bursts still give a phantom pair, and a phantom before the burst (the ramp and the first training
-symbol decoding as a flag) is not treated; and bursts whose flag's last sample is the first of its beat are found
-less often than before (355 against 388 of 400 clean single bursts in the model).
+descriptor (57% within two samples of the flag in 6,000); the count is specified to within two samples of the
+flag's last sample and is most often one sample early; bursts whose flag's last sample is the first of its beat
+are found less often than the others; and about 1.5% of clean single bursts at 60 to 100 LSB with 60 data
+symbols give no descriptor within two samples at the channelizer's rate (60 of 4,000 with the flag on a beat's
+second sample, 99 of 4,000 at random timing).
 
 ## Running
 
