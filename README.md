@@ -36,7 +36,7 @@ branch of the flag search's decision; CI repeats them at this commit).
 | beats accepted, mean cycles | at most 130 | 16 | bench `test=workload` |
 | cycles per candidate x array cells | at most 4,608 | 556 x 8 = 4,448 | bench `test=workload` |
 | descriptor latency x array cells, from the beat that holds the flag's last sample | at most 5,600 | 692 x 8 = 5,536 (at the channelizer's rate, flags on either sample of a beat, and the late-offset burst) | bench `test=latency` |
-| synthesized cells | about 38,000 (estimate); size check at most 114,000 | 60,653 (the flag search 9,179) | run 57, sign-off |
+| synthesized cells | about 38,000 (estimate); size check at most 114,000 | 61,411 (the flag search 9,844); run 57: 60,653 | run 59, make cell-count |
 | starting utilization | 44% | 44.0% (632,842 um2 of cells over 1,438,277 um2 of free core) | run 57, FLW-0910 |
 | outline | 1.6:1 rectangle, die at most 4,265,600 um2 | core 2500.10 x 1561.28 um, die 2511.14 x 1575.04 um (3.955 mm2) | run 57 |
 | region density | 60% at most, padded | channel A 62.0%, east column 64.3% (missed), pocket 57.5%, channel B 49.8% (the floorplan check bounds it at 80%) | run 57, floorplan check |
