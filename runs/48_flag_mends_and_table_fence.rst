@@ -83,7 +83,22 @@ Run 59
 
 Run 59 is the RTL of commit ``5279dae`` (the same as trial 79 but for the decision's superseded test, which the
 sent-burst rule leaves unreachable) in a clean clone, through ``make signoff`` with the overflowing route taken
-on (``ROUTE_OVERFLOW_ACCEPTED=1``, 16 passes of the detailed router).
+on (``ROUTE_OVERFLOW_ACCEPTED=1``, 16 passes of the detailed router), with the stages to the tree on four
+threads and the routes on eight, as the Makefile sets them. Its synthesis gives 61,411 cells, the flag search
+9,844 (``make cell-count``). The first global route overflowed by 925 (``runs/excerpts/59_congestion.txt``):
+
+.. code-block:: text
+
+   met1            276670        158123           57.15%             1 /  1 / 77
+   met2            335959        192702           57.36%             0 /  3 / 524
+   met3            267139        135390           50.68%             6 /  1 / 139
+   met4            122350         35308           28.86%             1 /  3 / 185
+   Total          1002118        521523           52.04%             8 /  8 / 925
+
+By region the congestion report gives 277 in channel B, 45 in the flag search's area (along the middle row's
+top edge), 9 over ring5, 8 over ring4 and 306 elsewhere, most of it along the middle row's top edge and the
+south row's pin edge, on the tiles next to the macros (``runs/congestion.png``, from this report over the tree's
+placement). Nothing is left in the table's area.
 
 What was not done
 -----------------
