@@ -15,9 +15,8 @@ router, the ECO stage, the GDS, the views and `make signoff` with `--record`
 (`runs/47_flag_corner_queue_fence.rst`). The picture is run 57's final database, and `runs/signoff.csv` holds
 run 57's figures. The RTL has changed since: this revision mends the flag search (below), and its layout was
 taken only to the first global route (`runs/48_flag_mends_and_table_fence.rst`: 957 overflow with the last-burst
-table in a fence of its own). The function figures (bench, coverage, mutants) are from sign-off's function checks
-on this revision's RTL and cases (commit `25349e2`, whose RTL differs from this commit's only by one unreachable
-branch of the flag search's decision; CI repeats them at this commit).
+table in a fence of its own). The function figures (bench, coverage, mutants) are from a CI run from a clean clone of
+commit `ed97239`, whose RTL and cases are this commit's.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -30,9 +29,9 @@ branch of the flag search's decision; CI repeats them at this commit).
 | yield rules (reserved tracks, trunks, padding) | 0 violations | 4, 2,963, 0; reserved-track occupancy 0.000% (0.3 um) | run 57, make yield-report |
 | static IR drop, SRAMs at 5 mW | 3% a rail | VSS 0.53%, VDD 0.32% (estimate: typical-only SRAM model) | run 57, sign-off |
 | power on the bench's workload | reported | 107.3 mW (estimate: typical-only SRAM model) | run 57, sign-off |
-| bench runs | all pass | 16 of 16 items pass | function checks at `25349e2` |
-| coverage (lines, branches) | 90% | 99.8%, 99.0% | function checks at `25349e2` |
-| mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | 93% (28 of 30) and 100% (20 of 20); survivors listed below | function checks at `25349e2` |
+| bench runs | all pass | 16 of 16 items pass | CI at `ed97239` |
+| coverage (lines, branches) | 90% | 99.8%, 99.1% | CI at `ed97239` |
+| mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | 93% (28 of 30) and 100% (20 of 20); survivors listed below | CI at `ed97239` |
 | beats accepted, mean cycles | at most 130 | 16 | bench `test=workload` |
 | cycles per candidate x array cells | at most 4,608 | 556 x 8 = 4,448 | bench `test=workload` |
 | descriptor latency x array cells, from the beat that holds the flag's last sample | at most 5,600 | 692 x 8 = 5,536 (at the channelizer's rate, flags on either sample of a beat, and the late-offset burst) | bench `test=latency` |
