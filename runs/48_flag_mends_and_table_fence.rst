@@ -100,8 +100,22 @@ top edge), 9 over ring5, 8 over ring4 and 306 elsewhere, most of it along the mi
 south row's pin edge, on the tiles next to the macros (``runs/congestion.png``, from this report over the tree's
 placement). Nothing is left in the table's area.
 
+The repair at the global route ended with setup at -0.492 ns on 7 endpoints (worst
+``u_ring/ring1/write_enable_q``) and hold at +0.101 ns; run 57 read -0.575 ns there. One pass of jumpers left
+790 antenna violations (411 jumpers on 367 nets). The detailed router's first four passes went as run 57's:
+
+.. code-block:: text
+
+   run 59: 75449. 47886. 44397. 12999.
+   run 57: 80802. 51395. 48490. 13903.
+
+The run was stopped there, in its fifth pass, when this revision was committed, so its route, ECO, GDS and
+sign-off are still to come.
+
 What was not done
 -----------------
 
 No layout of the mended RTL reached the detailed route's end, the ECO, the GDS or sign-off in this revision, so
-the layout figures of the README and ``signoff/pending`` remain run 57's, on the RTL of ``71f7a7b``.
+the layout figures of the README and ``signoff/pending`` remain run 57's, on the RTL of ``71f7a7b``. Neither the
+table fence's setup cost at the tree (-0.05 ns) nor the crossing fixes' effect on the LVS faults at the macros'
+edges has been read after routing.

@@ -113,3 +113,4 @@ run57_71f7a7b,final and sign-off (trial 77's build: queue fence; ECO round 1 dro
 run58_77df82b,first global route (flag-search mends with the middle-row crossing fixes; stopped before the detailed route),0.00,,,3033,,
 trial78_058980d,first global route (a second site of padding on the last-burst table's flops; reverted),,,,5774,,
 trial79_430e60e,first global route (the last-burst table in a fence of its own; setup at the tree from the timing script),-0.05,-0.09,,957,,
+run59_5279dae,detailed route pass 4 of 16 (the last-burst table in its own fence; stopped at 12999 violations when the revision was committed),-0.49,-3.6,0.10,925,12999,
