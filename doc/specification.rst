@@ -106,7 +106,7 @@ The cell figures are the synthesized counts of the RTL as frozen, 60,484 in all 
 top-level cells (632,417 um2, ``make cell-count``). This is the block's planned size. The first plan estimated
 38,000 cells at 8 array cells. The fine correlator is larger than that estimate because each MAC cell takes about
 2,250 cells, the joint estimator because each of its two complex lanes has its own reference generators, and
-the flag search because its last-burst table of 32 entries of 89 bits stays in flops with its read select (the
+the flag search because its last-burst table of 32 entries of 97 bits stays in flops with its read select (the
 coarse macros have only 64 spare words each). Before the size revision the block had 79,151 cells, 29,901 of
 them in an eight-lane joint estimator. Only the wrappers ``sram_512x32``,
 ``sram_256x32``, ``clock_gate``, ``sync_2ff`` and ``reset_sync`` instantiate kit cells or macros. Inside each SRAM
@@ -838,70 +838,75 @@ cover these reads.
 
 While it reads, the search takes ``mag(x)`` of the first ten samples, ``x[e - 44 + 4j]`` for ``j = 0 .. 9``, which
 have arrived whenever any offset is decided. We call ``sum`` their total, ``half`` the total of the first five,
-``lead`` the total of the first two and ``spread`` the largest minus the smallest of the ten.
+``lead`` the total of the first two, ``last`` the tenth sample's and ``spread`` the largest minus the smallest of
+the ten.
 
 A match is a burst's onset when ``5*half < sum``, that is when the last five samples carry more than four times
-the first five, or when the joint answer is single and ``32*lead < sum``. A burst's ramp and first training
+the first five, or when the joint answer is single, ``32*lead < sum`` and ``sum > amp``, with ``amp`` the single
+amplitude. A burst's ramp and first training
 symbol can decode as a flag about 125 samples before the real one, and the samples before such a flag rise from
 the noise into the ramp. A ramp that reaches full power within its first symbol leaves only two to four of the
 ten samples in the noise, which the lead test finds. The samples before a real flag hold the end of its own
 training sequence. The lead test is not applied to a pair, because two bursts of one stream can beat down to a
-near-zero envelope at any sample.
+near-zero envelope at any sample. Its amplitude clause keeps a real first burst whose second burst, some 45 samples
+later on the same stream, beats the first two samples down.
 
 The search also tests every match for the data of the stream's last burst, whatever the joint answer. With
-``g = (e - (e1 + 4*o1)) mod 2^24`` the distance from the last burst's flag and ``level1`` the last burst's
-amplitude as stored (below), the match lies in the last burst's data when the stream's table entry is valid and::
+``g = (e - (e1 + 4*o1)) mod 2^24`` the distance from the last burst's flag and ``level1`` the table entry's
+``level``, which is the last burst's own ``sum`` from bit 3 up (``sum >> 3``), the match lies in the last burst's
+data when the stream's table entry is valid, ``g < 800`` and either::
 
-   g < 800  and  32*spread < sum  and  3*level1 <= 5*sum  and  sum <= 4*level1  and  sum > amp
+   32*spread < sum  and  64*level1 <= 9*sum  and  sum <= 9*level1  and  5*amp < 6*sum
 
-where ``amp`` is the joint ``amp2`` for a pair and the single amplitude otherwise. ``level1`` is formed from the
-table entry's ``c1`` when the search looks the entry up. With ``hi(c)`` the bits 20 .. 9 of the stored 22-bit
-component, each bit inverted when the component is negative::
+or the joint answer is single and::
 
-   level1 = max(hi(c1re), hi(c1im)) + (min(hi(c1re), hi(c1im)) >> 1)
+   8*last < level1  and  lead >= level1
+
+where ``amp`` is the joint ``amp2`` for a pair and the single amplitude otherwise.
 
 The test is needed because the training levels repeat every four symbols, so the coarse lane also passes windows
 that lay the training sequence over a burst's own data. The fine correlator's best point for such a window can lie
 at a frequency at which the flag search decodes a flag in that data. The joint estimator pairs such a window with
 the burst just sent when it ends less than 128 samples after it, and answers single further on. Such a window's
-``amp`` is only the share of the data that resembles the pattern, while its samples carry the last burst alone.
-For a steady signal ``sum`` is about 0.67 times the amplitude in the units of ``amp``, so the test asks for:
+samples carry the last burst alone, so they repeat the envelope that its own ten samples had before its flag,
+which hold its training sequence at the same constant GMSK envelope:
 
-* the steady envelope of a single GMSK signal, with a spread below 31% of the mean. A real burst that overlaps
-  the last burst's data adds its own signal, and the envelope of the two beats. This holds even when the new
-  burst's ``amp`` comes out far below its strength because its best grid point lies some hundreds of hertz from
-  it, which is common for a second burst read under the first one's data.
-* samples no weaker than about 0.9 times what the last burst alone gives. A weaker real burst that follows the
-  end of a short last burst carries its own, lower level, even when its window lies some samples off its flag
-  and its ``amp`` is low. The upper bound only keeps a burst far stronger than the last one, because ``level1``
-  itself comes out low when the last burst's own grid point lay off in frequency or timing.
-* samples above the new burst's amplitude. A real burst alone on its best grid point gives ``amp`` of about 1.5
-  times ``sum``.
+* The first form asks for the steady envelope of one signal, with a spread below 1/32 of the sum, at the last
+  burst's level within about -11% and +12%, and for an amplitude below 1.2 times the sum. A second burst that
+  overlaps the last burst's data adds its own signal, and the envelope of the two beats. A second burst after the
+  end of that data has its own level, which differs from the last burst's unless the two are within about 1 dB.
+  A real burst alone on its best grid point gives ``amp`` of about 1.5 times ``sum``, while such a window's
+  ``amp`` is only the share of the data that resembles the pattern.
+* The second form finds a flag decoded in the last symbols of the data, where the samples open at the last
+  burst's level and end in the noise. The samples before a real flag hold its own training sequence up to eight
+  samples before the window end. It is not applied to a pair, because two bursts of one stream can beat down to a
+  near-zero envelope at any sample, and within 128 samples of its flag a burst's data has not ended.
 
 The reach of 800 samples covers a burst of one slot, which ends less than 800 samples after its start flag
 (at most 196 symbols of data, frame check sequence, end flag and stuffing). A burst of the next slot has its
 flag more than 900 samples on.
 
 We measured both tests on the reference model with ``python3 -m model.montecarlo --phantoms 20000 --seed 7``
-(run record 49 gives the commit):
+(run record 50 gives the commit). The data test's bounds were chosen on the descriptors of that run, and the
+same measure with ``--seed 11`` was not used to choose them:
 
-* Of 20,000 strong single bursts, with either ramp shape, 19,619 are found, none gives a descriptor before its
-  flag, one gives a phantom pair and five give a phantom alone in their data. Five more extra descriptors come
-  from noise triggers before the burst or from bursts whose only descriptor lies in their own data, which the
-  data test does not reach because no burst of theirs is in the table.
+* Of 20,000 strong single bursts, with either ramp shape, 19,619 are found and none gives a descriptor before
+  its flag or in its own data. Five extra descriptors come from noise triggers before the burst or from bursts
+  whose only descriptor lies in their own data, which the data test does not reach because no burst of theirs is
+  in the table. With ``--seed 11``, 19,583 are found, with one such extra descriptor and none in the data.
 * Weak single bursts are found 435, 1,116 and 1,875 times in 2,000 at Es/N0 8, 10 and 14 dB with the linear
   ramp (436, 1,116 and 1,875 with the fast one).
-* In 2,000 pairs whose second burst lies 40 to 300 samples on and -10 to +10 dB against a first burst of 60
-  data symbols, some second bursts 4.5 to 9.7 dB stronger than the first are dropped as its data: their
-  samples are dominated by the second burst, so the envelope is steady, and their window's ``amp`` lies below
-  ``sum`` (nine of the 2,000, and one with a first burst of 100 data symbols, in a run of the data test before
-  the early try of offset +1 was made at every even window end). Other burst descriptors come 28 and 36 times
-  in these runs, among them phantoms in the first burst's data whose samples already carry the start of the
-  second burst and beat.
+* In the 6,000 pairs of the three pair runs, 942 second bursts reach the data test with a match within two
+  samples of their flag (counted by a copy of the model that logs each data test, which is not kept), and one of
+  them is dropped as the first burst's data: a second burst 0.2 dB weaker than
+  the first, right after the end of the first burst's data, whose amplitude is 1.16 times the sum. Other burst
+  descriptors come 28, 36 and 48 times in these runs, among them phantoms in the first burst's data whose
+  samples already carry the second burst and beat.
 * Of 2,000 second bursts 0 to 6 dB stronger and 40 to 95 samples on, 935 are found.
 
-The onset test is decided with the match. The spread and distance tests are registered in the cycle after the
-decision, and the rest is decided with the joint answer, so neither test adds a cycle.
+The onset test is decided with the match. The spread, level, end and distance tests are registered in the cycle
+after the decision, and the amplitude and pair clauses are decided with the joint answer, so neither test adds a
+cycle.
 
 Each candidate that reaches the flag search ends in exactly one of these outcomes, in this order of precedence:
 
@@ -934,10 +939,9 @@ entry has written the last-burst table, and its joint answer can pair it with th
 
 A core reset clears the table.
 
-The last-burst table is held in flops, one 89-bit word a stream behind a clock gate of its own, and the joint
+The last-burst table is held in flops, one 97-bit word a stream behind a clock gate of its own, and the joint
 estimator and the search share one 32-way read select. Every stored bit is read by at least one of the three
-users listed below. The search reads the entry once per visit and keeps ``e1 + 4*o1`` rather than ``e1`` and
-``level1`` rather than ``c1``.
+users listed below. The search reads the entry once per visit and keeps ``e1 + 4*o1`` rather than ``e1``.
 
 .. list-table::
    :header-rows: 1
@@ -963,10 +967,13 @@ users listed below. The search reads the entry once per visit and keeps ``e1 + 4
      - update descriptor
    * - ``c1``
      - 2 x 22
-     - joint estimator, data test (as ``level1``)
+     - joint estimator
    * - ``quality1``
      - 6
      - update descriptor
+   * - ``level1``
+     - 8
+     - data test
 
 Descriptor
 ==========

@@ -391,8 +391,8 @@ class Detector:
                     previous = entry["previous"]
                     if entry["near"] or (entry["joint_done"] <= time and (
                             estimate.kind == "duplicate" or (previous is not None and flag.first_burst_data(
-                                entry["envelope"], estimate.amplitude, flag.stored_level(previous.c_re, previous.c_im),
-                                (result.end - previous.flag_end) & COUNT_MASK)))):
+                                entry["envelope"], estimate.amplitude, previous.level,
+                                (result.end - previous.flag_end) & COUNT_MASK, estimate.kind == "single")))):
                         engine_state, engine_at = "duplicate_drop", time + 1
                     elif entry["joint_done"] <= time:
                         offset = flag.OFFSET_ORDER[entry["order"]]
@@ -408,7 +408,7 @@ class Detector:
                         entry["sends"] = sends
                         entry["new_entry"] = joint.TableEntry(result.end, offset, result.frequency, result.polarity,
                                                               result.timing_phase, result.c_re, result.c_im,
-                                                              result.quality)
+                                                              result.quality, flag.stored_level(entry["envelope"]))
                         engine_state, engine_at = "send", time + 1
                     else:
                         engine_at = entry["joint_done"]

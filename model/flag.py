@@ -9,6 +9,7 @@ FLAG_STALE_LIMIT = 192
 FLAG_REACH = 44     # oldest sample read, e - 44
 ENVELOPE_SAMPLES = 10   # x[e - 44 + 4j] for j = 0..9, which every offset's evaluation finds arrived
 ENVELOPE_LEAD = 2       # samples that open the envelope, before a fast ramp
+LEVEL_SHIFT = 3         # the table keeps the envelope sum from bit 3 up
 DATA_REACH = 800        # a burst of one slot ends within this many samples of its flag
 BESIDE_MASK = 0xFF      # the hand-over compares the low eight bits of two window ends
 
@@ -66,38 +67,40 @@ def envelope_points(end):
 
 
 def envelope(samples):
-    """(max - min, sum, sum of the first five, sum of the first two) of mag(x) over the envelope samples, each
-    (i, q)."""
+    """(max - min, sum, sum of the first five, sum of the first two, the last) of mag(x) over the envelope
+    samples, each (i, q)."""
     magnitudes = [mag_int(xi, xq) for xi, xq in samples]
     return (max(magnitudes) - min(magnitudes), sum(magnitudes), sum(magnitudes[:ENVELOPE_SAMPLES // 2]),
-            sum(magnitudes[:ENVELOPE_LEAD]))
+            sum(magnitudes[:ENVELOPE_LEAD]), magnitudes[-1])
+
+
+def stored_level(envelope_values):
+    """The envelope sum as the last-burst table keeps it."""
+    return envelope_values[1] >> LEVEL_SHIFT
 
 
 def burst_onset(envelope_values, single, amplitude):
     """True when the samples before the flag rise from noise into a burst, whose ramp gave the flag. The lead
     test applies to a single burst whose amplitude lies below the sum."""
-    _, total, first_half, lead = envelope_values
+    _, total, first_half, lead, _ = envelope_values
     return 5 * first_half < total or (single and 32 * lead < total and total > amplitude)
 
 
-def stored_level(c_re, c_im):
-    """Amplitude of a last-burst table entry, from the bits of c from 9 up, negative values complemented."""
-    high_re = (c_re ^ (c_re >> 23)) >> 9
-    high_im = (c_im ^ (c_im >> 23)) >> 9
-    return max(high_re, high_im) + (min(high_re, high_im) >> 1)
-
-
-def first_burst_data(envelope_values, amplitude, level_first, after_first_flag):
+def first_burst_data(envelope_values, amplitude, level_first, after_first_flag, single):
     """True when the samples before a flag are the data of the stream's last burst, not a burst of their own.
 
-    after_first_flag is (e - (e1 + 4*o1)) mod 2^24, from the window end to the last burst's flag.
+    level_first is the last burst's stored level and after_first_flag is (e - (e1 + 4*o1)) mod 2^24, from the
+    window end to the last burst's flag. The end of the data is not looked for under a pair, whose two bursts can
+    beat down to a near-zero envelope at any sample.
     """
-    spread, total, _, _ = envelope_values
+    spread, total, _, lead, last = envelope_values
     if after_first_flag >= DATA_REACH:
         return False
     steady = 32 * spread < total
-    at_level = 3 * level_first <= 5 * total and total <= 4 * level_first
-    return steady and at_level and total > amplitude
+    at_level = 64 * level_first <= 9 * total and total <= 9 * level_first
+    below = 5 * amplitude < 6 * total
+    ended = 8 * last < level_first and lead >= level_first
+    return (steady and at_level and below) or (single and ended)
 
 
 def derotation_angle(frequency):

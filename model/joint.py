@@ -21,6 +21,7 @@ class TableEntry:
     c_re: int
     c_im: int
     quality: int
+    level: int = 0      # envelope sum before the burst's flag, bits 10 and up
 
     @property
     def flag_end(self):

@@ -191,7 +191,7 @@ module flag_search (
   // LAST-BURST TABLE
   // The correlation sums stay below 2^21 in magnitude (128 x 128 x 90 at most, because |cos| + |sin| <= 90
   // in the sine table), so c is kept in 22 bits and sign-extended on the read port.
-  localparam int TABLE_WIDTH = 89;  // e, o, f, pol, tp, c_re, c_im, quality
+  localparam int TABLE_WIDTH = 97;  // e, o, f, pol, tp, c_re, c_im, quality, level
 
   logic [STREAMS-1:0]     last_valid;
   logic [TABLE_WIDTH-1:0] last_burst [STREAMS];
@@ -203,6 +203,7 @@ module flag_search (
   logic [5:0]             table_quality;
   logic [21:0]            table_c_re_stored;
   logic [21:0]            table_c_im_stored;
+  logic [7:0]             table_level;
 
   // One read port for the joint estimator and the engine, as a plain multiplexer tree from a register. The joint
   // estimator takes its fields in the cycle after the accept.
@@ -227,7 +228,7 @@ module flag_search (
 
   assign table_valid = last_valid[table_index];
   assign {table_end, table_offset, table_frequency, table_polarity, table_timing, table_c_re_stored,
-          table_c_im_stored, table_quality} = table_word;
+          table_c_im_stored, table_quality, table_level} = table_word;
   assign table_c_re = 24'($signed(table_c_re_stored));
   assign table_c_im = 24'($signed(table_c_im_stored));
 
@@ -243,7 +244,7 @@ module flag_search (
   logic        previous_polarity;
   logic [1:0]  previous_timing;
   logic [5:0]  previous_quality;
-  logic [12:0] previous_level;     // the last burst's amplitude from its stored c
+  logic [7:0]  previous_level;     // the last burst's envelope sum from bit 3 up
 
   assign stream = count_stream;
   assign read_stream = count_stream;
@@ -379,11 +380,13 @@ module flag_search (
   logic        envelope_first;
   logic        envelope_second;
   logic        envelope_fifth;
+  logic        envelope_tenth;
   logic [7:0]  envelope_max;
   logic [7:0]  envelope_min;
   logic [10:0] envelope_sum;
   logic [9:0]  envelope_half;   // sum of the first five
   logic [8:0]  envelope_lead;   // sum of the first two
+  logic [7:0]  envelope_last;
   logic        envelope_steady;
   logic        data_reach;      // window ends less than 800 samples after the last burst's flag
   logic        single_result;
@@ -402,6 +405,7 @@ module flag_search (
     envelope_first <= (received == '0);
     envelope_second <= (received == 5'd1);
     envelope_fifth <= (received == 5'd4);
+    envelope_tenth <= (received == 5'd9);
     if (envelope_load) begin
       envelope_max <= (envelope_first || (magnitude > envelope_max)) ? magnitude : envelope_max;
       envelope_min <= (envelope_first || (magnitude < envelope_min)) ? magnitude : envelope_min;
@@ -410,6 +414,8 @@ module flag_search (
         envelope_lead <= 9'(envelope_sum + 11'(magnitude));
       if (envelope_fifth)
         envelope_half <= 10'(envelope_sum + 11'(magnitude));
+      if (envelope_tenth)
+        envelope_last <= magnitude;
     end
   end
 
@@ -481,6 +487,7 @@ module flag_search (
   logic        joint_here;
   logic        duplicate_result;
   logic [11:0] amp_result;
+  logic        pair_result;
   logic        first_burst_data;
 
   assign offset_found = offset_of(order);
@@ -489,17 +496,22 @@ module flag_search (
   assign joint_here = joint_valid && (joint_index == current);
   assign duplicate_result = entry_joint_done[current] ? entry_duplicate[current] : joint_duplicate;
   assign amp_result = entry_joint_done[current] ? entry_amp[current] : joint_amp;
+  assign pair_result = entry_joint_done[current] ? entry_pair[current] : joint_pair;
 
   // LAST BURST'S DATA
   // A match within reach of the last burst's flag lies in that burst's own data when the samples before it have
-  // the steady envelope of one signal at the last burst's level and carry more than the new burst's amplitude.
-  logic samples_level;   // 0.6 * level1 <= sum <= 4 * level1
+  // the steady envelope of one signal at the last burst's stored level and the new burst's amplitude stays below
+  // 1.2 times their sum, or when they open at that level and end in the noise. Two bursts of a pair can beat down
+  // to a near-zero envelope at any sample, so the end of the data is looked for only under a single answer.
+  logic samples_level;   // 64 * level1 <= 9 * sum and sum <= 9 * level1
+  logic samples_ended;   // 8 * last < level1 and lead >= level1
+  logic amp_below;       // 5 * amp < 6 * sum
 
-  assign samples_level = (({2'b0, envelope_sum, 2'b0} + 15'(envelope_sum))
-                          >= ({1'b0, previous_level, 1'b0} + 15'(previous_level)))
-                         && ({4'b0, envelope_sum} <= {previous_level, 2'b0});
   assign samples_above = {1'b0, envelope_sum} > amp_result;
-  assign first_burst_data = data_reach && envelope_steady && samples_level && samples_above;
+  assign amp_below = (15'({amp_result, 2'b0}) + 15'(amp_result))
+                     < (15'({envelope_sum, 2'b0}) + 15'({envelope_sum, 1'b0}));
+  assign first_burst_data = data_reach && ((envelope_steady && samples_level && amp_below)
+                                            || (samples_ended && !pair_result));
 
   always_comb begin
     if (state == PUSH_UPDATE)
@@ -513,7 +525,8 @@ module flag_search (
 
   assign desc_push_valid = (state == PUSH_BURST) || (state == PUSH_UPDATE);
   assign finished_word = {window_end, offset_found, entry_frequency[current], entry_polarity[current],
-                          entry_timing[current], entry_c_re[current], entry_c_im[current], entry_quality[current]};
+                          entry_timing[current], entry_c_re[current], entry_c_im[current], entry_quality[current],
+                          envelope_sum[10:3]};
 
   // STATE
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -660,12 +673,7 @@ module flag_search (
           count_stream <= entry_stream[pick];
         end
       LOOKUP: begin
-        logic [11:0] high_re;
-        logic [11:0] high_im;
-        high_re = table_c_re_stored[20:9] ^ {12{table_c_re_stored[21]}};
-        high_im = table_c_im_stored[20:9] ^ {12{table_c_im_stored[21]}};
-        previous_level <= (high_re > high_im) ? 13'(high_re) + 13'(high_im[11:1])
-                                              : 13'(high_im) + 13'(high_re[11:1]);
+        previous_level <= table_level;
         count_sampled <= count_value;
         rotate_angle <= 8'(nco_step(entry_frequency[current]) >> 6);
         previous_valid <= table_valid;
@@ -716,6 +724,9 @@ module flag_search (
         near_previous <= previous_valid && ((high_zero && (distance <= 11'd16))
                                             || (high_ones && (distance >= 11'd1024) && (distance <= 11'd1040)));
         envelope_steady <= {envelope_max - envelope_min, 5'b0} < 13'(envelope_sum);
+        samples_level <= (15'({previous_level, 6'b0}) <= (15'({envelope_sum, 3'b0}) + 15'(envelope_sum)))
+                         && (12'(envelope_sum) <= (12'({previous_level, 3'b0}) + 12'(previous_level)));
+        samples_ended <= ({envelope_last, 3'b0} < 11'(previous_level)) && (9'(previous_level) <= envelope_lead);
         data_reach <= previous_valid && high_zero && (low_difference < 10'd800);
       end
       default: ;

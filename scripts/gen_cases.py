@@ -24,6 +24,7 @@ from model.arith import COS, COUNT_MASK, PATTERN_PHASE, PATTERN_SAMPLES, PHASE_M
 from model.burst import Burst, FLAG_BITS, beats_of, build_stream, NOISE_SIGMA  # noqa: E402
 from model.descriptor import Descriptor  # noqa: E402
 from model.detector import Config, Detector, Timing  # noqa: E402
+from model import montecarlo  # noqa: E402
 
 CASE_DIR = os.path.join(ROOT, "tests", "cases")
 THRESHOLD_TOTAL = 263
@@ -1711,6 +1712,79 @@ def case_lone_phantom(name, check):
             "the single burst does not give exactly one burst descriptor without pair flag and update")
 
 
+# PHANTOMS IN THE LAST BURST'S DATA
+# Strong single bursts whose own data decodes as a flag within reach of the last-burst table: at the end of the
+# data, where the ten envelope samples fall into the noise (phantom_end), and in the data's steady envelope with the
+# window's amplitude above the sum of the samples, alone (phantom_steady) or paired with the burst itself by the
+# joint estimator (phantom_pair_data). The last two bursts are drawn as the phantom measure of the specification
+# draws its strong single bursts (python3 -m model.montecarlo --phantoms 20000 --seed 7, burst 6995 and 2806).
+PHANTOM_CASES["phantom_end"] = (3, 694, 0.98, -1668.0, 74.4, 1)
+MEASURE_SEED = 7
+MEASURE_BURSTS = {
+    "phantom_steady": (13, 6995),
+    "phantom_pair_data": (14, 2806),
+}
+
+
+def measure_burst(stream, index):
+    """Burst and beat words of one strong single burst of the phantom measure, moved to the given stream."""
+    rng = np.random.default_rng([MEASURE_SEED, 1, index])
+    burst = montecarlo.long_burst(rng, 420 + int(rng.integers(0, 16)), float(rng.uniform(60, 100)))
+    burst = dataclasses.replace(burst, stream=stream, label="long single")
+    count = burst.last_sample + 80
+    i, q = build_stream([burst], count + (count & 1), noise_sigma=3.0, seed=int(rng.integers(0, 1 << 30)))
+    return burst, beats_of(i, q)
+
+
+def case_measure_phantom(name, check):
+    stream, index = MEASURE_BURSTS[name]
+    burst, words = measure_burst(stream, index)
+    beats = [(PHANTOM_GAP, stream, int(w)) for w in words]
+    notes = (f"Stream {stream} alone, one beat every {PHANTOM_GAP + 1} cycles, a single burst of "
+             f"{burst.amplitude:.1f} LSB at {burst.doppler_hz:+,.0f} Hz, "
+             f"{'inverted' if burst.polarity else 'normal'} polarity, 8 ramp symbols and {burst.data_symbols} data "
+             f"symbols with HDLC bit stuffing, the flag ending {burst.delay:.2f} samples after sample "
+             f"{burst.flag_end}, in noise of sigma 3 LSB. It must give exactly one burst descriptor, without the pair "
+             "flag, and no update.")
+    report, _ = finish(name, beats, [burst], DEFAULT_CONFIG, notes, check=check)
+    require(name, each_burst_once(report, [burst]),
+            "the single burst does not give exactly one burst descriptor without pair flag and update")
+
+
+# STRONGER SECOND BURSTS AFTER THE LAST BURST'S FLAG
+# A second burst 6.0 dB stronger than the first, 286 samples on, after the first burst's data (second_after), and
+# one 4.9 dB stronger, 122 samples on, under the first burst's data (second_under). Both dominate their own envelope
+# samples, which are then steady, and both windows' amplitudes lie below the sum of those samples.
+SECOND_CASES = {
+    # stream, data seed, first (flag end, delay, Doppler, amplitude), second (the same), pair, samples
+    "second_after": (5, 5, (328, 0.70, 1011.0, 59.1), (614, 0.40, 2295.0, 117.9), False, 660),
+    "second_under": (2, 1596, (328, 0.15, -1004.0, 35.8), (450, 0.17, 571.0, 63.0), True, 520),
+}
+
+
+def case_second_burst(name, check):
+    stream, seed, first_values, second_values, pair, samples = SECOND_CASES[name]
+    first = hdlc_burst(stream, first_values[0], first_values[1], first_values[2], first_values[3], 0, 60, seed,
+                       label="pair first" if pair else "single, first")
+    second = hdlc_burst(stream, second_values[0], second_values[1], second_values[2], second_values[3], 0, 60,
+                        seed + 1000000, ramp_symbols=0, label="pair second, stronger" if pair else "single, stronger")
+    words = stream_beats([first, second], samples, seed=seed + 1, noise=LATENCY_BURST_NOISE)
+    beats = [(PHANTOM_GAP, stream, int(w)) for w in words]
+    notes = (f"Stream {stream} alone, one beat every {PHANTOM_GAP + 1} cycles, two bursts in noise of sigma "
+             f"{LATENCY_BURST_NOISE:.0f} LSB: {first_values[3]} LSB at {first_values[2]:+,.0f} Hz, normal polarity, 8 "
+             f"ramp symbols and 60 data symbols, the flag ending {first_values[1]:.2f} samples after sample "
+             f"{first_values[0]}, then {second_values[3]} LSB at {second_values[2]:+,.0f} Hz, normal polarity, without "
+             f"ramp, the flag ending {second_values[1]:.2f} samples after sample {second_values[0]}."
+             + (" The second burst must leave with the pair flag, followed by the first burst's update." if pair
+                else " Each burst must give one burst descriptor, without the pair flag."))
+    report, _ = finish(name, beats, [first, second], DEFAULT_CONFIG, notes, check=check)
+    if pair:
+        require(name, pair_sent(report, first, second),
+                "the stronger second burst is not sent with the pair flag and the first burst's update")
+    else:
+        require(name, each_burst_once(report, [first, second]), "a burst does not give exactly one burst descriptor")
+
+
 # LATE OFFSET
 # The flag's last sample is the second sample of beat 164, and the burst's only candidate, pushed with that beat,
 # ends its window three samples short. It matches only at offset +1, whose last sample comes with beat 165, one
@@ -2001,6 +2075,11 @@ CASES = {
     "phantom_reach": lambda check: case_lone_phantom("phantom_reach", check),
     "phantom_onset": lambda check: case_lone_phantom("phantom_onset", check),
     "phantom_data": lambda check: case_lone_phantom("phantom_data", check),
+    "phantom_end": lambda check: case_lone_phantom("phantom_end", check),
+    "phantom_steady": lambda check: case_measure_phantom("phantom_steady", check),
+    "phantom_pair_data": lambda check: case_measure_phantom("phantom_pair_data", check),
+    "second_after": lambda check: case_second_burst("second_after", check),
+    "second_under": lambda check: case_second_burst("second_under", check),
     "late_offset": case_late_offset,
     "held_pair": case_held_pair,
     "duplicate_answer": case_duplicate_answer,

@@ -1152,6 +1152,21 @@ module ais_detector_tb;
 
     // a second burst 1.24 times as strong, 90 samples after the first's flag, read at a grid point 224 Hz off
     run_stronger_pair("stronger_near");
+
+    // second bursts that dominate their own envelope samples, after the first burst's data and under it
+    run_second_burst("second_after");
+    run_stronger_pair("second_under");
+  endtask
+
+  task automatic run_second_burst(input string name);
+    pulse_core_reset(3);
+    wait_sweep_done();
+    shadow_reset();
+    run_case(name);
+    check_every_burst_found();
+    if (pair_flags_seen != 0 || updates_seen != 0) begin
+      fail($sformatf("%s: %0d burst descriptors with the pair flag and %0d updates, expected none", name, pair_flags_seen, updates_seen));
+    end
   endtask
 
   task automatic run_stronger_pair(input string name);
@@ -1184,6 +1199,9 @@ module ais_detector_tb;
     run_lone_burst("phantom_reach");
     run_lone_burst("phantom_onset");
     run_lone_burst("phantom_data");
+    run_lone_burst("phantom_end");
+    run_lone_burst("phantom_steady");
+    run_lone_burst("phantom_pair_data");
   endtask
 
   task automatic run_lone_burst(input string name);
