@@ -266,30 +266,37 @@ foreach name {intake ring coarse queue regs joint table flag} {
   fence $block $name [dict get $members $name] [list [dict get $regions $name]]
 }
 
-# RING5 CORNER KEEP-OUT
+# RING5 CORNER KEEP-OUTS
 # The nets between the east column and channel B all turn round ring5's north-east corner. Run 48
 # left 178 of its 300 router faults within 25 um of that corner, among cells at about 75% density.
-# A soft placement blockage of 30 um on the three open sides leaves the corner to the wires. A hard
-# one fails the legalizer's row check on the taps inside it (DPL-0004).
+# Those between the east column and channel A turn round its south-east corner, where global
+# placement packed the joint fence's corner to 81% and run 61 left 255 of its 346 router faults.
+# A soft placement blockage of 30 um on the open sides of each corner leaves the corner to the
+# wires. A hard one fails the legalizer's row check on the taps inside it (DPL-0004).
 set keepout [expr { 30 * $dbu }]
 set corner_macro [$block findInst u_ring/ring5/macro]
 if { $corner_macro ne "NULL" } {
-  set corner [$corner_macro getBBox]
-  set corner_x [$corner xMax]
-  set corner_y [$corner yMax]
-  set present 0
-  foreach blockage [$block getBlockages] {
-    set existing [$blockage getBBox]
-    if { [$existing xMin] == $corner_x - $keepout && [$existing yMin] == $corner_y } {
-      set present 1
+  set outline [$corner_macro getBBox]
+  set corner_x [$outline xMax]
+  foreach {side corner_y toward} [list north [$outline yMax] 1 south [$outline yMin] -1] {
+    # one blockage beyond the corner's row edge, one beside the macro's east edge
+    set beyond [list [expr { $corner_x - $keepout }] $corner_y [expr { $corner_x + $keepout }] [expr { $corner_y + $toward * $keepout }]]
+    set beside [list $corner_x [expr { $corner_y - $toward * $keepout }] [expr { $corner_x + $keepout }] $corner_y]
+    foreach box [list $beyond $beside] {
+      lassign $box x1 y1 x2 y2
+      set box [list [expr { min($x1, $x2) }] [expr { min($y1, $y2) }] [expr { max($x1, $x2) }] [expr { max($y1, $y2) }]]
+      set present 0
+      foreach blockage [$block getBlockages] {
+        set existing [$blockage getBBox]
+        if { [list [$existing xMin] [$existing yMin] [$existing xMax] [$existing yMax]] eq $box } {
+          set present 1
+        }
+      }
+      if { !$present } {
+        [odb::dbBlockage_create $block {*}$box] setSoft
+      }
     }
-  }
-  if { !$present } {
-    set north [odb::dbBlockage_create $block [expr { $corner_x - $keepout }] $corner_y [expr { $corner_x + $keepout }] [expr { $corner_y + $keepout }]]
-    set east [odb::dbBlockage_create $block $corner_x [expr { $corner_y - $keepout }] [expr { $corner_x + $keepout }] $corner_y]
-    $north setSoft
-    $east setSoft
-    utl::info FLW 933 [format "Soft placement blockage of %.0f um round ring5's north-east corner at (%.2f, %.2f) um." \
-      [expr { $keepout / $dbu }] [expr { double($corner_x) / $dbu }] [expr { double($corner_y) / $dbu }]]
+    utl::info FLW 933 [format "Soft placement blockage of %.0f um round ring5's %s-east corner at (%.2f, %.2f) um." \
+      [expr { $keepout / $dbu }] $side [expr { double($corner_x) / $dbu }] [expr { double($corner_y) / $dbu }]]
   }
 }
