@@ -757,8 +757,8 @@ Flag search
 ===========
 
 The flag search runs beside the joint estimator on every array result and reads the ring through read port 1.
-It tries the flag offsets ``o`` in symbols in the order 0, -1, +1, -2, +2, and the first match wins. A window
-that ends on an even sample tries +1 twice, as described below.
+It tries the flag offsets ``o`` in symbols in the order 0, -1, +1, -2, +2, and the first match wins. Offset +1 is
+tried twice, as described below.
 
 For offset ``o`` the flag ends at sample ``a7 = e + 4*o``, and the symbol ends are ``a_i = a7 - 4*(7 - i)`` for
 ``i = -1 .. 7``. For every ``a_i``::
@@ -772,14 +772,20 @@ For offset ``o`` the flag ends at sample ``a7 = e + 4*o``, and the symbol ends a
 ``bit_0 .. bit_7`` is 0, 1, 1, 1, 1, 1, 1, 0. The decoding compares levels only, so the search does not depend on
 the polarity.
 
-Offset +1 of a window that ends on an even sample (``e = n0 - 2`` or ``e = n0``) is tried twice. The first try
-takes ``a_6`` and ``a_7`` one sample early, at ``e - 1`` and ``e + 3``, and the second is the plain one. Both give
-``a7 = e + 4`` as the count. ``x[e + 3]`` is the second sample of a beat and ``x[e + 4]`` the first of the beat after
-it. A window that ends three samples short of a flag whose last sample is a beat's second sample matches only at
-offset +1, and the first try decodes the last two symbols on their own sample grid from the beat that holds the
-flag's last sample, so the decision does not wait a stream beat for ``x[e + 4]``. When the flag ends later, the
-first try can fail, and the second then waits for the next beat. A window that ends on an odd sample needs no such
-try, because ``x[e + 3]`` and ``x[e + 4]`` lie in one beat.
+The first try of offset +1 moves some symbol ends early, so that it needs nothing from the beat that holds
+``x[e + 4]``, and the second try is the plain one. Both give ``a7 = e + 4`` as the count, and each ``a_i`` is paired
+with ``a_i - 4`` on its own grid:
+
+* A window that ends on an even sample (``e = n0 - 2`` or ``e = n0``) takes ``a_6`` and ``a_7`` one sample early,
+  at ``e - 1`` and ``e + 3``.
+* A window that ends on an odd sample takes ``a_-1``, ``a_6`` and ``a_7`` two samples early, at ``e - 30``,
+  ``e - 2`` and ``e + 2``, and keeps ``a_0 .. a_5`` on the plain grid. Symbols 0 to 6 of the flag share one level,
+  so only the level changes at bits 0 and 7 need the early grid.
+
+A window that ends three samples (even ``e``) or two samples (odd ``e``) short of a flag whose last sample is a
+beat's second sample matches only at offset +1. The first try decodes that flag from the beat that holds its last
+sample, so the decision does not wait a stream beat for ``x[e + 4]``. When the flag ends later, the first try can
+fail, and the second then waits for the next beat.
 
 Offset ``o`` needs samples up to ``a_7``, its newest sample. It is evaluated once
 ``(count - 1 - a_7) mod 2^24 < 2^23``, with the count that the search looks up before its ring reads. A
@@ -825,9 +831,10 @@ table, and four of them hold the array and the queue of every stream until one o
 again. The search does not evict an entry to avoid this.
 
 For a candidate the search looks up the stream's count, registers it and then subtracts the window end, checks for
-staleness and arrival, and reads the 14 beats that hold ``x[e - 44 + 4j]`` (``j = 0 .. 13``), and for a window that
-ends on an even sample the three beats that hold ``x[e - 5]``, ``x[e - 1]`` and ``x[e + 3]`` after them, at least
-two cycles apart. It looks up the count again before it decides. Uncontended, with the samples already in the ring,
+staleness and arrival, and reads the 14 beats that hold ``x[e - 44 + 4j]`` (``j = 0 .. 13``), at least two cycles
+apart. After them it reads the three beats that hold ``x[e - 5]``, ``x[e - 1]`` and ``x[e + 3]`` for a window that
+ends on an even sample, or the five that hold ``x[e - 34]``, ``x[e - 30]``, ``x[e - 6]``, ``x[e - 2]`` and
+``x[e + 2]`` for one that ends on an odd sample. It looks up the count again before it decides. Uncontended, with the samples already in the ring,
 a single burst's descriptor is pushed as soon as the search has decided after its ring reads, and a pair's in the
 cycle after the joint result, 112 cycles after the result was accepted.
 
@@ -1088,10 +1095,8 @@ pair's answer comes 111 cycles after the accept and the flag search pushes the s
 it. The stage budgets above add up to more than 700, but the array's budget of 576 is a bound that the array
 does not use in full: a descriptor whose candidate is pushed with the beat that holds the flag's last sample
 leaves after at most 693 cycles, with the ring's read latency of 10 (the read chain) included. The margin is 7
-cycles. A window that ends three samples short of a flag whose last sample is a beat's second sample is decided
-from that beat by the first try of offset +1 (see Flag search). A window that ends two samples short of such a
-flag has no try within that beat other than offset 0, two samples early, and when that try fails and no other
-candidate of the burst matches, the descriptor leaves a stream beat late. In the reference model, single bursts
+cycles. A window that ends two or three samples short of a flag whose last sample is a beat's second sample is
+decided from that beat by the first try of offset +1 (see Flag search). In the reference model, single bursts
 at the channelizer's per-stream rate (60 to 100 LSB, within +/-3.8 kHz, noise sigma 3) left no descriptor late,
 neither of 4,000 with the flag's last sample on a beat's second sample nor of 4,000 at random timing.
 

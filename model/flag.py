@@ -2,8 +2,8 @@
 from .arith import COS, COUNT_MASK, mag_int, PHASE_MASK, SIN, step
 
 OFFSET_ORDER = (0, -1, 1, 1, -2, 2)
-SHORT_ORDER = 2         # offset +1 of a window that ends on an even sample, tried first with its last two symbols
-                        # one sample early
+SHORT_ORDER = 2         # offset +1, tried first with its last two symbols one sample early (even e), or with a_-1,
+                        # a_6 and a_7 two samples early (odd e)
 FLAG_PATTERN = (0, 1, 1, 1, 1, 1, 1, 0)
 FLAG_STALE_LIMIT = 192
 FLAG_REACH = 44     # oldest sample read, e - 44
@@ -18,18 +18,26 @@ def is_short(order, end):
     return order == SHORT_ORDER and not end & 1
 
 
+def is_early(order, end):
+    return order == SHORT_ORDER and end & 1
+
+
 def flag_end(end, offset):
     return (end + 4 * offset) & COUNT_MASK
 
 
 def symbol_ends(end, order):
-    """a_-1 - 4, a_-1, ..., a_7 at one place of the order, oldest first. The first try of offset +1 of a window
-    that ends on an even sample takes a_6 and a_7 one sample early, so that it reads nothing after x[e + 3], the
-    second sample of a beat."""
+    """a_-1 - 4, a_-1, ..., a_7 at one place of the order, oldest first. The first try of offset +1 needs nothing
+    from the beat that holds x[e + 4]. For an even e it takes a_6 and a_7 one sample early.
+    For an odd e it takes a_-1, a_6 and a_7 two samples early, which leaves the level changes of bits 0 and 7 on
+    that grid, while a_0 .. a_5 keep the plain one."""
     a7 = flag_end(end, OFFSET_ORDER[order])
     points = [(a7 - 4 * (9 - k)) & COUNT_MASK for k in range(10)]
     if is_short(order, end):
         points[-2:] = [(a7 - 5) & COUNT_MASK, (a7 - 1) & COUNT_MASK]
+    elif is_early(order, end):
+        points[:2] = [(a7 - 38) & COUNT_MASK, (a7 - 34) & COUNT_MASK]
+        points[-2:] = [(a7 - 6) & COUNT_MASK, (a7 - 2) & COUNT_MASK]
     return points
 
 
@@ -37,8 +45,10 @@ def symbol_pairs(end, order):
     """(a_i, a_i - 4) for i = -1..7."""
     points = symbol_ends(end, order)
     pairs = [(points[k], points[k - 1]) for k in range(1, 10)]
-    if is_short(order, end):
+    if is_short(order, end) or is_early(order, end):
         pairs[-2] = (points[-2], (points[-2] - 4) & COUNT_MASK)
+    if is_early(order, end):
+        pairs[1] = (points[2], (points[2] - 4) & COUNT_MASK)
     return pairs
 
 

@@ -45,6 +45,7 @@ module flag_search (
   localparam int STREAMS = 32;
   localparam int SAMPLES = 14;  // x[e - 44 + 4j], j = 0..13
   localparam int EXTRA = 3;     // x[e - 5], x[e - 1] and x[e + 3] after them, for an even e
+  localparam int EARLY = 5;     // x[e - 34], x[e - 30], x[e - 6], x[e - 2] and x[e + 2], for an odd e
 
   typedef enum logic [3:0] {
     IDLE,
@@ -91,7 +92,7 @@ module flag_search (
     return {9'(third), fraction};
   endfunction
 
-  // offsets in search order 0, -1, +1, +1, -2, +2; for an even e the first +1 ends its last two symbols a sample early
+  // offsets in search order 0, -1, +1, +1, -2, +2; the first +1 moves some symbol ends early (see the flag match)
   function automatic logic [2:0] offset_of(input logic [2:0] order);
     case (order)
       3'd1:    return 3'b111;
@@ -273,6 +274,7 @@ module flag_search (
   logic [5:0]  arrived;
   logic [5:0]  arrived_q;
   logic        short_end;  // even e: the first try of offset +1 reads up to x[e + 3], a beat's second sample
+                           // odd e: it reads up to x[e + 2]
 
   assign short_end = !window_end[0];
 
@@ -283,7 +285,7 @@ module flag_search (
   always_comb
     for (int i = 0; i < 6; i++) begin
       logic signed [8:0] needed;
-      needed = 9'($signed({offset_of(3'(i)), 2'b0})) - (((i == 2) && short_end) ? 9'sd1 : 9'sd0);
+      needed = 9'($signed({offset_of(3'(i)), 2'b0})) - ((i == 2) ? (short_end ? 9'sd1 : 9'sd2) : 9'sd0);
       arrived[i] = $signed(count_margin[8:0]) >= needed;
     end
 
@@ -295,7 +297,7 @@ module flag_search (
   logic [4:0]         received;
   logic [4:0]         sample_total;
   logic [5:0]         extra_stage;  // the extra samples in the level pipeline
-  logic [1:0]         extra_levels; // levels at x[e - 1] and x[e + 3], after the unused one at x[e - 5]
+  logic [3:0]         extra_levels; // levels of the last four extra samples
   logic signed [7:0]  sample_i;
   logic signed [7:0]  sample_q;
   logic signed [7:0]  current_i;
@@ -324,7 +326,7 @@ module flag_search (
   logic [12:0]        levels;  // levels[13 - j] is the level at x[e - 44 + 4j]
   logic [7:0]         rotate_angle;
 
-  assign sample_total = short_end ? 5'(SAMPLES + EXTRA) : 5'(SAMPLES);
+  assign sample_total = short_end ? 5'(SAMPLES + EXTRA) : 5'(SAMPLES + EARLY);
   assign {sample_q, sample_i} = (window_end[0] || (received >= 5'(SAMPLES))) ? read_data[31:16] : read_data[15:0];
   assign discriminant = 25'($signed({weighted_high, 9'b0})) + 25'(weighted_low) - 25'(weighted_sin);
 
@@ -368,7 +370,7 @@ module flag_search (
     weighted_low <= $signed({1'b0, z_value[8:0]}) * rotate_factor;
     weighted_sin <= 24'($signed({weighted_high, 9'b0})) + 24'(weighted_low);
     if (extra_stage[5])
-      extra_levels <= {extra_levels[0], !discriminant[24]};
+      extra_levels <= {extra_levels[2:0], !discriminant[24]};
     else if (level_stage[5])
       levels <= {levels[11:0], !discriminant[24]};
   end
@@ -450,9 +452,11 @@ module flag_search (
 
   assign matched[0] = flag_at(change, 3);
   assign matched[1] = flag_at(change, 2);
-  assign matched[2] = short_end ? (change[5] && !(|change[10:6]) && (extra_levels[1] == level_at[10])
-                                    && (extra_levels[0] != extra_levels[1]))
-                                 : flag_at(change, 4);
+  // The first try of offset +1 takes its early levels from the extra samples: a_6 and a_7 at x[e - 1] and x[e + 3]
+  // for an even e, and a_-1, a_6 and a_7 at x[e - 30], x[e - 2] and x[e + 2] for an odd e. An odd e keeps a_0 .. a_5
+  // on the plain grid, because symbols 0 .. 6 of the flag share one level and a grid two samples late does no harm.
+  assign matched[2] = (short_end ? change[5] : (extra_levels[3] != level_at[5])) && !(|change[10:6])
+                      && (extra_levels[1] == level_at[10]) && (extra_levels[0] != extra_levels[1]);
   assign matched[3] = flag_at(change, 4);
   assign matched[4] = flag_at(change, 1);
   assign matched[5] = flag_at(change, 5);
@@ -708,8 +712,14 @@ module flag_search (
       end
       READ: begin
         if (read_request && read_grant) begin
-          // after x[e + 8], back to the beat of x[e - 5]
-          read_beat <= (issued == 5'd13) ? read_beat - 23'd7 : read_beat + 23'd2;
+          // after x[e + 8], back to the beat of x[e - 5] (even e) or x[e - 34] (odd e), and for an odd e on from
+          // x[e - 30] to x[e - 6]
+          if (issued == 5'd13)
+            read_beat <= read_beat - (short_end ? 23'd7 : 23'd21);
+          else if ((issued == 5'd15) && !short_end)
+            read_beat <= read_beat + 23'd12;
+          else
+            read_beat <= read_beat + 23'd2;
           issued <= issued + 5'd1;
         end
         if (read_valid)
