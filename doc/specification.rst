@@ -1531,7 +1531,7 @@ to order (key: kind, stream and sample count), and every field must be equal. It
      - all 32 streams, beats offered back to back, every expected descriptor, ``FIGURE beat_cycles``,
        ``FIGURE array_cycles``, ``FIGURE array_cells``
    * - ``test=latency``
-     - latency, held, late_offset, then late_offset_even
+     - latency, held, late_offset, late_offset_even, then late_offset_odd
      - all 32 streams at the channelizer's rate around the flags, with no two measured bursts in flight together,
        and ``FIGURE desc_latency`` (the worst, including flags that end on a beat's second sample, symbol timing
        that lags the sample grid by half a sample, the second burst of a pair 10 symbols apart and of the most
@@ -1540,8 +1540,10 @@ to order (key: kind, stream and sample count), and every field must be equal. It
        for samples that never come, after which ``THRESHOLD`` is written back and another stream's burst must
        leave within 700 cycles, with ``ARRAY_CYCLES`` within 576; then a burst whose flag ends on the second
        sample of beat 164 and whose only candidate, pushed with that beat, matches at offset +1 alone, which must
-       also leave within 700 cycles of that beat; last, a burst with the same flag end decided by the candidate of
-       beat 163, whose window ends at its ``n0`` and matches at offset +1 alone, under the same limit
+       also leave within 700 cycles of that beat; then a burst with the same flag end decided by the candidate of
+       beat 163, whose window ends at its ``n0`` and matches at offset +1 alone, under the same limit; last, a
+       burst with the same flag end decided by a window that ends on sample 327, two samples short, and matches
+       at offset +1 alone, under the same limit
    * - ``test=doppler``
      - doppler
      - both polarities across +/-4 kHz, including +1.4 and +2.6 kHz at Es/N0 10 dB

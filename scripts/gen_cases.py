@@ -1978,6 +1978,37 @@ def case_late_offset_even(check):
             f"sample, against {LATENCY_LIMIT}")
 
 
+# LATE OFFSET AT AN ODD WINDOW END
+# As late_offset, with the burst decided by a window that ends on an odd sample (327), two samples short of the
+# flag's last sample, the second sample of beat 164. It matches only at offset +1, and the first try of that offset
+# must decide it from beat 164's samples. Without that try the descriptor leaves with beat 165, 4,217 cycles on.
+LATE_ODD_STREAM = 1
+LATE_ODD_SEED = 86                    # data; the noise seed is the next one
+LATE_ODD_END = LATE_OFFSET_END - 2
+
+
+def case_late_offset_odd(check):
+    burst = hdlc_burst(LATE_ODD_STREAM, LATE_OFFSET_END, 0.0, -2366.0, 74.2, 1, 40, LATE_ODD_SEED,
+                       label="single, flag ends on a beat's second sample")
+    words = stream_beats([burst], LONG_SAMPLES, seed=LATE_ODD_SEED + 1, noise=3.0)
+    beats, bursts = rate_rounds({LATE_ODD_STREAM: ([burst], words)}, LATE_OFFSET_ROUNDS, RATE_NOISE_SEED + 400)
+    notes = (f"Stream {LATE_ODD_STREAM} holds a single burst of 74.2 LSB at -2,366 Hz, inverted polarity, 8 ramp "
+             "symbols and 40 data symbols with HDLC bit stuffing, in noise of sigma 3 LSB, with the flag's last "
+             f"sample at sample {LATE_OFFSET_END}, the second sample of beat {LATE_OFFSET_END >> 1}. The candidate "
+             f"that decides it ends its window at sample {LATE_ODD_END}, two samples short, and matches only at "
+             "offset +1. " + RATE_NOTES + f" The burst descriptor must leave at most {LATENCY_LIMIT} cycles after "
+             "the beat that holds the flag's last sample.")
+    report, summary = finish("late_offset_odd", beats, bursts, DEFAULT_CONFIG, notes, check=check)
+    deciding = [item.result.end for item in report.descriptors if item.descriptor.kind == 0]
+    if deciding != [LATE_ODD_END]:
+        raise RuntimeError(f"late offset odd: the burst is not decided by a window that ends at {LATE_ODD_END}")
+    require("late_offset_odd", each_burst_once(report, bursts),
+            "the burst gives no burst descriptor within two samples of its flag's last sample")
+    require("late_offset_odd", max(summary["latency"], default=0) <= LATENCY_LIMIT,
+            f"the burst descriptor leaves {summary['latency']} cycles after the beat that holds the flag's last "
+            f"sample, against {LATENCY_LIMIT}")
+
+
 # STALLED PAIR
 # With desc_ready low, five single bursts fill the port. Stream 13's first burst then waits for offset +1, and a
 # sixth single burst holds the flag search before stream 13's next beats come. Its second burst's result is ready
@@ -2084,6 +2115,7 @@ CASES = {
     "held_pair": case_held_pair,
     "duplicate_answer": case_duplicate_answer,
     "late_offset_even": case_late_offset_even,
+    "late_offset_odd": case_late_offset_odd,
     "stalled_pair": case_stalled_pair,
 }
 

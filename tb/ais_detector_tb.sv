@@ -1067,6 +1067,11 @@ module ais_detector_tb;
     shadow_reset();
     run_late_offset("late_offset_even");
 
+    pulse_core_reset(3);
+    wait_sweep_done();
+    shadow_reset();
+    run_late_offset("late_offset_odd");
+
     $display("latency: %0d bursts measured, %0d left before the beat that holds their last flag sample", latency_count, early_count);
     $display("FIGURE desc_latency %0d", worst_latency);
     if (worst_latency > LATENCY_LIMIT) fail($sformatf("descriptor latency %0d exceeds %0d cycles", worst_latency, LATENCY_LIMIT));
@@ -1104,9 +1109,10 @@ module ais_detector_tb;
     check_every_burst_found();
   endtask
 
-  // The burst's deciding candidate ends its window three samples short of the flag's last sample, the second sample
-  // of a beat, and matches only at offset +1, whose last sample comes with the stream's next beat. Its descriptor
-  // must still leave within LATENCY_LIMIT. In late_offset the window ends at n0 - 2, in late_offset_even at n0.
+  // The burst's deciding candidate ends its window short of the flag's last sample, the second sample of a beat, and
+  // matches only at offset +1, whose last sample comes with the stream's next beat. Its descriptor must still leave
+  // within LATENCY_LIMIT. The window ends three samples short in late_offset (at n0 - 2) and late_offset_even (at
+  // n0), and two samples short, on an odd sample, in late_offset_odd.
   task automatic run_late_offset(input string name);
     int measured;
     measured = latency_count;
