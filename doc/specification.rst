@@ -106,7 +106,7 @@ The cell figures are the synthesized counts of the RTL as frozen, 60,484 in all 
 top-level cells (632,417 um2, ``make cell-count``). This is the block's planned size. The first plan estimated
 38,000 cells at 8 array cells. The fine correlator is larger than that estimate because each MAC cell takes about
 2,250 cells, the joint estimator because each of its two complex lanes has its own reference generators, and
-the flag search because its last-burst table of 32 entries of 97 bits stays in flops with its read select (the
+the flag search because its last-burst table of 32 entries of 98 bits stays in flops with its read select (the
 coarse macros have only 64 spare words each). Before the size revision the block had 79,151 cells, 29,901 of
 them in an eight-lane joint estimator. Only the wrappers ``sram_512x32``,
 ``sram_256x32``, ``clock_gate``, ``sync_2ff`` and ``reset_sync`` instantiate kit cells or macros. Inside each SRAM
@@ -773,14 +773,17 @@ For offset ``o`` the flag ends at sample ``a7 = e + 4*o``, and the symbol ends a
 the polarity.
 
 The first try of offset +1 moves some symbol ends early, so that it needs nothing from the beat that holds
-``x[e + 4]``, and the second try is the plain one. Both give ``a7 = e + 4`` as the count, and each ``a_i`` is paired
-with ``a_i - 4`` on its own grid:
+``x[e + 4]``, and the second try is the plain one. Each ``a_i`` is paired with ``a_i - 4`` on its own grid:
 
 * A window that ends on an even sample (``e = n0 - 2`` or ``e = n0``) takes ``a_6`` and ``a_7`` one sample early,
-  at ``e - 1`` and ``e + 3``.
+  at ``e - 1`` and ``e + 3``. Its count is ``e + 4``, as for the plain try.
 * A window that ends on an odd sample takes ``a_-1``, ``a_6`` and ``a_7`` two samples early, at ``e - 30``,
   ``e - 2`` and ``e + 2``, and keeps ``a_0 .. a_5`` on the plain grid. Symbols 0 to 6 of the flag share one level,
-  so only the level changes at bits 0 and 7 need the early grid.
+  so only the level changes at bits 0 and 7 need the early grid. Its count is ``e + 3``, the middle of the flags'
+  last samples from ``e + 1`` to ``e + 5`` that the try matches, and the descriptor's offset field is +1. We call
+  such a match early.
+
+A match's count is ``a7``, or ``e + 3`` for an early match.
 
 A window that ends three samples (even ``e``) or two samples (odd ``e``) short of a flag whose last sample is a
 beat's second sample matches only at offset +1. The first try decodes that flag from the beat that holds its last
@@ -859,7 +862,8 @@ near-zero envelope at any sample. Its amplitude clause keeps a real first burst 
 later on the same stream, beats the first two samples down.
 
 The search also tests every match for the data of the stream's last burst, whatever the joint answer. With
-``g = (e - (e1 + 4*o1)) mod 2^24`` the distance from the last burst's flag and ``level1`` the table entry's
+``count1`` the last burst's count (``e1 + 4*o1``, or ``e1 + 3`` when ``early1`` is set),
+``g = (e - count1) mod 2^24`` the distance from the last burst's flag and ``level1`` the table entry's
 ``level``, which is the last burst's own ``sum`` from bit 3 up (``sum >> 3``), the match lies in the last burst's
 data when the stream's table entry is valid, ``g < 800`` and either::
 
@@ -925,12 +929,12 @@ Each candidate that reaches the flag search ends in exactly one of these outcome
 #. No match at any offset, or a match at a burst's onset: drop with ``flag_drop_event``.
 #. Match, and the joint result is duplicate (``|rho|^2`` above the pair bound), or the test above finds the match
    in the last burst's own data: drop with ``duplicate_event``.
-#. Match, and the stream's table entry is valid with ``|a7 - (e1 + 4*o1)| <= 8``, the difference taken modulo
+#. Match, and the stream's table entry is valid with ``|count - count1| <= 8``, the difference taken modulo
    2^24 as a 24-bit signed value: drop with ``duplicate_event``.
-#. Otherwise a burst descriptor is sent with sample count ``a7`` and ``descriptor_event``. For a pair the pair
+#. Otherwise a burst descriptor is sent with the match's count and ``descriptor_event``. For a pair the pair
    flag is set and the amplitude is the joint ``amp2``, and an update descriptor for the first burst follows it.
    The stream's table entry is then replaced with this burst (``e``, ``o``, ``f``, ``pol``, ``tp``, ``c``,
-   ``quality``) and marked valid.
+   ``quality``, the level and whether the match was early) and marked valid.
 
 Two entries of one stream meet in the table when a burst passes the coarse thresholds in two beats close
 together, typically in the beat before the one that holds the flag's last sample and in that beat. The older
@@ -946,9 +950,9 @@ entry has written the last-burst table, and its joint answer can pair it with th
 
 A core reset clears the table.
 
-The last-burst table is held in flops, one 97-bit word a stream behind a clock gate of its own, and the joint
+The last-burst table is held in flops, one 98-bit word a stream behind a clock gate of its own, and the joint
 estimator and the search share one 32-way read select. Every stored bit is read by at least one of the three
-users listed below. The search reads the entry once per visit and keeps ``e1 + 4*o1`` rather than ``e1``.
+users listed below. The search reads the entry once per visit and keeps ``count1`` rather than ``e1``.
 
 .. list-table::
    :header-rows: 1
@@ -959,7 +963,7 @@ users listed below. The search reads the entry once per visit and keeps ``e1 + 4
      - read by
    * - ``e1``
      - 24
-     - joint estimator (pair test and ``D``), duplicate test and update descriptor (as ``e1 + 4*o1``)
+     - joint estimator (pair test and ``D``), duplicate test and update descriptor (as ``count1``)
    * - ``o1``
      - 3
      - duplicate test, update descriptor
@@ -981,6 +985,9 @@ users listed below. The search reads the entry once per visit and keeps ``e1 + 4
    * - ``level1``
      - 8
      - data test
+   * - ``early1``
+     - 1
+     - duplicate test, data test and update descriptor (as ``count1``)
 
 Descriptor
 ==========
@@ -996,7 +1003,7 @@ Descriptor
    * - 62:58
      - stream
    * - 57:34
-     - sample count of the flag's last sample, ``a7`` (for an update the first burst's ``e1 + 4*o1``)
+     - sample count of the flag's last sample, the match's count (for an update the first burst's ``count1``)
    * - 33:25
      - fine frequency, signed, 25 Hz units, of the stronger NRZI reading; ``(f, pol)`` and
        ``(f -/+ 192, not pol)`` describe the same burst

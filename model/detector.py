@@ -348,8 +348,7 @@ class Detector:
                         values = [ring.read(point, 1, time) for point in flag.envelope_points(result.end)]
                         entry["envelope"] = flag.envelope([(int(v[0][0]), int(v[1][0])) for v in values])
                         for order in range(entry["order"], len(flag.OFFSET_ORDER)):
-                            offset = flag.OFFSET_ORDER[order]
-                            a7 = flag.flag_end(result.end, offset)
+                            a7 = flag.count_of(result.end, order)
                             if not flag.arrived(count, flag.last_needed(result.end, order)):
                                 entry["chosen"], entry["arrived"] = order, False
                                 break
@@ -408,7 +407,8 @@ class Detector:
                         entry["sends"] = sends
                         entry["new_entry"] = joint.TableEntry(result.end, offset, result.frequency, result.polarity,
                                                               result.timing_phase, result.c_re, result.c_im,
-                                                              result.quality, flag.stored_level(entry["envelope"]))
+                                                              result.quality, flag.stored_level(entry["envelope"]),
+                                                              int(flag.is_early(entry["order"], result.end)))
                         engine_state, engine_at = "send", time + 1
                     else:
                         engine_at = entry["joint_done"]

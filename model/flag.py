@@ -4,6 +4,7 @@ from .arith import COS, COUNT_MASK, mag_int, PHASE_MASK, SIN, step
 OFFSET_ORDER = (0, -1, 1, 1, -2, 2)
 SHORT_ORDER = 2         # offset +1, tried first with its last two symbols one sample early (even e), or with a_-1,
                         # a_6 and a_7 two samples early (odd e)
+EARLY_SHIFT = 1         # the odd window's first try of offset +1 counts its flag end a sample before a7
 FLAG_PATTERN = (0, 1, 1, 1, 1, 1, 1, 0)
 FLAG_STALE_LIMIT = 192
 FLAG_REACH = 44     # oldest sample read, e - 44
@@ -24,6 +25,12 @@ def is_early(order, end):
 
 def flag_end(end, offset):
     return (end + 4 * offset) & COUNT_MASK
+
+
+def count_of(end, order):
+    """The sample count that a match at this place of the order reports: a7, or e + 3 for the first try of offset
+    +1 of a window that ends on an odd sample, the middle of the flag ends from e + 1 to e + 5 that it matches."""
+    return (flag_end(end, OFFSET_ORDER[order]) - (EARLY_SHIFT if is_early(order, end) else 0)) & COUNT_MASK
 
 
 def symbol_ends(end, order):

@@ -21,11 +21,12 @@ class TableEntry:
     c_re: int
     c_im: int
     quality: int
-    level: int = 0      # envelope sum before the burst's flag, bits 10 and up
+    level: int = 0      # envelope sum before the burst's flag, from bit 3 up
+    early: int = 0      # decided by the odd window's first try of offset +1, whose count lies a sample early
 
     @property
     def flag_end(self):
-        return (self.end + 4 * self.offset) & COUNT_MASK
+        return (self.end + 4 * self.offset - self.early) & COUNT_MASK
 
 
 @dataclass

@@ -192,7 +192,7 @@ module flag_search (
   // LAST-BURST TABLE
   // The correlation sums stay below 2^21 in magnitude (128 x 128 x 90 at most, because |cos| + |sin| <= 90
   // in the sine table), so c is kept in 22 bits and sign-extended on the read port.
-  localparam int TABLE_WIDTH = 97;  // e, o, f, pol, tp, c_re, c_im, quality, level
+  localparam int TABLE_WIDTH = 98;  // e, o, f, pol, tp, c_re, c_im, quality, level, early
 
   logic [STREAMS-1:0]     last_valid;
   logic [TABLE_WIDTH-1:0] last_burst [STREAMS];
@@ -205,6 +205,7 @@ module flag_search (
   logic [21:0]            table_c_re_stored;
   logic [21:0]            table_c_im_stored;
   logic [7:0]             table_level;
+  logic                   table_early;
 
   // One read port for the joint estimator and the engine, as a plain multiplexer tree from a register. The joint
   // estimator takes its fields in the cycle after the accept.
@@ -229,7 +230,7 @@ module flag_search (
 
   assign table_valid = last_valid[table_index];
   assign {table_end, table_offset, table_frequency, table_polarity, table_timing, table_c_re_stored,
-          table_c_im_stored, table_quality, table_level} = table_word;
+          table_c_im_stored, table_quality, table_level, table_early} = table_word;
   assign table_c_re = 24'($signed(table_c_re_stored));
   assign table_c_im = 24'($signed(table_c_im_stored));
 
@@ -239,8 +240,9 @@ module flag_search (
   logic [23:0] window_end;
   logic [2:0]  order;
   logic        previous_valid;
-  logic [23:0] previous_flag_end;  // e1 in MARGIN, e1 + 4*o1 from EVALUATE on
+  logic [23:0] previous_flag_end;  // e1 in MARGIN, the last burst's count from EVALUATE on
   logic [2:0]  previous_offset;
+  logic        previous_early;
   logic [8:0]  previous_frequency;
   logic        previous_polarity;
   logic [1:0]  previous_timing;
@@ -482,6 +484,8 @@ module flag_search (
   // -16 .. 16, and the data test needs it within 0 .. 799, so only its low ten bits take part in an addition: the
   // high part is tested for 0 or -1 by comparing e[23:10] with a7_1[23:10] and with each of them plus one.
   logic [2:0]  offset_found;
+  logic        early_found;     // the odd window's first try of offset +1, whose count is a7 - 1
+  logic [4:0]  flag_step;       // count - e
   logic [23:0] flag_end;
   logic [9:0]  low_difference;  // (e - a7_1) mod 1024
   logic        high_zero;       // (e - a7_1) >> 10 is 0
@@ -495,8 +499,10 @@ module flag_search (
   logic        first_burst_data;
 
   assign offset_found = offset_of(order);
-  assign flag_end = add(window_end, 24'($signed({offset_found, 2'b0})), 1'b0);
-  assign distance = 11'(low_difference) + 11'($signed({offset_found, 2'b0})) + 11'd8;
+  assign early_found = (order == 3'd2) && window_end[0];
+  assign flag_step = early_found ? 5'd3 : {offset_found, 2'b0};
+  assign flag_end = add(window_end, 24'($signed(flag_step)), 1'b0);
+  assign distance = 11'(low_difference) + 11'($signed(flag_step)) + 11'd8;
   assign joint_here = joint_valid && (joint_index == current);
   assign duplicate_result = entry_joint_done[current] ? entry_duplicate[current] : joint_duplicate;
   assign amp_result = entry_joint_done[current] ? entry_amp[current] : joint_amp;
@@ -530,7 +536,7 @@ module flag_search (
   assign desc_push_valid = (state == PUSH_BURST) || (state == PUSH_UPDATE);
   assign finished_word = {window_end, offset_found, entry_frequency[current], entry_polarity[current],
                           entry_timing[current], entry_c_re[current], entry_c_im[current], entry_quality[current],
-                          envelope_sum[10:3]};
+                          envelope_sum[10:3], early_found};
 
   // STATE
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -683,13 +689,15 @@ module flag_search (
         previous_valid <= table_valid;
         previous_flag_end <= table_end;
         previous_offset <= table_offset;
+        previous_early <= table_early;
         previous_frequency <= table_frequency;
         previous_polarity <= table_polarity;
         previous_timing <= table_timing;
         previous_quality <= table_quality;
       end
       MARGIN:
-        previous_flag_end <= add(previous_flag_end, 24'($signed({previous_offset, 2'b0})), 1'b0);
+        previous_flag_end <= add(previous_flag_end, previous_early ? 24'd3 : 24'($signed({previous_offset, 2'b0})),
+                                 1'b0);
       EVALUATE: begin
         arrived_q <= arrived;
         begin
