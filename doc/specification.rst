@@ -898,22 +898,28 @@ The reach of 800 samples covers a burst of one slot, which ends less than 800 sa
 flag more than 900 samples on.
 
 We measured both tests on the reference model with ``python3 -m model.montecarlo --phantoms 20000 --seed 7``
-(run record 50 gives the commit). The data test's bounds were chosen on the descriptors of that run, and the
-same measure with ``--seed 11`` was not used to choose them:
+(run record 50 gives the commit). The data test's bounds were chosen on the decisions of the same seed, and
+``--seed 11`` was not used to choose them:
 
-* Of 20,000 strong single bursts, with either ramp shape, 19,619 are found and none gives a descriptor before
-  its flag or in its own data. Five extra descriptors come from noise triggers before the burst or from bursts
-  whose only descriptor lies in their own data, which the data test does not reach because no burst of theirs is
-  in the table. With ``--seed 11``, 19,583 are found, with one such extra descriptor and none in the data.
-* Weak single bursts are found 435, 1,116 and 1,875 times in 2,000 at Es/N0 8, 10 and 14 dB with the linear
-  ramp (436, 1,116 and 1,875 with the fast one).
-* In the 6,000 pairs of the three pair runs, 942 second bursts reach the data test with a match within two
-  samples of their flag (counted by a copy of the model that logs each data test, which is not kept), and one of
-  them is dropped as the first burst's data: a second burst 0.2 dB weaker than
-  the first, right after the end of the first burst's data, whose amplitude is 1.16 times the sum. Other burst
-  descriptors come 28, 36 and 48 times in these runs, among them phantoms in the first burst's data whose
-  samples already carry the second burst and beat.
-* Of 2,000 second bursts 0 to 6 dB stronger and 40 to 95 samples on, 935 are found.
+* Of 20,000 strong single bursts, 19,680 are found with the linear ramp and 19,681 with the fast one. None gives
+  a descriptor before its flag or alone in its own data, and one gives a phantom pair with either ramp: a burst
+  decided at a grid point 250 Hz off, whose data 42 samples on the joint estimator pairs with it at an ``amp2``
+  of 1.24 times the sum. Three extra descriptors come from noise triggers before the burst or from bursts whose
+  only descriptor lies in their own data, which the data test does not reach because no burst of theirs is in
+  the table. With ``--seed 11``, 19,662 are found, none gives a descriptor before its flag or in its data, and
+  two give one elsewhere.
+* Weak single bursts are found 469, 1,199 and 1,936 times in 2,000 at Es/N0 8, 10 and 14 dB with the linear
+  ramp (470, 1,200 and 1,936 with the fast one).
+* In 2,000 pairs whose second burst lies 40 to 300 samples on and -10 to +10 dB against a first burst of 60
+  data symbols, the second is found 1, 2, 38, 298 and 380 times in the bins of -10 to -6, -6 to -2, -2 to +2,
+  +2 to +6 and +6 to +10 dB (about 400 pairs each), and 0, 0, 12, 280 and 361 times with a first burst of 100
+  data symbols. Other burst descriptors come 38 and 46 times, among them phantoms in the first burst's data
+  whose samples already carry the second burst and beat. A copy of the model that logged each data test (not
+  kept) found 942 second bursts reaching the test with a match within two samples of their flag in these runs
+  and the next, before the odd window's early try was added, and one of them dropped as the first burst's
+  data: a second burst 0.2 dB weaker than the first, right after the end of the first burst's data, whose
+  amplitude is 1.16 times the sum.
+* Of 2,000 second bursts 0 to 6 dB stronger and 40 to 95 samples on, 991 are found.
 
 The onset test is decided with the match. The spread, level, end and distance tests are registered in the cycle
 after the decision, and the amplitude and pair clauses are decided with the joint answer, so neither test adds a

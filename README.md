@@ -68,21 +68,24 @@ Detector mends, each with a bench case that fails on the RTL before it:
 - A result waits in the array only behind an entry of its stream that is being read, decided or sent, so a
   stream that waits for samples holds up no other stream (`held`).
 - Phantoms: a match within 800 samples of the stream's last burst is dropped as that burst's own data when the
-  ten samples before its flag have a steady envelope at the last burst's level and carry more than the new
-  burst's amplitude, whatever the joint answer, and a match whose samples rise from noise into a burst (a slow
-  ramp, or for a single a fast one whose first two samples are still noise) is a flag drop. In the reference
-  model 20,000 strong single bursts give one phantom pair and five phantoms alone in their data, and a real,
-  stronger second burst within 96 samples of the first is kept (`long_bursts`, `strong_phantom`,
-  `phantom_reach`, `phantom_onset` and `phantom_data` in `test=strong`, `stronger_second` and `stronger_near` in
-  `test=pairs`).
+  ten samples before its flag have a steady envelope at the level of the last burst's own ten samples, which the
+  last-burst table now keeps, and the window's amplitude stays below 1.2 times their sum, or, under a single
+  answer, when they open at that level and end in the noise. A match whose samples rise from noise into a burst
+  (a slow ramp, or for a single a fast one whose first two samples are still noise) is a flag drop. In the
+  reference model 20,000 strong single bursts give no phantom alone in their data and one phantom pair at seed 7
+  (none at seed 11; 1 pair and 5 alone, and 1 and 2, on the RTL before), and of 942 real second bursts that
+  reached the data test in the pair runs one was dropped as data (10 before) (`long_bursts`, `strong_phantom`,
+  `phantom_reach`, `phantom_onset`, `phantom_data`, `phantom_end`, `phantom_steady` and `phantom_pair_data` in
+  `test=strong`, `stronger_second`, `stronger_near`, `second_after` and `second_under` in `test=pairs`).
 - An entry that sends a burst supersedes the other entries of its stream; a newer result no longer drops a
   waiting entry that alone decodes the flag (`superseded_wait` in `test=corners`). A result joins a waiting
   entry of its stream only when its window ends from one sample before to seven after the entry's, so under a
   descriptor stall a later burst is held until the first has written the last-burst table and leaves as a pair
   (`stalled_pair` in `test=drops`).
-- A candidate whose window ends on an even sample tries offset +1 first with its last two symbols one sample
-  early, from the beat that holds the flag's last sample, so such a flag is decided without waiting for the
-  next beat (`late_offset` and `late_offset_even` in `test=latency`).
+- A candidate tries offset +1 first with some symbol ends early, its last two one sample early for a window that
+  ends on an even sample and `a_-1`, `a_6` and `a_7` two samples early for one that ends on an odd sample, so a
+  flag whose last sample is a beat's second sample is decided from that beat without waiting for the next one
+  (`late_offset`, `late_offset_even` and `late_offset_odd` in `test=latency`).
 - The hand-off SDC is one resolved file for each signed-off mode.
 
 Open, each listed in `signoff/pending` with its figure:
@@ -98,10 +101,6 @@ Open, each listed in `signoff/pending` with its figure:
   pins over 150 ps; 376 pins over the slew limit and 1 over the capacitance limit at ss; 4 reserved-track shapes
   and 2,963 trunk shapes off met3 and met4; region density over the plan's 60% in channel A (62.0%) and the east
   column (64.3%).
-- Descriptor latency: a window that ends two samples short of a flag on a beat's second sample has no early
-  try, so a burst decided by such a window alone would wait a stream beat. None of 8,000 model bursts did.
-- The last burst's data test drops a real second burst whose samples it dominates (9 of 2,000 model pairs 4.5
-  to 9.7 dB stronger), and one phantom pair and five phantoms in the data are left in 20,000 strong singles.
 - Budgets: the joint estimator and the flag search are over their cell budgets with their function kept.
 - Mutation survivors 3 and 24, out of reach of any burst, and 96 (the hand-over's waiting test), which no case
   catches since the hand-over also asks a waiting entry to lie beside the result; the `duplicate_answer` case catches survivor 109
@@ -116,11 +115,19 @@ Weaknesses of the project's own checks and views:
   counts shapes on a track, not spacing to it.
 
 Known weaknesses of the detector itself, from the reference model: at Es/N0 10 dB about half the bursts give a
-descriptor (57% within two samples of the flag in 6,000); the count is specified to within two samples of the
+descriptor (57% within two samples of the flag in 6,000, measured before this revision's mends; the phantom
+measure's weak bursts at 10 dB are now found 1,199 times in 2,000); the count is specified to within two samples of the
 flag's last sample and is most often one sample early; bursts whose flag's last sample is the first of its beat
 are found less often than the others; and 1.4 to 2% of clean single bursts at 60 to 100 LSB with 60 data
 symbols give no descriptor within two samples at the channelizer's rate (55 of 4,000 with the flag on a beat's
-second sample, 82 of 4,000 at random timing, `python3 -m model.rate second 4000` and `random 4000`).
+second sample, 82 of 4,000 at random timing, `python3 -m model.rate second 4000` and `random 4000`). The last
+burst's data test cannot tell a second burst within about 1 dB of the first, right after the end of the first
+burst's data, from that data when its window's amplitude comes out below 1.2 times the sum of its samples (one
+of 942 second bursts in the pair runs), and phantoms in a first burst's data whose samples already carry the
+second burst are not caught (part of the 38, 46 and 60 other descriptors in the three pair runs at seed 7,
+against 28, 36 and 48 before the odd window's early try, which matches in such data more often). One strong
+single burst in 20,000 (seed 7) still gives a phantom pair: decided at a grid point 250 Hz off, its data 42
+samples on pairs with it at an amp2 of 1.24 times the sum, above the data test's 1.2.
 
 ## Running
 
