@@ -171,15 +171,16 @@ proc plan_north { block area_joint area_fine column_west height_a low room_fine 
   return [list $flag_low [expr { max($split, $low) }] $density]
 }
 
-# The last-burst table takes the flag fence's north part over its whole width, as many rows as its
-# padded area needs at the plan's density, and the rest of the flag search the south part, along the
-# joint estimator's fence, with which it shares most of its nets. Both stay single rectangles.
-proc plan_table { block flag area } {
-  set dbu [$block getDbUnitsPerMicron]
+# The last-burst table takes the flag fence's north part over its whole width, and the rest of the flag
+# search the south part, along the joint estimator's fence, with which it shares most of its nets. Both
+# stay single rectangles. They split the region by their padded areas, so that both run at one density.
+# With the table sized alone at the plan's density, the search's part ran at 61% once the table's words
+# grew to 98 bits, and the global route overflowed by 1,986 there after its repair (run 62).
+proc plan_table { block flag table_area flag_area } {
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   lassign $flag x1 y1 x2 y2
-  set height [expr { $area / $::env(PLAN_DENSITY) * $dbu * $dbu / ($x2 - $x1) }]
-  set split [expr { $y2 - int(ceil($height / $row_height)) * $row_height }]
+  set height [expr { double($y2 - $y1) * $table_area / ($table_area + $flag_area) }]
+  set split [expr { $y2 - int(round($height / $row_height)) * $row_height }]
   return [list [list $x1 $split $x2 $y2] [list $x1 $y1 $x2 $split]]
 }
 

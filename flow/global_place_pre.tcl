@@ -259,7 +259,7 @@ foreach name [dict keys $members] {
 plan_resize $block $areas
 set regions [plan_regions $block]
 
-lassign [plan_table $block [dict get $regions flag] [dict get $areas table]] table_box flag_box
+lassign [plan_table $block [dict get $regions flag] [dict get $areas table] [dict get $areas flag]] table_box flag_box
 dict set regions table $table_box
 dict set regions flag $flag_box
 foreach name {intake ring coarse queue regs joint table flag} {
