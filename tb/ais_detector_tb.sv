@@ -215,6 +215,10 @@ module ais_detector_tb;
   int seen_count = 0;
   int bursts_seen = 0;
   int updates_seen = 0;
+  string late_cases[] = '{"late_offset", "late_offset_even", "late_offset_odd"};
+  string stronger_cases[] = '{"stronger_second", "stronger_near", "second_under"};
+  string lone_cases[] = '{"strong_phantom", "phantom_reach", "phantom_onset", "phantom_data", "phantom_end",
+                          "phantom_steady", "phantom_pair_data"};
   int pair_flags_seen = 0;                        // burst descriptors with the pair flag
   int last_progress_cycle = 0;
 
@@ -1057,20 +1061,13 @@ module ais_detector_tb;
     shadow_reset();
     run_held();
 
-    pulse_core_reset(3);
-    wait_sweep_done();
-    shadow_reset();
-    run_late_offset("late_offset");
-
-    pulse_core_reset(3);
-    wait_sweep_done();
-    shadow_reset();
-    run_late_offset("late_offset_even");
-
-    pulse_core_reset(3);
-    wait_sweep_done();
-    shadow_reset();
-    run_late_offset("late_offset_odd");
+    // one call site, so that the simulator builds the case's code once
+    foreach (late_cases[i]) begin
+      pulse_core_reset(3);
+      wait_sweep_done();
+      shadow_reset();
+      run_late_offset(late_cases[i]);
+    end
 
     $display("latency: %0d bursts measured, %0d left before the beat that holds their last flag sample", latency_count, early_count);
     $display("FIGURE desc_latency %0d", worst_latency);
@@ -1153,15 +1150,14 @@ module ais_detector_tb;
     shadow_reset();
     run_case("duplicate_answer");
 
-    // a second burst 1.8 times as strong as the first, whose joint amplitude still comes out below half the first's
-    run_stronger_pair("stronger_second");
+    // stronger_second: a second burst 1.8 times as strong as the first, whose joint amplitude still comes out
+    // below half the first's; stronger_near: 1.24 times as strong, 90 samples after the first's flag, read at a
+    // grid point 224 Hz off; second_under: 4.9 dB stronger under the first burst's data, dominating its samples
+    foreach (stronger_cases[i])
+      run_stronger_pair(stronger_cases[i]);
 
-    // a second burst 1.24 times as strong, 90 samples after the first's flag, read at a grid point 224 Hz off
-    run_stronger_pair("stronger_near");
-
-    // second bursts that dominate their own envelope samples, after the first burst's data and under it
+    // a second burst 6 dB stronger after the first burst's data
     run_second_burst("second_after");
-    run_stronger_pair("second_under");
   endtask
 
   task automatic run_second_burst(input string name);
@@ -1201,13 +1197,8 @@ module ais_detector_tb;
     check_every_burst_found();
     if (updates_seen != 0) fail($sformatf("long bursts: %0d update descriptors from single bursts", updates_seen));
 
-    run_lone_burst("strong_phantom");
-    run_lone_burst("phantom_reach");
-    run_lone_burst("phantom_onset");
-    run_lone_burst("phantom_data");
-    run_lone_burst("phantom_end");
-    run_lone_burst("phantom_steady");
-    run_lone_burst("phantom_pair_data");
+    foreach (lone_cases[i])
+      run_lone_burst(lone_cases[i]);
   endtask
 
   task automatic run_lone_burst(input string name);
