@@ -119,3 +119,5 @@ trial80_grid,first global route (middle row down 3.64 um onto the routing grid a
 trial82_grid,first global route (as trial 80 with the south row raised 0.94 um),,,,563,,
 trial83_0d2f428,first global route (middle row on the routing grid; rows cut 3.1 um from each macro; every row flush),,,,549,,
 run61_0d2f428,detailed route 16 passes (trial 83's floorplan on the RTL of runs 59 and 60; setup and hold on the router's extraction at the ECO's start),-0.01,,0.06,549,346,
+trial84_9dafc50,first global route (soft keep-out round ring5's south-east corner; RTL of 9dafc50),,,,591,,
+run62_f166143,global route (mended flag search; table fence sized alone at 60%; stopped in the first detailed-route pass),-1.43,,,982,,

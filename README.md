@@ -32,13 +32,13 @@ commit's.
 | yield rules (reserved tracks, trunks, padding) | 0 violations | 4, 2,963, 0; reserved-track occupancy 0.000% (0.3 um) | run 57, make yield-report |
 | static IR drop, SRAMs at 5 mW | 3% a rail | VSS 0.53%, VDD 0.32% (estimate: typical-only SRAM model) | run 57, sign-off |
 | power on the bench's workload | reported | 107.3 mW (estimate: typical-only SRAM model) | run 57, sign-off |
-| bench runs | all pass | 16 of 16 items pass, 34.0 s of simulation against 40 s | CI at `fcef2e1` |
-| coverage (lines, branches) | 90% | 99.8%, 99.1% | CI at `fcef2e1` |
-| mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | 93% (28 of 30) and 95% (19 of 20); survivors listed below | CI at `fcef2e1` |
-| beats accepted, mean cycles | at most 130 | 16 | bench `test=workload`, CI at `fcef2e1` |
-| cycles per candidate x array cells | at most 4,608 | 560 x 8 = 4,480 | bench `test=workload`, CI at `fcef2e1` |
-| descriptor latency x array cells, from the beat that holds the flag's last sample | at most 5,600 | 693 x 8 = 5,544 (at the channelizer's rate, flags on either sample of a beat, and both late-offset bursts) | bench `test=latency`, CI at `fcef2e1` |
-| synthesized cells | about 38,000 (estimate); size check at most 114,000 | 61,703 (the flag search 10,325); runs 59 to 61: 61,411 | make cell-count on `fcef2e1` |
+| bench runs | all pass | 16 of 16 items pass, 39.5 s of simulation against 40 s (on a machine busy with a detailed route) | CI at `5f4cd9f` |
+| coverage (lines, branches) | 90% | 99.8%, 99.1% | CI at `5f4cd9f` |
+| mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | 93% (28 of 30) and 95% (19 of 20); survivors listed below | CI at `5f4cd9f` |
+| beats accepted, mean cycles | at most 130 | 16 | bench `test=workload`, CI at `5f4cd9f` |
+| cycles per candidate x array cells | at most 4,608 | 560 x 8 = 4,480 | bench `test=workload`, CI at `5f4cd9f` |
+| descriptor latency x array cells, from the beat that holds the flag's last sample | at most 5,600 | 693 x 8 = 5,544 (at the channelizer's rate, flags on either sample of a beat, and the three late-offset bursts) | bench `test=latency`, CI at `5f4cd9f` |
+| synthesized cells | about 38,000 (estimate); size check at most 114,000 | 62,226 (the flag search 10,743) | make cell-count on run 63's synthesis (RTL of `f166143`) |
 | starting utilization | 44% | 44.0% (632,842 um2 of cells over 1,438,277 um2 of free core) | run 57, FLW-0910 |
 | outline | 1.6:1 rectangle, die at most 4,265,600 um2 | core 2500.10 x 1561.28 um, die 2511.14 x 1575.04 um (3.955 mm2) | run 57 |
 | region density | 60% at most, padded | channel A 62.0%, east column 64.3% (missed), pocket 57.5%, channel B 49.8% (the floorplan check bounds it at 80%) | run 57, floorplan check |
@@ -102,7 +102,7 @@ Open, each listed in `signoff/pending` with its figure:
   and 2,963 trunk shapes off met3 and met4; region density over the plan's 60% in channel A (62.0%) and the east
   column (64.3%).
 - Budgets: the joint estimator and the flag search are over their cell budgets with their function kept.
-- Mutation survivors 3 and 24, out of reach of any burst, and 96 (the hand-over's waiting test), which no case
+- Mutation survivors 3 and 25, out of reach of any burst, and 96 (the hand-over's waiting test), which no case
   catches since the hand-over also asks a waiting entry to lie beside the result; the `duplicate_answer` case catches survivor 109
   only while its matches land on the joint answer's cycle, which rests on the RTL's exact read timing.
 
