@@ -121,3 +121,4 @@ trial83_0d2f428,first global route (middle row on the routing grid; rows cut 3.1
 run61_0d2f428,detailed route 16 passes (trial 83's floorplan on the RTL of runs 59 and 60; setup and hold on the router's extraction at the ECO's start),-0.01,,0.06,549,346,
 trial84_9dafc50,first global route (soft keep-out round ring5's south-east corner; RTL of 9dafc50),,,,591,,
 run62_f166143,global route (mended flag search; table fence sized alone at 60%; stopped in the first detailed-route pass),-1.43,,,982,,
+run63_951a007,global route (table and search fences split by area; RTL of f166143; setup after the repair at the global route on its parasitics; detailed route unfinished),-0.44,-1.7,,628,,

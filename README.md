@@ -13,13 +13,12 @@ The design is **not signed off**. The layout figures below come from run 57, the
 sign-off: the RTL of commit `71f7a7b`, taken from the global route of trial 77 through 16 passes of the detailed
 router, the ECO stage, the GDS, the views and `make signoff` with `--record`
 (`runs/47_flag_corner_queue_fence.rst`). The picture is run 57's final database, and `runs/signoff.csv` holds
-run 57's figures. Since then the floorplan puts the middle SRAM row on the global router's grid and cuts the rows
-3.1 um from each macro (first global route 925 to 549), and run 61 took that floorplan, on the RTL of runs 59
-and 60 (commit `0e928b5`), through the detailed route to 346 violations, 255 of them around one sine table of
-the joint estimator, with setup at -0.012 ns on the router's extraction (`runs/49_routing_grid_and_flag_mends.rst`).
-This revision's RTL, with four more flag-search mends, has not been laid out. The function figures (bench,
-coverage, mutants) are from a CI dry run from a clean clone of commit `fcef2e1`, whose RTL and cases are this
-commit's.
+run 57's figures. This revision's RTL (commit `f166143`, with the data-test, odd-window and earlier flag-search
+mends) was placed and globally routed in run 63 (commit `951a007`): first global route 628, setup -0.438 ns at the
+slow corner after the repair at the global route, 889 overflow after it, 612 of that in the flag search's fence.
+Its detailed route had reached its fourth pass at 21,254 violations when this revision landed, so it has no
+route, GDS or sign-off (`runs/50_data_test_odd_try_and_flag_fence.rst`). The function figures (bench, coverage,
+mutants) are from a CI dry run from a clean clone of commit `5f4cd9f`, whose RTL and cases are this commit's.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -27,7 +26,7 @@ commit's.
 | hold at ss, tt and ff | slack at least 0 (flow margin 0.1 ns) | +0.353 ns ss, +0.125 ns tt, +0.099 ns ff | run 57, sign-off |
 | port-register skew, clk_core | 3% of the period or 500 ps | 0.315 ns at ss | run 57, sign-off |
 | clock slew at the registers | 150 ps at tt | 218.2 ps (481 of 11,856 pins over) | run 57, sign-off |
-| global route on met1 to met4 | no overflow | 969 in run 57; 549 at the first global route of the RTL of `0e928b5` on this floorplan | trial 77, trial 83 and run 61 |
+| global route on met1 to met4 | no overflow | 969 in run 57; 628 at the first global route of this revision's RTL (889 after the repair at the global route) | trial 77, run 57 and run 63 |
 | detailed route, antenna, DRC, LVS | clean | 258 route violations and 16 shorts; 586 antenna nets; 85 DRC; 828 faults at the 512x32 macros' edges and 1 short | run 57, sign-off |
 | yield rules (reserved tracks, trunks, padding) | 0 violations | 4, 2,963, 0; reserved-track occupancy 0.000% (0.3 um) | run 57, make yield-report |
 | static IR drop, SRAMs at 5 mW | 3% a rail | VSS 0.53%, VDD 0.32% (estimate: typical-only SRAM model) | run 57, sign-off |
@@ -90,11 +89,10 @@ Detector mends, each with a bench case that fails on the RTL before it:
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Layout of this revision's RTL: not laid out. On the RTL before its flag-search mends, with this floorplan, the
-  first global route overflows by 549 (trial 83, run 61: along the south row's pin edge, the west core edge
-  beside `ring0` and `coarse0`, and tie-off nets of the coarse macros' port 1), and 16 passes of the detailed
-  router leave 346 violations, 255 of them where global placement packed the cells of
-  `u_joint/g_lane[0].first_sincos` at the joint fence's west edge beside ring5's south-east corner (run 61).
+- Layout of this revision's RTL: run 63 placed it and routed it globally (first global route 628, 889 after the
+  repair, 612 of it where the flag search's fence runs at 75 to 83% after the repairs, and setup -0.438 ns at
+  the slow corner on the global route's parasitics, `u_fine/u_control_gate`). Its detailed route, ECO, GDS and
+  sign-off did not finish. The next floorplan must give the flag search and its table more room (record 50).
 - From run 57 (RTL of `71f7a7b`): 258 route violations and 16 shorts, 586 antenna nets, 85 DRC faults and 828
   LVS faults at the 512x32 macros' edges, on nets that crossed the middle row over ring5 (the crossing fixes of
   this revision took those nets off ring5 at the global route); setup at ss -0.252 ns on two endpoints; 481 clock
