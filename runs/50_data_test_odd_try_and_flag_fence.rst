@@ -139,10 +139,10 @@ output's cells reach up into the fence's south edge beside their pins on the eas
 
 .. code-block:: text
 
-   run 63: 83757. 57002. 52061. 21254. (the fifth pass was running when this revision landed)
+   run 63: 83757. 57002. 52061. 21254. 13969. 11976. (the seventh pass was running when this revision landed)
    run 61: 77902. 50732. 46684. 14697. 5982. 3282. 2370. 1747. 1399. 1190. 733. 607. 461. 365. 355. 346.
 
-Its passes took 16 to 36 minutes each on eight threads (run 61: 6 to 9), and the route could not reach the
+Its passes took 16 to 36 minutes each on eight threads (run 61: 6 to 9), and after six it stood at four times run 61's count at the same pass, and the route could not reach the
 ECO, the GDS and ``make signoff`` before this revision landed, so it has no sign-off. Run 57 (``71f7a7b``)
 stays the last layout taken through sign-off.
 

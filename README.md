@@ -16,7 +16,7 @@ router, the ECO stage, the GDS, the views and `make signoff` with `--record`
 run 57's figures. This revision's RTL (commit `f166143`, with the data-test, odd-window and earlier flag-search
 mends) was placed and globally routed in run 63 (commit `951a007`): first global route 628, setup -0.438 ns at the
 slow corner after the repair at the global route, 889 overflow after it, 612 of that in the flag search's fence.
-Its detailed route had reached its fourth pass at 21,254 violations when this revision landed, so it has no
+Its detailed route stood at 11,976 violations after six passes when this revision landed (run 61: 3,282), so it has no
 route, GDS or sign-off (`runs/50_data_test_odd_try_and_flag_fence.rst`). The function figures (bench, coverage,
 mutants) are from a CI dry run from a clean clone of commit `5f4cd9f`, whose RTL and cases are this commit's.
 
